@@ -65,18 +65,30 @@ Reset asserted  Effect
 =============== ============================================================
 core_rst_n      Every datapath state and every register is cleared to its
                 reset value. out_valid and raw_out_valid are low, adc_valid
-                and raw_in_valid are ignored. The configuration link (FIFO,
-                receiver, parser) is reset too, and config_ready is low.
-cfg_rst_n       The configuration link is reset and config_ready is low.
+                and raw_in_valid are ignored. The configuration link (FIFO
+                and parser) is reset too, and config_ready is low.
+cfg_rst_n       The configuration link and the receiver's packet tracker
+                are reset, and config_ready is low.
                 The datapath and the register values are not touched.
 =============== ============================================================
 
 The configuration link is reset when either reset is asserted. The two
 raw resets are combined (AND of the active-low inputs), and the combination
-enters one ``zsu_reset_sync`` in each domain. A short pulse on either reset
-therefore clears both sides of the FIFO before either side runs again.
+enters one ``zsu_reset_sync`` in each domain. It clears the FIFO pointers
+and their synchronizers, the parser and config_ready, so a short pulse on
+either reset clears both sides of the FIFO before either side runs again.
 config_ready rises only after the core side's release has been
 synchronized into cfg_clk.
+
+The receiver's packet tracker is the exception. It mirrors the packet state
+of the downlink decoder, which is reset with cfg_rst_n, so it takes
+cfg_rst_n alone. After a core reset in mid-packet the decoder's next word is
+still marked as a data word, and the parser discards it (Section 10.2).
+
+A cfg_rst_n edge that lands in the cycle of a register write can leave that
+register partly written, because the link reset asserts at once on the core
+side. The integration notes require the configuration reset to be asserted
+only while the link is idle.
 
 2.3 Modes
 ---------

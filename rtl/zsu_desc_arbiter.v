@@ -1,0 +1,167 @@
+// ===========================================================================
+// zsu_desc_arbiter.v : close-order queue of pending descriptors
+// ===========================================================================
+
+module zsu_desc_arbiter (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire [3:0]   push_valid,
+  input  wire [2:0]   push_group,
+  input  wire [27:0]  push_length,
+  input  wire [3:0]   push_truncated,
+  input  wire [67:0]  push_start,
+
+  output reg          desc_wr_en,
+  output reg  [7:0]   desc_wr_addr,
+  output reg  [31:0]  desc_wr_data,
+  output reg  [8:0]   desc_written
+);
+
+  genvar j;
+
+  // -------------------------------------------------------------------------
+  // Lane queues
+  // -------------------------------------------------------------------------
+
+  // Each lane serves eight channels of two pending descriptors, so sixteen
+  // entries never overflow.
+  reg  [15:0]  lane_tail;
+  reg  [15:0]  lane_head;
+  wire [111:0] lane_entry;
+  wire [3:0]   lane_pop;
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : lane
+      reg [27:0] entry [0:15];
+
+      always @(posedge clk) begin
+        if (push_valid[j]) begin
+          entry[lane_tail[4*j +: 4]] <= {push_group, push_length[7*j +: 7], push_truncated[j], push_start[17*j +: 17]};
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lane_tail[4*j +: 4] <= 4'd0;
+          lane_head[4*j +: 4] <= 4'd0;
+        end else begin
+          if (push_valid[j]) begin
+            lane_tail[4*j +: 4] <= lane_tail[4*j +: 4] + 4'd1;
+          end
+          if (lane_pop[j]) begin
+            lane_head[4*j +: 4] <= lane_head[4*j +: 4] + 4'd1;
+          end
+        end
+      end
+
+      assign lane_entry[28*j +: 28] = entry[lane_head[4*j +: 4]];
+    end
+  endgenerate
+
+  // -------------------------------------------------------------------------
+  // Close order
+  // -------------------------------------------------------------------------
+
+  // One entry per slot with closes, holding its lane mask. At most 64
+  // descriptors are pending, so 64 entries never overflow.
+  reg  [3:0]   order_mask [0:63];
+  reg  [6:0]   order_tail;
+  reg  [6:0]   order_head;
+  reg  [3:0]   served;
+
+  wire         order_empty = (order_tail == order_head);
+  wire [3:0]   remaining   = order_mask[order_head[5:0]] & ~served;
+  wire [3:0]   lowest      = remaining & ~(remaining - 4'd1);
+  wire         last        = ((remaining & ~lowest) == 4'd0);
+  wire         pop         = ~order_empty;
+  wire [1:0]   pop_lane    = lowest[1] ? 2'd1 :
+                             lowest[2] ? 2'd2 :
+                             lowest[3] ? 2'd3 : 2'd0;
+  wire [27:0]  pop_entry   = lane_entry[28*pop_lane +: 28];
+
+  assign lane_pop = pop ? lowest : 4'd0;
+
+  always @(posedge clk) begin
+    if (push_valid != 4'd0) begin
+      order_mask[order_tail[5:0]] <= push_valid;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_tail <= 7'd0;
+      order_head <= 7'd0;
+      served     <= 4'd0;
+    end else begin
+      if (push_valid != 4'd0) begin
+        order_tail <= order_tail + 7'd1;
+      end
+      if (pop & last) begin
+        order_head <= order_head + 7'd1;
+        served     <= 4'd0;
+      end else if (pop) begin
+        served     <= served | lowest;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Descriptor write
+  // -------------------------------------------------------------------------
+
+  reg  [8:0]   write_count;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_wr_en   <= 1'b0;
+      write_count  <= 9'd0;
+      desc_written <= 9'd0;
+    end else begin
+      desc_wr_en   <= pop;
+      desc_written <= write_count;
+      if (pop) begin
+        write_count <= write_count + 9'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
+      desc_wr_addr <= write_count[7:0];
+      desc_wr_data <= {2'b10, pop_entry[27:25], pop_lane, pop_entry[24:0]};
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Descriptor latency check
+  // -------------------------------------------------------------------------
+
+  // A push reaches this queue two cycles after the slot of its last sample.
+  // The first untruncated descriptor pushed into an empty queue must be
+  // written to the descriptor memory within eight cycles of that slot.
+  reg          watch_active;
+  reg  [3:0]   watch_age;
+  wire [3:0]   push_first = push_valid & ~(push_valid - 4'd1);
+  wire         watch_start = order_empty & ((push_first & ~push_truncated) != 4'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_active <= 1'b0;
+      watch_age    <= 4'd0;
+    end else if (watch_start) begin
+      watch_active <= 1'b1;
+      watch_age    <= 4'd3;
+    end else if (watch_active) begin
+      watch_active <= ~desc_wr_en;
+      watch_age    <= watch_age + 4'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n & watch_active & ~desc_wr_en) begin
+      assert (watch_age < 4'd8);
+    end
+  end
+
+endmodule
