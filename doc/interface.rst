@@ -111,3 +111,91 @@ Address     Name      Bits  Reset  Function
 0x140 + c   THR[c]    [9:0] 0x3FF  hit threshold above the baseline
 0x180 + c   MASK[c]   [0]   0      1 masks the channel's hits
 =========== ========= ===== ====== ==========================================
+
+3 Stream Transfers
+==================
+
+Every stream moves one word in a cycle in which its valid and ready are
+both high, at the rising edge of its clock.
+
+* adc_data, adc_valid and adc_first have no ready. A cycle with adc_valid
+  low is a slot without samples. The slot schedule is in Section 3 of the
+  Design Specification.
+* raw_out_data and raw_out_valid repeat raw_in_data and raw_in_valid of
+  exactly two core_clk cycles earlier. raw_out_data is unknown until the
+  first raw word has passed, and holds its last word while raw_out_valid is
+  low.
+* out_valid rises only with a word in out_data. While out_valid is high and
+  out_ready is low, out_data and out_valid hold. out_ready only enables the
+  output registers, so it can change in any cycle.
+* config_ready is driven from a register. A word offered with
+  config_valid while config_ready is low is not taken and must be held.
+  config_ready falls when the eight-word FIFO, counting words on their way,
+  has no room, so no word is lost at full. While the FIFO is empty the
+  parser waits.
+
+4 Concurrent Requests
+=====================
+
+Where two requests meet on one register, memory or stream, the outcome is
+listed below. "Free" means that either order is correct, and a test must
+accept both.
+
+============================== ========================================================
+Requests                       Outcome
+============================== ========================================================
+register write, datapath read  A per-channel register (PED, THR, MASK) acts from the
+                               channel's next slot that reads it after the write, or
+                               the one after (free). PRE, POST, SHIFT and the
+                               coefficients act through their active copies, which
+                               follow the registers one cycle late while CTRL[0] is 0
+                               and hold while it is 1.
+counter event, counter write   The write wins. The event of that cycle is lost.
+write, then read, same         Packets are executed in order, so the read returns the
+register                       written value.
+read response, burst           Responses enter between bursts, never inside one. Their
+                               position among bursts is free. Responses leave in the
+                               order of their requests.
+closes in one slot             Descriptors are queued in slot order, and within a slot
+                               by channel, lowest first.
+bank write, bank read          A word is read only after its burst's descriptor is
+                               queued, so a read never meets the write of its own word.
+                               The region-full test sees a freed word one or two cycles
+                               after the packer's read (free), so a burst that needs
+                               that word in those cycles can be truncated.
+u_desc reservation, release    A descriptor read from u_desc frees its entry for opens
+                               from the next cycle. Up to nine descriptors that the
+                               packer holds in its prefetch and output buffer no longer
+                               count against the 256 entries.
+open bursts, run enable falls  Each open burst closes, truncated, at its channel's next
+                               ring read.
+CDC FIFO full                  config_ready is low; the decoder holds its word.
+CDC FIFO empty                 The parser waits. No register bus cycle is issued.
+============================== ========================================================
+
+5 Resets at the Ports
+=====================
+
+The behaviour around each reset is listed below. A cycle here is a rising
+edge of the named clock, counted from the edge after the reset input rises.
+
+================= ==============================================================
+Reset             Ports
+================= ==============================================================
+core_rst_n low    out_valid and raw_out_valid are low. adc_* and raw_in_* are
+                  ignored. config_ready is low.
+core_rst_n rises  The core domain leaves reset at the second core_clk edge. ADC
+                  inputs are taken from the third edge on, and an adc_first with
+                  adc_valid there aligns the block. raw_in_* is taken from the
+                  third edge on. config_ready rises after the release has
+                  crossed into cfg_clk, within eight cfg_clk cycles.
+cfg_rst_n low     config_ready is low. The datapath, the output stream and the
+                  register values are not affected.
+cfg_rst_n rises   config_ready rises after the release of both link resets has
+                  crossed, within eight cfg_clk cycles. The first word then
+                  offered must be the first word of a packet.
+================= ==============================================================
+
+The downlink decoder must reset its packet state with cfg_rst_n, and must
+assert cfg_rst_n only while the link is idle, because a reset that meets a
+register write can leave that register partly written.
