@@ -1,0 +1,38 @@
+# ===========================================================================
+# gubbio_zsu.sdc : layout constraints, test controls left free
+# ===========================================================================
+
+# The functional constraints with scan_en and test_mode left free, so that
+# placement, tree and repair also see the shift and bypass paths, at the
+# functional clock. Sign-off holds the controls by case analysis per mode.
+
+# The set is found beside this file, or under the project root where the
+# flow has copied this file alone.
+set constraints_dir [file dirname [info script]]
+if {![file exists $constraints_dir/gubbio_zsu_func.sdc]} {
+    set constraints_dir constraints
+}
+source $constraints_dir/gubbio_zsu_func.sdc
+
+# ---------------------------------------------------------------------------
+# Test controls (west)
+# ---------------------------------------------------------------------------
+
+# Case analysis of the functional mode is taken back.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Both controls reach both domains. They get the test modes' quarter of
+# the period, as the scan ports do.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max $core_scan_budget $test_controls -add_delay
+set_input_delay {*}$core_edge -min 0.00              $test_controls -add_delay
+set_input_delay {*}$cfg_edge  -max $cfg_scan_budget  $test_controls -add_delay
+set_input_delay {*}$cfg_edge  -min 0.00              $test_controls -add_delay
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+# In the test modes the reset synchronizers are bypassed and the tester may
+# release a reset right at the clock edge, so removal is repaired here too.
+unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]

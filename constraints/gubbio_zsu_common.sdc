@@ -1,0 +1,74 @@
+# ===========================================================================
+# gubbio_zsu_common.sdc : constraints shared by every mode
+# ===========================================================================
+
+# Sourced by each mode file after its clocks and case analysis.
+
+# ---------------------------------------------------------------------------
+# Clock uncertainty
+# ---------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 0.40 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Port drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load -pin_load 0.020 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so the macros get twice the cell derate,
+# on their setup checks too. Their hold checks are negative, where an early
+# derate would help, so those stay as characterized.
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$sram]
+    set_timing_derate -late  1.10 -cell_check [get_lib_cells */$sram]
+}
+
+# ---------------------------------------------------------------------------
+# Slew limit
+# ---------------------------------------------------------------------------
+
+# The SRAM views limit the address and mask pins to 40 ps, which no cell
+# meets at ss, and the run-time copies drop that limit. Those pins are then
+# held to this one, the limit that the SRAM views give their other inputs.
+set_max_transition 0.50 [current_design]
+
+# ---------------------------------------------------------------------------
+# Configuration FIFO crossing
+# ---------------------------------------------------------------------------
+
+set fifo_words      [get_cells u_config.u_fifo.storage*]
+set fifo_write_gray [get_cells u_config.u_fifo.wr_gray*]
+set fifo_read_gray  [get_cells u_config.u_fifo.rd_gray*]
+set link_up_flag    [get_cells u_config.core_link_up*]
+
+# Gray pointers into two-flop synchronizers. One core period bounds the
+# spread between pointer bits, so a synchronizer never sees two of them
+# change in one capture cycle. Hold does not apply to an unrelated clock.
+set_max_delay 12.5 -ignore_clock_latency -from $fifo_write_gray -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_write_gray -to [get_clocks core_clk]
+set_max_delay 12.5 -ignore_clock_latency -from $fifo_read_gray -to [get_clocks cfg_clk]
+set_false_path -hold -from $fifo_read_gray -to [get_clocks cfg_clk]
+
+# FIFO words are read on core_clk only behind the synchronized write
+# pointer, two core cycles or more after they were written. One core period
+# keeps every word settled before the pointer that qualifies it arrives.
+set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
+
+# The core link-up flag enters a two-flop synchronizer on cfg_clk, bounded
+# like the pointers.
+set_max_delay 12.5 -ignore_clock_latency -from $link_up_flag -to [get_clocks cfg_clk]
+set_false_path -hold -from $link_up_flag -to [get_clocks cfg_clk]
