@@ -1,0 +1,75 @@
+# =============================================================================
+# config.mk : layout settings for gubbio_zsu
+# =============================================================================
+
+LAYOUT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(LAYOUT_ROOT)/flow
+KIT_DIR     ?= $(LAYOUT_ROOT)/build/kit
+
+include $(KIT_DIR)/kit.mk
+
+export DESIGN_NAME     = gubbio_zsu
+export DESIGN_NICKNAME = gubbio_zsu
+export PLATFORM        = sky130hd
+
+# -----------------------------------------------------------------------------
+# Netlist and kit
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(LAYOUT_ROOT)/build/synth/gubbio_zsu.v
+export SDC_FILE            ?= $(LAYOUT_ROOT)/constraints/gubbio_zsu.sdc
+
+export ADDITIONAL_LEFS = $(KIT_SRAM_LEFS)
+export ADDITIONAL_LIBS = $(KIT_SRAM_LIBS)
+export ADDITIONAL_GDS  = $(foreach lef,$(KIT_SRAM_LEFS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(basename $(notdir $(lef))).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIB) $(KIT_SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_FAST_LIB) $(KIT_SRAM_LIBS)
+
+export DONT_USE_CELLS += $(KIT_DONT_USE)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# outline.tcl sets DIE_AREA and CORE_AREA from the netlist, and
+# floorplan.tcl places macros and pins once the rows exist
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+export FLOORPLAN_UTILIZATION = 0.46
+export FLOORPLAN_ASPECT      = 1.2
+export MACRO_PLACE_HALO      = 5.0 5.0
+export MACRO_SIDE_CHANNEL    = 30.0
+
+# met5 straps repeat at the chip grid's pitch
+export CHIP_GRID_PITCH       = 180.0
+
+# wrappers from south to north
+export MACRO_COLUMN_WEST     = u_ring0 u_bank0 u_bank1
+export MACRO_COLUMN_EAST     = u_ring1 u_bank2 u_bank3 u_desc
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/macro_drivers.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+
+export SCAN_CHAINS            = 16
+export SCAN_CHAIN_CFG         = 15
+export MACRO_PIN_DRIVER       = sky130_fd_sc_hd__buf_16
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3

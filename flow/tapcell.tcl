@@ -1,0 +1,8 @@
+# =============================================================================
+# tapcell.tcl : rows cut around the macros, well taps
+# =============================================================================
+
+# Rows stop at the macro halo, which keeps the pins' access free
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo_x -halo_width_y $halo_y

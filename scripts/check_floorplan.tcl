@@ -1,0 +1,448 @@
+# =============================================================================
+# check_floorplan.tcl : placed design held to the floorplan and scan targets
+# =============================================================================
+
+# Run in OpenROAD with CHECK_LEFS, CHECK_DEF (placed) and CHECK_CONFIG
+# (the flow's settings). Exits 1 on any miss, and on anything it cannot
+# read or measure.
+
+set failures 0
+
+proc check {name pass detail} {
+  global failures
+  if {$pass} {
+    puts [format "PASS  %-26s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-26s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    error "setting $name is missing from $::env(CHECK_CONFIG)"
+  }
+  return [dict get $settings $name]
+}
+
+proc is_buffer {inst} {
+  return [regexp {__(buf|bufbuf|bufinv|clkbuf|clkinv|clkinvlp|inv|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
+    [[$inst getMaster] getName]]
+}
+
+# Follows a net forward through buffers and inverters to the scan inputs
+# and scan outputs that it reaches.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $inst
+    } elseif {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found port:[$bterm getName]
+    }
+  }
+  return $found
+}
+
+# Follows a clock pin back through buffers and clock gates to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        return [clock_port $input]
+      }
+    }
+  }
+  return ""
+}
+
+proc run_checks {} {
+  global settings
+
+  # ===========================================================================
+  # Inputs
+  # ===========================================================================
+
+  set settings {}
+  set channel [open $::env(CHECK_CONFIG) r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $channel
+
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set die   [$block getDieArea]
+
+  # ===========================================================================
+  # Settings
+  # ===========================================================================
+
+  check "routing layers" \
+    [expr {[setting MIN_ROUTING_LAYER] in {li1 met1 met2} && [setting MAX_ROUTING_LAYER] eq "met4"}] \
+    "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], allowed li1 to met4"
+  check "utilization setting" [expr {[setting FLOORPLAN_UTILIZATION] == 0.46}] \
+    "FLOORPLAN_UTILIZATION [setting FLOORPLAN_UTILIZATION]"
+  check "aspect setting" [expr {[setting FLOORPLAN_ASPECT] == 1.2}] \
+    "FLOORPLAN_ASPECT [setting FLOORPLAN_ASPECT]"
+  check "placement density" [expr {[setting PLACE_DENSITY] <= 0.65}] \
+    "PLACE_DENSITY [setting PLACE_DENSITY], at most 0.65"
+  check "scan chain setting" [expr {[setting SCAN_CHAINS] == 16 && [setting SCAN_CHAIN_CFG] == 15}] \
+    "[setting SCAN_CHAINS] chains, cfg_clk on chain [setting SCAN_CHAIN_CFG]"
+
+  # ===========================================================================
+  # Outline and utilization
+  # ===========================================================================
+
+  set aspect [expr {double([$core dy]) / [$core dx]}]
+  check "aspect" [expr {abs($aspect - 1.2) < 0.01}] \
+    [format "core %.1f x %.1f um, %.3f tall to 1 wide" [um [$core dx]] [um [$core dy]] $aspect]
+
+  # Starting utilization counts the netlist's cells with scan; cells that
+  # placement and repair add are told apart by their names.
+  set added {^(rebuffer|split|clone|input|output|wire|load_slew|max_cap|max_length|macro_driver|place|repair|hold)[0-9_]}
+  set macro_area 0.0
+  set start_area 0.0
+  set placed_area 0.0
+  set cells {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    switch -- [$master getType] {
+      BLOCK        { set macro_area [expr {$macro_area + $area}]; lappend macros $inst; continue }
+      CORE_WELLTAP { continue }
+      CORE_SPACER  { continue }
+    }
+    if {![$inst isPlaced]} {
+      error "[$inst getName] is not placed"
+    }
+    set placed_area [expr {$placed_area + $area}]
+    if {![regexp $added [$inst getName]]} {
+      set start_area [expr {$start_area + $area}]
+      lappend cells $inst
+    }
+  }
+  set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+  set start [expr {100.0 * $start_area / $free}]
+  check "starting utilization" [expr {abs($start - 46.0) <= 1.0}] \
+    [format "%.1f %% of %.0f um2 free (46 %% wanted), %.1f %% placed" $start $free [expr {100.0 * $placed_area / $free}]]
+
+  # ===========================================================================
+  # Macros
+  # ===========================================================================
+
+  set halo [lindex [setting MACRO_PLACE_HALO] 0]
+  set problems {}
+  foreach {side orient wrappers} [list west MY [setting MACRO_COLUMN_WEST] east R0 [setting MACRO_COLUMN_EAST]] {
+    foreach wrapper $wrappers {
+      set found {}
+      foreach macro $macros {
+        if {[regexp "(^|\[./\])${wrapper}\[./\]u_macro\$" [$macro getName]]} {
+          lappend found $macro
+        }
+      }
+      if {[llength $found] != 1} {
+        lappend problems "$wrapper: [llength $found] macros"
+        continue
+      }
+      set macro [lindex $found 0]
+      set box [$macro getBBox]
+      if {[$macro getOrient] ne $orient} {
+        lappend problems "$wrapper [$macro getOrient], not $orient"
+      }
+      if {![$macro isFixed]} {
+        lappend problems "$wrapper not fixed"
+      }
+      set margin [expr {$side eq "west" ? [um [$box xMin]] - [um [$core xMin]] : [um [$core xMax]] - [um [$box xMax]]}]
+      if {$margin > 0.01 && $margin - $halo < 14.0} {
+        lappend problems [format "%s leaves rows of %.1f um at the %s edge, under 14" $wrapper [expr {$margin - $halo}] $side]
+      }
+      set offset [expr {fmod([um [$box yMax]] - 0.8 + 100 * 6.9, 6.9)}]
+      if {$offset > 0.05 && $offset < 6.85} {
+        lappend problems [format "%s top edge %.2f um, off the 6.9 um grid by %.2f" $wrapper [um [$box yMax]] $offset]
+      }
+      lappend column($side) [list [um [$box yMin]] [um [$box yMax]] $wrapper]
+    }
+  }
+  foreach side {west east} {
+    set boxes [lsort -real -index 0 $column($side)]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+      set gap [expr {[lindex $boxes $i 0] - [lindex $boxes $i-1 1]}]
+      if {$gap < 35.0} {
+        lappend problems [format "%s gap %.1f um below %s" $side $gap [lindex $boxes $i 2]]
+      }
+    }
+    set top_gap [expr {[um [$core yMax]] - [lindex $boxes end 1]}]
+    if {$top_gap < 35.0} {
+      lappend problems [format "%s top gap %.1f um" $side $top_gap]
+    }
+  }
+  check "macro placement" [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "7 macros in their columns, west MY, east R0, tops on the 6.9 um grid"}]
+
+  # ===========================================================================
+  # Keep-outs
+  # ===========================================================================
+
+  set inside 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep [$macro getBBox]
+      set reach [expr {round($halo * [$block getDbUnitsPerMicron]) - 1}]
+      if {[$box xMax] > [$keep xMin] - $reach && [$box xMin] < [$keep xMax] + $reach
+          && [$box yMax] > [$keep yMin] - $reach && [$box yMin] < [$keep yMax] + $reach} {
+        incr inside
+      }
+    }
+  }
+  check "macro halo" [expr {$inside == 0}] "$inside cells within $halo um of a macro"
+
+  set soft 0
+  set soft_cells 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    incr soft
+    set keep [$blockage getBBox]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      if {$x > [$keep xMin] && $x < [$keep xMax] && $y > [$keep yMin] && $y < [$keep yMax]} {
+        incr soft_cells
+      }
+    }
+  }
+  check "side channels" [expr {$soft > 0 && $soft_cells <= 0.01 * [llength $cells]}] \
+    "$soft soft blockages, $soft_cells netlist cells inside them"
+
+  # Address and mask drivers in their pockets
+  set far {}
+  set count 0
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        if {[[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+        incr count
+        set pin [$iterm getBBox]
+        set cell [[$driver getInst] getBBox]
+        set distance [um [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2)
+                                 + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2)}]]
+        if {$distance > 30.0} {
+          lappend far [format "%s/%s %.0f um" [$macro getName] [[$iterm getMTerm] getName] $distance]
+        }
+      }
+    }
+  }
+  check "address drivers" [expr {[llength $far] == 0 && $count > 0}] \
+    "[expr {$count - [llength $far]}] of $count within 30 um [lrange $far 0 4]"
+
+  # ===========================================================================
+  # Regions
+  # ===========================================================================
+
+  set regions 0
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      incr regions
+      set area 0.0
+      foreach inst $cells {
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set master [$inst getMaster]
+          set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+      }
+      set row_area 0.0
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])}]
+        set dy [expr {min([$row_box yMax], [$box yMax]) - max([$row_box yMin], [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+          set row_area [expr {$row_area + [um $dx] * [um $dy]}]
+        }
+      }
+      set density [expr {$row_area > 0 ? 100.0 * $area / $row_area : 100.0}]
+      check "region [$region getName]" [expr {$density <= 65.0}] \
+        [format "%.1f %% of %.0f um2 of rows" $density $row_area]
+    }
+  }
+  check "region plan" [expr {$regions >= 4}] "$regions regions"
+
+  # ===========================================================================
+  # Pins by edge
+  # ===========================================================================
+
+  set edges {
+    bottom {adc_* raw_in_* core_clk core_rst_n}
+    top    {out_* raw_out_*}
+    left   {config_* cfg_clk cfg_rst_n scan_* test_mode}
+  }
+  set wrong {}
+  set layers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+          dict set layers [[$shape getTechLayer] getName] 1
+        }
+      }
+      continue
+    }
+    set edge ""
+    dict for {side patterns} $edges {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set edge $side
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    if {$edge eq "" || [llength [$bterm getBPins]] == 0} {
+      lappend wrong "$name unplaced or without an edge"
+      continue
+    }
+    set at [dict create \
+      left   [expr {[$box xMin] <= [$die xMin]}] \
+      right  [expr {[$box xMax] >= [$die xMax]}] \
+      bottom [expr {[$box yMin] <= [$die yMin]}] \
+      top    [expr {[$box yMax] >= [$die yMax]}]]
+    if {![dict get $at $edge]} {
+      lappend wrong "$name not on the $edge edge"
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[[$shape getTechLayer] getName] ni {met1 met2 met3 met4}} {
+          lappend wrong "$name on [[$shape getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  check "pin edges" [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 5] "; "] : "[llength [$block getBTerms]] ports on their edges, signals on met4 or below"}]
+  check "supply pins" [expr {[dict keys $layers] eq "met5"}] "supply pins on [dict keys $layers]"
+
+  # ===========================================================================
+  # Scan chains
+  # ===========================================================================
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set lengths {}
+  set problems {}
+  set seen 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend problems "scan_in\[$chain\] unconnected"
+      continue
+    }
+    set next [scan_loads [$bterm getNet]]
+    set length 0
+    set last ""
+    set domains {}
+    while {[llength $next] == 1 && ![string match port:* [lindex $next 0]]} {
+      set last [lindex $next 0]
+      incr length
+      if {$length > [llength $flops]} {
+        error "chain $chain loops"
+      }
+      dict set domains [clock_port [$last findITerm CLK]] 1
+      set next [scan_loads [[$last findITerm Q] getNet]]
+    }
+    if {$next ne [list "port:scan_out\[$chain\]"]} {
+      lappend problems "chain $chain breaks after $length flops at [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $next] loads)"
+      continue
+    }
+    set want [expr {$chain == 15 ? "cfg_clk" : "core_clk"}]
+    if {[dict keys $domains] ne $want} {
+      lappend problems "chain $chain clocked by [dict keys $domains]"
+    }
+    if {[regexp {[./]stage1(\[[0-9]+\])?(\$|$)} [$last getName]]} {
+      lappend problems "chain $chain ends on synchronizer stage [$last getName]"
+    }
+    if {$chain < 15} {
+      lappend lengths $length
+    }
+    incr seen $length
+  }
+  set unlinked 0
+  foreach inst $flops {
+    set enable [[$inst findITerm SCE] getNet]
+    while {$enable ne "NULL" && $enable ne $enable_net} {
+      set driver ""
+      foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+          set driver [[$iterm getInst] findITerm A]
+        }
+      }
+      set enable [expr {$driver eq "" ? "NULL" : [$driver getNet]}]
+    }
+    if {$enable eq "NULL"} {
+      incr unlinked
+    }
+  }
+  if {$unlinked} {
+    lappend problems "$unlinked scan enables not fed from scan_en"
+  }
+  if {$seen != [llength $flops]} {
+    lappend problems "[llength $flops] scan flops, $seen in chains"
+  }
+  if {[llength $lengths] == 15} {
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest > 1.05 * $shortest} {
+      lappend problems "core chains $shortest to $longest flops, over 5 %"
+    }
+  }
+  check "scan chains" [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "16 chains of [llength $flops] flops, core chains [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"}]
+}
+
+if {[catch run_checks message]} {
+  puts "FAIL  check could not run: $message"
+  exit 1
+}
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
+exit 0
