@@ -95,7 +95,8 @@ Address Name       Bits  Reset     Function
 
 Coefficient registers of stages beyond TAIL_STAGES read as zero and ignore
 writes. PRE, POST, SHIFT and the coefficients act through their active
-copies (Section 10.4 of the Design Specification). A counter event in the
+copies, which load when CTRL[0] rises (Section 10.4 of the Design
+Specification). STATUS[1] reads CTRL[0]. A counter event in the
 same cycle as a write to that counter is lost, and the counter reads zero
 after the write.
 
@@ -148,8 +149,7 @@ register write, datapath read  A per-channel register (PED, THR, MASK) acts from
                                channel's next slot that reads it after the write, or
                                the one after (free). PRE, POST, SHIFT and the
                                coefficients act through their active copies, which
-                               follow the registers one cycle late while CTRL[0] is 0
-                               and hold while it is 1.
+                               load when CTRL[0] rises and hold otherwise.
 counter event, counter write   The write wins. The event of that cycle is lost.
 write, then read, same         Packets are executed in order, so the read returns the
 register                       written value.

@@ -317,6 +317,13 @@ exactly while the sample's own halo is open. The hit compare of Section 6.1
 reads the same register, as it stands before this step, so hits in bin T
 are judged against the baseline of bins up to T-D-1.
 
+The tracker follows only samples that are not kept. If the baseline has
+followed an undershoot, for example from a zero coefficient larger than
+the pole, the samples that follow sit above the threshold, keep their own
+halo open and hold the baseline where it is. The channel then stays kept
+until run enable is cleared, which resets the filters. Coefficient sets
+must therefore not undershoot by more than the threshold.
+
 8 Burst Assembler
 =================
 
@@ -378,8 +385,10 @@ u_desc.
 
 The arbiter writes one pending descriptor per cycle into u_desc, oldest
 first, and of descriptors that closed in the same cycle the lowest channel
-first. The queue order is therefore the close order, ordered by the read
-slot of the last sample and then by channel. Thirty-two channels that close
+first. The queue order is therefore the close order, ordered by the slot
+in which the burst closed and then by channel. A burst closes in the slot
+of its last sample, except a burst cut in step 2, which closes in the slot
+of the sample that was not kept. Thirty-two channels that close
 in one bin drain in four bins. Without contention a descriptor is in u_desc
 within eight cycles after its burst's last sample leaves the ring buffer.
 A burst's last word is written before its descriptor.
@@ -470,9 +479,10 @@ The register map is given in the Interface Specification.
 --------------------
 
 PRE, POST, SHIFT and the tail coefficients have active copies that the
-datapath reads. While run enable is low the active copies follow the
-registers. While it is high they hold, so a write during a run takes
-effect at the next rise of run enable. The per-channel registers act at the
+datapath reads. The active copies load from the registers in the cycle in
+which run enable rises, and hold at all other times. A write takes effect
+at the next rise of run enable, and slots still in flight when run enable
+falls keep the settings that they entered with. The per-channel registers act at the
 channel's next slot that reads them. When run enable falls, slots stop
 being enabled, and open bursts close at their channel's next read.
 

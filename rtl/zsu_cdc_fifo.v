@@ -45,7 +45,7 @@ module zsu_cdc_fifo (
 
   // storage has no reset; a word is read only behind the write pointer
   always @(posedge wr_clk) begin
-    if (wr_en)
+    if (wr_rst_n && wr_en)
       storage[wr_binary[2:0]] <= wr_data;
   end
 
@@ -97,13 +97,13 @@ module zsu_cdc_fifo (
 
   // never written when full
   always @(posedge wr_clk) begin
-    if (wr_en)
+    if (wr_rst_n && wr_en)
       assert (wr_level < 4'd8);
   end
 
   // never read when empty
   always @(posedge rd_clk) begin
-    if (rd_en)
+    if (rd_rst_n && rd_en)
       assert (rd_valid);
   end
 

@@ -116,13 +116,14 @@ module zsu_cfg_parser (
 
   // a held response is never overwritten
   always @(posedge clk) begin
-    if (read_capture)
+    if (rst_n && link_rst_n && read_capture)
       assert (!resp_valid || resp_ready);
   end
 
   // one bus access per cycle
   always @(posedge clk) begin
-    assert (!(reg_wr && reg_rd));
+    if (rst_n && link_rst_n)
+      assert (!(reg_wr && reg_rd));
   end
 
 endmodule

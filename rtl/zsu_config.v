@@ -135,7 +135,7 @@ module zsu_config (
 
   // ready only after the core release has crossed
   always @(posedge cfg_clk) begin
-    if (config_ready)
+    if (cfg_link_rst_n && config_ready)
       assert (cfg_link_up);
   end
 

@@ -81,13 +81,16 @@ module zsu_regs #(
     end
   end
 
-  // active copies follow while run enable is low
+  // Active copies load only when run enable rises, so slots still in flight
+  // after it falls keep the settings they entered with.
+  wire run_rise = reg_wr & (reg_addr == ADDR_CTRL) & reg_wdata[0] & ~ctrl_run;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       act_pre   <= 5'd0;
       act_post  <= 5'd0;
       act_shift <= 4'd4;
-    end else if (!ctrl_run) begin
+    end else if (run_rise) begin
       act_pre   <= pre;
       act_post  <= post;
       act_shift <= shift;
@@ -125,7 +128,7 @@ module zsu_regs #(
           if (!rst_n) begin
             act_zero_stage <= 10'd0;
             act_pole_stage <= 10'd0;
-          end else if (!ctrl_run) begin
+          end else if (run_rise) begin
             act_zero_stage <= zero;
             act_pole_stage <= pole;
           end
