@@ -1,0 +1,646 @@
+// ===========================================================================
+// zsu_model.sv : Gubbio-ZSU reference model at the output stream
+// ===========================================================================
+
+package zsu_model_pkg;
+
+  localparam int CHANNELS      = 32;
+  localparam int RING_BINS     = 64;
+  localparam int MAX_BURST     = 96;
+  localparam int REGION_WORDS  = 64;
+  localparam int DESC_ENTRIES  = 256;
+  localparam int BIN_MASK      = 17'h1FFFF;
+  localparam int ARBITER_FIRST = 1;
+  localparam int ARBITER_LAST  = 8;
+
+  localparam int ADDR_CTRL      = 12'h000;
+  localparam int ADDR_PRE       = 12'h001;
+  localparam int ADDR_POST      = 12'h002;
+  localparam int ADDR_SHIFT     = 12'h003;
+  localparam int ADDR_STATUS    = 12'h004;
+  localparam int ADDR_PARAMS    = 12'h005;
+  localparam int ADDR_ZERO0     = 12'h008;
+  localparam int ADDR_DROPPED   = 12'h010;
+  localparam int ADDR_TRUNCATED = 12'h011;
+  localparam int ADDR_FRAMING   = 12'h012;
+  localparam int ADDR_BADOP     = 12'h013;
+  localparam int ADDR_PED       = 12'h100;
+  localparam int ADDR_THR       = 12'h140;
+  localparam int ADDR_MASK      = 12'h180;
+
+  // -------------------------------------------------------------------------
+  // One burst as the packer sends it
+  // -------------------------------------------------------------------------
+
+  class zsu_burst;
+    int      channel;
+    int      start_bin;
+    bit      truncated;
+    int      samples[$];
+    int      filtered[$];
+    int      cluster;
+    int      delivered;
+    int      ring_delay;
+    longint  last_capture_cycle;
+    longint  close_cycle;
+
+    function int length();
+      return samples.size();
+    endfunction
+
+    function bit [31:0] header();
+      bit [31:0] word;
+      word        = '0;
+      word[31:30] = 2'b10;
+      word[29:25] = channel[4:0];
+      word[24:18] = length();
+      word[17]    = truncated;
+      word[16:0]  = start_bin[16:0];
+      return word;
+    endfunction
+
+    function int data_words();
+      return (length() + 2) / 3;
+    endfunction
+
+    function bit [31:0] data_word(int index);
+      bit [31:0] word;
+      word = '0;
+      for (int k = 0; k < 3; k++) begin
+        int position;
+        position = 3 * index + k;
+        if (position < length())
+          word[29 - 10 * k -: 10] = samples[position][9:0];
+      end
+      return word;
+    endfunction
+  endclass
+
+  // -------------------------------------------------------------------------
+  // Datapath and register model, stepped once per core_clk cycle
+  // -------------------------------------------------------------------------
+
+  class zsu_model;
+
+    // build parameter, read from PARAMS
+    int tail_stages = 2;
+
+    // mode: exact resources, or unbounded resources with clusters tracked
+    bit relaxed;
+
+    // registers
+    bit        run_enable;
+    int        pre_register;
+    int        post_register;
+    int        shift_register;
+    int        zero_register[3];
+    int        pole_register[3];
+    int        pedestal[CHANNELS];
+    int        threshold[CHANNELS];
+    bit        mask[CHANNELS];
+    int        dropped_count;
+    int        truncated_count;
+    int        framing_count;
+    int        badop_count;
+
+    // active settings
+    int        pre;
+    int        post;
+    int        shift;
+    int        zero[3];
+    int        pole[3];
+
+    // alignment and slot counters
+    bit        aligned;
+    int        next_group;
+    int        next_bin;
+    int        holdoff;
+    bit        previous_enabled;
+    int        run_bins;
+
+    // input stage state
+    int        stage_input[3][CHANNELS];
+    int        stage_output[3][CHANNELS];
+
+    // ring buffer
+    bit        ring_valid[RING_BINS][CHANNELS];
+    int        ring_sample[RING_BINS][CHANNELS];
+    bit        ring_measured[RING_BINS][CHANNELS];
+    longint    ring_cycle[RING_BINS][CHANNELS];
+
+    // keep decision and tracker
+    int        age[CHANNELS];
+    bit        age_uncertain[CHANNELS];
+    bit        bin_hit[CHANNELS];
+    bit        next_keep[CHANNELS];
+    bit        next_keep_uncertain[CHANNELS];
+    int        baseline[CHANNELS];
+    bit        previous_keep[CHANNELS];
+    int        cluster[CHANNELS];
+
+    // assembler
+    bit        open[CHANNELS];
+    bit        blocked[CHANNELS];
+    zsu_burst  current[CHANNELS];
+    int        words_allocated[CHANNELS];
+    longint    pending_first[CHANNELS][$];
+    longint    pending_last[CHANNELS][$];
+    longint    arbiter_first;
+    longint    arbiter_last;
+    int        bursts_opened;
+
+    // results
+    zsu_burst  bursts[$];
+    zsu_burst  channel_bursts[CHANNELS][$];
+    longint    kept_samples;
+    longint    kept_measured;
+    longint    input_measured;
+    int        ambiguous;
+    string     ambiguity;
+
+    // output progress, fed by the scoreboard
+    int        headers_delivered;
+    int        words_delivered[CHANNELS];
+
+    function new();
+      reset();
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Reset and registers
+    // -----------------------------------------------------------------------
+
+    function void reset();
+      run_enable     = 0;
+      pre_register   = 0;
+      post_register  = 0;
+      shift_register = 4;
+      for (int k = 0; k < 3; k++) begin
+        zero_register[k] = 0;
+        pole_register[k] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        pedestal[c]  = 0;
+        threshold[c] = 10'h3FF;
+        mask[c]      = 0;
+      end
+      dropped_count   = 0;
+      truncated_count = 0;
+      framing_count   = 0;
+      badop_count     = 0;
+      follow_settings();
+
+      aligned          = 0;
+      next_group       = 0;
+      next_bin         = 0;
+      holdoff          = 0;
+      previous_enabled = 0;
+      run_bins         = 0;
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          stage_input[k][c]  = 0;
+          stage_output[k][c] = 0;
+        end
+        for (int b = 0; b < RING_BINS; b++) begin
+          ring_valid[b][c]    = 0;
+          ring_sample[b][c]   = 0;
+          ring_measured[b][c] = 0;
+          ring_cycle[b][c]    = 0;
+        end
+        age[c]           = 63;
+        age_uncertain[c] = 0;
+        bin_hit[c]       = 0;
+        next_keep[c]     = 0;
+        next_keep_uncertain[c] = 0;
+        baseline[c]      = 0;
+        previous_keep[c] = 0;
+        open[c]          = 0;
+        blocked[c]       = 0;
+        current[c]       = null;
+        words_allocated[c] = 0;
+        words_delivered[c] = 0;
+        pending_first[c].delete();
+        pending_last[c].delete();
+        channel_bursts[c].delete();
+      end
+      arbiter_first     = 0;
+      arbiter_last      = 0;
+      bursts_opened     = 0;
+      headers_delivered = 0;
+      bursts.delete();
+    endfunction
+
+    function void follow_settings();
+      pre   = pre_register;
+      post  = post_register;
+      shift = shift_register;
+      for (int k = 0; k < 3; k++) begin
+        zero[k] = zero_register[k];
+        pole[k] = pole_register[k];
+      end
+    endfunction
+
+    function bit [15:0] field_mask(int address);
+      if (address == ADDR_CTRL)   return 16'h0001;
+      if (address == ADDR_PRE)    return 16'h001F;
+      if (address == ADDR_POST)   return 16'h001F;
+      if (address == ADDR_SHIFT)  return 16'h000F;
+      if (address >= ADDR_ZERO0 && address < ADDR_ZERO0 + 2 * tail_stages)
+        return 16'h03FF;
+      if (address >= ADDR_DROPPED && address <= ADDR_BADOP)
+        return 16'hFFFF;
+      if (address >= ADDR_PED && address < ADDR_PED + CHANNELS)   return 16'h03FF;
+      if (address >= ADDR_THR && address < ADDR_THR + CHANNELS)   return 16'h03FF;
+      if (address >= ADDR_MASK && address < ADDR_MASK + CHANNELS) return 16'h0001;
+      return 16'h0000;
+    endfunction
+
+    function int saturate_count(int count);
+      return (count > 16'hFFFF) ? 16'hFFFF : count;
+    endfunction
+
+    function bit [15:0] read_register(int address);
+      case (address)
+        ADDR_CTRL:      return 16'(run_enable);
+        ADDR_PRE:       return 16'(pre_register);
+        ADDR_POST:      return 16'(post_register);
+        ADDR_SHIFT:     return 16'(shift_register);
+        ADDR_STATUS:    return {14'd0, run_enable, aligned};
+        ADDR_PARAMS:    return 16'(tail_stages);
+        ADDR_DROPPED:   return 16'(saturate_count(dropped_count));
+        ADDR_TRUNCATED: return 16'(saturate_count(truncated_count));
+        ADDR_FRAMING:   return 16'(saturate_count(framing_count));
+        ADDR_BADOP:     return 16'(saturate_count(badop_count));
+        default: ;
+      endcase
+      if (address >= ADDR_ZERO0 && address < ADDR_ZERO0 + 2 * tail_stages) begin
+        int stage;
+        stage = (address - ADDR_ZERO0) / 2;
+        return 16'((address[0]) ? pole_register[stage] : zero_register[stage]);
+      end
+      if (address >= ADDR_PED && address < ADDR_PED + CHANNELS)
+        return 16'(pedestal[address - ADDR_PED]);
+      if (address >= ADDR_THR && address < ADDR_THR + CHANNELS)
+        return 16'(threshold[address - ADDR_THR]);
+      if (address >= ADDR_MASK && address < ADDR_MASK + CHANNELS)
+        return 16'(mask[address - ADDR_MASK]);
+      return 16'h0000;
+    endfunction
+
+    function void write_register(int address, bit [15:0] data);
+      bit [15:0] value;
+      value = data & field_mask(address);
+      case (address)
+        ADDR_CTRL: begin
+          if (value[0] && !run_enable)
+            follow_settings();
+          run_enable = value[0];
+          if (!run_enable)
+            clear_filters();
+        end
+        ADDR_PRE:       pre_register    = value;
+        ADDR_POST:      post_register   = value;
+        ADDR_SHIFT:     shift_register  = value;
+        ADDR_DROPPED:   dropped_count   = 0;
+        ADDR_TRUNCATED: truncated_count = 0;
+        ADDR_FRAMING:   framing_count   = 0;
+        ADDR_BADOP:     badop_count     = 0;
+        default: ;
+      endcase
+      if (address >= ADDR_ZERO0 && address < ADDR_ZERO0 + 2 * tail_stages) begin
+        if (address[0])
+          pole_register[(address - ADDR_ZERO0) / 2] = value;
+        else
+          zero_register[(address - ADDR_ZERO0) / 2] = value;
+      end
+      if (address >= ADDR_PED && address < ADDR_PED + CHANNELS)
+        pedestal[address - ADDR_PED] = value;
+      if (address >= ADDR_THR && address < ADDR_THR + CHANNELS)
+        threshold[address - ADDR_THR] = value;
+      if (address >= ADDR_MASK && address < ADDR_MASK + CHANNELS)
+        mask[address - ADDR_MASK] = value[0];
+      if (!run_enable)
+        follow_settings();
+    endfunction
+
+    function void bad_opcode();
+      badop_count++;
+    endfunction
+
+    function void clear_filters();
+      for (int k = 0; k < 3; k++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          stage_input[k][c]  = 0;
+          stage_output[k][c] = 0;
+        end
+    endfunction
+
+    function int ring_delay();
+      return pre + 2;
+    endfunction
+
+    function bit idle();
+      for (int c = 0; c < CHANNELS; c++)
+        if (open[c])
+          return 0;
+      return 1;
+    endfunction
+
+    function void flag(string text);
+      ambiguous++;
+      if (ambiguous == 1)
+        ambiguity = text;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Arithmetic
+    // -----------------------------------------------------------------------
+
+    function int saturate15(int value);
+      if (value > 16383)  return 16383;
+      if (value < -16384) return -16384;
+      return value;
+    endfunction
+
+    function int filter(int channel, int sample, bit valid);
+      int value;
+      value = sample - pedestal[channel];
+      for (int k = 0; k < tail_stages; k++) begin
+        int accumulator;
+        int result;
+        accumulator = pole[k] * stage_output[k][channel] - zero[k] * stage_input[k][channel] + 512;
+        result      = saturate15(value + (accumulator >>> 10));
+        if (valid) begin
+          stage_input[k][channel]  = value;
+          stage_output[k][channel] = result;
+        end
+        value = result;
+      end
+      return value;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Descriptor and region resources
+    // -----------------------------------------------------------------------
+
+    // The arbiter writes a descriptor one to eight cycles after its close, so pending counts
+    // are kept for both ends of that range. Region and queue space are judged from what the
+    // output has delivered, which lags the packer's reads. A decision that either bound leaves
+    // open is flagged, because the run then depends on timing the specification does not fix.
+
+    function int pending_count(int channel, longint cycle, bit late);
+      int count;
+      count = 0;
+      for (int i = 0; i < pending_first[channel].size(); i++)
+        if (late ? (pending_last[channel][i] >= cycle) : (pending_first[channel][i] > cycle))
+          count++;
+      return count;
+    endfunction
+
+    function void retire_pending(int channel, longint cycle);
+      while (pending_first[channel].size() > 0 && pending_last[channel][0] < cycle) begin
+        void'(pending_first[channel].pop_front());
+        void'(pending_last[channel].pop_front());
+      end
+    endfunction
+
+    function bit can_open(int channel, longint cycle);
+      int  early;
+      int  late;
+      retire_pending(channel, cycle);
+      early = pending_count(channel, cycle, 0);
+      late  = pending_count(channel, cycle, 1);
+      if ((early < 2) != (late < 2))
+        flag($sformatf("channel %0d opens with a pending count of %0d or %0d", channel, early, late));
+      if (late >= 2)
+        return 0;
+      return region_free(channel) && descriptor_free();
+    endfunction
+
+    function bit region_free(int channel);
+      if (relaxed)
+        return 1;
+      if (words_allocated[channel] - words_delivered[channel] < REGION_WORDS)
+        return 1;
+      flag($sformatf("region of channel %0d may be full", channel));
+      return 1;
+    endfunction
+
+    function bit descriptor_free();
+      if (relaxed)
+        return 1;
+      if (bursts_opened - headers_delivered < DESC_ENTRIES)
+        return 1;
+      flag("descriptor queue may be full");
+      return 1;
+    endfunction
+
+    function void close_burst(int channel, bit truncated, longint cycle);
+      zsu_burst burst;
+      burst             = current[channel];
+      burst.truncated   = truncated;
+      burst.close_cycle = cycle;
+      open[channel]     = 0;
+      current[channel]  = null;
+      if (truncated)
+        truncated_count++;
+      bursts.push_back(burst);
+      channel_bursts[channel].push_back(burst);
+
+      arbiter_first = (cycle + ARBITER_FIRST > arbiter_first + 1) ? cycle + ARBITER_FIRST : arbiter_first + 1;
+      arbiter_last  = (cycle + ARBITER_LAST  > arbiter_last  + 1) ? cycle + ARBITER_LAST  : arbiter_last  + 1;
+      pending_first[channel].push_back(arbiter_first);
+      pending_last[channel].push_back(arbiter_last);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Burst assembler, one channel slot
+    // -----------------------------------------------------------------------
+
+    function void assemble(int channel, bit keep_effective, bit keep_next, int out, int sample,
+                           int sample_bin, longint capture_cycle, longint cycle);
+      if (blocked[channel] && !keep_effective)
+        blocked[channel] = 0;
+
+      if (open[channel] && !keep_effective)
+        close_burst(channel, 1, cycle);
+
+      if (keep_effective && !open[channel] && !blocked[channel]) begin
+        if (can_open(channel, cycle)) begin
+          current[channel]            = new();
+          current[channel].channel    = channel;
+          current[channel].start_bin  = sample_bin & BIN_MASK;
+          current[channel].cluster    = cluster[channel];
+          current[channel].ring_delay = ring_delay();
+          open[channel]               = 1;
+          bursts_opened++;
+        end else begin
+          dropped_count++;
+          blocked[channel] = 1;
+        end
+      end
+
+      if (keep_effective && open[channel]) begin
+        if (current[channel].length() % 3 == 0)
+          words_allocated[channel]++;
+        current[channel].samples.push_back(out);
+        current[channel].filtered.push_back(sample);
+        current[channel].last_capture_cycle = capture_cycle;
+        if (current[channel].length() == MAX_BURST || !keep_next)
+          close_burst(channel, 0, cycle);
+      end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // One core_clk cycle at the ADC port
+    // -----------------------------------------------------------------------
+
+    function void step(bit adc_valid, bit adc_first, bit [39:0] adc_data, longint cycle, bit measure);
+      int  group;
+      int  bin;
+      bit  framing;
+      bit  enabled;
+      int  window;
+      int  delay;
+
+      group   = next_group;
+      bin     = next_bin;
+      framing = 0;
+
+      // alignment
+      if (!aligned) begin
+        if (adc_valid && adc_first && holdoff == 0) begin
+          // a bin cut short by re-alignment may or may not advance the ages
+          if (group != 0)
+            for (int p = 0; p < CHANNELS; p++)
+              if (age[p] < 63)
+                age_uncertain[p] = 1;
+          aligned = 1;
+          group   = 0;
+          bin     = 0;
+          for (int p = 0; p < CHANNELS; p++)
+            bin_hit[p] = 0;
+        end
+      end else if (adc_valid && adc_first && group != 0) begin
+        aligned = 0;
+        framing = 1;
+        framing_count++;
+      end
+
+      enabled = aligned && run_enable && !framing;
+      if (enabled) begin
+        if (!previous_enabled)
+          run_bins = 0;
+        else if (group == 0 && run_bins < 63)
+          run_bins++;
+      end
+      previous_enabled = enabled;
+
+      window = pre + post;
+      delay  = ring_delay();
+
+      // lanes in order, so closes in one slot queue lowest channel first
+      for (int lane = 0; lane < 4; lane++) begin
+        int  channel;
+        bit  valid;
+        int  sample;
+        int  level;
+        bit  hit;
+        int  read_slot;
+        bit  read_valid;
+        int  read_sample;
+        bit  fresh;
+        bit  keep_effective;
+        bit  keep_next;
+        bit  keep_doubtful;
+        int  out;
+
+        channel = 4 * group + lane;
+        valid   = enabled && adc_valid;
+
+        // input stage
+        sample = filter(channel, int'(adc_data[10 * lane +: 10]), valid);
+        level  = baseline[channel] >>> 8;
+        hit    = valid && !mask[channel] && (sample - level > threshold[channel]);
+        if (hit)
+          bin_hit[channel] = 1;
+        if (valid)
+          input_measured += measure;
+
+        // ring read, D bins back
+        read_slot   = (bin - delay) & (RING_BINS - 1);
+        read_valid  = ring_valid[read_slot][channel];
+        read_sample = ring_sample[read_slot][channel];
+        fresh       = run_bins >= delay;
+
+        // keep decision
+        keep_effective = next_keep[channel] && read_valid && fresh && enabled;
+        if (next_keep_uncertain[channel] && read_valid && fresh && enabled)
+          flag($sformatf("keep of channel %0d rests on an age counted across re-alignment", channel));
+        keep_next     = 0;
+        keep_doubtful = 0;
+        for (int p = channel - 1; p <= channel + 1; p++)
+          if (p >= 0 && p < CHANNELS) begin
+            if (age_uncertain[p] && (age[p] == window || age[p] == window + 1))
+              keep_doubtful = 1;
+            if (age[p] <= window)
+              keep_next = 1;
+          end
+        next_keep[channel]           = keep_next;
+        next_keep_uncertain[channel] = keep_doubtful;
+        if (keep_doubtful && keep_effective)
+          flag($sformatf("burst end of channel %0d rests on an age counted across re-alignment", channel));
+
+        // tracker
+        out = read_sample - level;
+        if (out < 0)    out = 0;
+        if (out > 1023) out = 1023;
+        if (read_valid && fresh && enabled && !keep_effective)
+          baseline[channel] = baseline[channel] + (((read_sample <<< 8) - baseline[channel]) >>> shift);
+
+        if (keep_effective && !previous_keep[channel])
+          cluster[channel]++;
+        previous_keep[channel] = keep_effective;
+        if (keep_effective) begin
+          kept_samples++;
+          if (ring_measured[read_slot][channel])
+            kept_measured++;
+        end
+
+        assemble(channel, keep_effective, keep_next, out, read_sample, (bin - delay),
+                 ring_cycle[read_slot][channel], cycle);
+
+        // ring write
+        ring_valid[bin & (RING_BINS - 1)][channel]    = valid;
+        ring_sample[bin & (RING_BINS - 1)][channel]   = sample;
+        ring_measured[bin & (RING_BINS - 1)][channel] = measure;
+        ring_cycle[bin & (RING_BINS - 1)][channel]    = cycle;
+      end
+
+      // bin end
+      if (group == 7) begin
+        for (int p = 0; p < CHANNELS; p++) begin
+          if (bin_hit[p]) begin
+            age[p]           = 0;
+            age_uncertain[p] = 0;
+          end else if (age[p] < 63)
+            age[p]++;
+          if (age[p] == 63)
+            age_uncertain[p] = 0;
+          bin_hit[p] = 0;
+        end
+        next_bin = (bin + 1) & BIN_MASK;
+      end else
+        next_bin = bin;
+      next_group = (group + 1) % 8;
+
+      if (holdoff > 0)
+        holdoff--;
+      if (framing)
+        holdoff = 8;
+    endfunction
+
+  endclass
+
+endpackage
