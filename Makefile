@@ -108,3 +108,4 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 # ---------------------------------------------------------------------------
 
 include flow/layout.mk
+include flow/ci.mk

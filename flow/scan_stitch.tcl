@@ -252,6 +252,9 @@ foreach iterm $branches {
   $iterm connect $enable
 }
 
+# new buffers join the supplies
+global_connect
+
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
