@@ -108,4 +108,5 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 # ---------------------------------------------------------------------------
 
 include flow/layout.mk
+include scripts/checks.mk
 include flow/ci.mk

@@ -1,0 +1,100 @@
+# =============================================================================
+# checks.mk : scan shift and reset checks on gate netlists
+# =============================================================================
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHECKS_ROOT)/tools/checks.mk
+
+PDK_ROOT        ?= /opt/pdk
+CHECKS_DIR      ?= $(CHECKS_ROOT)/build/checks
+CHECKS_KIT      ?= $(CHECKS_ROOT)/build/kit
+CHECKS_LAYOUT   ?= $(CHECKS_ROOT)/build/layout
+CHECKS_THREADS  ?= 4
+CHECKS_OPENROAD ?= openroad
+
+CHECKS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+              $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+              $(wildcard $(CHECKS_KIT)/lef/*.lef)
+
+CHECKS_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                $(foreach lef,$(wildcard $(CHECKS_KIT)/lef/*.lef), \
+                  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(basename $(notdir $(lef))).v)
+
+CHECKS_NETLIST_STEP = CHECK_LEFS="$(CHECKS_LEFS)" $(CHECKS_OPENROAD) -no_splash -no_init -exit
+
+.PHONY: scan-check reset-check reset-check-synth reset-check-placed
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+# SCAN_CASE names a Tcl edit from tests/cases that is applied to the
+# database before the netlist is written, such as scan_cut_link.tcl.
+SCAN_DEF    ?= $(CHECKS_LAYOUT)/gubbio_zsu_placed.def
+SCAN_RECORD ?= $(CHECKS_LAYOUT)/logs/sky130hd/gubbio_zsu/base/3_3_place_gp.log
+SCAN_CASE   ?=
+SCAN_DIR     = $(CHECKS_DIR)/scan$(if $(SCAN_CASE),_$(basename $(notdir $(SCAN_CASE))))
+
+# The netlist step fails on a chain that differs from the record, but the
+# simulation still runs, so that a broken chain shows in both.
+scan-check: $(abspath $(SCAN_DEF))
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_RECORD) || { echo "scan check: no stitching record $(SCAN_RECORD)"; exit 1; }
+	@status=0; \
+	CHECK_DEF=$(abspath $(SCAN_DEF)) CHECK_RECORD=$(abspath $(SCAN_RECORD)) CHECK_CASE=$(abspath $(SCAN_CASE)) \
+	CHECK_LENGTHS=$(SCAN_DIR)/lengths.txt CHECK_REPORT=$(SCAN_DIR)/chains.rpt \
+	CHECK_NETLIST=$(SCAN_DIR)/gubbio_zsu.v \
+	  $(CHECKS_NETLIST_STEP) $(CHECKS_ROOT)/scripts/scan_shift/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { status=1; grep -e '^scan ' -e 'Error' $(SCAN_DIR)/netlist.log; }; \
+	test -f $(SCAN_DIR)/chains.rpt && cat $(SCAN_DIR)/chains.rpt; \
+	if [ -f $(SCAN_DIR)/gubbio_zsu.v ] && [ -f $(SCAN_DIR)/lengths.txt ]; then \
+	  ( $(call gate_simulation,$(SCAN_DIR),scan_shift_tb,$(SCAN_DIR)/gubbio_zsu.v \
+	      $(CHECKS_ROOT)/scripts/scan_shift/scan_shift_tb.sv,$(CHECKS_MODELS),+lengths=$(SCAN_DIR)/lengths.txt) ) \
+	    || status=1; \
+	else status=1; fi; \
+	grep -q '^scan shift PASSED' $(SCAN_DIR)/scan_shift_tb.log 2>/dev/null || status=1; \
+	if [ $$status -ne 0 ]; then echo "scan check FAILED, see $(SCAN_DIR)"; fi; \
+	exit $$status
+
+# =============================================================================
+# Reset
+# =============================================================================
+
+# The placed run reads the DEF of the scan check. RESET_CASE names a Tcl
+# edit from tests/cases, such as reset_out_valid.tcl, applied to a copy
+# of each netlist.
+RESET_SYNTH ?= $(CHECKS_ROOT)/build/synth/gubbio_zsu.v
+RESET_DEF   ?= $(SCAN_DEF)
+RESET_CASE  ?=
+RESET_DIR    = $(CHECKS_DIR)/reset_$(1)$(if $(RESET_CASE),_$(basename $(notdir $(RESET_CASE))))
+
+# $(call reset_run,STAGE,SOURCE)
+define reset_run
+	rm -rf $(call RESET_DIR,$(1))
+	mkdir -p $(call RESET_DIR,$(1))
+	@if [ -n "$(RESET_CASE)" ] || [ "$(suffix $(2))" = ".def" ]; then \
+	  CHECK_SOURCE=$(2) CHECK_CASE=$(abspath $(RESET_CASE)) CHECK_NETLIST=$(call RESET_DIR,$(1))/gubbio_zsu.v \
+	    $(CHECKS_NETLIST_STEP) $(CHECKS_ROOT)/scripts/reset_check/reset_netlist.tcl \
+	    > $(call RESET_DIR,$(1))/netlist.log 2>&1 \
+	  || { tail -n 20 $(call RESET_DIR,$(1))/netlist.log; exit 1; }; \
+	  grep -e '^reset ' $(call RESET_DIR,$(1))/netlist.log || true; \
+	else \
+	  ln -s $(2) $(call RESET_DIR,$(1))/gubbio_zsu.v; \
+	fi
+	@status=0; \
+	( $(call gate_simulation,$(call RESET_DIR,$(1)),reset_check_tb,$(call RESET_DIR,$(1))/gubbio_zsu.v \
+	    $(CHECKS_ROOT)/scripts/reset_check/reset_check_tb.sv,$(CHECKS_MODELS)) ) || status=1; \
+	grep -q '^reset check PASSED' $(call RESET_DIR,$(1))/reset_check_tb.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "reset check FAILED on the $(1) netlist, see $(call RESET_DIR,$(1))"; fi; \
+	exit $$status
+endef
+
+reset-check-synth: $(abspath $(RESET_SYNTH))
+	$(call reset_run,synth,$(abspath $(RESET_SYNTH)))
+
+reset-check-placed: $(abspath $(RESET_DEF))
+	$(call reset_run,placed,$(abspath $(RESET_DEF)))
+
+reset-check: reset-check-synth reset-check-placed
