@@ -46,5 +46,7 @@ ci:
 	  "placement=$(MAKE) --no-print-directory layout-place" \
 	  "placement checks=$(MAKE) --no-print-directory ci-place-check" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
+	  "scan shift=$(MAKE) --no-print-directory scan-check" \
+	  "reset state=$(MAKE) --no-print-directory reset-check" \
 	  "equivalence=$(MAKE) --no-print-directory ci-equiv" \
 	  "early sign-off=$(MAKE) --no-print-directory ci-early"
