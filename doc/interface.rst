@@ -72,26 +72,26 @@ writes.
 
 The global registers are listed below.
 
-======= ========== ===== ========= ======================================================
-Address Name       Bits  Reset     Function
-======= ========== ===== ========= ======================================================
-0x000   CTRL       [0]   0         run enable
-0x001   PRE        [4:0] 0         pre-sample window in bins, 0 to 31
-0x002   POST       [4:0] 0         post-sample window in bins, 0 to 31
-0x003   SHIFT      [3:0] 4         baseline tracker shift, 0 to 15
-0x004   STATUS     [1:0] 0         read only: [0] aligned, [1] active run enable
-0x005   PARAMS     [1:0] TAIL      read only: TAIL_STAGES
-0x008   ZERO0      [9:0] 0         tail stage 0 zero coefficient, 1/1024 units
-0x009   POLE0      [9:0] 0         tail stage 0 pole coefficient, 1/1024 units
-0x00A   ZERO1      [9:0] 0         tail stage 1 zero coefficient
-0x00B   POLE1      [9:0] 0         tail stage 1 pole coefficient
-0x00C   ZERO2      [9:0] 0         tail stage 2 zero coefficient
-0x00D   POLE2      [9:0] 0         tail stage 2 pole coefficient
-0x010   DROPPED    [15:0] 0        bursts dropped, saturating; a write clears it
-0x011   TRUNCATED  [15:0] 0        bursts closed truncated, saturating; a write clears it
-0x012   FRAMING    [15:0] 0        framing errors, saturating; a write clears it
-0x013   BADOP      [15:0] 0        bad opcodes, saturating; a write clears it
-======= ========== ===== ========= ======================================================
+======= ========== ====== ========= ======================================================
+Address Name       Bits   Reset     Function
+======= ========== ====== ========= ======================================================
+0x000   CTRL       [0]    0         run enable
+0x001   PRE        [4:0]  0         pre-sample window in bins, 0 to 31
+0x002   POST       [4:0]  0         post-sample window in bins, 0 to 31
+0x003   SHIFT      [3:0]  4         baseline tracker shift, 0 to 15
+0x004   STATUS     [1:0]  0         read only: [0] aligned, [1] active run enable
+0x005   PARAMS     [1:0]  TAIL      read only: TAIL_STAGES
+0x008   ZERO0      [9:0]  0         tail stage 0 zero coefficient, 1/1024 units
+0x009   POLE0      [9:0]  0         tail stage 0 pole coefficient, 1/1024 units
+0x00A   ZERO1      [9:0]  0         tail stage 1 zero coefficient
+0x00B   POLE1      [9:0]  0         tail stage 1 pole coefficient
+0x00C   ZERO2      [9:0]  0         tail stage 2 zero coefficient
+0x00D   POLE2      [9:0]  0         tail stage 2 pole coefficient
+0x010   DROPPED    [15:0] 0         bursts dropped, saturating; a write clears it
+0x011   TRUNCATED  [15:0] 0         bursts closed truncated, saturating; a write clears it
+0x012   FRAMING    [15:0] 0         framing errors, saturating; a write clears it
+0x013   BADOP      [15:0] 0         bad opcodes, saturating; a write clears it
+======= ========== ====== ========= ======================================================
 
 Coefficient registers of stages beyond TAIL_STAGES read as zero and ignore
 writes. PRE, POST, SHIFT and the coefficients act through their active

@@ -96,13 +96,13 @@ only while the link is idle.
 Three modes are timed. The test modes hold their controls by case
 analysis.
 
-====== ========= ======== ======= =========
-Mode   core_clk  cfg_clk  scan_en test_mode
-====== ========= ======== ======= =========
-func   12.5 ns   25 ns    0       0
-capture 40 ns    40 ns    0       1
-shift  40 ns     40 ns    1       1
-====== ========= ======== ======= =========
+======= ========= ======== ======= =========
+Mode    core_clk  cfg_clk  scan_en test_mode
+======= ========= ======== ======= =========
+func    12.5 ns   25 ns    0       0
+capture 40 ns     40 ns    0       1
+shift   40 ns     40 ns    1       1
+======= ========= ======== ======= =========
 
 3 Time Multiplex
 ================
@@ -519,3 +519,395 @@ runs at 25 MHz. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the
 wrapper ``zsu_clock_gate``, with scan_en on SCE. test_mode bypasses every
 reset synchronizer, and scan_en holds every SRAM chip select inactive. The
 scan ports stand in the RTL, with scan_out tied low until stitching.
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The block is a rectangle 1.2 tall to 1 wide. Its size follows from the
+starting utilization of 46%, taken as the standard-cell area of the
+synthesized netlist with every flip-flop at the size of its scan twin,
+without taps or fill, over the core area less the macros. The derivation
+for TAIL_STAGES = 2 is listed below.
+
+================================================ ======================
+Quantity                                         Value
+================================================ ======================
+Standard cells with scan                         562,611 um²
+Six 512 x 32 macros of 683.10 x 416.54 um        1,707,231 um²
+One 256 x 32 macro of 479.78 x 397.50 um         190,713 um²
+Core area, 562,611 / 0.46 + 1,897,943            3,121,010 um²
+Core width, (area / 1.2)^0.5 on the 0.46 um site 1,612.76 um
+Core height, 1.2 x width on the 2.72 um row      1,936.64 um
+Starting utilization                             45.9%
+Die, with 10 um on every side                    1,632.76 x 1,956.64 um
+================================================ ======================
+
+The macro columns alone need a core of 1,556.2 by 1,847.1 um. The width
+is two side channels of 30 um, two 683.10 um macros and a center channel
+of at least 130 um. The height is the east column, three 416.54 um macros
+and u_desc with five pin gaps of at least 40 um. The utilization outline
+is larger on both axes, so it sets the size, and the extra width of
+56.6 um goes almost whole to the center channel.
+
+The core's lower left corner is snapped to the row grid at (10.12, 10.88),
+so the core as built measures 1,612.30 by 1,933.92 um, with 1,220,116 um²
+outside the macros. The floorplan check measures a starting utilization of
+47.0% on it, because it counts the netlist's cells at the sizes that
+repair gave them.
+
+14.2 Macro columns
+------------------
+
+The macros stand in two columns against the west and east core edges.
+The west column is mirrored (MY), so that the side pins of port 0 face the
+center channel, and the east column is in R0. Every macro top edge sits
+0.8 um above a multiple of 6.9 um. The placement is listed below, with the
+lower left corner measured from the die origin.
+
+======== ====== =========== ================== =============
+Instance Column Orientation Lower left (um)    Top edge (um)
+======== ====== =========== ================== =============
+u_ring0  west   MY          40.48, 529.56      946.10
+u_bank0  west   MY          40.48, 998.76      1,415.30
+u_bank1  west   MY          40.48, 1,474.86    1,891.40
+u_ring1  east   R0          908.96, 81.06      497.60
+u_bank2  east   R0          908.96, 550.26     966.80
+u_bank3  east   R0          908.96, 1,019.46   1,436.00
+u_desc   east   R0          1,112.28, 1,493.90 1,891.40
+======== ====== =========== ================== =============
+
+Both columns share one pin gap of 55 um, so that the bands of the center
+channel line up. The snap of each top edge to the 6.9 um grid gives gaps
+of 52.7 to 59.6 um, and a top strip of 53.4 um above both columns. Below
+u_ring1 the east column leaves a strip of 70.2 um, and below u_ring0 the
+west column leaves 518.7 um for the input stage. The channels are listed
+below.
+
+========= =========================== ==========================================
+Channel   Width                       Contents
+========= =========================== ==========================================
+center    185.38 um, 175.4 um of rows read capture, keep, assembler, bank and
+                                      descriptor writes, read data
+west side 30.36 um                    raw_in_data[31:0] and its two stages
+east side 30.36 um                    raw_in_data[63:32], raw_in_valid and their
+                                      stages
+========= =========================== ==========================================
+
+Each macro has a 5 um halo without rows. The side channels are soft
+placement blockages except for pockets that reach 15 um beyond each macro
+pin facing them, where the address and mask drivers stand. Logic is also
+kept out of 45 um at the mouths of the gaps between u_bank0 and u_bank1
+and between u_ring1 and u_bank2, where the macros' data pins turn into the
+center channel.
+
+14.3 Pins
+---------
+
+Pins are placed in ordered groups by edge, on met2 at the north and south
+edges and on met3 at the west edge. The supplies VDD and VSS are block pins
+on the met5 straps (Section 15). The groups are listed below, with each
+span measured along its edge from the die's lower left corner.
+
+===================================== ===== ===== ==================
+Ports                                 Count Edge  Span (um)
+===================================== ===== ===== ==================
+raw_in_data[31:0]                     32    south 0 to 80.5
+adc_data[39:0], adc_valid, adc_first  42    south 100.5 to 703.6
+core_clk, core_rst_n                  2     south 796.3 to 836.3
+raw_in_data[63:32], raw_in_valid      33    south 1,552.1 to 1,632.8
+raw_out_data[31:0]                    32    north 0 to 80.5
+out_data[31:0], out_valid, out_ready  34    north 756.3 to 1,532.1
+raw_out_data[63:32], raw_out_valid    33    north 1,552.1 to 1,632.8
+test_mode, scan_en, scan_in, scan_out 34    west  30.9 to 509.6
+cfg_clk, cfg_rst_n, config_*          20    west  1,395.3 to 1,494.9
+===================================== ===== ===== ==================
+
+The ADC group lies under the input stage, the clock and core reset at the
+foot of the center channel, the output stream beside the packer and the
+configuration pins at the gap between u_bank0 and u_bank1. The raw bus is
+split 32 and 33 bits across the two side channels.
+
+14.4 Regions
+------------
+
+Logic is assigned to four regions so that none is planned above 65%
+density before taps, clock tree and repair. The regions guide placement
+and do not bind it. In the table below the planned density is the
+assigned units' cell area with scan over the rows in the region, with each
+combinational cell given to the unit that it connects to, so it is an
+estimate. The placed density counts every cell whose origin lies in the
+region after detailed placement, as the floorplan check measures it.
+
+=========== ========================= ========== =========== ======= ======
+Region      Units                     Rows (um²) Cells (um²) Planned Placed
+=========== ========================= ========== =========== ======= ======
+input_stage input                     412,495    204,400     49.5%   55.2%
+channel     ring, keep, assembler     322,628    277,600     86.1%   54.6%
+packer      packer, parser, registers 171,170    68,500      40.0%   55.1%
+config_gaps receiver, CDC FIFO        33,327     7,500       22.4%   48.8%
+=========== ========================= ========== =========== ======= ======
+
+The input_stage region runs from the core's west edge to the middle of the
+center channel, under u_ring0. The channel region is the center channel
+from the foot of u_ring1 to the top of the west column. The packer region
+lies west of u_desc, from its lower edge to the core top, and the
+config_gaps region is the gap between u_bank0 and u_bank1. The raw bus
+stages (4,600 um²) stand in the side channels and belong to no region.
+
+The units assigned to the channel need 86% of its rows, above the 65%
+rule. Because the regions do not bind placement, the first placement
+spread them out. Of the assembler's flip-flops 37% lie in the channel, 36%
+in the macro gaps and 26% in the packer region, and 65% of the packer's
+flip-flops lie in the channel. The placed densities therefore stay near
+the placement density everywhere and do not show the assignment.
+
+14.5 Track budget
+-----------------
+
+The center channel has 175.4 um of rows, which give 381 vertical tracks on
+met2 at 0.46 um and 169 on met4 at 0.92 um, after three met4 tracks for
+each of its seven power straps. Of these 550 tracks the router keeps 21.9%
+of met2 and 26.1% of met4 in reserve, which leaves about 420.
+
+The through traffic at mid height was planned at about 245 wires: raw bus
+65, bank writes 47, descriptor writes 42, read data 32, addresses 12, side
+pins 16 and read responses 29. With the raw bus in the side channels it
+falls to about 180. The channel is divided into bands by the macros beside
+it. The table below gives, for each band, the vertical nets that the first
+global route carries across a horizontal cut of the channel, through
+traffic and the channel's own logic together, at the median and at the
+worst cut of the band.
+
+==================== ============== ========== ========= ======
+Band                 Height (um)    Median cut Worst cut Tracks
+==================== ============== ========== ========= ======
+foot, beside u_ring1 81 to 530      156        217       550
+u_ring0 and u_bank2  530 to 999     263        305       550
+u_bank0 and u_bank3  999 to 1,475   266        364       550
+u_bank1 and u_desc   1,475 to 1,891 209        261       550
+==================== ============== ========== ========= ======
+
+The worst cut uses 66% of the tracks. Of the global route's 187 overflow
+tracks only 8 are on the vertical layers, and 162 lie in the gaps between
+macros, 138 of them in the east column, on met1 and met3.
+
+14.6 Review findings
+--------------------
+
+Two findings of the design review bear on the floorplan. Their state at
+the first placement is listed below.
+
+==== ================================= ==============================================
+ID   Floorplan                         First placement
+==== ================================= ==============================================
+DR-8 Four regions, each planned at 65% Placed densities of 48.8 to 55.2%. By
+     or less.                          assignment the channel region is at 86%, and
+                                       placement spreads the assembler over the
+                                       channel, the gaps and the packer region.
+DR-9 A track budget per band, and the  Worst band at 364 of 550 vertical tracks.
+     raw bus split 32 and 33 bits into Overflow of 187 tracks, mostly horizontal,
+     the side channels.                tightest at the mouth of the gap under u_desc.
+==== ================================= ==============================================
+
+15 Power Grid
+=============
+
+15.1 Straps
+-----------
+
+The block has one supply pair, VDD and VSS, which also feeds the SRAMs'
+vccd1 and vssd1. The grid is listed below.
+
+===== ========== ======= ========== ============ ============================
+Layer Direction  Width   Pitch      Offset       Use
+===== ========== ======= ========== ============ ============================
+met1  horizontal 0.48 um one row    on the rails standard-cell rails
+met4  vertical   1.6 um  27.14 um   13.57 um     straps over the cell rows
+met5  horizontal 3.2 um  P = 180 um P / 2        straps over the whole block,
+                                                 supply pins
+===== ========== ======= ========== ============ ============================
+
+Vias join met1 to met4 and met4 to met5. The met5 pitch P is the chip
+grid's pitch and is set once, as CHIP_GRID_PITCH in the layout settings.
+Each net repeats every P, and VDD lies P / 2 above VSS. With the core
+bottom at 10.88 um the VSS straps stand at y = 100.88 + 180 k um and the
+VDD straps at y = 190.88 + 180 k um, 11 and 10 of them across the full
+core width. Signals stay on li1 to met4, so met5 carries the supplies
+alone.
+
+15.2 SRAM connection
+--------------------
+
+Each SRAM has its own vccd1 and vssd1 ring on met4. The met5 straps run
+over every macro and connect to that ring through met4 to met5 vias.
+
+15.3 Static drop
+----------------
+
+The static drop limit is 2% of the supply on each rail, VDD and VSS, for
+this one level. Sign-off computes power at the typical corner (1.80 V),
+so the limit is 36 mV per rail. Each SRAM is taken at 5 mW, 35 mW for the
+seven or 19.4 mA at 1.80 V. The drop is counted from the met5 straps, and
+the chip's own drop to those straps comes on top of it.
+
+16 Timing Budgets
+=================
+
+16.1 Margins
+------------
+
+Every path is timed with 0.4 ns of setup and 50 ps of hold uncertainty.
+Cell and net delays are derated by 5% (0.95 early, 1.05 late). The SRAM
+views are characterized at the typical corner only, so the macros get
+twice that, 0.90 and 1.10 on their delays and 1.10 on their setup checks,
+and figures that rest on these views are estimates.
+
+The SRAM read data is valid after the falling edge of core_clk. The
+clock-to-output delay of the 512 x 32 view is 0.383 to 0.529 ns over its
+load range, so data leaves the macro at 6.25 + 1.10 x 0.529 = 6.83 ns at
+the latest. The capture register (sky130_fd_sc_hd__sdfxtp_1) needs 0.45 ns
+of setup at the slow corner.
+
+16.2 Budgets
+------------
+
+The budgets that shape the floorplan are listed below, with the slack of
+the first placement at the slow corner with ideal clocks.
+
+================================ ============================== ============ ====================================
+Path                             Available (ns)                 At placement Plan
+================================ ============================== ============ ====================================
+ADC pins to first register       12.5 - 5.0 - 0.4 = 7.1         +5.88 ns     capture registers at the south pins
+raw pins to stage 1              12.5 - 6.25 - 0.4 = 5.85       +2.57 ns     stage 1 in the side channels
+raw stage 1 to stage 2           12.5 - 0.4 = 12.1              +6.93 ns     about 1.8 mm along the side channels
+raw stage 2 to pins              12.5 - 6.25 - 0.4 = 5.85       +3.55 ns     stage 2 in the side channels
+SRAM read to capture             12.5 - 0.4 - 0.45 - 6.83 = 4.8 +2.59 ns     capture registers at the pins, one
+                                                                (estimate)   load on each dout
+SRAM address and mask slew       0.040 at ss (kit limit)        0.072 ns     buf_16 within 30 um of each pin
+registers to out_data, out_valid 12.5 - 5.6 - 0.4 = 6.5         +4.96 ns     output registers at the north edge
+out_ready to output registers    12.5 - 5.6 - 0.4 = 6.5         +1.90 ns     out_ready only enables
+configuration in and out         25 - 10 - 0.4 = 14.6           +12.40 ns    receiver at the west pins
+tail multiply                    two stages of 12.1             +0.75 ns     the recursion has eight cycles
+================================ ============================== ============ ====================================
+
+The tail multiply is the worst data path of the block, from zero_local[3]
+to lane[3].zero_low_2[17] of the first stage. The worst endpoint overall,
++0.69 ns, is a scan enable pin reached from scan_en, which the layout
+constraints time against a quarter of the cfg_clk period. Placed timing at
+the slow corner therefore meets the target of coming within 5% of the
+period before routing.
+
+16.3 SRAM address slew
+----------------------
+
+The kit limits the slew at addr0, addr1 and wmask0 to 40 ps, which no
+sky130hd cell meets at the slow corner. Each of the 124 connected address
+and mask pins gets its own sky130_fd_sc_hd__buf_16 within 30 um. The worst
+slew at placement is 72 ps, so every one of the 124 pins stays above the
+kit's limit. The layout holds these pins to the 0.5 ns limit that the
+views give the other SRAM inputs, and sign-off lists them under
+[[timing.macro_pin]] with that reason (DR-10).
+
+17 Sizes
+========
+
+The cell count is set by TAIL_STAGES. The synthesized netlist at each
+accepted value is listed below.
+
+========================= ======= ======== ========
+Figure                    1 stage 2 stages 3 stages
+========================= ======= ======== ========
+standard cells            31,477  38,963   45,635
+flip-flops                11,284  13,432   15,580
+clock gates               24      32       40
+cell area (um²)           394,770 477,928  561,946
+cell area with scan (um²) 466,012 562,611  660,068
+========================= ======= ======== ========
+
+Each stage adds about 7,000 cells and 2,148 flip-flops. TAIL_STAGES = 2 is
+nearest the 37,000-cell estimate, 1,963 cells above it, and is the RTL
+default. After placement the block holds 54,033 standard cells and 15,085
+taps, against the limit of 74,000 cells. The cells that placement added
+include 14,865 repair buffers, the 298 buffers of the scan enable tree,
+the 124 SRAM address drivers and 130 port buffers.
+
+18 Verification
+===============
+
+18.1 Testbench
+--------------
+
+The self-checking testbench compares the output stream word by word with
+the reference model, and in every run checks the raw bus against its input
+of exactly two cycles before. Each run is selected by the plusarg ``test``.
+The runs are listed below.
+
+============ =============================================================
+Run          Checks
+============ =============================================================
+workload     Staggered clusters of 63 to 96 samples and 23 channels that
+             reach 96 samples in one bin. occupancy_pct is at least 70 and
+             lost_samples is 0.
+backpressure out_ready high in 70% of cycles at random, with random
+             clusters.
+config       Reset values, every register written and read back, bad
+             opcodes, reads and writes while bursts stream, deferred
+             settings at the rise of run enable.
+core_reset   Long and one-cycle pulses in mid-traffic and mid-packet,
+             release at every group phase, no replayed write.
+cfg_reset    Long and one-cycle pulses in mid-packet, config_ready low
+             during either reset, no replayed write.
+overflow     Full bank regions and an exhausted descriptor queue, with the
+             dropped and truncated counters.
+windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
+             while a halo is open.
+framing      Misplaced adc_first with bursts open, the framing counter and
+             realignment.
+latency      Isolated pulses on edge and inner pads at three window
+             settings, header latency within the descriptor write window.
+filter       Random tail coefficients, pedestals and thresholds, masked
+             channels driven into saturation.
+random       Random settings, gaps in adc_valid, configuration traffic and
+             back-pressure.
+============ =============================================================
+
+The workload run prints ``FIGURE occupancy_pct`` and ``FIGURE
+lost_samples``, and the latency run prints ``FIGURE
+header_latency_cycles``. The runs together take at most 40 seconds.
+
+18.2 Sign-off
+-------------
+
+Sign-off checks the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in the three modes at
+the slow and fast corners with extracted parasitics, the port budgets,
+electrical limits, the power grid and static drop, DRC and LVS. The
+landing checks run the lock, design and testbench checks with mutants,
+synthesis, placement, the floorplan check, the equivalence of the placed
+netlist with the RTL, and the early sign-off on the placed DEF.
+
+18.3 Own checks
+---------------
+
+The targets that sign-off does not measure are checked by the project's
+own scripts, listed below.
+
+===================== ===========================================================
+Check                 Measures
+===================== ===========================================================
+floorplan check       Routing layers, utilization and aspect as set and as built,
+                      macro columns and orientation, halos and side channels,
+                      address drivers within 30 um, region densities, pin edges,
+                      supply pins on met5, scan chains.
+scan shift simulation A pattern shifted through every chain.
+four-state reset run  No control output unknown after reset.
+after the clock tree  Port-register skew and insertion delay.
+after routing         RC correlation and stage margins.
+===================== ===========================================================
+
+Every check fails when it cannot read or measure its input, and each is
+seen to fail once on a bad input.
+

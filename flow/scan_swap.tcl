@@ -34,3 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan_swap: $swapped flip-flops swapped"
+
+# Exceptions on the old instances went with them, so the constraints are
+# read again for the new ones.
+read_sdc $::env(SDC_FILE)

@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. integration.rst : notes for placing gubbio_zsu in the chip
+.. ===========================================================================
+
+==============================
+Gubbio-ZSU Integration Notes
+==============================
+
+1 Block
+=======
+
+Gubbio-ZSU is delivered as one hard block, ``gubbio_zsu``, on sky130hd. It
+measures 1,632.76 by 1,956.64 um and holds about 54,000 placed standard
+cells and seven SRAM macros. Signals use li1 to met4 inside the outline
+and met5 carries the supplies, so no chip signal is routed across the
+block. The function, the ports and the registers are given in the
+Gubbio-ZSU Design Specification and the Gubbio-ZSU Interface
+Specification. The block is not signed off.
+
+2 Pins
+======
+
+Every signal pin lies on the edge that faces the unit it talks to. The
+edges are listed below. The span of each group along its edge is given in
+Section 14.3 of the Design Specification.
+
+===== ===== ============================================= ======================
+Edge  Layer Ports                                         Faces
+===== ===== ============================================= ======================
+south met2  adc_data, adc_valid, adc_first, raw_in_data,  ADC array, link
+            raw_in_valid, core_clk, core_rst_n            block's raw bus
+north met2  out_data, out_valid, out_ready, raw_out_data, link block
+            raw_out_valid
+west  met3  config_data, config_valid, config_ready,      downlink decoder, test
+            cfg_clk, cfg_rst_n, scan_in, scan_out,        controller
+            scan_en, test_mode
+top   met5  VDD, VSS                                      chip power grid
+===== ===== ============================================= ======================
+
+The raw bus is split at both edges. Bits 31 to 0 sit at the west end of
+the south and north edges, and bits 63 to 32 with the valid bit at the
+east end, so the link block's raw bus enters and leaves in two halves
+80 um wide.
+
+3 Clocks
+========
+
+The clocks are listed below.
+
+======== ===== ================ ===== ================
+Clock    Pin   Functional       Test  Source
+======== ===== ================ ===== ================
+core_clk south 12.5 ns (80 MHz) 40 ns chip clock
+cfg_clk  west  25 ns (40 MHz)   40 ns downlink decoder
+======== ===== ================ ===== ================
+
+The two clocks are asynchronous in functional operation, and the block
+needs no phase relation between them. Its only crossing is the
+configuration FIFO inside the block. In both test modes the tester drives
+both clocks at 25 MHz in phase. The clock trees are built inside the
+block, and the port budgets of Section 5 count from the mean clock arrival
+at the port registers, so the chip must add the block's insertion delay,
+which the timing model will carry.
+
+4 Resets
+========
+
+core_rst_n and cfg_rst_n are active low and asserted asynchronously. Each
+is released through a reset synchronizer on its own clock inside the
+block, so the chip may assert and release them at any time, but must
+drive them free of glitches. In the test modes the synchronizers are bypassed and the tester
+drives both resets directly, with the 10 ns budget of Section 5.
+
+A core reset alone clears the datapath and the registers, holds out_valid
+and raw_out_valid low and ignores adc_valid and raw_in_valid. It also
+resets the configuration link, so config_ready is low. A configuration
+reset alone resets the link and leaves the datapath and the register
+values as they were. After either reset config_ready rises within eight
+cfg_clk cycles, and the Interface Specification, Section 5, gives each
+port's behaviour at reset.
+
+The downlink decoder must follow two rules:
+
+* it resets its own packet state with cfg_rst_n, so that the first word
+  that it offers after the reset is the first word of a packet
+* it asserts cfg_rst_n only while the link is idle, between packets,
+  because a reset that meets a register write can leave that register
+  partly written
+
+5 Ports
+=======
+
+The port budgets below are the time outside the block, as input or
+output delay against the named clock. Every input is taken as driven by
+sky130_fd_sc_hd__buf_4 and every output as loaded with 20 fF.
+
+======================================= ======== ============= =============
+Ports                                   Clock    Input delay   Output delay
+======================================= ======== ============= =============
+adc_data, adc_valid, adc_first          core_clk 5.0 ns
+raw_in_data, raw_in_valid               core_clk 6.25 ns
+out_ready                               core_clk 5.6 ns
+out_data, out_valid                     core_clk               5.6 ns
+raw_out_data, raw_out_valid             core_clk               6.25 ns
+config_data, config_valid, config_ready cfg_clk  10 ns         10 ns
+scan_in, scan_out, functional mode      both     25% of period 25% of period
+every port, capture and shift           both     10 ns of 40   10 ns of 40
+======================================= ======== ============= =============
+
+The raw bus passes through the block in exactly two core_clk cycles.
+raw_out_data and raw_out_valid repeat raw_in_data and raw_in_valid of two
+cycles earlier, and the link block must allow for these two cycles in its
+raw path. raw_out_data is unknown until the first raw
+word has passed, and holds its last word while raw_out_valid is low.
+
+6 Power
+=======
+
+VDD and VSS are block pins on horizontal met5 straps, 3.2 um wide. The
+straps repeat at the chip grid's pitch of 180 um, with VSS at
+y = 100.88 + 180 k um and VDD at y = 190.88 + 180 k um from the block's
+lower edge. The block must be placed with these straps on the lines of the
+chip's met5 grid. The pitch is the one parameter that ties the two grids
+together, and the block's grid is rebuilt if the chip's pitch changes.
+
+The static drop limit of 2% per rail is the block's own, counted from its
+met5 straps to the cells, with the power taken at the typical corner and
+each SRAM at 5 mW (35 mW for the seven). The drop in the chip's grid from
+the pads to those straps adds to it, so the chip's own grid may take only
+what remains of the chip's limit after the block's 2%.
+
+7 Test
+======
+
+Every flip-flop is a scan flip-flop, in sixteen chains stitched in
+placement order. The chains are listed below.
+
+======= ======== =============== =============================
+Chains  Clock    Flip-flops      Ports
+======= ======== =============== =============================
+0 to 14 core_clk 884 or 885 each scan_in[14:0], scan_out[14:0]
+15      cfg_clk  160             scan_in[15], scan_out[15]
+======= ======== =============== =============================
+
+The chain order changes with every placement, so test patterns must be
+generated from the delivered netlist. scan_en high shifts the chains,
+turns every clock gate on through its SCE pin and holds every SRAM chip
+select inactive, so scan does not test the SRAM contents. test_mode high
+bypasses every reset synchronizer. In functional operation both controls
+must be held low. Capture uses test_mode high and scan_en low, shift both
+high, at 25 MHz.
+
+8 Views
+=======
+
+The views handed over and their state are listed below.
+
+======= ========================================= ===================================
+View    Contents                                  State
+======= ========================================= ===================================
+GDS     layout with the SRAMs merged              not built, the block is placed only
+LEF     abstract with pins and blockages          not built
+Liberty timing model at the slow and fast corners not built
+netlist Verilog gate-level netlist                synthesized and placed netlists
+                                                  exist, no final one
+SPEF    extracted parasitics                      not built
+SDC     constraints for func, capture and shift   written for the three modes
+======= ========================================= ===================================

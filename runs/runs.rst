@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. runs.rst : table of the layout and synthesis runs
+.. ===========================================================================
+
+================
+Gubbio-ZSU Runs
+================
+
+Each run that decided something has a record beside this file under the
+name in the first column. Slacks are at the slow corner for setup and the
+worst of both corners for hold, with ideal clocks until the clock tree is
+built. Overflow is the global route's, in tracks. Area is the
+standard-cell area without taps.
+
+======================== ======================== ======== ======== ========= ======== === ==========
+Run                      Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um²)
+======================== ======================== ======== ======== ========= ======== === ==========
+synthesis_count          synthesis                -1.111   -120.36                         477,928
+placement_first          detailed placement       +0.691   0.000    -0.094    187          662,644
+======================== ======================== ======== ======== ========= ======== === ==========
+
+The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,
+with wires estimated by fan-out and before any repair. An empty cell was
+not measured in that run.
