@@ -3,3 +3,11 @@
 # =============================================================================
 
 LAYOUT_ROUTER ?= /usr/local/bin/laypnr
+
+# -----------------------------------------------------------------------------
+# Options of the tool's own
+# -----------------------------------------------------------------------------
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# The bound itself is a layout setting (CTS_SKEW_LIMIT).
+export CTS_SKEW_OPTION = -max_skew
