@@ -29,6 +29,11 @@ set_input_delay {*}$core_edge -min 0.00              $test_controls -add_delay
 set_input_delay {*}$cfg_edge  -max $cfg_scan_budget  $test_controls -add_delay
 set_input_delay {*}$cfg_edge  -min 0.00              $test_controls -add_delay
 
+# Their hold is not repaired. Every sign-off mode holds both controls by
+# case analysis, and here the budget against each clock reaches registers
+# of the other domain, which would ask nanoseconds of delay on every SCE.
+set_false_path -hold -from $test_controls
+
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------

@@ -67,9 +67,49 @@ export SCAN_CHAIN_CFG         = 15
 export MACRO_PIN_DRIVER       = sky130_fd_sc_hd__buf_16
 
 # -----------------------------------------------------------------------------
-# Routing
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# cts.tcl builds the trees, cts_repair.tcl hangs the SRAM clocks on them,
+# reads the constraints again and repairs both corners
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = $(KIT_CLOCK_BUFFERS)
+export HOLD_FIX_CELLS         = $(KIT_HOLD_CELLS)
+
+# Skew bound of each tree, well inside the 500 ps that port registers may
+# stand from the mean arrival
+export CTS_SKEW_LIMIT         = 0.25
+
+export SETUP_SLACK_MARGIN     = 0.15
+export HOLD_SLACK_MARGIN      = 0.10
+
+# -----------------------------------------------------------------------------
+# Global route
 # -----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# global_route.tcl sets the layer capacity, antennas.tcl repairs antennas
+# with a margin and reports timing; the stage's own antenna repair, which
+# takes no margin, is left out
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export ANTENNA_RATIO_MARGIN  = 30
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -160,6 +160,29 @@ foreach {side lower upper} $mouths {
   }
 }
 
+# The placer filled the gaps between stacked macros with logic, and the
+# global route after the clock tree overflowed there by thousands of
+# tracks. The middle of each gap is kept for the wires that run along it,
+# and a band along each macro edge stays open for the read captures and
+# the pin drivers.
+set pin_band 15.0
+foreach {side wrappers} $columns {
+  foreach lower [lrange $wrappers 0 end-1] upper [lrange $wrappers 1 end] {
+    lassign $macro_box($lower) x1 lower_bottom x2 gap_bottom
+    set gap_top [lindex $macro_box($upper) 1]
+    blockage $x1 [expr {$gap_bottom + $pin_band}] $x2 [expr {$gap_top - $pin_band}] 1
+  }
+}
+
+# The strip under the east column is no wider than a gap, and its mouth
+# was the tightest place of the next global route: it is kept the same way.
+foreach {side wrappers} $columns {
+  lassign $macro_box([lindex $wrappers 0]) x1 column_bottom x2
+  if {$column_bottom - $core_bottom < 2 * $pin_gap} {
+    blockage $x1 $core_bottom $x2 [expr {$column_bottom - $pin_band}] 1
+  }
+}
+
 # =============================================================================
 # Pins by edge
 # =============================================================================

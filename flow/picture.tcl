@@ -25,9 +25,9 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 
-# About 1,600 pixels across the die
+# PICTURE_PIXELS across the die
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / 1000.0 / 1600}]
+set resolution [expr {[$die dx] / 1000.0 / $::env(PICTURE_PIXELS)}]
 save_image -resolution $resolution $::env(PICTURE_PNG)
 
 gui::set_display_controls "Layers/*" visible false

@@ -37,4 +37,4 @@ puts "scan_swap: $swapped flip-flops swapped"
 
 # Exceptions on the old instances went with them, so the constraints are
 # read again for the new ones.
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(LAYOUT_SDC)

@@ -17,6 +17,10 @@ Run                      Stage reached            WNS (ns) TNS (ns) Hold (ns) Ov
 ======================== ======================== ======== ======== ========= ======== === ==========
 synthesis_count          synthesis                -1.111   -120.36                         477,928
 placement_first          detailed placement       +0.691   0.000    -0.094    187          662,644
+cts_first                clock tree               +1.033   0.000    +0.100
+global_route_first       global route             +0.208   0.000    +0.101    417
+route_first              routed, sign-off         +0.367   0.000    +0.093    417      0   724,228
+route_eco                ECO round, sign-off      +0.367   0.000    +0.095    417      0
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,

@@ -1,0 +1,101 @@
+# =============================================================================
+# cts_repair.tcl : SRAM clocks, port budgets and repair after the tree
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# SRAM clock pins onto the register tree
+# =============================================================================
+
+# A net counts as a leaf of the free-running tree when buffers alone lie
+# between it and the clock port, so that no clock gate stops the SRAM.
+proc free_running {net port} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq $port} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $::env(CTS_BUF_LIST) [[$inst getMaster] getName]] < 0} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Each SRAM clock pin joins the leaf net of the nearest register on the
+# free-running tree, which is the capture register at its read port, so
+# the SRAM and its capture flops share one latency.
+foreach entry $::sram_clock_pins {
+  lassign $entry clock inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach register [all_registers -clock $clock -clock_pins] {
+    set sink [$block findITerm [get_full_name $register]]
+    if {$sink eq "NULL" || [[[$sink getInst] getMaster] getType] eq "BLOCK"} continue
+    lassign [[$sink getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best ne "" && $distance >= $best_distance} continue
+    if {![free_running [$sink getNet] [[clock_net $clock] getName]]} continue
+    set best [$sink getNet]
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "cts_repair: no free-running leaf of $clock for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  puts [format "cts_repair: %-22s %-5s on %-28s %6.1f um away" $inst_name $pin_name \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# =============================================================================
+# Port budgets from the mean clock arrival
+# =============================================================================
+
+# The constraints are read again with the trees standing, so that each
+# port delay counts from a register at the mean arrival of its clock.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# =============================================================================
+# Setup and hold repair, slow and fast corners
+# =============================================================================
+
+repair_timing_helper -setup
+
+# Hold repair may use only the kit's hold cells: every other buffer and
+# delay cell is barred for the call and freed after it.
+set hold_cells [split [string trim $::env(HOLD_FIX_CELLS)]]
+set barred {}
+foreach cell [get_lib_cells {*/sky130_fd_sc_hd__*buf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}] {
+  if {[get_name $cell] ni $hold_cells} {
+    lappend barred $cell
+  }
+}
+set_dont_use $barred
+repair_timing_helper -hold
+unset_dont_use $barred
+set_dont_use $::env(DONT_USE_CELLS)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+source $flow_dir/clock_report.tcl
+clock_report $::env(REPORTS_DIR)/4_clocks.rpt

@@ -1,0 +1,23 @@
+# =============================================================================
+# global_route.tcl : routing layers and capacity before global routing
+# =============================================================================
+
+# Signals stay on met1 to met4 and the clock trunks on met3 and met4. Each
+# layer keeps back a share of its tracks for detailed routing. The shares
+# are low because the gaps between the macros carry their wires on the
+# horizontal layers, where higher shares left hundreds of tracks over.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+#        layer   share kept back
+set adjustments {
+         met1    0.15
+         met2    0.20
+         met3    0.05
+         met4    0.05
+}
+foreach {layer share} $adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# A tie cell abutting some cells breaks the npc.2 spacing rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,20 @@
+# =============================================================================
+# signoff.mk : whole build to GDS, the sign-off command and own checks
+# =============================================================================
+
+SIGNOFF_DIR   ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_STEPS ?= $(BUILD)/signoff_steps
+FINAL_DEF     := $(LAYOUT_FINAL)/$(TOP).def
+
+.PHONY: signoff
+
+# Every step runs even after a failure, and the verdicts are counted. The
+# sign-off command's own verdict line is in its step log.
+signoff:
+	sh $(ROOT)/scripts/ci_steps.sh $(SIGNOFF_STEPS) \
+	  "layout to GDS=$(MAKE) --no-print-directory layout-final" \
+	  "sign-off=signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)" \
+	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
+	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
+	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \
+	  "closure targets=$(MAKE) --no-print-directory closure CLOSURE_SIGNOFF=$(SIGNOFF_DIR)"
