@@ -110,3 +110,4 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 include flow/layout.mk
 include scripts/checks.mk
 include flow/ci.mk
+include flow/signoff.mk
