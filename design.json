@@ -49,12 +49,28 @@
   ],
   "bench": {
     "top": "gubbio_zsu_tb",
-    "files": [],
+    "files": [
+      "model/zsu_model.sv",
+      "tb/gubbio_zsu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=config",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=overflow",
+      "+test=windows",
+      "+test=framing",
+      "+test=latency",
+      "+test=filter",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/zsu_model.sv",

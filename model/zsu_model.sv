@@ -12,6 +12,8 @@ package zsu_model_pkg;
   localparam int BIN_MASK      = 17'h1FFFF;
   localparam int ARBITER_FIRST = 1;
   localparam int ARBITER_LAST  = 8;
+  localparam int RUN_FIRST     = 1;
+  localparam int RUN_LAST      = 24;
 
   localparam int ADDR_CTRL      = 12'h000;
   localparam int ADDR_PRE       = 12'h001;
@@ -40,6 +42,7 @@ package zsu_model_pkg;
     int      filtered[$];
     int      cluster;
     int      delivered;
+    int      close_lengths[$];
     int      ring_delay;
     longint  last_capture_cycle;
     longint  close_cycle;
@@ -90,6 +93,12 @@ package zsu_model_pkg;
 
     // registers
     bit        run_enable;
+    bit        run_active;
+    bit        run_enable_next;
+    bit        run_pending;
+    longint    run_first;
+    longint    run_last;
+    longint    now;
     int        pre_register;
     int        post_register;
     int        shift_register;
@@ -172,6 +181,8 @@ package zsu_model_pkg;
 
     function void reset();
       run_enable     = 0;
+      run_active     = 0;
+      run_pending    = 0;
       pre_register   = 0;
       post_register  = 0;
       shift_register = 4;
@@ -298,6 +309,7 @@ package zsu_model_pkg;
           run_enable = value[0];
           if (!run_enable)
             clear_filters();
+          schedule_run();
         end
         ADDR_PRE:       pre_register    = value;
         ADDR_POST:      post_register   = value;
@@ -320,8 +332,18 @@ package zsu_model_pkg;
         threshold[address - ADDR_THR] = value;
       if (address >= ADDR_MASK && address < ADDR_MASK + CHANNELS)
         mask[address - ADDR_MASK] = value[0];
-      if (!run_enable)
-        follow_settings();
+    endfunction
+
+    // A write of CTRL reaches the datapath one crossing later, which the specification
+    // leaves open, so the model takes a window of capture cycles for it. Only a burst
+    // that is open and kept throughout may meet it, and it then has a set of possible ends.
+    function void schedule_run();
+      if (run_pending)
+        run_active = run_enable_next;
+      run_enable_next = run_enable;
+      run_pending     = 1;
+      run_first       = now + RUN_FIRST;
+      run_last        = now + RUN_LAST;
     endfunction
 
     function void bad_opcode();
@@ -501,12 +523,14 @@ package zsu_model_pkg;
       int  bin;
       bit  framing;
       bit  enabled;
+      bit  run_doubt;
       int  window;
       int  delay;
 
       group   = next_group;
       bin     = next_bin;
       framing = 0;
+      now     = cycle;
 
       // alignment
       if (!aligned) begin
@@ -528,7 +552,18 @@ package zsu_model_pkg;
         framing_count++;
       end
 
-      enabled = aligned && run_enable && !framing;
+      // run enable after the crossing
+      run_doubt = 0;
+      if (run_pending && cycle >= run_last) begin
+        run_active  = run_enable_next;
+        run_pending = 0;
+      end else if (run_pending && cycle >= run_first && run_active != run_enable_next) begin
+        run_doubt = aligned && !framing;
+        if (run_doubt && adc_valid)
+          flag("ADC samples arrive while run enable changes");
+      end
+
+      enabled = aligned && run_active && !framing;
       if (enabled) begin
         if (!previous_enabled)
           run_bins = 0;
@@ -591,6 +626,14 @@ package zsu_model_pkg;
         next_keep_uncertain[channel] = keep_doubtful;
         if (keep_doubtful && keep_effective)
           flag($sformatf("burst end of channel %0d rests on an age counted across re-alignment", channel));
+
+        // slot that run enable may have left
+        if (run_doubt && enabled && read_valid && fresh) begin
+          if (open[channel] && keep_effective && keep_next && current[channel].length() < MAX_BURST - 1)
+            current[channel].close_lengths.push_back(current[channel].length());
+          else
+            flag($sformatf("channel %0d reads a sample while run enable changes", channel));
+        end
 
         // tracker
         out = read_sample - level;

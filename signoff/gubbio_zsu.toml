@@ -108,3 +108,11 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 what   = "unread_input"
 names  = ["config_data[12]", "config_data[13]"]
 reason = "reserved bits of a packet's first word; the parser decodes only the opcode and the 12-bit address"
+
+# ---------------------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "zsu_keep"
+reason = "flattened as Yosys reads it, the unit's group-clocked registers give another result in the simulator than the module as written (every run fails with no mutant on, headers lose the group bits of the channel), so it is simulated as written until that reading is resolved"

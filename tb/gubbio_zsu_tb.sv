@@ -9,7 +9,8 @@ module gubbio_zsu_tb;
   import zsu_model_pkg::*;
 
   localparam int SCENE_BINS  = 4096;
-  localparam int SYNC_CYCLES = 4;
+  localparam int RELEASE_EDGES = 3;
+  localparam int READY_CYCLES  = 8;
   localparam int MAX_ERRORS  = 20;
 
   // -------------------------------------------------------------------------
@@ -143,7 +144,7 @@ module gubbio_zsu_tb;
 
   // watchdog
   initial begin
-    #1_000_000;
+    #5_000_000;
     $display("BENCH FAIL watchdog: run %s did not finish", test_name);
     $finish;
   end
@@ -170,7 +171,10 @@ module gubbio_zsu_tb;
   bit  adc_hold = 1'b1;
   longint hold_cycle;
   int  adc_resume_bin;
+  int  adc_stop_bin = 32'h7FFF_FFFF;
   bit  adc_skip;
+  longint adc_step;
+  longint adc_skip_step = -1;
   int  measure_from = -1;
   int  measure_to = -1;
   bit  measure_now;
@@ -178,13 +182,15 @@ module gubbio_zsu_tb;
   always @(negedge core_clk) begin
     bit valid;
     int slot;
-    if (adc_skip) begin
+    if (adc_skip || adc_step == adc_skip_step) begin
       adc_skip  = 1'b0;
       adc_group = 0;
       adc_bin++;
     end
+    adc_step++;
     slot  = adc_bin % SCENE_BINS;
-    valid = !adc_hold && adc_bin >= adc_resume_bin && !scene_gap[slot][adc_group];
+    valid = !adc_hold && adc_bin >= adc_resume_bin && adc_bin < adc_stop_bin &&
+            !scene_gap[slot][adc_group];
     adc_valid = valid;
     adc_first = (adc_group == 0) || scene_stray[slot][adc_group];
     for (int lane = 0; lane < 4; lane++)
@@ -196,11 +202,6 @@ module gubbio_zsu_tb;
       adc_bin++;
     end
   end
-
-  // model step, at the edge that samples the ADC port
-  always @(posedge core_clk)
-    if (checks_on && core_rst_n === 1'b1)
-      model.step(adc_valid, adc_first, adc_data, cycle, measure_now);
 
   // -------------------------------------------------------------------------
   // Raw bus and output handshake
@@ -225,16 +226,22 @@ module gubbio_zsu_tb;
   end
 
   logic [64:0] raw_history [2];
-  bit          raw_unsure [2];
+  logic [63:0] raw_last;
+  bit          raw_known;
   int          since_release;
 
+  // The ports are taken from the third edge after core_rst_n rises, so the
+  // model steps from there and earlier raw words are expected to vanish.
   always @(posedge core_clk) begin
-    bit unsure_now;
+    bit taken;
     if (core_rst_n !== 1'b1)
       since_release = 0;
     else if (since_release < 1000)
       since_release++;
-    unsure_now = core_rst_n !== 1'b1 || since_release <= SYNC_CYCLES;
+    taken = core_rst_n === 1'b1 && since_release >= RELEASE_EDGES;
+
+    if (checks_on && core_rst_n === 1'b1)
+      model.step(adc_valid && taken, adc_first && taken, adc_data, cycle, measure_now);
 
     if (checks_on) begin
       if (core_rst_n !== 1'b1) begin
@@ -242,28 +249,35 @@ module gubbio_zsu_tb;
           fail("raw_out_valid is not low during core reset");
         if (out_valid !== 1'b0)
           fail("out_valid is not low during core reset");
+        raw_known = 1'b0;
       end else begin
         if ($isunknown(out_valid) || $isunknown(raw_out_valid))
           fail("unknown out_valid or raw_out_valid");
         if (out_valid === 1'b1 && $isunknown(out_data))
           fail($sformatf("unknown bit in out_data %h", out_data));
-        if (!raw_unsure[1] && raw_out_valid !== raw_history[1][64])
-          fail($sformatf("raw_out_valid %b, raw_in_valid two cycles before %b", raw_out_valid,
+        if (raw_out_valid !== raw_history[1][64])
+          fail($sformatf("raw_out_valid %b, raw_in_valid taken two cycles before %b", raw_out_valid,
                          raw_history[1][64]));
-        if (raw_out_valid === 1'b1 && {raw_out_valid, raw_out_data} !== raw_history[1])
-          fail($sformatf("raw bus: got %h, sent two cycles before %b %h", raw_out_data,
-                         raw_history[1][64], raw_history[1][63:0]));
+        if (raw_out_valid === 1'b1 && raw_out_data !== raw_history[1][63:0])
+          fail($sformatf("raw bus: got %h, sent two cycles before %h", raw_out_data,
+                         raw_history[1][63:0]));
+        if (raw_out_valid === 1'b0 && raw_known && raw_out_data !== raw_last)
+          fail($sformatf("raw_out_data moved to %h while raw_out_valid was low, last word %h",
+                         raw_out_data, raw_last));
+        if (raw_out_valid === 1'b1) begin
+          raw_last  = raw_out_data;
+          raw_known = 1'b1;
+        end
       end
     end
 
-    if (unsure_now) begin
-      raw_unsure[0] = 1'b1;
-      raw_unsure[1] = 1'b1;
+    // core reset clears the words in flight
+    if (core_rst_n !== 1'b1) begin
+      raw_history[0][64] = 1'b0;
+      raw_history[1][64] = 1'b0;
     end
     raw_history[1] = raw_history[0];
-    raw_unsure[1]  = raw_unsure[0];
-    raw_history[0] = {raw_in_valid, raw_in_data};
-    raw_unsure[0]  = unsure_now || !checks_on;
+    raw_history[0] = {raw_in_valid === 1'b1 && taken, raw_in_data};
   end
 
   // config_ready is low while either reset is asserted
@@ -280,6 +294,23 @@ module gubbio_zsu_tb;
   always @(posedge cfg_clk)
     if (checks_on && core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && $isunknown(config_ready))
       fail("unknown config_ready");
+
+  // config_ready up within eight cfg_clk edges of the later release
+  int  ready_edges;
+  bit  ready_seen;
+
+  always @(posedge cfg_clk) begin
+    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
+      ready_edges = 0;
+      ready_seen  = 1'b0;
+    end else if (ready_edges <= READY_CYCLES) begin
+      ready_edges++;
+      if (ready_edges > 1 && config_ready === 1'b1)
+        ready_seen = 1'b1;
+      if (checks_on && ready_edges == READY_CYCLES + 1 && !ready_seen)
+        fail($sformatf("config_ready not up %0d cfg_clk cycles after the reset", READY_CYCLES));
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Configuration stream
@@ -299,12 +330,19 @@ module gubbio_zsu_tb;
   localparam int REQUEST_BAD    = 2;
   localparam int REQUEST_HEADER = 3;
   localparam int REQUEST_PARAMS = 4;
+  localparam int REQUEST_ORPHAN = 5;
 
   int  request_kind [$];
   int  request_address [$];
   int  request_data [$];
   int  request_other [$];
   bit  cfg_busy;
+  int  cfg_writes;
+  bit  ready_fell;
+
+  always @(posedge cfg_clk)
+    if (core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && config_ready === 1'b0)
+      ready_fell = 1'b1;
 
   function automatic void expect_response(int address, int value, int other = -1,
                                           bit capture = 1'b0);
@@ -359,8 +397,10 @@ module gubbio_zsu_tb;
           cfg_word({4'b0100, 12'(address)}, accepted);
           if (accepted && kind == REQUEST_WRITE) begin
             cfg_word(16'(data), accepted);
-            if (accepted)
+            if (accepted) begin
               model.write_register(address, 16'(data));
+              cfg_writes++;
+            end
           end
         end
         REQUEST_READ, REQUEST_PARAMS: begin
@@ -368,6 +408,8 @@ module gubbio_zsu_tb;
           if (accepted)
             expect_response(address, model.read_register(address), other, kind == REQUEST_PARAMS);
         end
+        REQUEST_ORPHAN:
+          cfg_word(16'(data), accepted);
         default: begin
           cfg_word(16'(data), accepted);
           if (accepted)
@@ -390,8 +432,6 @@ module gubbio_zsu_tb;
   int        out_remaining;
   int        out_index;
   bit        out_skip;
-  int        bin_offset;
-  bit        bin_offset_open;
   int        relaxed_next [CHANNELS];
   longint    delivered_samples;
   int        headers_seen;
@@ -408,8 +448,6 @@ module gubbio_zsu_tb;
     out_burst       = null;
     out_remaining   = 0;
     out_skip        = 1'b0;
-    bin_offset      = 0;
-    bin_offset_open = 1'b1;
     for (int c = 0; c < CHANNELS; c++)
       relaxed_next[c] = 0;
     response_address.delete();
@@ -473,18 +511,11 @@ module gubbio_zsu_tb;
         fail($sformatf("truncated header %h is no word-aligned prefix of %s", word, describe(burst)));
       burst.delivered = truncated ? 2 : 1;
     end else begin
-      int start;
-      if (bin_offset_open && burst.channel == int'(word[29:25])) begin
-        bin_offset      = (int'(word[16:0]) - burst.start_bin) & BIN_MASK;
-        bin_offset_open = 1'b0;
-        if (bin_offset != 0 && bin_offset != BIN_MASK)
-          fail($sformatf("bins counted from %0d, expected the first adc_first or the next",
-                         bin_offset));
-      end
-      start = (burst.start_bin + bin_offset) & BIN_MASK;
+      if (truncated && burst.truncated && length < burst.length() && length inside {burst.close_lengths})
+        burst.samples = burst.samples[0:length - 1];
       if (word[29:25] != burst.channel[4:0] || length != burst.length() ||
-          truncated != burst.truncated || int'(word[16:0]) != start) begin
-        fail($sformatf("header %h, expected %s (bin offset %0d)", word, describe(burst), bin_offset));
+          truncated != burst.truncated || int'(word[16:0]) != burst.start_bin) begin
+        fail($sformatf("header %h, expected %s", word, describe(burst)));
         out_skip = 1'b1;
       end
       if (latency_armed && !burst.truncated) begin
@@ -606,927 +637,1038 @@ module gubbio_zsu_tb;
     end
 
   // -------------------------------------------------------------------------
-  // Sequences, kept in a class so that each is compiled once
+  // Sequences
   // -------------------------------------------------------------------------
 
-  class bench_runs;
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
 
-    task automatic wait_cycles(int count);
-      repeat (count) @(posedge core_clk);
-    endtask
+  task automatic wait_bins(int count);
+    wait_cycles(8 * count);
+  endtask
 
-    task automatic wait_bins(int count);
-      wait_cycles(8 * count);
-    endtask
+  function automatic int clamp10(int value);
+    if (value < 0)    return 0;
+    if (value > 1023) return 1023;
+    return value;
+  endfunction
 
-    function automatic int clamp10(int value);
-      if (value < 0)    return 0;
-      if (value > 1023) return 1023;
-      return value;
-    endfunction
-
-    function automatic void scene_noise(int first, int last);
-      for (int b = first; b < last; b++) begin
-        for (int c = 0; c < CHANNELS; c++)
-          scene[b % SCENE_BINS][c] = clamp10(bench_pedestal[c] + bench_level + scene_draw.range(noise, 0));
-        for (int g = 0; g < 8; g++) begin
-          scene_gap[b % SCENE_BINS][g]   = 1'b0;
-          scene_stray[b % SCENE_BINS][g] = 1'b0;
-        end
-      end
-    endfunction
-
-    function automatic void scene_pulse(int pad, int first, int last, int low, int high);
-      for (int b = first; b <= last; b++)
-        scene[b % SCENE_BINS][pad] = clamp10(bench_pedestal[pad] + bench_level + scene_draw.range(high, low));
-    endfunction
-
-    function automatic void scene_random(int first, int last, int clusters, int shortest, int longest,
-                                         int pad_low, int pad_high);
-      for (int i = 0; i < clusters; i++) begin
-        int pad;
-        int length;
-        int start;
-        pad    = scene_draw.range(pad_high, pad_low);
-        length = scene_draw.range(longest, shortest);
-        start  = scene_draw.range(last - length, first);
-        scene_pulse(pad, start, start + length - 1, 250, 900);
-      end
-    endfunction
-
-    function automatic void scene_gaps(int first, int last, int count);
-      for (int i = 0; i < count; i++) begin
-        int bin;
-        int group;
-        int length;
-        bin    = scene_draw.range(last, first);
-        group  = scene_draw.range(7, 0);
-        length = (scene_draw.range(3, 0) == 0) ? scene_draw.range(20, 2) : 1;
-        for (int k = 0; k < length; k++)
-          scene_gap[(bin + (group + k) / 8) % SCENE_BINS][(group + k) % 8] = 1'b1;
-      end
-    endfunction
-
-    task automatic resume(int bin);
-      adc_resume_bin = bin;
-      adc_hold       = 1'b0;
-    endtask
-
-    task automatic wait_adc_bin(int bin);
-      while (adc_bin < bin)
-        @(posedge core_clk);
-    endtask
-
-    function automatic void cfg_request(int kind, int address, int data = 0, int other = -1);
-      request_kind.push_back(kind);
-      request_address.push_back(address);
-      request_data.push_back(data);
-      request_other.push_back(other);
-    endfunction
-
-    function automatic void cfg_write(int address, int data);
-      cfg_request(REQUEST_WRITE, address, data);
-    endfunction
-
-    function automatic void cfg_read(int address, int other = -1);
-      cfg_request(REQUEST_READ, address, 0, other);
-    endfunction
-
-    function automatic void cfg_bad(int word);
-      cfg_request(REQUEST_BAD, 0, word);
-    endfunction
-
-    task automatic cfg_wait();
-      int waited;
-      waited = 0;
-      while ((request_kind.size() > 0 || cfg_busy) && waited < 20000) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      if (waited >= 20000) begin
-        fail("the configuration stream stalled");
-        finish_run();
-      end
-    endtask
-
-    task automatic wait_responses(int limit = 20000);
-      int waited;
-      cfg_wait();
-      waited = 0;
-      while (response_address.size() > 0 && waited < limit) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      if (response_address.size() > 0) begin
-        fail($sformatf("%0d read responses missing, first for address %03h",
-                       response_address.size(), response_address[0]));
-        response_address.delete();
-        response_value.delete();
-        response_other.delete();
-        response_capture.delete();
-      end
-    endtask
-
-    task automatic cfg_fence();
-      cfg_read(ADDR_PRE);
-      wait_responses();
-    endtask
-
-    // -------------------------------------------------------------------------
-    // Sequences shared by the runs
-    // -------------------------------------------------------------------------
-
-    task automatic core_reset_for(int cycles);
-      @(posedge core_clk);
-      #3;
-      core_rst_n = 1'b0;
-      wait_cycles(cycles);
-      #2;
-      core_rst_n = 1'b1;
-    endtask
-
-    task automatic cfg_reset_for(int cycles);
-      @(posedge cfg_clk);
-      #3;
-      cfg_rst_n = 1'b0;
-      cfg_resets++;
-      repeat (cycles) @(posedge cfg_clk);
-      #2;
-      cfg_rst_n = 1'b1;
-    endtask
-
-    task automatic start_bench();
+  function automatic void scene_noise(int first, int last);
+    for (int b = first; b < last; b++) begin
       for (int c = 0; c < CHANNELS; c++)
-        bench_pedestal[c] = 0;
-      scene_noise(0, SCENE_BINS);
-      scoreboard_reset();
-      wait_cycles(4);
-      checks_on = 1'b1;
-      wait_cycles(2);
-      #2;
-      core_rst_n = 1'b1;
-      cfg_rst_n  = 1'b1;
-      wait_cycles(10);
-      resume(adc_bin + 1);
-      cfg_request(REQUEST_PARAMS, ADDR_PARAMS);
-      wait_responses();
-      $display("TAIL_STAGES read as %0d", model.tail_stages);
-    endtask
-
-    task automatic set_channels(int threshold_low, int threshold_high, int pedestal_high = 100);
-      for (int c = 0; c < CHANNELS; c++) begin
-        bench_pedestal[c] = scene_draw.range(pedestal_high, 0);
-        cfg_write(ADDR_PED + c, bench_pedestal[c]);
-        cfg_write(ADDR_THR + c, scene_draw.range(threshold_high, threshold_low));
+        scene[b % SCENE_BINS][c] = clamp10(bench_pedestal[c] + bench_level + scene_draw.range(noise, 0));
+      for (int g = 0; g < 8; g++) begin
+        scene_gap[b % SCENE_BINS][g]   = 1'b0;
+        scene_stray[b % SCENE_BINS][g] = 1'b0;
       end
-    endtask
+    end
+  endfunction
 
-    function automatic void stop_stream();
-      if (!adc_hold)
-        hold_cycle = cycle;
-      adc_hold = 1'b1;
-    endfunction
+  function automatic void scene_pulse(int pad, int first, int last, int low, int high);
+    for (int b = first; b <= last; b++)
+      scene[b % SCENE_BINS][pad] = clamp10(bench_pedestal[pad] + bench_level + scene_draw.range(high, low));
+  endfunction
 
-    // The ring still holds valid rows, and slots already captured as enabled may read them
-    // with the next ring delay once run enable falls, so wait out the longer of the two.
-    task automatic go_quiet(int next_pre = 0);
-      int delay;
-      delay = model.ring_delay();
-      if (model.pre_register + 2 > delay)
-        delay = model.pre_register + 2;
-      if (next_pre + 2 > delay)
-        delay = next_pre + 2;
-      stop_stream();
-      while (cycle < hold_cycle + 8 * (delay + 3))
-        @(posedge core_clk);
-      if (!model.idle())
-        fail("bursts still open after the ADC stream stopped");
-    endtask
+  function automatic void scene_random(int first, int last, int clusters, int shortest, int longest,
+                                       int pad_low, int pad_high);
+    for (int i = 0; i < clusters; i++) begin
+      int pad;
+      int length;
+      int start;
+      pad    = scene_draw.range(pad_high, pad_low);
+      length = scene_draw.range(longest, shortest);
+      start  = scene_draw.range(last - length, first);
+      scene_pulse(pad, start, start + length - 1, 250, 900);
+    end
+  endfunction
 
-    // run enable rises with the stream stopped, so its crossing delay decides nothing
-    task automatic start_run(int pre, int post, int shift, output int base);
-      go_quiet(pre);
-      cfg_write(ADDR_CTRL, 0);
-      cfg_write(ADDR_PRE, pre);
-      cfg_write(ADDR_POST, post);
-      cfg_write(ADDR_SHIFT, shift);
-      cfg_write(ADDR_CTRL, 1);
-      cfg_fence();
-      wait_bins(pre + 4);
-      base = adc_bin + 2;
-      scene_noise(base, base + SCENE_BINS / 2);
-    endtask
+  function automatic void scene_gaps(int first, int last, int count);
+    for (int i = 0; i < count; i++) begin
+      int bin;
+      int group;
+      int length;
+      bin    = scene_draw.range(last, first);
+      group  = scene_draw.range(7, 0);
+      length = (scene_draw.range(3, 0) == 0) ? scene_draw.range(20, 2) : 1;
+      for (int k = 0; k < length; k++)
+        scene_gap[(bin + (group + k) / 8) % SCENE_BINS][(group + k) % 8] = 1'b1;
+    end
+  endfunction
 
-    task automatic set_filter(int zero_value, int pole_value);
-      for (int k = 0; k < model.tail_stages; k++) begin
-        cfg_write(ADDR_ZERO0 + 2 * k, zero_value);
-        cfg_write(ADDR_ZERO0 + 2 * k + 1, pole_value);
+  task automatic resume(int bin);
+    adc_resume_bin = bin;
+    adc_stop_bin   = 32'h7FFF_FFFF;
+    adc_hold       = 1'b0;
+  endtask
+
+  task automatic wait_adc_bin(int bin);
+    while (adc_bin < bin)
+      @(posedge core_clk);
+  endtask
+
+  function automatic void cfg_request(int kind, int address, int data = 0, int other = -1);
+    request_kind.push_back(kind);
+    request_address.push_back(address);
+    request_data.push_back(data);
+    request_other.push_back(other);
+  endfunction
+
+  function automatic void cfg_write(int address, int data);
+    cfg_request(REQUEST_WRITE, address, data);
+  endfunction
+
+  function automatic void cfg_read(int address, int other = -1);
+    cfg_request(REQUEST_READ, address, 0, other);
+  endfunction
+
+  function automatic void cfg_bad(int word);
+    cfg_request(REQUEST_BAD, 0, word);
+  endfunction
+
+  task automatic cfg_wait();
+    int waited;
+    waited = 0;
+    while ((request_kind.size() > 0 || cfg_busy) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail("the configuration stream stalled");
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_responses(int limit = 20000);
+    int waited;
+    cfg_wait();
+    waited = 0;
+    while (response_address.size() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (response_address.size() > 0) begin
+      fail($sformatf("%0d read responses missing, first for address %03h",
+                     response_address.size(), response_address[0]));
+      response_address.delete();
+      response_value.delete();
+      response_other.delete();
+      response_capture.delete();
+    end
+  endtask
+
+  // bad opcodes back to back, one per cfg_clk cycle
+  task automatic cfg_stream_bad(int count);
+    int sent;
+    cfg_wait();
+    sent = 0;
+    @(negedge cfg_clk);
+    while (sent < count) begin
+      config_valid = 1'b1;
+      config_data  = {sent[0] ? 2'b11 : 2'b00, 14'(sent)};
+      @(posedge cfg_clk);
+      if (config_ready === 1'b1 && cfg_rst_n === 1'b1) begin
+        sent++;
+        model.bad_opcode();
       end
-    endtask
+      @(negedge cfg_clk);
+    end
+    config_valid = 1'b0;
+    cfg_words += count;
+  endtask
 
-    task automatic drain(int limit = 40000);
-      int waited;
-      waited = 0;
-      while (waited < limit && (!model.idle() || (!model.relaxed && model.bursts.size() > 0) ||
-                                out_state != OUT_IDLE || response_address.size() > 0 ||
-                                idle_cycles < 64)) begin
-        @(posedge core_clk);
-        waited++;
+  task automatic cfg_fence();
+    cfg_read(ADDR_PRE);
+    wait_responses();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Sequences shared by the runs
+  // -------------------------------------------------------------------------
+
+  task automatic core_reset_for(int cycles);
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b0;
+    wait_cycles(cycles);
+    #2;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_for(int cycles);
+    @(posedge cfg_clk);
+    #3;
+    cfg_rst_n = 1'b0;
+    cfg_resets++;
+    repeat (cycles) @(posedge cfg_clk);
+    #2;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_bench();
+    for (int c = 0; c < CHANNELS; c++)
+      bench_pedestal[c] = 0;
+    scene_noise(0, SCENE_BINS);
+    scoreboard_reset();
+    wait_cycles(4);
+    checks_on = 1'b1;
+    wait_cycles(2);
+    #2;
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    wait_cycles(10);
+    resume(adc_bin + 1);
+    cfg_request(REQUEST_PARAMS, ADDR_PARAMS);
+    wait_responses();
+    $display("TAIL_STAGES read as %0d", model.tail_stages);
+  endtask
+
+  task automatic set_channels(int threshold_low, int threshold_high, int pedestal_high = 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bench_pedestal[c] = scene_draw.range(pedestal_high, 0);
+      cfg_write(ADDR_PED + c, bench_pedestal[c]);
+      cfg_write(ADDR_THR + c, scene_draw.range(threshold_high, threshold_low));
+    end
+  endtask
+
+  function automatic void stop_stream();
+    if (!adc_hold)
+      hold_cycle = cycle;
+    adc_hold = 1'b1;
+  endfunction
+
+  // stream off until every kept row has been read
+  task automatic go_quiet();
+    stop_stream();
+    while (cycle < hold_cycle + 8 * (model.ring_delay() + 3))
+      @(posedge core_clk);
+    if (!model.idle())
+      fail("bursts still open after the ADC stream stopped");
+  endtask
+
+  // run enable rises with the stream stopped, so its crossing delay decides nothing
+  task automatic start_run(int pre, int post, int shift, output int base);
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    cfg_write(ADDR_PRE, pre);
+    cfg_write(ADDR_POST, post);
+    cfg_write(ADDR_SHIFT, shift);
+    cfg_write(ADDR_CTRL, 1);
+    cfg_fence();
+    wait_bins(pre + 4);
+    base = adc_bin + 2;
+    scene_noise(base, base + SCENE_BINS / 2);
+  endtask
+
+  task automatic set_filter(int zero_value, int pole_value);
+    for (int k = 0; k < model.tail_stages; k++) begin
+      cfg_write(ADDR_ZERO0 + 2 * k, zero_value);
+      cfg_write(ADDR_ZERO0 + 2 * k + 1, pole_value);
+    end
+  endtask
+
+  task automatic drain(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (waited < limit && (!model.idle() || (!model.relaxed && model.bursts.size() > 0) ||
+                              out_state != OUT_IDLE || response_address.size() > 0 ||
+                              idle_cycles < 64)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("output did not drain: %0d bursts expected, %0d responses",
+                     model.bursts.size(), response_address.size()));
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.open[c])
+          $display("channel %0d has been kept since bin %0d", c, model.current[c].start_bin);
+    end
+  endtask
+
+  task automatic read_counters();
+    cfg_read(ADDR_DROPPED);
+    cfg_read(ADDR_TRUNCATED);
+    cfg_read(ADDR_FRAMING);
+    cfg_read(ADDR_BADOP);
+    cfg_read(ADDR_STATUS);
+    wait_responses();
+  endtask
+
+  task automatic read_all_registers();
+    for (int address = 0; address < 12'h014; address++)
+      cfg_read(address);
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_read(ADDR_PED + c);
+      cfg_read(ADDR_THR + c);
+      cfg_read(ADDR_MASK + c);
+    end
+    wait_responses();
+  endtask
+
+  task automatic finish_run();
+    if (model.ambiguous > 0)
+      fail($sformatf("stimulus left %0d model decisions open, first: %s", model.ambiguous,
+                     model.ambiguity));
+    if (headers_seen == 0 && test_name != "config")
+      fail("no burst was delivered");
+    clocks_on = 1'b0;
+    #200;
+    $display("bursts %0d, truncated %0d, responses %0d, config words %0d, cycles %0d",
+             headers_seen, truncated_seen, responses_seen, cfg_words, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Runs
+  // -------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int base;
+    int first;
+    int episode;
+    int tail;
+    int period;
+    int span;
+    int episode_pads [8] = '{1, 4, 7, 10, 13, 16, 19, 21};
+
+    ready_mode = 0;
+    set_channels(150, 150, 60);
+    set_filter(210, 200);
+    start_run(3, 5, 4, base);
+
+    // staggered clusters, each triplet kept for 96 of every 136 bins
+    period = 136;
+    span   = 96;
+    first  = base + 4;
+    for (int k = 0; k < 11; k++)
+      for (int n = 0; n < 2; n++) begin
+        int start;
+        start = first + (k * period) / 11 + n * period;
+        scene_pulse(3 * k + 1, start + 3, start + span - 6, 250, 900);
       end
-      if (waited >= limit) begin
-        fail($sformatf("output did not drain: %0d bursts expected, %0d responses",
-                       model.bursts.size(), response_address.size()));
-        for (int c = 0; c < CHANNELS; c++)
-          if (model.open[c])
-            $display("channel %0d has been kept since bin %0d", c, model.current[c].start_bin);
-      end
-    endtask
+    measure_from = first + period;
+    measure_to   = first + 2 * period;
 
-    task automatic read_counters();
-      cfg_read(ADDR_DROPPED);
-      cfg_read(ADDR_TRUNCATED);
-      cfg_read(ADDR_FRAMING);
-      cfg_read(ADDR_BADOP);
-      cfg_read(ADDR_STATUS);
-      wait_responses();
-    endtask
+    // 23 channels start together and reach 96 samples in the same bin
+    episode = first + 372;
+    foreach (episode_pads[i])
+      scene_pulse(episode_pads[i], episode + 3, episode + 162 - 6, 250, 900);
 
-    task automatic read_all_registers();
-      for (int address = 0; address < 12'h014; address++)
-        cfg_read(address);
-      for (int c = 0; c < CHANNELS; c++) begin
-        cfg_read(ADDR_PED + c);
-        cfg_read(ADDR_THR + c);
-        cfg_read(ADDR_MASK + c);
-      end
-      wait_responses();
-    endtask
+    // tail of shorter bursts on the other channels
+    tail = episode + 175;
+    scene_pulse(25, tail + 3, tail + 63 - 6, 250, 900);
+    scene_pulse(28, tail + 13, tail + 10 + 81 - 6, 250, 900);
+    scene_pulse(31, tail + 23, tail + 20 + 93 - 6, 250, 900);
+    scene_pulse(22, tail + 33, tail + 30 + 72 - 6, 250, 900);
 
-    task automatic finish_run();
-      if (model.ambiguous > 0)
-        fail($sformatf("stimulus left %0d model decisions open, first: %s", model.ambiguous,
-                       model.ambiguity));
-      if (headers_seen == 0 && test_name != "config")
-        fail("no burst was delivered");
-      clocks_on = 1'b0;
-      #200;
-      $display("bursts %0d, truncated %0d, responses %0d, config words %0d, cycles %0d",
-               headers_seen, truncated_seen, responses_seen, cfg_words, cycle);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL: %0d errors", errors);
-      $finish;
-    endtask
+    resume(base);
+    wait_adc_bin(tail + 130);
+    drain();
+    check_episode();
+    begin
+      longint lost;
+      lost = model.kept_samples - delivered_samples;
+      $display("FIGURE occupancy_pct %0.2f", 100.0 * model.kept_measured / model.input_measured);
+      $display("FIGURE lost_samples %0d", lost);
+      if (lost != 0)
+        fail($sformatf("%0d kept samples were not delivered in untruncated bursts", lost));
+      if (100.0 * model.kept_measured < 70.0 * model.input_measured)
+        fail("occupancy below 70%");
+    end
+    go_quiet();
+    read_counters();
+  endtask
 
-    // -------------------------------------------------------------------------
-    // Runs
-    // -------------------------------------------------------------------------
-
-    task automatic run_workload();
-      int base;
-      int first;
-      int episode;
-      int tail;
-      int period;
-      int span;
-      int episode_pads [8] = '{1, 4, 7, 10, 13, 16, 19, 21};
-
-      ready_mode = 0;
-      set_channels(150, 150, 60);
-      set_filter(210, 200);
-      start_run(3, 5, 4, base);
-
-      // staggered clusters, each triplet kept for 96 of every 136 bins
-      period = 136;
-      span   = 96;
-      first  = base + 4;
-      for (int k = 0; k < 11; k++)
-        for (int n = 0; n < 2; n++) begin
-          int start;
-          start = first + (k * period) / 11 + n * period;
-          scene_pulse(3 * k + 1, start + 3, start + span - 6, 250, 900);
-        end
-      measure_from = first + period;
-      measure_to   = first + 2 * period;
-
-      // 23 channels start together and reach 96 samples in the same bin
-      episode = first + 372;
-      foreach (episode_pads[i])
-        scene_pulse(episode_pads[i], episode + 3, episode + 162 - 6, 250, 900);
-
-      // tail of shorter bursts on the other channels
-      tail = episode + 175;
-      scene_pulse(25, tail + 3, tail + 63 - 6, 250, 900);
-      scene_pulse(28, tail + 13, tail + 10 + 81 - 6, 250, 900);
-      scene_pulse(31, tail + 23, tail + 20 + 93 - 6, 250, 900);
-      scene_pulse(22, tail + 33, tail + 30 + 72 - 6, 250, 900);
-
-      resume(base);
-      wait_adc_bin(tail + 130);
-      drain();
-      check_episode();
-      begin
-        longint lost;
-        lost = model.kept_samples - delivered_samples;
-        $display("FIGURE occupancy_pct %0.2f", 100.0 * model.kept_measured / model.input_measured);
-        $display("FIGURE lost_samples %0d", lost);
-        if (lost != 0)
-          fail($sformatf("%0d kept samples were not delivered in untruncated bursts", lost));
-        if (100.0 * model.kept_measured < 70.0 * model.input_measured)
-          fail("occupancy below 70%");
-      end
-      go_quiet();
-      read_counters();
-    endtask
-
-    // the episode's channels each close a 96-sample burst in one bin and continue
-    function automatic void check_episode();
-      int closing_bin;
-      int closed [23];
-      int continued [23];
-      closing_bin = -1;
-      for (int c = 0; c < 23; c++)
-        for (int i = 0; i + 1 < model.channel_bursts[c].size(); i++) begin
-          zsu_burst burst;
-          zsu_burst next;
-          burst = model.channel_bursts[c][i];
-          next  = model.channel_bursts[c][i + 1];
-          if (burst.length() == MAX_BURST && next.cluster == burst.cluster &&
-              next.start_bin == burst.start_bin + MAX_BURST) begin
-            if (closing_bin < 0)
-              closing_bin = burst.start_bin;
-            if (burst.start_bin == closing_bin) begin
-              closed[c]    = 1;
-              continued[c] = next.length() >= 63;
-            end
+  // the episode's channels each close a 96-sample burst in one bin and continue
+  function automatic void check_episode();
+    int closing_bin;
+    int closed [23];
+    int continued [23];
+    closing_bin = -1;
+    for (int c = 0; c < 23; c++)
+      for (int i = 0; i + 1 < model.channel_bursts[c].size(); i++) begin
+        zsu_burst burst;
+        zsu_burst next;
+        burst = model.channel_bursts[c][i];
+        next  = model.channel_bursts[c][i + 1];
+        if (burst.length() == MAX_BURST && next.cluster == burst.cluster &&
+            next.start_bin == burst.start_bin + MAX_BURST) begin
+          if (closing_bin < 0)
+            closing_bin = burst.start_bin;
+          if (burst.start_bin == closing_bin) begin
+            closed[c]    = 1;
+            continued[c] = next.length() >= 63;
           end
         end
-      $display("episode: %0d channels closed 96 samples in bin %0d, %0d continued",
-               closed.sum(), closing_bin + MAX_BURST - 1, continued.sum());
-      if (closed.sum() != 23 || continued.sum() != 23)
-        fail("the 23-channel episode did not form");
-    endfunction
+      end
+    $display("episode: %0d channels closed 96 samples in bin %0d, %0d continued",
+             closed.sum(), closing_bin + MAX_BURST - 1, continued.sum());
+    if (closed.sum() != 23 || continued.sum() != 23)
+      fail("the 23-channel episode did not form");
+  endfunction
 
-    task automatic run_backpressure();
-      int base;
-      ready_mode         = 2;
-      ready_high_percent = 70;
-      set_channels(120, 300);
-      start_run(2, 4, 3, base);
-      scene_random(base + 2, base + 300, 45, 5, 100, 0, 31);
-      resume(base);
-      wait_adc_bin(base + 310);
-      drain();
-      go_quiet();
-      read_counters();
-    endtask
+  task automatic run_backpressure();
+    int base;
+    ready_mode         = 2;
+    ready_high_percent = 70;
+    set_channels(120, 300);
+    start_run(2, 4, 3, base);
+    scene_random(base + 2, base + 300, 45, 5, 100, 0, 31);
+    resume(base);
+    wait_adc_bin(base + 310);
+    drain();
+    run_falls();
+    go_quiet();
+    read_counters();
+  endtask
 
-    task automatic run_config();
-      int base;
-      int unmapped [12] = '{12'h006, 12'h007, 12'h00E, 12'h00F, 12'h014, 12'h020, 12'h0FF,
-                            12'h120, 12'h1A0, 12'h1C0, 12'h7FF, 12'hFFF};
+  // Run enable falls with the bursts of channels 20 to 23 open. The other groups'
+  // rows read meanwhile are blank, so only those bursts see when the write lands.
+  task automatic run_falls();
+    int base;
+    int stop;
+    start_run(6, 2, 3, base);
+    stop = base + 40;
+    scene_pulse(21, base + 4, stop, 400, 900);
+    scene_pulse(22, base + 4, stop, 400, 900);
+    for (int b = stop - 16; b < stop; b++)
+      for (int g = 0; g < 8; g++)
+        scene_gap[b % SCENE_BINS][g] = g != 5;
+    resume(base);
+    adc_stop_bin = stop;
+    wait_adc_bin(stop + 1);
+    cfg_write(ADDR_CTRL, 0);
+    cfg_wait();
+    go_quiet();
+    drain();
+  endtask
 
-      ready_mode = 2;
-      ready_high_percent = 80;
+  task automatic run_config();
+    int base;
+    int unmapped [12] = '{12'h006, 12'h007, 12'h00E, 12'h00F, 12'h014, 12'h020, 12'h0FF,
+                          12'h120, 12'h1A0, 12'h1C0, 12'h7FF, 12'hFFF};
 
-      // reset values, then every register written with all bits set and with random data
+    ready_mode = 2;
+    ready_high_percent = 80;
+
+    // reset values, then every register written with all bits set and with random data
+    read_all_registers();
+    foreach (unmapped[i])
+      cfg_read(unmapped[i]);
+    wait_responses();
+    for (int pass = 0; pass < 2; pass++) begin
+      cfg_gap_max = pass ? 3 : 0;
+      for (int address = 1; address < 12'h014; address++)
+        if (address != ADDR_CTRL)
+          cfg_write(address, pass ? 16'(scene_draw.word()) : 16'hFFFF);
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_write(ADDR_PED + c, pass ? 16'(scene_draw.word()) : 16'hFFFF);
+        cfg_write(ADDR_THR + c, pass ? 16'(scene_draw.word()) : 16'hFFFF);
+        cfg_write(ADDR_MASK + c, pass ? 16'(scene_draw.word()) : 16'hFFFF);
+      end
+      foreach (unmapped[i])
+        cfg_write(unmapped[i], 16'hFFFF);
       read_all_registers();
       foreach (unmapped[i])
         cfg_read(unmapped[i]);
       wait_responses();
-      for (int pass = 0; pass < 2; pass++) begin
-        cfg_gap_max = pass ? 3 : 0;
-        for (int address = 1; address < 12'h014; address++)
-          if (address != ADDR_CTRL)
-            cfg_write(address, pass ? 16'(scene_draw.word()) : 16'hFFFF);
-        for (int c = 0; c < CHANNELS; c++) begin
-          cfg_write(ADDR_PED + c, pass ? 16'(scene_draw.word()) : 16'hFFFF);
-          cfg_write(ADDR_THR + c, pass ? 16'(scene_draw.word()) : 16'hFFFF);
-          cfg_write(ADDR_MASK + c, pass ? 16'(scene_draw.word()) : 16'hFFFF);
-        end
-        foreach (unmapped[i])
-          cfg_write(unmapped[i], 16'hFFFF);
-        read_all_registers();
-        foreach (unmapped[i])
-          cfg_read(unmapped[i]);
-        wait_responses();
-      end
+    end
 
-      // bad opcodes are counted, and a write clears the count
-      cfg_gap_max = 0;
-      for (int i = 0; i < 6; i++)
-        cfg_bad({(i % 2) ? 2'b11 : 2'b00, 14'(scene_draw.word())});
-      cfg_read(ADDR_BADOP);
-      cfg_write(ADDR_BADOP, 16'h1234);
-      cfg_read(ADDR_BADOP);
-      cfg_bad(16'hC000);
-      cfg_read(ADDR_BADOP);
-      wait_responses();
+    // bad opcodes are counted, and a write clears the count
+    cfg_gap_max = 0;
+    for (int i = 0; i < 6; i++)
+      cfg_bad({(i % 2) ? 2'b11 : 2'b00, 14'(scene_draw.word())});
+    cfg_read(ADDR_BADOP);
+    cfg_write(ADDR_BADOP, 16'h1234);
+    cfg_read(ADDR_BADOP);
+    cfg_bad(16'hC000);
+    cfg_read(ADDR_BADOP);
+    wait_responses();
 
-      // reads and deferred writes while bursts stream
-      for (int c = 0; c < CHANNELS; c++) begin
-        cfg_write(ADDR_MASK + c, 0);
-        cfg_write(ADDR_THR + c, (c >= 29) ? 1023 : 200);
-      end
-      set_channels(200, 200, 80);
-      for (int c = 29; c < CHANNELS; c++)
-        cfg_write(ADDR_THR + c, 1023);
-      for (int k = 0; k < 3; k++) begin
-        cfg_write(ADDR_ZERO0 + 2 * k, 0);
-        cfg_write(ADDR_ZERO0 + 2 * k + 1, 0);
-      end
-      start_run(2, 2, 4, base);
-      scene_random(base + 2, base + 200, 40, 20, 110, 0, 27);
-      resume(base);
-      cfg_gap_max = 2;
-      while (adc_bin < base + 200) begin
-        int address;
-        case (scene_draw.range(5, 0))
-          0: address = ADDR_PED + scene_draw.range(31, 0);
-          1: address = ADDR_THR + scene_draw.range(31, 0);
-          2: address = ADDR_MASK + scene_draw.range(31, 0);
-          3: address = scene_draw.range(3, 1);
-          4: address = ADDR_ZERO0 + scene_draw.range(5, 0);
-          default: address = ADDR_PARAMS;
-        endcase
-        cfg_read(address);
-        if (scene_draw.range(3, 0) == 0)
-          cfg_write(scene_draw.range(3, 1), scene_draw.range(31, 0));
-        if (scene_draw.range(3, 0) == 0)
-          cfg_write(ADDR_ZERO0 + scene_draw.range(5, 0), scene_draw.range(1023, 0));
-        if (scene_draw.range(3, 0) == 0)
-          cfg_write(ADDR_MASK + 30 + scene_draw.range(1, 0), scene_draw.range(1, 0));
-        cfg_wait();
-        wait_cycles(scene_draw.range(40, 0));
-      end
-      drain();
+    // reads back up behind a stalled output until the FIFO is full
+    ready_mode = 1;
+    wait_cycles(20);
+    ready_fell = 1'b0;
+    for (int i = 0; i < 40; i++)
+      cfg_read(ADDR_THR + i % CHANNELS);
+    wait_cycles(600);
+    if (!ready_fell)
+      fail("config_ready stayed high behind a stalled output");
+    ready_mode = 2;
+    wait_responses();
 
-      // the deferred settings act from the next rise of run enable
-      for (int k = 0; k < 3; k++) begin
-        cfg_write(ADDR_ZERO0 + 2 * k, 300);
-        cfg_write(ADDR_ZERO0 + 2 * k + 1, 290);
-      end
-      cfg_write(ADDR_PRE, 5);
-      cfg_write(ADDR_POST, 1);
+    // reads and deferred writes while bursts stream
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_write(ADDR_MASK + c, 0);
+      cfg_write(ADDR_THR + c, (c >= 29) ? 1023 : 200);
+    end
+    set_channels(200, 200, 80);
+    for (int c = 29; c < CHANNELS; c++)
+      cfg_write(ADDR_THR + c, 1023);
+    for (int k = 0; k < 3; k++) begin
+      cfg_write(ADDR_ZERO0 + 2 * k, 0);
+      cfg_write(ADDR_ZERO0 + 2 * k + 1, 0);
+    end
+    start_run(2, 2, 4, base);
+    scene_random(base + 2, base + 200, 40, 20, 110, 0, 27);
+    resume(base);
+    cfg_gap_max = 2;
+    while (adc_bin < base + 200) begin
+      int address;
+      case (scene_draw.range(5, 0))
+        0: address = ADDR_PED + scene_draw.range(31, 0);
+        1: address = ADDR_THR + scene_draw.range(31, 0);
+        2: address = ADDR_MASK + scene_draw.range(31, 0);
+        3: address = scene_draw.range(3, 1);
+        4: address = ADDR_ZERO0 + scene_draw.range(5, 0);
+        default: address = ADDR_PARAMS;
+      endcase
+      cfg_read(address);
+      if (scene_draw.range(3, 0) == 0)
+        cfg_write(scene_draw.range(3, 1), scene_draw.range(31, 0));
+      if (scene_draw.range(3, 0) == 0)
+        cfg_write(ADDR_ZERO0 + scene_draw.range(5, 0), scene_draw.range(1023, 0));
+      if (scene_draw.range(3, 0) == 0)
+        cfg_write(ADDR_MASK + 30 + scene_draw.range(1, 0), scene_draw.range(1, 0));
       cfg_wait();
-      go_quiet();
-      cfg_write(ADDR_CTRL, 0);
-      cfg_write(ADDR_CTRL, 1);
-      cfg_fence();
-      wait_bins(model.ring_delay() + 3);
-      base = adc_bin + 2;
-      scene_noise(base, base + 100);
-      scene_random(base + 2, base + 80, 15, 10, 60, 0, 27);
-      resume(base);
-      wait_adc_bin(base + 90);
-      drain();
-      go_quiet();
-      read_counters();
-      read_all_registers();
-    endtask
+      wait_cycles(scene_draw.range(40, 0));
+    end
+    drain();
 
-    task automatic run_core_reset();
-      int  base;
+    // the deferred settings act from the next rise of run enable
+    for (int k = 0; k < 3; k++) begin
+      cfg_write(ADDR_ZERO0 + 2 * k, 300);
+      cfg_write(ADDR_ZERO0 + 2 * k + 1, 290);
+    end
+    cfg_write(ADDR_PRE, 5);
+    cfg_write(ADDR_POST, 1);
+    cfg_wait();
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    cfg_write(ADDR_CTRL, 1);
+    cfg_fence();
+    wait_bins(model.ring_delay() + 3);
+    base = adc_bin + 2;
+    scene_noise(base, base + 100);
+    scene_random(base + 2, base + 80, 15, 10, 60, 0, 27);
+    resume(base);
+    wait_adc_bin(base + 90);
+    drain();
+    go_quiet();
+    read_counters();
+    read_all_registers();
 
-      ready_mode = 2;
-      ready_high_percent = 85;
+    // BADOP saturates
+    cfg_write(ADDR_BADOP, 0);
+    cfg_stream_bad(16'hFFFE);
+    cfg_read(ADDR_BADOP);
+    cfg_stream_bad(3);
+    cfg_read(ADDR_BADOP);
+    cfg_write(ADDR_BADOP, 0);
+    cfg_read(ADDR_BADOP);
+    wait_responses();
+  endtask
+
+  task automatic run_core_reset();
+    int  base;
+
+    ready_mode = 2;
+    ready_high_percent = 85;
+    set_channels(150, 200, 80);
+    start_run(2, 3, 4, base);
+    scene_random(base + 2, base + 150, 30, 60, 140, 0, 31);
+    resume(base);
+
+    // long pulse with a burst on the output and a write packet cut after its header
+    wait_adc_bin(base + 60);
+    for (int i = 0; i < 5000 && out_state != OUT_BURST; i++)
+      @(posedge core_clk);
+    cfg_request(REQUEST_HEADER, ADDR_THR + 26);
+    cfg_wait();
+    #2;
+    core_rst_n = 1'b0;
+    wait_cycles(40);
+    while (adc_group != 3)
+      @(posedge core_clk);
+    #2;
+    core_rst_n = 1'b1;
+
+    // The decoder's data word stays unmarked, so the parser drops it. It reads as a
+    // write header to THR[5], which would swallow the next read.
+    cfg_request(REQUEST_ORPHAN, 0, 16'h4145);
+    wait_cycles(40);
+    read_all_registers();
+
+    // release at every group phase with the stream, output and config busy
+    for (int phase = 0; phase < 8; phase++) begin
       set_channels(150, 200, 80);
       start_run(2, 3, 4, base);
-      scene_random(base + 2, base + 150, 30, 60, 140, 0, 31);
+      scene_random(base + 2, base + 40, 8, 20, 60, 0, 31);
       resume(base);
-
-      // long pulse with a burst on the output and a write packet cut after its header
-      wait_adc_bin(base + 60);
-      for (int i = 0; i < 5000 && out_state != OUT_BURST; i++)
-        @(posedge core_clk);
-      cfg_request(REQUEST_HEADER, ADDR_THR + 26);
-      cfg_wait();
-      #2;
+      wait_adc_bin(base + 25 + phase);
+      @(posedge core_clk);
+      #3;
       core_rst_n = 1'b0;
-      wait_cycles(40);
-      while (adc_group != 3)
+      wait_cycles(1 + 3 * phase);
+      while (adc_group != phase)
         @(posedge core_clk);
       #2;
       core_rst_n = 1'b1;
+      cfg_read(ADDR_CTRL);
+      wait_responses();
+    end
 
-      // the receiver restarted, so the orphan data word arrives as a packet of its own
-      cfg_bad(16'h0123);
-      wait_cycles(40);
-      read_all_registers();
+    // a one-cycle pulse after the FIFO has carried words: nothing is replayed
+    for (int c = 0; c < 5; c++)
+      cfg_write(ADDR_PED + c, 100 + c);
+    cfg_bad(16'h0001);
+    cfg_bad(16'hC002);
+    cfg_fence();
+    core_reset_for(1);
+    wait_cycles(40);
+    read_all_registers();
 
-      // release at every group phase with the stream, output and config busy
-      for (int phase = 0; phase < 8; phase++) begin
-        set_channels(150, 200, 80);
-        start_run(2, 3, 4, base);
-        scene_random(base + 2, base + 40, 8, 20, 60, 0, 31);
-        resume(base);
-        wait_adc_bin(base + 25 + phase);
-        @(posedge core_clk);
-        #3;
-        core_rst_n = 1'b0;
-        wait_cycles(1 + 3 * phase);
-        while (adc_group != phase)
-          @(posedge core_clk);
-        #2;
-        core_rst_n = 1'b1;
-        cfg_read(ADDR_CTRL);
-        wait_responses();
-      end
+    // a one-cycle pulse in mid-traffic, then traffic again
+    set_channels(150, 200, 80);
+    start_run(4, 2, 5, base);
+    scene_random(base + 2, base + 100, 25, 30, 90, 0, 31);
+    resume(base);
+    wait_adc_bin(base + 50);
+    core_reset_for(1);
+    set_channels(150, 200, 80);
+    start_run(1, 6, 4, base);
+    scene_random(base + 2, base + 100, 25, 30, 90, 0, 31);
+    resume(base);
+    wait_adc_bin(base + 110);
+    drain();
+    go_quiet();
+    read_counters();
+  endtask
 
-      // a one-cycle pulse after the FIFO has carried words: nothing is replayed
-      for (int c = 0; c < 5; c++)
-        cfg_write(ADDR_PED + c, 100 + c);
-      cfg_bad(16'h0001);
-      cfg_bad(16'hC002);
-      cfg_fence();
-      core_reset_for(1);
-      wait_cycles(40);
-      read_all_registers();
+  task automatic run_cfg_reset();
+    int  base;
+    int  value;
 
-      // a one-cycle pulse in mid-traffic, then traffic again
-      set_channels(150, 200, 80);
-      start_run(4, 2, 5, base);
-      scene_random(base + 2, base + 100, 25, 30, 90, 0, 31);
-      resume(base);
-      wait_adc_bin(base + 50);
-      core_reset_for(1);
-      set_channels(150, 200, 80);
-      start_run(1, 6, 4, base);
-      scene_random(base + 2, base + 100, 25, 30, 90, 0, 31);
-      resume(base);
-      wait_adc_bin(base + 110);
-      drain();
-      go_quiet();
-      read_counters();
-    endtask
+    ready_mode = 0;
+    set_channels(150, 200, 80);
+    for (int c = 26; c < CHANNELS; c++)
+      cfg_write(ADDR_THR + c, 1023);
+    start_run(3, 3, 4, base);
+    scene_random(base + 2, base + 330, 60, 20, 120, 0, 23);
+    resume(base);
+    wait_adc_bin(base + 20);
 
-    task automatic run_cfg_reset();
-      int  base;
-      int  value;
-
-      ready_mode = 0;
-      set_channels(150, 200, 80);
-      for (int c = 26; c < CHANNELS; c++)
-        cfg_write(ADDR_THR + c, 1023);
-      start_run(3, 3, 4, base);
-      scene_random(base + 2, base + 330, 60, 20, 120, 0, 23);
-      resume(base);
-      wait_adc_bin(base + 20);
-
-      for (int pass = 0; pass < 4; pass++) begin
-        // a write cut after its header; the decoder drops the rest with its own reset
-        cfg_request(REQUEST_HEADER, ADDR_PED + 28);
-        cfg_wait();
-        cfg_reset_for((pass % 2) ? 40 : 1);
-        cfg_read(ADDR_PED + 28);
-        cfg_write(ADDR_PED + 29, 16'(pass * 7 + 3));
-        cfg_read(ADDR_PED + 29);
-        wait_responses();
-
-        // words in flight when the reset hits: the write either landed or did not
-        value = model.read_register(ADDR_THR + 27);
-        cfg_bad(16'h0002);
-        cfg_fence();
-        cfg_write(ADDR_THR + 27, 500 + pass);
-        @(posedge cfg_clk);
-        @(posedge cfg_clk);
-        @(posedge cfg_clk);
-        cfg_reset_for((pass % 2) ? 1 : 25);
-        cfg_read(ADDR_THR + 27, value);
-        wait_responses();
-        cfg_write(ADDR_THR + 27, 16'(600 + pass));
-        cfg_read(ADDR_THR + 27);
-        wait_responses();
-        wait_bins(20);
-      end
-
-      // a one-cycle reset after the FIFO has carried words: nothing is replayed
-      for (int i = 0; i < 5; i++)
-        cfg_bad(16'h0100 + i);
-      cfg_write(ADDR_PED + 30, 77);
-      cfg_fence();
-      cfg_reset_for(1);
-      cfg_read(ADDR_BADOP);
-      cfg_read(ADDR_PED + 30);
+    for (int pass = 0; pass < 4; pass++) begin
+      // a write cut after its header; the decoder drops the rest with its own reset
+      cfg_request(REQUEST_HEADER, ADDR_PED + 28);
+      cfg_wait();
+      cfg_reset_for((pass % 2) ? 40 : 1);
+      cfg_read(ADDR_PED + 28);
+      cfg_write(ADDR_PED + 29, 16'(pass * 7 + 3));
+      cfg_read(ADDR_PED + 29);
       wait_responses();
 
-      wait_adc_bin(base + 340);
-      drain();
-      go_quiet();
-      read_counters();
-      read_all_registers();
-    endtask
-
-    task automatic run_overflow();
-      int base;
-
-      model.relaxed = 1'b1;
-      ready_mode = 0;
-      set_channels(150, 150, 60);
-      start_run(0, 0, 4, base);
-
-      // regions fill: a one-word burst, then 200 kept bins on every channel
-      ready_mode = 1;
-      for (int k = 0; k < 11; k++) begin
-        scene_pulse(3 * k + 1, base + 2, base + 2, 300, 600);
-        scene_pulse(3 * k + 1, base + 6, base + 205, 250, 900);
-      end
-      resume(base);
-      wait_adc_bin(base + 230);
-      wait_cycles(300);
-      ready_mode = 0;
-      drain();
-
-      // the descriptor queue runs out: ten rounds of 32 single-sample bursts
-      ready_mode = 1;
-      base = adc_bin + 4;
-      for (int round = 0; round < 10; round++)
-        for (int k = 0; k < 11; k++)
-          scene_pulse(3 * k + 1, base + 8 * round, base + 8 * round, 300, 600);
-      wait_adc_bin(base + 90);
-      wait_cycles(200);
-      ready_mode = 0;
-      drain();
-      go_quiet();
-      check_overflow_counts();
-
-      // exact again once everything has drained
-      model.relaxed = 1'b0;
-      model.bursts.delete();
-      model.bursts_opened     = 0;
-      model.headers_delivered = 0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        model.words_allocated[c] = 0;
-        model.words_delivered[c] = 0;
-      end
-      cfg_write(ADDR_DROPPED, 0);
-      cfg_write(ADDR_TRUNCATED, 0);
-      start_run(2, 2, 4, base);
-      scene_random(base + 2, base + 60, 12, 10, 50, 0, 31);
-      resume(base);
-      wait_adc_bin(base + 70);
-      drain();
-      go_quiet();
-      read_counters();
-    endtask
-
-    // Truncation and drops depend on how far the packer has read, so here each channel's
-    // delivered bursts are held to a per-cluster prefix of the unbounded-resource bursts, and
-    // the counters to the number of truncated bursts and of clusters cut without truncation.
-    task automatic check_overflow_counts();
-      int channel_clusters [CHANNELS];
-      int channel_drops [CHANNELS];
-      int channel_truncations [CHANNELS];
-      if (model.dropped_count != 0 || model.truncated_count != 0)
-        fail("the overflow stimulus is not clean with unbounded resources");
-      for (int c = 0; c < CHANNELS; c++) begin
-        int i;
-        i = 0;
-        while (i < model.channel_bursts[c].size()) begin
-          int  id;
-          bit  missing;
-          bit  cut;
-          id      = model.channel_bursts[c][i].cluster;
-          missing = 1'b0;
-          cut     = 1'b0;
-          while (i < model.channel_bursts[c].size() && model.channel_bursts[c][i].cluster == id) begin
-            if (model.channel_bursts[c][i].delivered == 0)
-              missing = 1'b1;
-            if (model.channel_bursts[c][i].delivered == 2)
-              cut = 1'b1;
-            i++;
-          end
-          channel_clusters[c]    += 1;
-          channel_drops[c]       += missing && !cut;
-          channel_truncations[c] += cut;
-        end
-      end
-      $display("overflow: %0d clusters, %0d dropped, %0d truncated", channel_clusters.sum(),
-               channel_drops.sum(), channel_truncations.sum());
-      if (channel_truncations.sum() == 0)
-        fail("overflow run truncated no burst");
-      for (int c = 0; c < CHANNELS; c++)
-        if (channel_drops[c] == 0)
-          fail($sformatf("overflow run dropped no burst of channel %0d", c));
-      if (channel_truncations.sum() != truncated_seen)
-        fail("truncated bursts do not match their clusters");
-      model.dropped_count   = channel_drops.sum();
-      model.truncated_count = channel_truncations.sum();
-      cfg_read(ADDR_DROPPED);
-      cfg_read(ADDR_TRUNCATED);
+      // words in flight when the reset hits: the write either landed or did not
+      value = model.read_register(ADDR_THR + 27);
+      cfg_bad(16'h0002);
+      cfg_fence();
+      cfg_write(ADDR_THR + 27, 500 + pass);
+      @(posedge cfg_clk);
+      @(posedge cfg_clk);
+      @(posedge cfg_clk);
+      cfg_reset_for((pass % 2) ? 1 : 25);
+      cfg_read(ADDR_THR + 27, value);
       wait_responses();
-    endtask
+      cfg_write(ADDR_THR + 27, 16'(600 + pass));
+      cfg_read(ADDR_THR + 27);
+      wait_responses();
+      wait_bins(20);
+    end
 
-    task automatic run_windows();
-      int base;
-      int settings [6][2] = '{'{0, 0}, '{2, 3}, '{31, 31}, '{0, 31}, '{31, 0}, '{3, 2}};
+    // a one-cycle reset after the FIFO has carried words: nothing is replayed
+    for (int i = 0; i < 5; i++)
+      cfg_bad(16'h0100 + i);
+    cfg_write(ADDR_PED + 30, 77);
+    cfg_fence();
+    cfg_reset_for(1);
+    cfg_read(ADDR_BADOP);
+    cfg_read(ADDR_PED + 30);
+    wait_responses();
 
-      ready_mode = 0;
-      set_channels(150, 150, 80);
-      foreach (settings[i]) begin
-        int pre;
-        int post;
-        int spacing;
-        pre     = settings[i][0];
-        post    = settings[i][1];
-        spacing = pre + post + 8;
-        start_run(pre, post, 3, base);
+    wait_adc_bin(base + 340);
+    drain();
+    go_quiet();
+    read_counters();
+    read_all_registers();
+  endtask
 
-        // a slow ramp keeps the tracker moving, so a baseline that is not frozen shows
-        for (int b = base; b < base + 3 * spacing + pre + 40; b++)
-          for (int c = 0; c < CHANNELS; c++)
-            scene[b % SCENE_BINS][c] = clamp10(bench_pedestal[c] + bench_level + (b - base) / 2 +
-                                               scene_draw.range(3, 0));
-        scene_pulse(0, base + pre + 30, base + pre + 30, 400, 400);
-        scene_pulse(13, base + pre + 34, base + pre + 34, 400, 400);
-        scene_pulse(31, base + pre + 38, base + pre + 38, 400, 400);
-        scene_pulse(13, base + pre + 34 + spacing, base + pre + 34 + spacing, 300, 700);
-        scene_pulse(13, base + pre + 42 + spacing + post / 2, base + pre + 42 + spacing + post / 2,
-                    300, 700);
-        scene_pulse(30, base + pre + 30 + 2 * spacing, base + pre + 31 + 2 * spacing, 300, 700);
-        resume(base);
-        wait_adc_bin(base + 3 * spacing + pre + 45);
-        drain();
+  task automatic run_overflow();
+    int base;
+
+    model.relaxed = 1'b1;
+    ready_mode = 0;
+    set_channels(150, 150, 60);
+    start_run(0, 0, 4, base);
+
+    // regions fill: a one-word burst, then 200 kept bins on every channel
+    ready_mode = 1;
+    for (int k = 0; k < 11; k++) begin
+      scene_pulse(3 * k + 1, base + 2, base + 2, 300, 600);
+      scene_pulse(3 * k + 1, base + 6, base + 205, 250, 900);
+    end
+    resume(base);
+    wait_adc_bin(base + 230);
+    wait_cycles(300);
+    ready_mode = 0;
+    drain();
+
+    // the descriptor queue runs out: ten rounds of 32 single-sample bursts
+    ready_mode = 1;
+    base = adc_bin + 4;
+    for (int round = 0; round < 10; round++)
+      for (int k = 0; k < 11; k++)
+        scene_pulse(3 * k + 1, base + 8 * round, base + 8 * round, 300, 600);
+    wait_adc_bin(base + 90);
+    wait_cycles(200);
+    ready_mode = 0;
+    drain();
+    go_quiet();
+    check_overflow_counts();
+
+    // exact again once everything has drained
+    model.relaxed = 1'b0;
+    model.bursts.delete();
+    model.bursts_opened     = 0;
+    model.headers_delivered = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.words_allocated[c] = 0;
+      model.words_delivered[c] = 0;
+    end
+    cfg_write(ADDR_DROPPED, 0);
+    cfg_write(ADDR_TRUNCATED, 0);
+    start_run(2, 2, 4, base);
+    scene_random(base + 2, base + 60, 12, 10, 50, 0, 31);
+    resume(base);
+    wait_adc_bin(base + 70);
+    drain();
+    go_quiet();
+    read_counters();
+  endtask
+
+  // Truncation and drops depend on how far the packer has read, so here each channel's
+  // delivered bursts are held to a per-cluster prefix of the unbounded-resource bursts, and
+  // the counters to the number of truncated bursts and of clusters cut without truncation.
+  task automatic check_overflow_counts();
+    int channel_clusters [CHANNELS];
+    int channel_drops [CHANNELS];
+    int channel_truncations [CHANNELS];
+    if (model.dropped_count != 0 || model.truncated_count != 0)
+      fail("the overflow stimulus is not clean with unbounded resources");
+    for (int c = 0; c < CHANNELS; c++) begin
+      int i;
+      i = 0;
+      while (i < model.channel_bursts[c].size()) begin
+        int  id;
+        bit  missing;
+        bit  cut;
+        id      = model.channel_bursts[c][i].cluster;
+        missing = 1'b0;
+        cut     = 1'b0;
+        while (i < model.channel_bursts[c].size() && model.channel_bursts[c][i].cluster == id) begin
+          if (model.channel_bursts[c][i].delivered == 0)
+            missing = 1'b1;
+          if (model.channel_bursts[c][i].delivered == 2)
+            cut = 1'b1;
+          i++;
+        end
+        channel_clusters[c]    += 1;
+        channel_drops[c]       += missing && !cut;
+        channel_truncations[c] += cut;
       end
-      go_quiet();
-      read_counters();
-    endtask
+    end
+    $display("overflow: %0d clusters, %0d dropped, %0d truncated", channel_clusters.sum(),
+             channel_drops.sum(), channel_truncations.sum());
+    if (channel_truncations.sum() == 0)
+      fail("overflow run truncated no burst");
+    for (int c = 0; c < CHANNELS; c++)
+      if (channel_drops[c] == 0)
+        fail($sformatf("overflow run dropped no burst of channel %0d", c));
+    if (channel_truncations.sum() != truncated_seen)
+      fail("truncated bursts do not match their clusters");
+    model.dropped_count   = channel_drops.sum();
+    model.truncated_count = channel_truncations.sum();
+    cfg_read(ADDR_DROPPED);
+    cfg_read(ADDR_TRUNCATED);
+    wait_responses();
+  endtask
 
-    task automatic run_framing();
-      int base;
+  task automatic run_windows();
+    int base;
+    int settings [6][2] = '{'{0, 0}, '{2, 3}, '{31, 31}, '{0, 31}, '{31, 0}, '{3, 2}};
 
-      ready_mode = 0;
-      set_channels(150, 200, 80);
-      start_run(2, 3, 4, base);
-      scene_random(base + 2, base + 40, 12, 20, 60, 0, 31);
-      scene_gaps(base + 5, base + 40, 12);
+    ready_mode = 0;
+    set_channels(150, 150, 80);
+    foreach (settings[i]) begin
+      int pre;
+      int post;
+      int spacing;
+      pre     = settings[i][0];
+      post    = settings[i][1];
+      spacing = pre + post + 8;
+      start_run(pre, post, 3, base);
+
+      // a slow ramp keeps the tracker moving, so a baseline that is not frozen shows
+      for (int b = base; b < base + 3 * spacing + pre + 40; b++)
+        for (int c = 0; c < CHANNELS; c++)
+          scene[b % SCENE_BINS][c] = clamp10(bench_pedestal[c] + bench_level + (b - base) / 2 +
+                                             scene_draw.range(3, 0));
+      scene_pulse(0, base + pre + 30, base + pre + 30, 400, 400);
+      scene_pulse(13, base + pre + 34, base + pre + 34, 400, 400);
+      scene_pulse(31, base + pre + 38, base + pre + 38, 400, 400);
+      scene_pulse(13, base + pre + 34 + spacing, base + pre + 34 + spacing, 300, 700);
+      scene_pulse(13, base + pre + 42 + spacing + post / 2, base + pre + 42 + spacing + post / 2,
+                  300, 700);
+      scene_pulse(30, base + pre + 30 + 2 * spacing, base + pre + 31 + 2 * spacing, 300, 700);
       resume(base);
-
-      // adc_first on a wrong group without adc_valid changes nothing
-      scene_gap[(base + 10) % SCENE_BINS][5]   = 1'b1;
-      scene_stray[(base + 10) % SCENE_BINS][5] = 1'b1;
-
-      // misplaced adc_first with bursts open, hits ending three bins before
-      wait_adc_bin(base + 44);
-      scene_noise(base + 45, base + 80);
-      scene_pulse(10, base + 40, base + 60, 300, 800);
-      scene_pulse(20, base + 45, base + 60, 300, 800);
-      wait_adc_bin(base + 63);
-      while (adc_group != 4)
-        @(negedge core_clk);
-      adc_skip = 1'b1;
-      wait_bins(30);
-
-      // a second error, then a pause before the stream resumes
-      base = adc_bin + 2;
-      scene_noise(base, base + 120);
-      scene_random(base, base + 30, 10, 10, 40, 0, 31);
-      scene_random(base + 60, base + 100, 10, 10, 40, 0, 31);
-      scene_gaps(base + 60, base + 100, 15);
-      wait_adc_bin(base + 40);
-      while (adc_group != 6)
-        @(negedge core_clk);
-      adc_skip = 1'b1;
-      stop_stream();
-      wait_bins(5);
-      adc_hold = 1'b0;
-      wait_adc_bin(base + 110);
+      wait_adc_bin(base + 3 * spacing + pre + 45);
       drain();
-      go_quiet();
-      read_counters();
-    endtask
+    end
+    third_close();
+    go_quiet();
+    read_counters();
+  endtask
 
-    task automatic run_latency();
-      int base;
-      int settings [3][2] = '{'{0, 0}, '{5, 2}, '{20, 10}};
-      int pads [6] = '{0, 5, 14, 19, 26, 31};
+  // Channels 0 to 28 close two bursts each in bins t-1 and t, ahead of channels 29 to
+  // 31, which close in bin t and again in t+2. Their first descriptors are still queued
+  // when they are kept again in t+4, so that burst is dropped.
+  task automatic third_close();
+    int base;
+    int t;
+    start_run(0, 0, 3, base);
+    t = base + 110;
+    for (int pad = 0; pad < 28; pad++)
+      scene_pulse(pad, t - 96, t, 400, 900);
+    scene_pulse(30, t - 10, t, 400, 900);
+    scene_pulse(30, t + 2, t + 2, 400, 900);
+    scene_pulse(30, t + 4, t + 4, 400, 900);
+    scene_pulse(30, t + 40, t + 42, 400, 900);
+    resume(base);
+    wait_adc_bin(t + 50);
+    drain();
+  endtask
 
-      ready_mode = 0;
-      set_channels(150, 150, 80);
-      foreach (settings[i]) begin
-        int spacing;
-        spacing = settings[i][0] + settings[i][1] + 12;
-        start_run(settings[i][0], settings[i][1], 4, base);
-        resume(base);
-        foreach (pads[p]) begin
-          int hit;
-          hit = adc_bin + 2;
-          scene_pulse(pads[p], hit, hit, 400, 600);
-          wait_adc_bin(hit + settings[i][0] + 1);
-          latency_armed = 1'b1;
-          wait_bins(spacing + 2);
-          if (latency_armed)
-            fail("no header after an isolated pulse");
-          latency_armed = 1'b0;
-        end
-        drain();
+  task automatic run_framing();
+    int base;
+
+    ready_mode = 0;
+    set_channels(150, 200, 80);
+    start_run(2, 3, 4, base);
+    scene_random(base + 2, base + 40, 12, 20, 60, 0, 31);
+    scene_gaps(base + 5, base + 40, 12);
+    resume(base);
+
+    // adc_first on a wrong group without adc_valid changes nothing
+    scene_gap[(base + 10) % SCENE_BINS][5]   = 1'b1;
+    scene_stray[(base + 10) % SCENE_BINS][5] = 1'b1;
+
+    // misplaced adc_first with bursts open, hits ending three bins before
+    wait_adc_bin(base + 44);
+    scene_noise(base + 45, base + 80);
+    scene_pulse(10, base + 40, base + 60, 300, 800);
+    scene_pulse(20, base + 45, base + 60, 300, 800);
+    wait_adc_bin(base + 63);
+    while (adc_group != 4)
+      @(negedge core_clk);
+    adc_skip = 1'b1;
+    wait_bins(30);
+
+    // a second error, then a pause before the stream resumes
+    base = adc_bin + 2;
+    scene_noise(base, base + 120);
+    scene_random(base, base + 30, 10, 10, 40, 0, 31);
+    scene_random(base + 60, base + 100, 10, 10, 40, 0, 31);
+    scene_gaps(base + 60, base + 100, 15);
+    wait_adc_bin(base + 40);
+    while (adc_group != 6)
+      @(negedge core_clk);
+    adc_skip = 1'b1;
+    stop_stream();
+    wait_bins(5);
+    adc_hold = 1'b0;
+    wait_adc_bin(base + 110);
+    drain();
+
+    // Realignment on the ninth cycle after an error. The adc_first of the eighth is
+    // refused, so a block that took it would see the ninth as a second error.
+    base = adc_bin + 2;
+    scene_noise(base, base + 400);
+    scene_random(base + 20, base + 40, 6, 5, 15, 0, 31);
+    wait_adc_bin(base + 6);
+    while (adc_group != 3)
+      @(negedge core_clk);
+    adc_skip_step = adc_step + 9;
+    adc_skip      = 1'b1;
+    wait_adc_bin(base + 50);
+    drain();
+
+    // An error in each cycle after the write that clears the count. The write wins a
+    // tie, so the count reads zero or one and never the old count plus one.
+    for (int offset = 0; offset < 16; offset++) begin
+      int writes;
+      for (int k = 0; k < 2; k++) begin
+        wait_bins(3);
+        while (adc_group == 0)
+          @(negedge core_clk);
+        adc_skip = 1'b1;
       end
-      $display("FIGURE header_latency_cycles %0d", latency_high);
-      $display("header latency beyond 8*D: %0d to %0d cycles over %0d bursts", latency_low,
-               latency_high, latency_count);
-      if (latency_high - latency_low > ARBITER_LAST - ARBITER_FIRST)
-        fail("header latency varies by more than the descriptor write window");
-      go_quiet();
-      read_counters();
-    endtask
+      wait_bins(3);
+      writes = cfg_writes;
+      cfg_write(ADDR_FRAMING, 0);
+      while (cfg_writes == writes)
+        @(negedge core_clk);
+      repeat (offset)
+        @(negedge core_clk);
+      while (adc_group == 0)
+        @(negedge core_clk);
+      adc_skip = 1'b1;
+      wait_bins(3);
+      cfg_read(ADDR_FRAMING, 0);
+    end
+    wait_responses();
+    go_quiet();
+    read_counters();
+  endtask
 
-    task automatic run_filter();
-      int base;
-      int shifts [4] = '{0, 7, 15, 2};
+  task automatic run_latency();
+    int base;
+    int settings [3][2] = '{'{0, 0}, '{5, 2}, '{20, 10}};
+    int pads [6] = '{0, 5, 14, 19, 26, 31};
 
-      ready_mode = 2;
-      ready_high_percent = 90;
-      foreach (shifts[i]) begin
-        go_quiet();
-        cfg_write(ADDR_CTRL, 0);
-        for (int k = 0; k < model.tail_stages; k++) begin
-          int zero;
-          zero = (i == 3) ? 1023 : scene_draw.range(400, 0);
-          cfg_write(ADDR_ZERO0 + 2 * k, zero);
-          cfg_write(ADDR_ZERO0 + 2 * k + 1, (i == 3) ? 1023 - k : scene_draw.range(512 + zero / 2, zero));
-        end
-        for (int c = 0; c < CHANNELS; c++) begin
-          bench_pedestal[c] = scene_draw.range(400, 0);
-          cfg_write(ADDR_PED + c, clamp10(bench_pedestal[c] + scene_draw.range(60, 0) - 30));
-          cfg_write(ADDR_THR + c, (c % 11 == 5) ? scene_draw.range(40, 0) : scene_draw.range(700, 150));
-        end
-        start_run(scene_draw.range(6, 0), scene_draw.range(6, 0), shifts[i], base);
-        scene_random(base + 2, base + 50, 15, 3, 30, 0, 31);
-        resume(base);
-        wait_adc_bin(base + 60);
+    ready_mode = 0;
+    set_channels(150, 150, 80);
+    foreach (settings[i]) begin
+      int spacing;
+      spacing = settings[i][0] + settings[i][1] + 12;
+      start_run(settings[i][0], settings[i][1], 4, base);
+      resume(base);
+      foreach (pads[p]) begin
+        int hit;
+        hit = adc_bin + 2;
+        scene_pulse(pads[p], hit, hit, 400, 600);
+        wait_adc_bin(hit + settings[i][0] + 1);
+        latency_armed = 1'b1;
+        wait_bins(spacing + 2);
+        if (latency_armed)
+          fail("no header after an isolated pulse");
+        latency_armed = 1'b0;
       end
+      drain();
+    end
+    $display("FIGURE header_latency_cycles %0d", latency_high);
+    $display("header latency beyond 8*D: %0d to %0d cycles over %0d bursts", latency_low,
+             latency_high, latency_count);
+    if (latency_high - latency_low > ARBITER_LAST - ARBITER_FIRST)
+      fail("header latency varies by more than the descriptor write window");
+    go_quiet();
+    read_counters();
+  endtask
 
-      // two masked channels driven into saturation, seen through a neighbour's halo
+  task automatic run_filter();
+    int base;
+    int shifts [4] = '{0, 7, 15, 2};
+
+    ready_mode = 2;
+    ready_high_percent = 90;
+    foreach (shifts[i]) begin
       go_quiet();
       cfg_write(ADDR_CTRL, 0);
       for (int k = 0; k < model.tail_stages; k++) begin
-        cfg_write(ADDR_ZERO0 + 2 * k, 0);
-        cfg_write(ADDR_ZERO0 + 2 * k + 1, k ? 0 : 1000);
+        int zero;
+        zero = (i == 3) ? 1023 : scene_draw.range(400, 0);
+        cfg_write(ADDR_ZERO0 + 2 * k, zero);
+        cfg_write(ADDR_ZERO0 + 2 * k + 1, (i == 3) ? 1023 - k : scene_draw.range(512 + zero / 2, zero));
       end
-      noise = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         bench_pedestal[c] = scene_draw.range(400, 0);
-        cfg_write(ADDR_PED + c, (c == 9) ? 0 : (c == 20) ? 1023 : bench_pedestal[c] + bench_level);
-        cfg_write(ADDR_THR + c, 200);
-        cfg_write(ADDR_MASK + c, c == 9 || c == 20);
+        cfg_write(ADDR_PED + c, clamp10(bench_pedestal[c] + scene_draw.range(60, 0) - 30));
+        cfg_write(ADDR_THR + c, (c % 11 == 5) ? scene_draw.range(40, 0) : scene_draw.range(700, 150));
       end
-      start_run(1, 1, 0, base);
-      scene_pulse(9, base, base + 60, 1023 - bench_level, 1023 - bench_level);
-      scene_pulse(20, base, base + 60, -1000, -1000);
-      scene_pulse(10, base + 2, base + 2, 400, 400);
-      scene_pulse(21, base + 2, base + 2, 400, 400);
+      start_run(scene_draw.range(6, 0), scene_draw.range(6, 0), shifts[i], base);
+      scene_random(base + 2, base + 50, 15, 3, 30, 0, 31);
       resume(base);
-      wait_adc_bin(base + 80);
-      drain();
-      go_quiet();
-      read_counters();
-    endtask
+      wait_adc_bin(base + 60);
+    end
 
-    task automatic run_random();
-      int base;
-      for (int round = 0; round < 4; round++) begin
-        ready_mode = scene_draw.range(2, 0) == 0 ? 0 : 2;
-        ready_high_percent = scene_draw.range(95, 75);
-        cfg_gap_max = scene_draw.range(3, 0);
-        set_channels(100, 400, 120);
-        // Poles at or above the zeros leave no undershoot after a pulse. A baseline that
-        // follows an undershoot with a small shift would hold the halo open for good.
-        begin
-          int zero;
-          zero = scene_draw.range(400, 0);
-          set_filter(zero, scene_draw.range(512 + zero / 2, zero));
-        end
-        start_run(scene_draw.range(12, 0), scene_draw.range(12, 0), scene_draw.range(8, 0), base);
-        scene_random(base + 2, base + 55, 7, 1, 50, 0, 31);
-        if (scene_draw.range(1, 0))
-          scene_gaps(base + 2, base + 60, 6);
-        resume(base);
-        while (adc_bin < base + 80) begin
-          case (scene_draw.range(7, 0))
-            0: cfg_read(ADDR_PED + scene_draw.range(31, 0));
-            1: cfg_read(ADDR_THR + scene_draw.range(31, 0));
-            2: cfg_read(scene_draw.range(3, 1));
-            3: cfg_write(scene_draw.range(3, 1), scene_draw.range(15, 0));
-            default: wait_cycles(scene_draw.range(60, 1));
-          endcase
-          cfg_wait();
-        end
-        if (scene_draw.range(2, 0) == 0) begin
-          while (adc_group == 0)
-            @(negedge core_clk);
-          adc_skip = 1'b1;
-        end
-        wait_adc_bin(base + 90);
-        drain();
+    // two masked channels driven into saturation, seen through a neighbour's halo
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    for (int k = 0; k < model.tail_stages; k++) begin
+      cfg_write(ADDR_ZERO0 + 2 * k, 0);
+      cfg_write(ADDR_ZERO0 + 2 * k + 1, k ? 0 : 1000);
+    end
+    noise = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bench_pedestal[c] = scene_draw.range(400, 0);
+      cfg_write(ADDR_PED + c, (c == 9) ? 0 : (c == 20) ? 1023 : bench_pedestal[c] + bench_level);
+      cfg_write(ADDR_THR + c, 200);
+      cfg_write(ADDR_MASK + c, c == 9 || c == 20);
+    end
+    start_run(1, 1, 0, base);
+    scene_pulse(9, base, base + 60, 1023 - bench_level, 1023 - bench_level);
+    scene_pulse(20, base, base + 60, -1000, -1000);
+    scene_pulse(10, base + 2, base + 2, 400, 400);
+    scene_pulse(21, base + 2, base + 2, 400, 400);
+    resume(base);
+    wait_adc_bin(base + 80);
+    drain();
+    go_quiet();
+    read_counters();
+  endtask
+
+  task automatic run_random();
+    int base;
+    for (int round = 0; round < 4; round++) begin
+      ready_mode = scene_draw.range(2, 0) == 0 ? 0 : 2;
+      ready_high_percent = scene_draw.range(95, 75);
+      cfg_gap_max = scene_draw.range(3, 0);
+      set_channels(100, 400, 120);
+      // Poles at or above the zeros leave no undershoot after a pulse. A baseline that
+      // follows an undershoot with a small shift would hold the halo open for good.
+      begin
+        int zero;
+        zero = scene_draw.range(400, 0);
+        set_filter(zero, scene_draw.range(512 + zero / 2, zero));
       end
-      go_quiet();
-      read_counters();
-    endtask
-
-  endclass
-
-  bench_runs runs = new();
+      start_run(scene_draw.range(12, 0), scene_draw.range(12, 0), scene_draw.range(8, 0), base);
+      scene_random(base + 2, base + 55, 7, 1, 50, 0, 31);
+      if (scene_draw.range(1, 0))
+        scene_gaps(base + 2, base + 60, 6);
+      resume(base);
+      while (adc_bin < base + 80) begin
+        case (scene_draw.range(7, 0))
+          0: cfg_read(ADDR_PED + scene_draw.range(31, 0));
+          1: cfg_read(ADDR_THR + scene_draw.range(31, 0));
+          2: cfg_read(scene_draw.range(3, 1));
+          3: cfg_write(scene_draw.range(3, 1), scene_draw.range(15, 0));
+          default: wait_cycles(scene_draw.range(60, 1));
+        endcase
+        cfg_wait();
+      end
+      if (scene_draw.range(2, 0) == 0) begin
+        while (adc_group == 0)
+          @(negedge core_clk);
+        adc_skip = 1'b1;
+      end
+      wait_adc_bin(base + 90);
+      drain();
+    end
+    go_quiet();
+    read_counters();
+  endtask
 
   // -------------------------------------------------------------------------
   // Main sequence
@@ -1536,22 +1678,22 @@ module gubbio_zsu_tb;
     #1;
     $display("run %s, seed %0d, core_clk %0.2f ns, cfg_clk %0.2f ns", test_name, seed,
              core_period, cfg_period);
-    runs.start_bench();
+    start_bench();
     case (test_name)
-      "workload":     runs.run_workload();
-      "backpressure": runs.run_backpressure();
-      "config":       runs.run_config();
-      "core_reset":   runs.run_core_reset();
-      "cfg_reset":    runs.run_cfg_reset();
-      "overflow":     runs.run_overflow();
-      "windows":      runs.run_windows();
-      "framing":      runs.run_framing();
-      "latency":      runs.run_latency();
-      "filter":       runs.run_filter();
-      "random":       runs.run_random();
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "config":       run_config();
+      "core_reset":   run_core_reset();
+      "cfg_reset":    run_cfg_reset();
+      "overflow":     run_overflow();
+      "windows":      run_windows();
+      "framing":      run_framing();
+      "latency":      run_latency();
+      "filter":       run_filter();
+      "random":       run_random();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
-    runs.finish_run();
+    finish_run();
   end
 
 endmodule
