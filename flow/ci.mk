@@ -4,7 +4,7 @@
 
 CI_DIR       ?= $(BUILD)/ci
 CI_CONFIG    := signoff/$(TOP).toml
-CI_FUNCTIONS ?= lock,design,bench,mutants
+CI_FUNCTIONS ?= lock,design,bench,mutants,coverage
 PLACED_V     := $(LAYOUT_DIR)/$(TOP)_placed.v
 
 .PHONY: ci ci-function ci-place-check ci-equiv ci-early
