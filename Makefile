@@ -109,5 +109,6 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/closure.mk
 include flow/ci.mk
 include flow/signoff.mk

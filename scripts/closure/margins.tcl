@@ -1,0 +1,360 @@
+# =============================================================================
+# margins.tcl : setup and hold margins from slack movement to sign-off
+# =============================================================================
+
+set timing_dir $::env(CLOSURE_TIMING)
+set stages     $::env(CLOSURE_STAGES)
+set modes      $::env(CLOSURE_MODES)
+set reference  $::env(CLOSURE_REFERENCE)
+lassign $::env(CLOSURE_FLOW_MARGINS) flow_setup_margin flow_hold_margin
+
+# A margin is the largest loss of slack, from the stage to sign-off, over
+# the endpoints that end within the window at sign-off. Any window of zero
+# or more keeps every endpoint that meets the margin from failing there; a
+# wider one also learns from endpoints that only just pass.
+#                 side  window (ns)
+set windows {
+                  max   1.00
+                  min   0.25
+}
+set margin_step   0.01
+set grt_wns_limit 0.25
+
+# =============================================================================
+# Slack files
+# =============================================================================
+
+# Returns {side {pin slack}}, the worst slack of each endpoint. Sign-off's
+# files and this project's own share the slack lines and the end line.
+proc read_slacks {path} {
+  global read_files
+  if {[info exists read_files($path)]} {
+    return $read_files($path)
+  }
+  if {![file exists $path]} {
+    error "no timing file $path"
+  }
+  set channel [open $path r]
+  set slacks {max {} min {}}
+  set ended 0
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ni {s e}} continue
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      slack {
+        lassign $fields - side - - slack pin
+        if {![dict exists $slacks $side $pin] || $slack < [dict get $slacks $side $pin]} {
+          dict set slacks $side $pin $slack
+        }
+      }
+      end {
+        set ended 1
+      }
+    }
+  }
+  close $channel
+  if {!$ended} {
+    error "$path stops short of its end line"
+  }
+  foreach side {max min} {
+    if {![dict size [dict get $slacks $side]]} {
+      error "$path holds no $side slack"
+    }
+  }
+  set read_files($path) $slacks
+  return $slacks
+}
+
+proc reference_path {mode corner} {
+  global reference timing_dir
+  if {$reference eq "signoff"} {
+    set folder [dict get $::env(CLOSURE_SIGNOFF_CORNERS) $corner]
+    return $::env(CLOSURE_SIGNOFF)/timing/$mode/$folder/sta.tsv
+  }
+  return $timing_dir/reference/${mode}_$corner.slack
+}
+
+proc worst {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc negative_total {values} {
+  set total 0.0
+  foreach value $values {
+    if {$value < 0} {
+      set total [expr {$total + $value}]
+    }
+  }
+  return $total
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {max(0, int(ceil($share * [llength $sorted])) - 1)}]]
+}
+
+# Slack lost by each endpoint from a stage to sign-off; near endpoints end
+# within the window at sign-off
+proc compare_endpoints {stage_slacks final_slacks window mode corner} {
+  set matched 0
+  set missing 0
+  set losses {}
+  set near {}
+  set failing_best ""
+  dict for {pin slack} $stage_slacks {
+    if {![dict exists $final_slacks $pin]} {
+      incr missing
+      continue
+    }
+    incr matched
+    set final [dict get $final_slacks $pin]
+    set loss [expr {$slack - $final}]
+    lappend losses $loss
+    if {$final < $window} {
+      lappend near [list $loss $slack $final $pin $mode $corner]
+    }
+    if {$final < 0 && ($failing_best eq "" || $slack > $failing_best)} {
+      set failing_best $slack
+    }
+  }
+  return [list $matched $missing $losses $near $failing_best]
+}
+
+# Endpoints that meet a margin at the stage and fail at sign-off
+proc escapes {stage_slacks final_slacks margin} {
+  set count 0
+  dict for {pin slack} $stage_slacks {
+    if {$slack >= $margin && [dict exists $final_slacks $pin] && [dict get $final_slacks $pin] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set failures {}
+set references {}
+foreach mode $modes {
+  foreach corner {slow fast} {
+    dict set references $mode $corner [read_slacks [reference_path $mode $corner]]
+  }
+}
+
+# =============================================================================
+# Movement and margins
+# =============================================================================
+
+set wns_lines {}
+set movement_lines {}
+set margin_lines {}
+set margins {}
+foreach {stage database parasitics tree} $stages {
+  foreach side {max min} {
+    set losses {}
+    set near {}
+    set compared 0
+    set unmatched 0
+    set failing_best ""
+    foreach mode $modes {
+      foreach corner {slow fast} {
+        set stage_slacks [dict get [read_slacks $timing_dir/$stage/${mode}_$corner.slack] $side]
+        set final_slacks [dict get $references $mode $corner $side]
+        if {$side eq "max"} {
+          lappend wns_lines [list $stage $mode $corner]
+        }
+        dict set stage_wns $stage $mode $corner $side [worst [dict values $stage_slacks]]
+        dict set stage_tns $stage $mode $corner $side [negative_total [dict values $stage_slacks]]
+        lassign [compare_endpoints $stage_slacks $final_slacks [dict get $windows $side] $mode $corner] \
+          matched missing file_losses file_near file_best
+        incr compared $matched
+        incr unmatched $missing
+        lappend losses {*}$file_losses
+        lappend near {*}$file_near
+        if {$file_best ne "" && ($failing_best eq "" || $file_best > $failing_best)} {
+          set failing_best $file_best
+        }
+      }
+    }
+    if {!$compared} {
+      lappend failures "$stage: no $side endpoint matches the reference"
+      continue
+    }
+
+    # Margin from the largest loss near the edge, rounded up to the step
+    set margin 0.0
+    set worst_case ""
+    foreach record $near {
+      if {[lindex $record 0] > $margin} {
+        set margin [lindex $record 0]
+        set worst_case $record
+      }
+    }
+    set margin [expr {$margin > 0 ? $margin_step * ceil($margin / $margin_step - 1e-9) : 0.0}]
+    dict set margins $stage $side $margin
+
+    # Held to the rule: no endpoint that meets the margin fails at the end
+    set escapes 0
+    foreach record $near {
+      lassign $record loss slack final
+      if {$slack >= $margin && $final < 0} {
+        incr escapes
+      }
+    }
+    if {$escapes} {
+      lappend failures "$stage $side: $escapes endpoints meet the margin of $margin ns and fail at sign-off"
+    }
+
+    set near_losses [lmap record $near {lindex $record 0}]
+    lappend movement_lines [format "%-6s %-5s %8d %8d %8d %8.3f %8.3f %8.3f %8.3f %10s" \
+      $stage [expr {$side eq "max" ? "setup" : "hold"}] $compared $unmatched [llength $near] \
+      [percentile $losses 0.5] \
+      [expr {[llength $near] ? [percentile $near_losses 0.5] : 0.0}] \
+      [expr {[llength $near] ? [percentile $near_losses 0.95] : 0.0}] \
+      [expr {[llength $near] ? [tcl::mathfunc::max {*}$near_losses] : 0.0}] \
+      [expr {$failing_best eq "" ? "none fail" : [format %.3f $failing_best]}]]
+    if {$worst_case ne ""} {
+      lassign $worst_case loss slack final pin mode corner
+      lappend margin_lines [format "%-6s %-5s %s (%s, %s) %.3f ns at the stage, %.3f at sign-off" \
+        $stage [expr {$side eq "max" ? "setup" : "hold"}] $pin $mode $corner $slack $final]
+    }
+  }
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set report [open $::env(CLOSURE_MARGINS_REPORT) w]
+
+proc section {title} {
+  puts $::report ""
+  puts $::report "# [string repeat - 77]"
+  puts $::report "# $title"
+  puts $::report "# [string repeat - 77]"
+  puts $::report ""
+}
+
+puts $report "Stage margins of the block"
+puts $report ""
+if {$reference eq "signoff"} {
+  puts $report "Sign-off's endpoint slacks are read from $::env(CLOSURE_SIGNOFF)/timing."
+} else {
+  puts $report "Sign-off has not timed the layout, so the final DEF was timed here as sign-off times it:"
+  puts $report "OpenRCX with the kit's max and min rules, one corner and one mode a session."
+}
+puts $report "Stages are timed with the parasitics that the flow sees there, in every mode at both corners."
+
+section "Worst and total negative slack (ns)"
+puts $report [format "%-9s %-8s %-5s %9s %10s %9s %10s" stage mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach key $wns_lines {
+  lassign $key stage mode corner
+  puts $report [format "%-9s %-8s %-5s %9.3f %10.3f %9.3f %10.3f" $stage $mode $corner \
+    [dict get $stage_wns $stage $mode $corner max] [dict get $stage_tns $stage $mode $corner max] \
+    [dict get $stage_wns $stage $mode $corner min] [dict get $stage_tns $stage $mode $corner min]]
+}
+foreach mode $modes {
+  foreach corner {slow fast} {
+    set final [dict get $references $mode $corner]
+    puts $report [format "%-9s %-8s %-5s %9.3f %10.3f %9.3f %10.3f" sign-off $mode $corner \
+      [worst [dict values [dict get $final max]]] [negative_total [dict values [dict get $final max]]] \
+      [worst [dict values [dict get $final min]]] [negative_total [dict values [dict get $final min]]]]
+  }
+}
+
+section "Slack movement from each stage to sign-off (ns)"
+puts $report "Loss is the stage's slack less sign-off's, over every mode and corner; near endpoints end"
+puts $report [format "within %.2f ns (setup) or %.2f ns (hold) at sign-off. The last column is the best stage" \
+  [dict get $windows max] [dict get $windows min]]
+puts $report "slack of an endpoint that fails at sign-off."
+puts $report ""
+puts $report [format "%-6s %-5s %8s %8s %8s %8s %8s %8s %8s %10s" \
+  stage check compared unmatched near "loss 50%" "near 50%" "near 95%" "near max" "best fail"]
+foreach line $movement_lines {
+  puts $report $line
+}
+puts $report ""
+puts $report "Endpoints that set the margins:"
+foreach line $margin_lines {
+  puts $report "  $line"
+}
+
+section "Margin table (ns)"
+puts $report "An endpoint whose slack at a stage meets that stage's margin did not fail at sign-off."
+puts $report ""
+puts $report [format "%-6s %8s %8s" stage setup hold]
+foreach {stage database parasitics tree} $stages {
+  if {![dict exists $margins $stage max] || ![dict exists $margins $stage min]} continue
+  puts $report [format "%-6s %8.2f %8.2f" $stage [dict get $margins $stage max] [dict get $margins $stage min]]
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+section "Checks"
+set checks {}
+
+# Post-global-route setup WNS against sign-off's, in the functional mode
+foreach corner {slow fast} {
+  if {![dict exists $stage_wns grt func $corner max]} {
+    lappend failures "no global-route timing in func at $corner"
+    continue
+  }
+  set grt_wns   [dict get $stage_wns grt func $corner max]
+  set final_wns [worst [dict values [dict get $references func $corner max]]]
+  set gap [expr {abs($grt_wns - $final_wns)}]
+  set pass [expr {$gap <= $grt_wns_limit}]
+  lappend checks [format "%-4s global-route setup WNS %.3f ns, sign-off %.3f ns, %.3f apart at %s (at most %.2f)" \
+    [expr {$pass ? "PASS" : "FAIL"}] $grt_wns $final_wns $gap $corner $grt_wns_limit]
+  if {!$pass} {
+    lappend failures "global-route setup WNS is $gap ns from sign-off's at $corner"
+  }
+}
+
+# The flow repairs after the tree and after global routing with margins
+# of its own. No endpoint that meets them may fail at sign-off, and a
+# margin under the measured one is noted, because it holds by luck.
+foreach stage {cts grt} {
+  foreach {side flow_margin} [list max $flow_setup_margin min $flow_hold_margin] {
+    if {![dict exists $margins $stage $side]} continue
+    set name [expr {$side eq "max" ? "setup" : "hold"}]
+    if {$flow_margin eq ""} {
+      lappend failures "the flow sets no $name margin"
+      continue
+    }
+    set escapes 0
+    foreach mode $modes {
+      foreach corner {slow fast} {
+        incr escapes [escapes [dict get [read_slacks $timing_dir/$stage/${mode}_$corner.slack] $side] \
+          [dict get $references $mode $corner $side] $flow_margin]
+      }
+    }
+    set needed [dict get $margins $stage $side]
+    lappend checks [format "%-4s %-4s %-5s margin of the flow %.2f ns: %d endpoints meet it and fail at sign-off" \
+      [expr {$escapes ? "FAIL" : "PASS"}] $stage $name $flow_margin $escapes]
+    if {$escapes} {
+      lappend failures "$escapes endpoints meet the flow's $name margin at $stage and fail at sign-off"
+    } elseif {$flow_margin < $needed - 1e-9} {
+      lappend checks [format "NOTE %-4s %-5s margin of the flow %.2f ns is under the measured %.2f ns" \
+        $stage $name $flow_margin $needed]
+    }
+  }
+}
+foreach line $checks {
+  puts $report $line
+}
+
+section "Result"
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts $report "FAIL  $failure"
+  }
+  puts $report "stage margins FAILED"
+} else {
+  puts $report "stage margins PASSED"
+}
+close $report
+
+set channel [open $::env(CLOSURE_MARGINS_REPORT) r]
+puts [read $channel]
+close $channel
+exit [expr {[llength $failures] > 0}]
