@@ -11,3 +11,6 @@ LAYOUT_ROUTER ?= /usr/local/bin/laypnr
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it.
 # The bound itself is a layout setting (CTS_SKEW_LIMIT).
 export CTS_SKEW_OPTION = -max_skew
+
+# Version line, which the layout stage stamps hold
+LAYOUT_ROUTER_VERSION := $(shell $(LAYOUT_ROUTER) -version 2>/dev/null | head -n 1)
