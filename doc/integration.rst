@@ -153,16 +153,21 @@ high, at 25 MHz.
 8 Views
 =======
 
-The views handed over and their state are listed below.
+``make views`` writes the views into build/views/ from the final routed
+block. Each timing model is written in a session that loads its corner
+alone, against the functional constraints without the port driving cell.
+The views and their state are listed below.
 
-======= ========================================= ===================================
+======= ========================================= =====================================
 View    Contents                                  State
-======= ========================================= ===================================
-GDS     layout with the SRAMs merged              not built, the block is placed only
-LEF     abstract with pins and blockages          not built
-Liberty timing model at the slow and fast corners not built
-netlist Verilog gate-level netlist                synthesized and placed netlists
-                                                  exist, no final one
-SPEF    extracted parasitics                      not built
-SDC     constraints for func, capture and shift   written for the three modes
-======= ========================================= ===================================
+======= ========================================= =====================================
+GDS     layout with the SRAMs merged, pins on     built, no DRC or LVS run on it yet
+        the drawing datatype
+LEF     abstract with pins, every used layer      built
+        blocked over the die
+Liberty timing model at the slow and fast corners built, SRAM paths from typical views
+netlist Verilog gate-level netlist                built, final netlist
+SPEF    parasitics at slow, typical and fast,     built
+        kit's OpenRCX rules
+SDC     constraints for func, capture and shift   copied as signed off
+======= ========================================= =====================================

@@ -598,7 +598,9 @@ east side 30.36 um                    raw_in_data[63:32], raw_in_valid and their
 
 Each macro has a 5 um halo without rows. The side channels are soft
 placement blockages except for pockets that reach 15 um beyond each macro
-pin facing them, where the address and mask drivers stand. Logic is also
+pin facing them, where the address and mask drivers stand. Beside the
+macros the side channels have no rows but in the inner 15 um of each
+pocket, so that no rails or supply vias take their vertical tracks. Logic is also
 kept out of 45 um at the mouths of the gaps between u_bank0 and u_bank1
 and between u_ring1 and u_bank2, where the macros' data pins turn into the
 center channel.

@@ -85,6 +85,13 @@ export CTS_SKEW_LIMIT         = 0.25
 export SETUP_SLACK_MARGIN     = 0.15
 export HOLD_SLACK_MARGIN      = 0.10
 
+# Slow-corner slew, on placement estimates, above which cts_repair.tcl gives
+# a clock leaf the next larger buffer. Sign-off allows 150 ps at a register
+# clock pin at the typical corner. On the first routed block the slow corner
+# read 1.56 to 1.67 times the typical slew, and extraction 0.92 to 1.15 times
+# the estimate at the tree stage: 0.150 x 1.56 / 1.15 = 0.20 ns.
+export CTS_LEAF_SLEW          = 0.20
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -107,6 +114,28 @@ export ANTENNA_RATIO_MARGIN  = 30
 
 export DETAILED_ROUTE_END_ITERATION = 64
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# -----------------------------------------------------------------------------
+# Extraction and repair
+# -----------------------------------------------------------------------------
+
+# The routed block is extracted with the kit's rules at each corner, the
+# typical corner included because sign-off judges clock slew there.
+export ECO_CORNERS         = slow typical fast
+export TYPICAL_LIB_FILES   = $(KIT_TYPICAL_LIB) $(KIT_SRAM_LIBS)
+
+RCX_RULES_DIR              = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_SLOW      = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_TYPICAL   = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+export RCX_RULES_FAST      = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Typical-corner clock-pin slew that the round holds each leaf to, 5 ps
+# inside sign-off's 150 ps. On the clean build this extraction read the
+# worst register clock pin 1 ps above sign-off (135.3 against 134.4 ps).
+export ECO_CLOCK_SLEW      = 0.145
+
+# Percent of each slew limit that the round's design repair keeps in hand
+export ECO_SLEW_MARGIN     = 5
 
 # -----------------------------------------------------------------------------
 # Final report

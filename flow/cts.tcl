@@ -62,10 +62,16 @@ set trees {
 # branch a tree of its own, up to 5 ns apart. That call also builds a first
 # cfg_clk tree, which the stage's own call then replaces from the
 # arguments set here, with cfg_clk's settings and its net alone.
+#
+# No level of the trees gets a non-default rule. At double width and
+# spacing, the trunks of the gated branches crowd the center channel where
+# the SRAM pins face each other: the same tree routed globally with 244
+# tracks over with the rule and 85 without it.
 foreach {clock sinks span} $trees {
   set arguments [list -buf_list $buffers -root_buf $root \
                       -sink_clustering_size $sinks \
                       -sink_clustering_max_diameter $span \
+                      -apply_ndr none \
                       {*}$skew_bound]
   if {$clock eq "core_clk"} {
     clock_tree_synthesis {*}$arguments

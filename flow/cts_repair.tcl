@@ -60,6 +60,45 @@ foreach entry $::sram_clock_pins {
 }
 
 # =============================================================================
+# Clock leaf drivers
+# =============================================================================
+
+# An SRAM clock pin brings its own wire to the leaf that it joins, up to
+# 240 um of it, and such a leaf failed sign-off's clock-pin slew on the
+# first routed block. A leaf whose slowest sink passes CTS_LEAF_SLEW gets
+# the next larger buffer of the kit's clock list, which gives the root
+# buffer first, until every leaf passes or has the largest.
+proc slow_clock_leaves {limit buffers} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set index [lsearch -exact $buffers [get_property $cell ref_name]]
+    if {$index > 0} {
+      dict set leaves [get_full_name $cell] [lindex $buffers [expr {$index - 1}]]
+    }
+  }
+  return $leaves
+}
+
+estimate_parasitics -placement
+set clock_buffers [split [string trim $::env(CTS_BUF_LIST)]]
+set upsized 0
+while {[dict size [set leaves [slow_clock_leaves $::env(CTS_LEAF_SLEW) $clock_buffers]]]} {
+  dict for {cell master} $leaves {
+    replace_cell [get_cells $cell] $master
+    incr upsized
+  }
+  estimate_parasitics -placement
+}
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts [format "cts_repair: %d clock leaf drivers upsized, worst clock-pin slew %.3f ns" $upsized $worst]
+
+# =============================================================================
 # Port budgets from the mean clock arrival
 # =============================================================================
 

@@ -1,32 +1,53 @@
 # =============================================================================
-# eco.tcl : timing and electrical repair on the routed block
+# eco.tcl : repair round on the routed block, extracted
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::env(CORNERS) $::env(ECO_CORNERS)
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/timing_report.tcl
 
-# =============================================================================
-# Sign-off parasitics
-# =============================================================================
-
-# The round times the block on the parasitics that sign-off extracted, so
-# that it repairs the paths that sign-off reported. Sign-off names each
-# file by the process corner of the corner's standard-cell library.
-foreach scene [sta::scenes] {
-  set corner [$scene name]
-  set library [file tail [lindex $::env([string toupper $corner]_LIB_FILES) 0]]
-  if {![regexp {__([A-Za-z0-9_]+)\.lib$} $library -> process]} {
-    error "eco: no process corner in $library"
-  }
-  set spef $::env(ECO_PARASITICS)/$process.spef
-  if {![file exists $spef]} {
-    error "eco: no parasitics of the $corner corner in $::env(ECO_PARASITICS)"
-  }
-  read_spef -corner $corner $spef
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $::env(LAYOUT_PARASITICS)/$corner.spef
 }
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Register clock pins over the typical-corner limit, by their leaf driver.
+# The slow corner's slew bounds the typical one, so only pins above the
+# limit there are looked at closely.
+proc slow_clock_leaves {limit} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    with_output_to_variable text [list report_slews -scenes typical -digits 4 $pin]
+    set slews [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $slews] || [tcl::mathfunc::max {*}$slews] <= $limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set leaves [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+  }
+  return $leaves
+}
+
+set leaves [slow_clock_leaves $::env(ECO_CLOCK_SLEW)]
+set setup_ok 1
+set hold_ok  1
+foreach scene [sta::scenes] {
+  set setup_ok [expr {$setup_ok && [sta::worst_slack_scene $scene max] >= 0}]
+  set hold_ok  [expr {$hold_ok && [sta::worst_slack_scene $scene min] >= 0}]
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+timing_report 6_eco_before $::env(REPORTS_DIR)
+puts [format "eco: %d clock leaves over %.3f ns at typical, setup %s, hold %s, %d electrical misses" \
+  [dict size $leaves] $::env(ECO_CLOCK_SLEW) \
+  [expr {$setup_ok ? "met" : "missed"}] [expr {$hold_ok ? "met" : "missed"}] $electrical]
 
 # Each cell's master and place before the round, to find what it changed
 proc cell_states {} {
@@ -41,87 +62,84 @@ proc cell_states {} {
 # Repair
 # =============================================================================
 
-remove_fillers
-set before [cell_states]
-global_route -start_incremental
+# Only a block that fails is changed
+if {[dict size $leaves] || !$setup_ok || !$hold_ok || $electrical} {
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental
 
-# Sign-off bounds the clock-pin slew at the typical corner, which the flow
-# does not load. A leaf whose slowest register pin passes ECO_CLOCK_SLEW at
-# the slow corner gets the next larger buffer of the kit's clock list,
-# which gives the root buffer first.
-set clock_buffers [split [string trim $::env(CTS_BUF_LIST)]]
-set upsized {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  set index [lsearch -exact $clock_buffers [get_property $cell ref_name]]
-  if {$index <= 0 || [get_full_name $cell] in $upsized} continue
-  replace_cell $cell [lindex $clock_buffers [expr {$index - 1}]]
-  lappend upsized [get_full_name $cell]
-}
-puts "eco: [llength $upsized] clock leaf drivers upsized"
-
-# What sign-off passed is left alone: the round repairs with no margin
-set ::env(SETUP_SLACK_MARGIN) 0
-set ::env(HOLD_SLACK_MARGIN)  0
-repair_timing_helper -setup
-
-set hold_cells [split [string trim $::env(HOLD_FIX_CELLS)]]
-set barred {}
-foreach cell [get_lib_cells {*/sky130_fd_sc_hd__*buf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}] {
-  if {[get_name $cell] ni $hold_cells} {
-    lappend barred $cell
+  # A slow leaf gets the next larger buffer of the kit's clock list, which
+  # gives the root buffer first
+  set clock_buffers [split [string trim $::env(CTS_BUF_LIST)]]
+  dict for {cell pin} $leaves {
+    set index [lsearch -exact $clock_buffers [get_property [get_cells $cell] ref_name]]
+    if {$index > 0} {
+      replace_cell [get_cells $cell] [lindex $clock_buffers [expr {$index - 1}]]
+    } else {
+      puts "eco: $cell drives $pin and has no larger clock buffer"
+    }
   }
-}
-set_dont_use $barred
-repair_timing_helper -hold
-unset_dont_use $barred
-set_dont_use $::env(DONT_USE_CELLS)
 
-# Only new and resized cells move: the rest are locked while the rows are
-# legalized, and free again after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # The extracted parasitics stand for sign-off's, so the round repairs
+  # timing with no margin. Slew keeps a small one, because the nets that it
+  # buffers are estimated until they are routed again.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) 0
+  set ::env(HOLD_SLACK_MARGIN)  0
+  repair_timing_helper -setup
+
+  set hold_cells [split [string trim $::env(HOLD_FIX_CELLS)]]
+  set barred {}
+  foreach cell [get_lib_cells {*/sky130_fd_sc_hd__*buf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}] {
+    if {[get_name $cell] ni $hold_cells} {
+      lappend barred $cell
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  set_dont_use $barred
+  repair_timing_helper -hold
+  unset_dont_use $barred
+  set_dont_use $::env(DONT_USE_CELLS)
 
-# =============================================================================
-# Routing of the changed nets
-# =============================================================================
-
-# A net whose pins changed or moved loses its wires, and is routed again
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr changed
+  # Only new and resized cells move: the rest are locked while the rows are
+  # legalized, and free again after
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A net whose pins changed or moved loses its wires, and is routed again
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+  puts "eco: wires of $changed nets taken up"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
-puts "eco: wires of $changed nets taken up"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

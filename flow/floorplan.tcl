@@ -51,6 +51,37 @@ proc blockage {x1 y1 x2 y2 {soft 0}} {
   }
 }
 
+# Row pieces inside the box are removed, and what lies left and right of
+# it stays
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left  [expr {round($x1 * $dbu)}]
+  set right [expr {round($x2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($y1 * $dbu) || [$box yMax] > round($y2 * $dbu)} continue
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    set site    [$row getSite]
+    set spacing [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set start   [$box xMin]
+    set sites   [expr {([$box xMax] - $start) / $spacing}]
+    odb::dbRow_destroy $row
+    set before [expr {int(floor(double($left - $start) / $spacing))}]
+    set after  [expr {int(ceil(double($right - $start) / $spacing))}]
+    if {$before > 0} {
+      odb::dbRow_create $block ${name}_west $site $start [$box yMin] $orient HORIZONTAL \
+        $before $spacing
+    }
+    if {$after < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$start + $after * $spacing}] [$box yMin] \
+        $orient HORIZONTAL [expr {$sites - $after}] $spacing
+    }
+  }
+}
+
 proc bbox_um {object} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$object getBBox]
@@ -109,16 +140,21 @@ set channel_middle [expr {($west_right + $east_left) / 2}]
 
 # The side channels carry the raw bus and stay free of logic, but for a
 # pocket beside the read address pins, whose 40 ps slew limit needs a
-# driver within about 30 um.
+# driver within about 30 um. Beside the macros their rows are removed, but
+# for the pockets' inner 15 um: a soft blockage alone let repair and
+# legalization fill the channel with buffers, and the rows' rails with
+# their via stacks to the met4 straps took a sixth of its vertical tracks.
 foreach {side wrappers} $columns {
   foreach wrapper $wrappers {
     set inst [find_macro $wrapper]
     lassign $macro_box($wrapper) x1 y1 x2 y2
     if {$side eq "west"} {
       set channel [list $core_left [expr {$x1 - $halo}]]
+      set outer [list $core_left [expr {$x1 - $halo - $pocket}]]
       set edge $x1
     } else {
       set channel [list [expr {$x2 + $halo}] $core_right]
+      set outer [list [expr {$x2 + $halo + $pocket}] $core_right]
       set edge $x2
     }
     set spans {}
@@ -134,10 +170,13 @@ foreach {side wrappers} $columns {
       lassign $span low high
       if {$low > $free} {
         blockage [lindex $channel 0] $free [lindex $channel 1] $low 1
+        cut_rows [lindex $channel 0] $free [lindex $channel 1] $low
       }
       set free [expr {max($free, $high)}]
     }
     blockage [lindex $channel 0] $free [lindex $channel 1] $y2 1
+    cut_rows [lindex $channel 0] $free [lindex $channel 1] $y2
+    cut_rows [lindex $outer 0] $y1 [lindex $outer 1] $y2
   }
 }
 

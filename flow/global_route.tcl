@@ -5,15 +5,18 @@
 # Signals stay on met1 to met4 and the clock trunks on met3 and met4. Each
 # layer keeps back a share of its tracks for detailed routing. The shares
 # are low because the gaps between the macros carry their wires on the
-# horizontal layers, where higher shares left hundreds of tracks over.
+# horizontal layers, where higher shares left hundreds of tracks over, and
+# the center channel carries its vertical wires on met2 and met4 past the
+# facing address pins of u_bank0 and u_bank3. met4 holds the grid's straps
+# and no cell pins, so it keeps nothing back.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 #        layer   share kept back
 set adjustments {
          met1    0.15
-         met2    0.20
+         met2    0.10
          met3    0.05
-         met4    0.05
+         met4    0.00
 }
 foreach {layer share} $adjustments {
   set_global_routing_layer_adjustment $layer $share

@@ -1,5 +1,5 @@
 # =============================================================================
-# layout.mk : floorplan, placement, pictures and checks
+# layout.mk : layout stages, hand-off views, pictures and checks
 # =============================================================================
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -13,11 +13,13 @@ LAYOUT_CORES   ?= 4
 ROUTE_CORES    ?= 8
 LAYOUT_VIEWER  ?= openroad
 PICTURE_PIXELS ?= 1600
+VIEWS_DIR      ?= $(LAYOUT_ROOT)/build/views
 
 LAYOUT_CONFIG  := $(LAYOUT_ROOT)/flow/config.mk
 LAYOUT_CHECKED ?= $(LAYOUT_CONFIG)
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/gubbio_zsu/base
 LAYOUT_FINAL   := $(LAYOUT_DIR)/final
+LAYOUT_STAMPS  := $(LAYOUT_DIR)/stamps
 LAYOUT_LEFS     = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
                   $(wildcard $(LAYOUT_KIT)/lef/*.lef)
@@ -33,7 +35,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               LAYOUT_SDC=$(LAYOUT_SDC)
 
 .PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-report layout-pictures layout-check layout-clean
+        layout-report layout-pictures layout-check layout-clean views
 
 layout-floorplan: $(LAYOUT_DIR)/gubbio_zsu_floorplan.def
 layout-place:     $(LAYOUT_DIR)/gubbio_zsu_placed.def
@@ -43,13 +45,40 @@ layout-route:     $(LAYOUT_RESULTS)/5_route.odb
 layout-final:     $(LAYOUT_FINAL)/gubbio_zsu.def $(LAYOUT_FINAL)/gubbio_zsu.gds
 
 # =============================================================================
+# Stage stamps
+# =============================================================================
+
+# Each stage restarts when the content of its inputs changes, not their
+# dates. Its stamp holds the hashes of the database it starts from, its
+# scripts and the stock step script, and the settings under the titles of
+# config.mk that the stage reads, so that an edit elsewhere in config.mk or
+# in a comment leaves it standing.
+LAYOUT_NOTE     = $(LAYOUT_ROUTER_VERSION) threads $(LAYOUT_CORES)
+FLOW_SCRIPTS   := $(FLOW_HOME)/scripts
+LAYOUT_SETTINGS = awk -v titles='$(STAGE_SETTINGS)' -f $(LAYOUT_ROOT)/flow/settings.awk $(LAYOUT_CONFIG)
+
+# The constraints read at the netlist, the scan swap and the tree
+LAYOUT_CONSTRAINTS := $(sort $(wildcard $(dir $(LAYOUT_SDC))*.sdc)) /opt/signoff/sdc.tcl
+
+define layout_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_NOTE)'; $(LAYOUT_SETTINGS); sha256sum $(filter-out FORCE,$^); } > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(@F): inputs changed"; fi
+endef
+
+# =============================================================================
 # Netlist
 # =============================================================================
 
+$(LAYOUT_STAMPS)/synth.hash: STAMP_NOTE = synth $(LAYOUT_NOTE) $(LAYOUT_SDC)
+$(LAYOUT_STAMPS)/synth.hash: STAGE_SETTINGS = Netlist and kit
+$(LAYOUT_STAMPS)/synth.hash: $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) $(LAYOUT_KIT)/kit.mk \
+    $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS) $(FLOW_SCRIPTS)/synth_odb.tcl FORCE
+	$(layout_stamp)
+
 # The constraints are sourced where they stand, so that the files they
 # read are found beside them.
-$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(LAYOUT_CONFIG) \
-    $(LAYOUT_KIT)/kit.mk
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.hash
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -59,48 +88,89 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))
 # Floorplan
 # =============================================================================
 
-# Each stage keeps its database, and a changed script restarts the flow at
-# the stage that runs it.
-$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb \
-    $(LAYOUT_ROOT)/flow/outline.tcl $(LAYOUT_ROOT)/flow/floorplan.tcl $(LAYOUT_ROOT)/flow/scan_swap.tcl
+FLOORPLAN_SETTINGS := Netlist and kit|Floorplan
+
+$(LAYOUT_STAMPS)/floorplan.hash: STAMP_NOTE = floorplan $(LAYOUT_NOTE) $(LAYOUT_SDC)
+$(LAYOUT_STAMPS)/floorplan.hash: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
+$(LAYOUT_STAMPS)/floorplan.hash: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_CONSTRAINTS) \
+    $(LAYOUT_ROOT)/flow/outline.tcl $(LAYOUT_ROOT)/flow/floorplan.tcl $(LAYOUT_ROOT)/flow/scan_swap.tcl \
+    $(FLOW_SCRIPTS)/floorplan.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.hash
 	$(LAYOUT_FLOW) do-2_1_floorplan
 
-$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_ROOT)/flow/tapcell.tcl
+$(LAYOUT_STAMPS)/tapcell.hash: STAMP_NOTE = tapcell $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/tapcell.hash: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
+$(LAYOUT_STAMPS)/tapcell.hash: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_ROOT)/flow/tapcell.tcl \
+    $(FLOW_SCRIPTS)/macro_place.tcl $(FLOW_SCRIPTS)/tapcell.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_STAMPS)/tapcell.hash
 	$(LAYOUT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_ROOT)/flow/pdn.tcl
+$(LAYOUT_STAMPS)/pdn.hash: STAMP_NOTE = pdn $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/pdn.hash: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
+$(LAYOUT_STAMPS)/pdn.hash: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_ROOT)/flow/pdn.tcl \
+    $(FLOW_SCRIPTS)/pdn.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/pdn.hash
 	$(LAYOUT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # =============================================================================
 # Placement
 # =============================================================================
 
-$(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
+PLACE_SETTINGS := Netlist and kit|Placement
+
+$(LAYOUT_STAMPS)/place_io.hash: STAMP_NOTE = place_io $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/place_io.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
+$(LAYOUT_STAMPS)/place_io.hash: $(LAYOUT_RESULTS)/2_floorplan.odb \
+    $(FLOW_SCRIPTS)/global_place_skip_io.tcl $(FLOW_SCRIPTS)/io_placement.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_STAMPS)/place_io.hash
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/scan_stitch.tcl
+$(LAYOUT_STAMPS)/place_global.hash: STAMP_NOTE = place_global $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/place_global.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
+$(LAYOUT_STAMPS)/place_global.hash: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/scan_stitch.tcl \
+    $(FLOW_SCRIPTS)/global_place.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_STAMPS)/place_global.hash
 	$(LAYOUT_FLOW) do-3_3_place_gp
 
-$(LAYOUT_RESULTS)/3_4_place_resized.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_ROOT)/flow/macro_drivers.tcl
+$(LAYOUT_STAMPS)/place_resize.hash: STAMP_NOTE = place_resize $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/place_resize.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
+$(LAYOUT_STAMPS)/place_resize.hash: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_ROOT)/flow/macro_drivers.tcl \
+    $(FLOW_SCRIPTS)/resize.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/3_4_place_resized.odb: $(LAYOUT_STAMPS)/place_resize.hash
 	$(LAYOUT_FLOW) do-3_4_place_resized
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_4_place_resized.odb $(LAYOUT_ROOT)/flow/padding.tcl
+$(LAYOUT_STAMPS)/place_detail.hash: STAMP_NOTE = place_detail $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/place_detail.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
+$(LAYOUT_STAMPS)/place_detail.hash: $(LAYOUT_RESULTS)/3_4_place_resized.odb $(LAYOUT_ROOT)/flow/padding.tcl \
+    $(FLOW_SCRIPTS)/detail_place.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place_detail.hash
 	$(LAYOUT_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # =============================================================================
 # Clock tree
 # =============================================================================
 
-# From here on a stage restarts when the content of its inputs changes,
-# through a stamp that holds their hashes.
-LAYOUT_STAMPS      := $(LAYOUT_DIR)/stamps
-LAYOUT_CONSTRAINTS := $(wildcard $(dir $(LAYOUT_SDC))*.sdc) /opt/signoff/sdc.tcl
-
-$(LAYOUT_STAMPS)/cts.hash: STAMP_NOTE = cts $(LAYOUT_ROUTER) $(CTS_SKEW_OPTION)
-$(LAYOUT_STAMPS)/cts.hash: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONFIG) $(LAYOUT_CONSTRAINTS) \
+$(LAYOUT_STAMPS)/cts.hash: STAMP_NOTE = cts $(LAYOUT_NOTE) $(CTS_SKEW_OPTION) $(LAYOUT_SDC)
+$(LAYOUT_STAMPS)/cts.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair
+$(LAYOUT_STAMPS)/cts.hash: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONSTRAINTS) \
     $(LAYOUT_KIT)/clock_tree.txt $(LAYOUT_KIT)/hold_fix.txt \
-    $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/cts_repair.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl FORCE
-	$(content_stamp)
+    $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/cts_repair.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
+    $(FLOW_SCRIPTS)/cts.tcl FORCE
+	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.hash
 	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
@@ -109,11 +179,14 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.hash
 # Global route
 # =============================================================================
 
-$(LAYOUT_STAMPS)/grt.hash: STAMP_NOTE = grt $(LAYOUT_ROUTER)
-$(LAYOUT_STAMPS)/grt.hash: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_CONFIG) \
+# Global route repairs timing with the margins of the tree stage
+$(LAYOUT_STAMPS)/grt.hash: STAMP_NOTE = grt $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/grt.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair|Global route
+$(LAYOUT_STAMPS)/grt.hash: $(LAYOUT_RESULTS)/4_cts.odb \
     $(LAYOUT_ROOT)/flow/global_route.tcl $(LAYOUT_ROOT)/flow/antennas.tcl \
-    $(LAYOUT_ROOT)/flow/timing_report.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl FORCE
-	$(content_stamp)
+    $(LAYOUT_ROOT)/flow/timing_report.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
+    $(FLOW_SCRIPTS)/global_route.tcl FORCE
+	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_STAMPS)/grt.hash
 	$(LAYOUT_FLOW) do-5_1_grt
@@ -122,47 +195,54 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_STAMPS)/grt.hash
 # Detailed route and fill
 # =============================================================================
 
-$(LAYOUT_STAMPS)/route.hash: STAMP_NOTE = route $(LAYOUT_ROUTER) threads $(ROUTE_CORES)
-$(LAYOUT_STAMPS)/route.hash: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_CONFIG) FORCE
-	$(content_stamp)
+$(LAYOUT_STAMPS)/route.hash: STAMP_NOTE = route $(LAYOUT_ROUTER_VERSION) threads $(ROUTE_CORES)
+$(LAYOUT_STAMPS)/route.hash: STAGE_SETTINGS = Netlist and kit|Global route|Detailed route and fill
+$(LAYOUT_STAMPS)/route.hash: $(LAYOUT_RESULTS)/5_1_grt.odb \
+    $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/fillcell.tcl FORCE
+	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/route.hash
 	$(LAYOUT_FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # =============================================================================
+# Repair round on the routed block
+# =============================================================================
+
+# The routed block is extracted at each corner with the kit's rules, in a
+# session of its own because extraction drops the router's patches from
+# the database. The round then reads these parasitics and checks clock-pin
+# slew at the typical corner, setup and hold at all three, and the slew,
+# capacitance and fanout limits. It repairs only what fails, and a block
+# that passes is handed on unchanged.
+ECO_PARASITICS := $(LAYOUT_RESULTS)/parasitics
+
+$(LAYOUT_STAMPS)/eco.hash: STAMP_NOTE = eco $(LAYOUT_ROUTER_VERSION) threads $(ROUTE_CORES)
+$(LAYOUT_STAMPS)/eco.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair|Detailed route and fill|Extraction and repair
+$(LAYOUT_STAMPS)/eco.hash: $(LAYOUT_RESULTS)/5_route.odb \
+    $(LAYOUT_ROOT)/flow/extract.tcl $(LAYOUT_ROOT)/flow/eco.tcl $(LAYOUT_ROOT)/flow/timing_report.tcl FORCE
+	$(layout_stamp)
+
+$(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_STAMPS)/eco.hash
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_PARASITICS=$(ECO_PARASITICS) \
+	  $(LAYOUT_FLOW) RUN_LOG_NAME_STEM=6_0_extract run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/extract.tcl
+	LAYOUT_PARASITICS=$(ECO_PARASITICS) \
+	  $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl
+
+# =============================================================================
 # Final report, DEF and GDS
 # =============================================================================
 
-# With ECO_SIGNOFF naming a sign-off output folder, the final stage starts
-# from a repair round on the parasitics that sign-off extracted there, in
-# place of the plain copy of the routed block.
-ECO_SIGNOFF ?=
-
-# Slow-corner slew above which the round upsizes a clock leaf's driver.
-# The first sign-off found one register at 159 ps against the 150 ps limit
-# at the typical corner.
-ECO_CLOCK_SLEW ?= 0.20
-
-ifneq ($(ECO_SIGNOFF),)
-ECO_INPUTS := $(LAYOUT_ROOT)/flow/eco.tcl $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef)
-FINAL_START = ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-              $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=6_0_eco \
-              run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl
-else
-FINAL_START = $(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc
-endif
-
-$(LAYOUT_STAMPS)/final.hash: STAMP_NOTE = final $(LAYOUT_ROUTER) eco $(ECO_SIGNOFF) $(ECO_CLOCK_SLEW)
-$(LAYOUT_STAMPS)/final.hash: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_CONFIG) \
+$(LAYOUT_STAMPS)/final.hash: STAMP_NOTE = final $(LAYOUT_NOTE)
+$(LAYOUT_STAMPS)/final.hash: STAGE_SETTINGS = Netlist and kit|Final report
+$(LAYOUT_STAMPS)/final.hash: $(LAYOUT_RESULTS)/6_1_fill.odb \
     $(LAYOUT_ROOT)/flow/final_report.tcl $(LAYOUT_ROOT)/flow/timing_report.tcl \
-    $(LAYOUT_ROOT)/flow/clock_report.tcl $(ECO_INPUTS) FORCE
-	$(content_stamp)
+    $(LAYOUT_ROOT)/flow/clock_report.tcl $(FLOW_SCRIPTS)/final_report.tcl FORCE
+	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_STAMPS)/final.hash
-	$(FINAL_START)
 	$(LAYOUT_FLOW) do-6_final.sdc do-6_report
 
-$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/6_final.odb
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v: $(LAYOUT_RESULTS)/6_final.odb
 	@test -f $@
 
 # The GDS is streamed beside the final DEF, where the technology file
@@ -177,6 +257,52 @@ $(LAYOUT_FINAL)/gubbio_zsu.def: $(LAYOUT_RESULTS)/6_final.def
 $(LAYOUT_FINAL)/gubbio_zsu.gds: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_ROOT)/flow/gds_pins.py
 	mkdir -p $(@D)
 	klayout -b -r $(LAYOUT_ROOT)/flow/gds_pins.py -rd input=$< -rd output=$@
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Timing models are written one corner a session, because with several
+# corners loaded the fast model takes the slow corner's clock-to-output.
+# They are read against the functional constraints without the port
+# driving cell, which would otherwise be counted into every arc.
+VIEW_CORNERS := slow fast
+VIEWS        := $(addprefix $(VIEWS_DIR)/gubbio_zsu,.gds .lef .v) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gubbio_zsu_$(corner).lib) \
+                $(VIEWS_DIR)/sdc/gubbio_zsu_func.sdc
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/gubbio_zsu.gds: $(LAYOUT_FINAL)/gubbio_zsu.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/gubbio_zsu.v: $(LAYOUT_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract and one SPEF a corner, in files named by corner
+$(VIEWS_DIR)/gubbio_zsu.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_ROOT)/flow/abstract.tcl \
+    $(LAYOUT_ROOT)/flow/extract.tcl
+	mkdir -p $(@D)/parasitics
+	LAYOUT_ODB=$< LAYOUT_PARASITICS=$(@D)/parasitics \
+	  $(LAYOUT_FLOW) RUN_LOG_NAME_STEM=7_extract run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/extract.tcl
+	LAYOUT_ODB=$< LAYOUT_LEF=$@ \
+	  $(LAYOUT_FLOW) RUN_LOG_NAME_STEM=7_abstract run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/abstract.tcl
+
+# The mode constraints as handed over, and a copy for the timing models
+# with the driving cell taken out
+$(VIEWS_DIR)/sdc/gubbio_zsu_func.sdc: $(LAYOUT_CONSTRAINTS)
+	mkdir -p $(@D) $(VIEWS_DIR)/model_sdc
+	cp $(filter %.sdc,$(filter-out $(LAYOUT_SDC),$^)) $(@D)/
+	for sdc in $(@D)/*.sdc; do sed '/set_driving_cell/d' $$sdc > $(VIEWS_DIR)/model_sdc/$$(basename $$sdc); done
+	! grep -l set_driving_cell $(VIEWS_DIR)/model_sdc/*.sdc
+
+$(VIEWS_DIR)/gubbio_zsu_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEWS_DIR)/gubbio_zsu.lef \
+    $(VIEWS_DIR)/sdc/gubbio_zsu_func.sdc $(LAYOUT_ROOT)/flow/timing_model.tcl
+	LAYOUT_ODB=$< LAYOUT_PARASITICS=$(VIEWS_DIR)/parasitics LAYOUT_MODEL=$@ \
+	  LAYOUT_MODEL_SDC=$(VIEWS_DIR)/model_sdc/gubbio_zsu_func.sdc \
+	  $(LAYOUT_FLOW) CORNERS=$* RUN_LOG_NAME_STEM=7_model_$* run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/timing_model.tcl
 
 # =============================================================================
 # DEF for the viewer and sign-off
@@ -214,4 +340,5 @@ layout-check: $(LAYOUT_DIR)/gubbio_zsu_placed.def
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
+	rm -rf $(LAYOUT_STAMPS)
 	rm -f $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.png

@@ -21,6 +21,11 @@ cts_first                clock tree               +1.033   0.000    +0.100
 global_route_first       global route             +0.208   0.000    +0.101    417
 route_first              routed, sign-off         +0.367   0.000    +0.093    417      0   724,228
 route_eco                ECO round, sign-off      +0.367   0.000    +0.095    417      0
+cts_leaf_slew            clock tree               +0.760   0.000    +0.100
+global_route_second      global route             +0.586   0.000    +0.102    6
+eco_extracted            repair round, sign-off   +0.704   0.000    +0.102    6        0
+route_second             routed, sign-off         +0.704   0.000    +0.103    6        0   711,354
+views_first              hand-off views
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,

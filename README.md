@@ -46,6 +46,8 @@ Other targets:
 | `make synth`  | synthesized netlist in build/synth/                        |
 | `make place`  | floorplan, power grid, scan, placement in build/layout/    |
 | `make equiv`  | equivalence of the placed netlist against the RTL          |
+| `make layout-final` | routed and repaired DEF and GDS in build/layout/final/ |
+| `make views`  | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views/ |
 | `make signoff`| the whole flow from a clean checkout, then the sign-off    |
 
 build/ is a scratch folder and is never committed.
