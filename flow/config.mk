@@ -43,6 +43,10 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT      = 1.2
+
+# Core width frozen at RTL freeze, from the frozen synthesis at 46%; the
+# outline computed from the netlist is still reported beside it
+export FLOORPLAN_CORE_WIDTH  = 1612.76
 export MACRO_PLACE_HALO      = 5.0 5.0
 export MACRO_SIDE_CHANNEL    = 30.0
 

@@ -80,6 +80,11 @@ if {$core_width * $aspect < $height_min} {
 }
 set core_width [expr {max($core_width, $width_min)}]
 
+set computed_width $core_width
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH)] && $::env(FLOORPLAN_CORE_WIDTH) ne ""} {
+  set core_width $::env(FLOORPLAN_CORE_WIDTH)
+}
+
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -99,6 +104,7 @@ set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 puts "outline: cell area with scan    [format %10.0f $cell_area] um2 ($flops flops)"
 puts "outline: macro area             [format %10.0f $macro_area] um2"
 puts "outline: smallest column core   [format %10.1f $width_min] x [format %.1f $height_min] um"
+puts "outline: core width computed    [format %10.2f $computed_width] um"
 puts "outline: core                   [format %10.2f $core_width] x [format %.2f $core_height] um"
 puts "outline: starting utilization   [format %10.1f [expr {100.0 * $cell_area / $free_area}]] %"
 puts "outline: die                    [format %10.2f $die_width] x [format %.2f $die_height] um"
