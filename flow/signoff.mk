@@ -4,16 +4,18 @@
 
 SIGNOFF_DIR   ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_STEPS ?= $(BUILD)/signoff_steps
+SIGNOFF_FLAGS ?=
 FINAL_DEF     := $(LAYOUT_FINAL)/$(TOP).def
 
 .PHONY: signoff
 
 # Every step runs even after a failure, and the verdicts are counted. The
-# sign-off command's own verdict line is in its step log.
+# sign-off command's own verdict line is in its step log. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff:
 	sh $(ROOT)/scripts/ci_steps.sh $(SIGNOFF_STEPS) \
 	  "layout to GDS=$(MAKE) --no-print-directory layout-final" \
-	  "sign-off=signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)" \
+	  "sign-off=signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \
