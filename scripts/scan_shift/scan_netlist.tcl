@@ -13,42 +13,53 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 proc is_buffer {inst} {
-  return [regexp {__(buf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
+  return [regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
     [[$inst getMaster] getName]]
 }
 
-# Scan inputs and scan outputs that a net reaches through buffers
-proc scan_loads {net} {
+# Repair leaves inverter pairs on some scan paths
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv|bufinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Scan inputs and scan outputs that a net reaches through buffers and
+# inverters, each with the number of inversions on the way
+proc scan_loads {net {inversions 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found $inst
-    } elseif {[is_buffer $inst]} {
+      lappend found [list $inst $inversions]
+    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+      set step [expr {$inversions + [is_inverter $inst]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_loads [$output getNet]]
+          lappend found {*}[scan_loads [$output getNet] $step]
         }
       }
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found port:[$bterm getName]
+      lappend found [list port:[$bterm getName] $inversions]
     }
   }
   return $found
 }
 
-# Flops from scan_in to scan_out, and how the chain ends
+# Flops from scan_in to scan_out, and how the chain ends. An odd number of
+# inversions between two links breaks the chain.
 proc trace_chain {chain} {
   set block [ord::get_db_block]
   set flops {}
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set next [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
-  while {[llength $next] == 1 && ![string match port:* [lindex $next 0]]} {
-    set flop [lindex $next 0]
+  while {[llength $next] == 1 && ![string match port:* [lindex $next 0 0]]} {
+    lassign [lindex $next 0] flop inversions
+    if {$inversions % 2} {
+      return [list $flops "inverted before [$flop getName]"]
+    }
     if {[llength $flops] > 20000} {
       return [list $flops "loops"]
     }
@@ -56,7 +67,7 @@ proc trace_chain {chain} {
     set net [[$flop findITerm Q] getNet]
     set next [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
   }
-  if {$next eq [list "port:scan_out\[$chain\]"]} {
+  if {[llength $next] == 1 && [lindex $next 0 0] eq "port:scan_out\[$chain\]" && [lindex $next 0 1] % 2 == 0} {
     return [list $flops "scan_out\[$chain\]"]
   }
   return [list $flops "breaks with [llength $next] scan loads"]
