@@ -78,5 +78,36 @@ The findings, their fixes and their coverage are listed below.
 3 Status
 ========
 
-The status of each covering run is kept in runs/ and in the README. A
-finding whose run has not been made yet is open.
+The outcome of each covering run is listed below. Bench figures are those
+of the sign-off command's bench check, and layout figures those of the
+clean build signed off in runs/signoff_final.rst.
+
+====== ======== ==============================================================
+ID     State    Outcome
+====== ======== ==============================================================
+DR-1   closed   test=workload passes with lost_samples 0, and test=overflow
+                passes with drops and truncations counted as the model says.
+DR-2   closed   test=windows passes bit-exact at PRE/POST 0/0, 2/3, 31/31 and
+                more; the keep unit's assertion never fired.
+DR-3   closed   test=core_reset and test=cfg_reset pass, with config_ready low
+                in either reset and no write repeated.
+DR-4   closed   The data word held over a core reset is discarded unmarked,
+                and the next packet decodes (test=core_reset, test=cfg_reset).
+DR-5   closed   test=core_reset releases at all eight group phases and
+                test=framing realigns on the ninth cycle; no stale sample is
+                delivered.
+DR-6   closed   The assembler writes a descriptor four cycles after its
+                burst's last sample, under an assertion of eight; the header
+                latency at the ports is 31 cycles over 8D, without spread.
+DR-7   closed   test=workload measures occupancy_pct 70.59 with 63 to 96
+                sample bursts.
+DR-8   closed   Every region holds at most 63.4% of its rows after placement,
+                by the floorplan check.
+DR-9   open     Global routing ends 6 tracks over the adjusted capacity and
+                none over the real one, in the center channel where the
+                address pins of u_bank0 and u_bank3 face each other; detailed
+                routing then ends with no violations.
+DR-10  closed   All 124 address and mask drivers stand within 30 um of their
+                pins; the 152 pins are listed for the electrical check, which
+                holds them to the SDC's 0.5 ns, and it passes.
+====== ======== ==============================================================

@@ -4,50 +4,125 @@ Gubbio-ZSU is the zero-suppression block of a 32-channel TPC front-end
 ASIC on sky130hd. It takes a 32-pad row segment at 10 MS/s and 10 bits per
 sample, four samples per 80 MHz core_clk cycle, and forwards only the
 samples of clusters and their halo as packed bursts on a 32-bit valid/ready
-stream. It holds about 40,000 standard cells and seven SRAM macros, and is
-implemented flat as one level, `gubbio_zsu`.
+stream. It holds 38,589 synthesized standard cells and seven SRAM macros
+on a 1632.76 x 1956.64 um die, and is implemented flat as one level,
+`gubbio_zsu`.
+
+![Routed layout](runs/route_final.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
-its ports and registers in [doc/interface.rst](doc/interface.rst), and the
-plan's review findings in [doc/design_review.rst](doc/design_review.rst).
+its ports and registers in [doc/interface.rst](doc/interface.rst), its
+integration in [doc/integration.rst](doc/integration.rst), and the plan's
+review findings in [doc/design_review.rst](doc/design_review.rst). The run
+records are in [runs/](runs/runs.rst).
 
 ## Status
 
-The block is **not signed off**. See "Closed and open" below.
+The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 00e68c1 rebuilt it from the RTL to GDS and the
+sign-off command closed with `SIGNOFF PASS gubbio_zsu: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`
+([runs/signoff_final.rst](runs/signoff_final.rst)). One target that the
+command does not measure, the RC correlation, is missed and stands in
+[signoff/pending](signoff/pending). The RTL is frozen
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets and results
 
-(filled in from the runs)
+The results below come from `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 00e68c1 (figures in runs/signoff.csv and
+runs/signoff_final.rst), and the CI figure from `make ci` on a clean
+checkout of the same commit. Later commits change only the chain trace of
+the scan check, the closure step of `make signoff` and documents.
+
+| Target | Specification | Result |
+|---|---|---|
+| core_clk at ss 1.60 V 100 C | 80 MHz, 0.4 ns setup uncertainty, 5% OCV | setup slack +1.195 ns (func) |
+| hold | 50 ps uncertainty, also at ff | hold slack +0.094 ns at ff, every mode |
+| cfg_clk, scan shift | 40 MHz asynchronous; 25 MHz shift | crossings PASS; shift slack +6.626 ns |
+| port budgets, drivers, loads | as the specification's port table | sdc and constrained PASS |
+| clocks | built tree, 150 ps pin slew, port registers near the mean | 107 ps; port skew 0.202 ns at ss (bar 0.5) |
+| full scan and clock gating | every flop on 16 chains | 13,432 flops, chains 884/885 and 160; 32 clock gates; shift simulation PASS |
+| outline | rectangle 1.2 tall to 1 wide, 46% starting utilization | 1632.76 x 1956.64 um, 1.199, 46.9% |
+| layers | signals li1 to met4, met5 straps at the chip pitch | met1 to met4 only; met5 straps at 180 um |
+| static IR drop | 2% per rail, SRAMs at 5 mW | 0.19% (3.4 mV) |
+| RC estimate | median within 5%, 90% within 15% (nets over 100 um) | **9.4% and 25.8%, missed** |
+| global route to sign-off | WNS within 0.25 ns | 0.020 ns at ss, 0.108 ns at ff |
+| stage margins | no endpoint that meets its stage's margin fails | PASS (table in runs/signoff_final.rst) |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS PASS, 0 antennas, 0 router violations |
+| size | about 37,000 cells (ceiling 74,000) | 38,589 synthesized at TAIL_STAGES = 2 |
+| throughput | occupancy at least 70%, nothing lost | 70.59%, 0 lost samples |
+| descriptor latency | queued within 8 cycles of the last sample | 4 cycles (assertion in the assembler) |
+| raw bus | exactly two cycles | checked in every bench run |
+| bench, coverage, mutants | 12 runs; 90% lines and branches; 26/30 and 14/20 | PASS; 99.9% and 96.8%; 26/30 and 19/20 |
+| power | workload activity | 134.9 mW at typical (SRAMs from typical views, an estimate) |
+| CI | under 180 minutes, aim at 20 | 9 passed, 0 failed in about 9 minutes |
 
 ## Closed and open
 
-(filled in from the runs)
+Closed: every sign-off check on the clean build, the bench and its twelve
+runs in the simulator and in Verilator, mutants and coverage, equivalence of
+the synthesized and placed netlists, the scan shift and reset state checks,
+the floorplan and scan targets, the stage margins and clock figures, and
+all ten review findings but DR-9 ([doc/design_review.rst](doc/design_review.rst)).
 
-## Layout
+Open, with reasons:
 
-(picture)
+- RC correlation: the flow's global-route capacitance estimate lies 9.4%
+  (median) and 25.8% (90th percentile) from OpenRCX, against 5% and 15%.
+  Per-layer values fitted to the extraction reach 7.7% and 20.7%; the rest
+  is the difference between global and detailed routes net by net, which
+  per-layer values cannot absorb. Listed in signoff/pending.
+- Global routing ends 6 tracks over its adjusted capacity (none over the
+  real capacity) before detailed routing, which then ends clean; the flow
+  rule asks for none (DR-9, runs/global_route_second.rst).
+- No mutant is drawn inside the keep unit: read flat by the sign-off
+  command's mutant flow, its group-clocked baseline registers simulate
+  differently from the module as written, so it is simulated as written
+  (the mutants entry in signoff/gubbio_zsu.toml). The RTL, gate-level and
+  RTL-to-netlist checks pass on it.
+- Not tested by the bench: the 2^17 bin wrap, saturation of DROPPED,
+  TRUNCATED and FRAMING, test_mode in capture, and per-channel register
+  writes to busy channels. The run-enable fall is checked against a window
+  of 1 to 24 cycles that the specification does not state.
+- SRAM timing, power and IR figures rest on the kit's typical-only views
+  and are estimates. The sign-off DRC did not check density.
+- The block is one level, so flat timing across a hierarchy does not
+  apply.
 
 ## Use
 
-The tools the project needs are the sign-off command `signoff`, the sky130A
-kit with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`,
-OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Yosys, Verilator and
-the team's synthesis, layout, simulation and equivalence tools, which
-[tools/README.rst](tools/README.rst) lists with the step each one runs.
+The project needs the sign-off command `signoff`, the sky130A kit with
+sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`,
+OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Yosys, Verilator,
+KLayout and the team's synthesis, layout, simulation and equivalence
+tools, which [tools/README.rst](tools/README.rst) lists with the step that
+each one runs.
 
 The test command, which CI runs, is:
 
     make ci
 
-Other targets:
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, synthesis, placement, the placement checks (constraints that match
+nothing, unconstrained endpoints, illegal macros, open supplies), the
+floorplan and scan target check, the scan shift and reset state checks,
+the equivalence proof of the placed netlist and the early sign-off on the
+placed DEF, and closes with a line `N passed, N failed`.
 
-| Target        | Result                                                     |
-|---------------|------------------------------------------------------------|
-| `make synth`  | synthesized netlist in build/synth/                        |
-| `make place`  | floorplan, power grid, scan, placement in build/layout/    |
-| `make equiv`  | equivalence of the placed netlist against the RTL          |
-| `make layout-final` | routed and repaired DEF and GDS in build/layout/final/ |
-| `make views`  | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views/ |
-| `make signoff`| the whole flow from a clean checkout, then the sign-off    |
+Other targets are listed below.
 
-build/ is a scratch folder and is never committed.
+| Target              | Result                                                           |
+|---------------------|------------------------------------------------------------------|
+| `make synth`        | synthesized netlist and cell report in build/synth/              |
+| `make layout-place` | floorplan, power grid, scan, placement in build/layout/          |
+| `make layout-final` | clock tree, routing, ECO, fill, DEF and GDS in build/layout/final/ |
+| `make views`        | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views/ |
+| `make equiv`        | equivalence of a netlist (`EQUIV_NETLIST`) against the RTL       |
+| `make scan-check`   | shift through all sixteen scan chains                            |
+| `make reset-check`  | four-state check of the control outputs after reset              |
+| `make closure`      | RC correlation, stage margins and clock figures                  |
+| `make signoff`      | the whole build to GDS, the sign-off command and the own checks  |
+
+build/ is a scratch folder and is never committed. Every stage restarts
+when the content of its inputs changes.
