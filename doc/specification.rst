@@ -887,8 +887,9 @@ Sign-off checks the testbench on the RTL and the netlists, coverage and
 mutants, equivalence, clock-domain crossings, timing in the three modes at
 the slow and fast corners with extracted parasitics, the port budgets,
 electrical limits, the power grid and static drop, DRC and LVS. The
-landing checks run the lock, design and testbench checks with mutants,
-synthesis, placement, the floorplan check, the equivalence of the placed
+landing checks run the lock, design, testbench, mutant and coverage
+checks, synthesis, placement, the placement checks, the floorplan check,
+the scan shift and reset state checks, the equivalence of the placed
 netlist with the RTL, and the early sign-off on the placed DEF.
 
 18.3 Own checks
@@ -906,10 +907,18 @@ floorplan check       Routing layers, utilization and aspect as set and as built
                       supply pins on met5, scan chains.
 scan shift simulation A pattern shifted through every chain.
 four-state reset run  No control output unknown after reset.
-after the clock tree  Port-register skew and insertion delay.
-after routing         RC correlation and stage margins.
+placement checks      No unconstrained endpoint, no constraint that matches nothing,
+                      seven legal macros, every supply pin on its net and a
+                      connected grid, on the placed database.
+clock figures         Port-register skew and insertion delay after the tree and
+                      on the final layout.
+RC correlation        Global-route capacitance estimate against OpenRCX on nets
+                      over 100 um, with fitted per-layer values.
+stage margins         Slack movement from each stage to sign-off, the margin per
+                      stage, and global-route WNS against sign-off.
 ===================== ===========================================================
 
 Every check fails when it cannot read or measure its input, and each is
-seen to fail once on a bad input.
+seen to fail once on a bad input. The block is one level, so flat timing
+across a hierarchy does not apply.
 
