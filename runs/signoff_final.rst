@@ -83,7 +83,21 @@ at the slow corner and 0.108 ns at the fast one, within 0.25 ns. The flow's
 hold margin of 0.10 ns lies under the measured 0.12 ns after the tree and
 0.14 ns after global route, so those two stages rely on the later repair.
 
-3 Open
+3 Confirming Run
+================
+
+A plain ``make signoff`` on a clean checkout of commit 44d5775, which holds
+the record above, the changed chain trace and the ``make -k`` closure step,
+rebuilt the block and compared its figures with runs/signoff.csv::
+
+    PASS  drc          3 of 3 items passed, 1702 s
+    SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks: layout to GDS, floorplan and scan targets, scan shift on the
+final netlist, reset state, stage margins and clock figures passed; the RC
+correlation failed as before (median 9.4%, 90th percentile 25.8%).
+
+4 Open
 ======
 
 The RC estimate misses its target: median 9.4% and 90th percentile 25.8%

@@ -22,8 +22,11 @@ The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a
 clean checkout of commit 00e68c1 rebuilt it from the RTL to GDS and the
 sign-off command closed with `SIGNOFF PASS gubbio_zsu: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`
-([runs/signoff_final.rst](runs/signoff_final.rst)). One target that the
-command does not measure, the RC correlation, is missed and stands in
+([runs/signoff_final.rst](runs/signoff_final.rst)). A plain `make signoff`
+on a clean checkout of commit 44d5775 then compared the figures with that
+record and closed with `SIGNOFF PASS gubbio_zsu: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`. Of the project's own checks in that run,
+five passed, and the sixth, the RC correlation, is missed and stands in
 [signoff/pending](signoff/pending). The RTL is frozen
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
