@@ -75,7 +75,9 @@ Open, with reasons:
   (median) and 25.8% (90th percentile) from OpenRCX, against 5% and 15%.
   Per-layer values fitted to the extraction reach 7.7% and 20.7%; the rest
   is the difference between global and detailed routes net by net, which
-  per-layer values cannot absorb. Listed in signoff/pending.
+  per-layer values cannot absorb. Listed in signoff/pending. `make
+  closure-rc` writes the fitted values (build/closure/rc/layer_rc.tcl),
+  but the flow still estimates with the platform's values.
 - Global routing ends 6 tracks over its adjusted capacity (none over the
   real capacity) before detailed routing, which then ends clean; the flow
   rule asks for none (DR-9, runs/global_route_second.rst).
