@@ -79,13 +79,18 @@ values as they were. After either reset config_ready rises within eight
 cfg_clk cycles, and the Interface Specification, Section 5, gives each
 port's behaviour at reset.
 
-The downlink decoder must follow two rules:
+The downlink decoder resets its own packet state with cfg_rst_n, so that
+the first word that it offers after the reset is the first word of a
+packet, and keeps it through a core reset. A configuration reset may be
+asserted at any time, also during a register write.
 
-* it resets its own packet state with cfg_rst_n, so that the first word
-  that it offers after the reset is the first word of a packet
-* it asserts cfg_rst_n only while the link is idle, between packets,
-  because a reset that meets a register write can leave that register
-  partly written
+config_ready is cleared asynchronously when either reset is asserted, as
+the block's port rule requires. When core_rst_n is asserted in the cfg_clk
+cycle in which the decoder offers a word, the decoder and the receiver can
+disagree on whether that word was taken, and the next packet can then be
+misread. The chip should therefore assert core_rst_n while the
+configuration stream is idle. This case is listed as open in the design
+review.
 
 5 Ports
 =======

@@ -79,7 +79,7 @@ Address Name       Bits   Reset     Function
 0x001   PRE        [4:0]  0         pre-sample window in bins, 0 to 31
 0x002   POST       [4:0]  0         post-sample window in bins, 0 to 31
 0x003   SHIFT      [3:0]  4         baseline tracker shift, 0 to 15
-0x004   STATUS     [1:0]  0         read only: [0] aligned, [1] active run enable
+0x004   STATUS     [1:0]  0         read only: [0] aligned, [1] internal run enable
 0x005   PARAMS     [1:0]  TAIL      read only: TAIL_STAGES
 0x008   ZERO0      [9:0]  0         tail stage 0 zero coefficient, 1/1024 units
 0x009   POLE0      [9:0]  0         tail stage 0 pole coefficient, 1/1024 units
@@ -95,8 +95,10 @@ Address Name       Bits   Reset     Function
 
 Coefficient registers of stages beyond TAIL_STAGES read as zero and ignore
 writes. PRE, POST, SHIFT and the coefficients act through their active
-copies, which load when CTRL[0] rises (Section 10.4 of the Design
-Specification). STATUS[1] reads CTRL[0]. A counter event in the
+copies, which load when the internal run enable rises (Section 10.4 of the
+Design Specification). STATUS[1] reads the internal run enable. It falls
+in the cycle after CTRL[0] is cleared, and rises in the cycle after CTRL[0]
+is set, but not earlier than 32 core_clk cycles after its last fall. A counter event in the
 same cycle as a write to that counter is lost, and the counter reads zero
 after the write.
 
@@ -149,7 +151,11 @@ register write, datapath read  A per-channel register (PED, THR, MASK) acts from
                                channel's next slot that reads it after the write, or
                                the one after (free). PRE, POST, SHIFT and the
                                coefficients act through their active copies, which
-                               load when CTRL[0] rises and hold otherwise.
+                               load when the internal run enable rises and hold
+                               otherwise.
+setting write, run enable      A setting written in the cycle in which the internal run
+rise                           enable rises after its drain is not loaded. The active
+                               copy keeps the old value until the next rise.
 counter event, counter write   The write wins. The event of that cycle is lost.
 write, then read, same         Packets are executed in order, so the read returns the
 register                       written value.
@@ -160,15 +166,17 @@ closes in one slot             Descriptors are queued in slot order, and within 
                                by channel, lowest first.
 bank write, bank read          A word is read only after its burst's descriptor is
                                queued, so a read never meets the write of its own word.
-                               The region-full test sees a freed word one or two cycles
-                               after the packer's read (free), so a burst that needs
-                               that word in those cycles can be truncated.
+                               The region-full test, made at the third sample of a
+                               word, sees a freed word one or two cycles after the
+                               packer's read (free), so a burst that completes a word
+                               in those cycles can be truncated.
 u_desc reservation, release    A descriptor read from u_desc frees its entry for opens
                                from the next cycle. Up to nine descriptors that the
                                packer holds in its prefetch and output buffer no longer
                                count against the 256 entries.
-open bursts, run enable falls  Each open burst closes, truncated, at its channel's next
-                               ring read.
+open bursts, run enable falls  Each open burst closes, truncated, on its last sample
+                               before the first slot that is not enabled. A set of
+                               CTRL[0] within 32 cycles of the fall waits for them.
 CDC FIFO full                  config_ready is low; the decoder holds its word.
 CDC FIFO empty                 The parser waits. No register bus cycle is issued.
 ============================== ========================================================
@@ -190,12 +198,15 @@ core_rst_n rises  The core domain leaves reset at the second core_clk edge. ADC
                   third edge on. config_ready rises after the release has
                   crossed into cfg_clk, within eight cfg_clk cycles.
 cfg_rst_n low     config_ready is low. The datapath, the output stream and the
-                  register values are not affected.
+                  register values are not affected. A register write that
+                  is on the register bus completes whole; no later word of
+                  the link reaches the registers.
 cfg_rst_n rises   config_ready rises after the release of both link resets has
                   crossed, within eight cfg_clk cycles. The first word then
                   offered must be the first word of a packet.
 ================= ==============================================================
 
-The downlink decoder must reset its packet state with cfg_rst_n, and must
-assert cfg_rst_n only while the link is idle, because a reset that meets a
-register write can leave that register partly written.
+The downlink decoder must reset its packet state with cfg_rst_n, so that
+the first word that it offers after the reset is the first word of a
+packet. A core reset leaves the receiver's packet state as it is, so the
+decoder keeps its packet state through a core reset.

@@ -74,21 +74,39 @@ cfg_rst_n       The configuration link and the receiver's packet tracker
 
 The configuration link is reset when either reset is asserted. The two
 raw resets are combined (AND of the active-low inputs), and the combination
-enters one ``zsu_reset_sync`` in each domain. It clears the FIFO pointers
-and their synchronizers, the parser and config_ready, so a short pulse on
-either reset clears both sides of the FIFO before either side runs again.
-config_ready rises only after the core side's release has been
-synchronized into cfg_clk.
+enters one ``zsu_reset_sync`` in each domain. On the cfg_clk side it clears
+the FIFO write pointer, its read pointer synchronizer and config_ready at
+once.
+
+On the core_clk side the combined reset acts only synchronously, so a
+configuration reset can never clear the parser's flip-flops at different
+times while it drives a register write. The output of the core side's
+``zsu_reset_sync`` is taken through a ``zsu_sync`` into a link clear
+request. While the request is asserted, the FIFO read pointer, the parser
+and the two register bus stages behind the parser are cleared at the clock
+edge, and no FIFO word is read. A core reset clears the same flip-flops
+asynchronously, together with the rest of the core domain.
+
+After a configuration reset the write side is cleared up to three
+core_clk cycles before the request reaches the core side, and in that
+window the core side can read words that are no longer valid. Every
+parser action (register write, register read, bad opcode count) passes the
+two bus stages before it reaches the registers, so the request always
+clears it first. The register write already on the bus when the reset
+arrives completes whole, and no register is written partly.
+
+The link-up flag, which the cfg_clk side synchronizes before it raises
+config_ready, is cleared at once by the core side's ``zsu_reset_sync``,
+together with a flag that records the link clear request. It is set again
+only after a request has been recorded and released, so config_ready rises
+only after the core side has been cleared. These two flags and the stages
+of the ``zsu_reset_sync`` are the only core_clk flip-flops that the
+configuration reset clears asynchronously.
 
 The receiver's packet tracker is the exception. It mirrors the packet state
 of the downlink decoder, which is reset with cfg_rst_n, so it takes
 cfg_rst_n alone. After a core reset in mid-packet the decoder's next word is
 still marked as a data word, and the parser discards it (Section 10.2).
-
-A cfg_rst_n edge that lands in the cycle of a register write can leave that
-register partly written, because the link reset asserts at once on the core
-side. The integration notes require the configuration reset to be asserted
-only while the link is idle.
 
 2.3 Modes
 ---------
@@ -292,12 +310,36 @@ because age[p] = (T-1) - h. next_keep is stored per channel, and the keep
 flag of the sample that is read is the stored value from the channel's
 previous slot::
 
+    usable(c, t)   = read valid and fresh and enabled
     keep(c, t)     = stored next_keep(c), formed in bin T-1
-    keep_eff(c, t) = keep(c, t) and read valid and fresh and enabled
+    keep_eff(c, t) = keep(c, t) and usable(c, t)
     stored next_keep(c) = next_keep(c)
 
 where "enabled" is the flag of the current slot. Reset clears the stored
 flags. An invalid or stale sample is never kept.
+
+6.4 Next read
+-------------
+
+A burst must close in the slot of its last sample, also when the sample
+after it cannot be kept because it is invalid, stale or not enabled. In the
+slot of sample t the unit therefore also forms next_usable(c), which is
+usable(c, t+1) known one bin early::
+
+    next_usable(c) = valid(t+1) and ( count + 1 >= D ) and ahead_enabled
+
+valid(t+1) is the valid flag of the slot of bin t+1 and group g, which was
+written D-1 bins earlier. The ring unit keeps the valid flag of every
+written slot in a shift register of 256 flags (32 bins of eight slots)
+beside the ring, because the ring's read port is busy every cycle. count is
+the freshness count of Section 5.3 in the current slot. ahead_enabled is 1
+when each of the eight slots that follow the current one, up to and
+including the slot of the next read, is enabled. The input unit knows these
+flags ahead of the ring, because they ride the filter pipeline. If all
+eight are enabled, the run period continues, the count rises by exactly
+one, and the next read is fresh exactly when count + 1 >= D. If any of them
+is not enabled, either the next read is not enabled or a new run period has
+started, and the next read is not usable.
 
 7 Baseline Tracker
 ==================
@@ -332,24 +374,31 @@ must therefore not undershoot by more than the threshold.
 
 A channel's kept samples form bursts. Each channel has one open burst at
 most, with its start bin (17 bits), length (up to 96) and truncated flag.
-In the slot of sample t of channel c, with keep_eff, next_keep and the
-tracker output out, the channel does the following.
+In the slot of sample t of channel c, with keep_eff, next_keep,
+next_usable and the tracker output out, the channel does the following.
 
 1. If the channel is blocked and keep_eff is 0, the block is cleared.
-2. If a burst is open and keep_eff is 0, the burst closes with its
-   truncated flag set. This happens when the next sample is invalid,
-   stale, or run enable has fallen.
-3. If keep_eff is 1 and no burst is open and the channel is not blocked,
+2. If keep_eff is 1 and no burst is open and the channel is not blocked,
    a burst opens at bin t if the channel has fewer than two pending
    descriptors, a descriptor entry can be reserved and the channel's
    bank region has a free word. Otherwise the burst is dropped, the
    dropped counter counts it and the channel is blocked.
-4. If keep_eff is 1 and a burst is open (including one opened in step 3),
-   out is appended. A sample that starts a new word needs a free word in
-   the region. Without one the sample is not appended, the burst closes
-   with its truncated flag set and the channel is blocked.
-5. After an append, the burst closes when its length reaches 96, or when
-   next_keep is 0. Its truncated flag is then clear.
+3. If keep_eff is 1 and a burst is open (including one opened in step 2),
+   out is appended.
+4. After an append, the burst closes in the first case that applies:
+
+   a. its length has reached 96, with the truncated flag clear
+   b. next_keep is 0, with the truncated flag clear
+   c. next_usable is 0, with the truncated flag set
+   d. out is the third sample of its word and the region holds 64
+      unread words, counting that word, with the truncated flag set, and
+      the channel is blocked
+
+An open burst therefore always finds its next sample kept, and a sample
+that starts a new word always finds a free word. Case (c) closes a burst
+whose next sample is invalid or stale or comes after run enable has
+fallen. Case (d) tests the region one bin before the word is needed, so
+a word that the packer frees in that bin is not counted.
 
 A blocked channel stays closed until keep_eff falls, so a cluster is never
 delivered without its start. A cluster longer than 96 samples continues in
@@ -387,8 +436,7 @@ The arbiter writes one pending descriptor per cycle into u_desc, oldest
 first, and of descriptors that closed in the same cycle the lowest channel
 first. The queue order is therefore the close order, ordered by the slot
 in which the burst closed and then by channel. A burst closes in the slot
-of its last sample, except a burst cut in step 2, which closes in the slot
-of the sample that was not kept. Thirty-two channels that close
+of its last sample. Thirty-two channels that close
 in one bin drain in four bins. Without contention a descriptor is in u_desc
 within eight cycles after its burst's last sample leaves the ring buffer.
 A burst's last word is written before its descriptor.
@@ -467,6 +515,11 @@ cut by a reset is dropped whole. A marked word that arrives while the
 parser waits for a data word ends the incomplete write, which is dropped,
 and starts a new packet.
 
+The parser's register write, register read and bad opcode event pass two
+register bus stages before they reach the registers and the counter. The
+stages add two cycles to every configuration access and let the link clear
+of Section 2.2 cancel any word read while the link was being reset.
+
 10.3 Registers
 --------------
 
@@ -479,12 +532,25 @@ The register map is given in the Interface Specification.
 --------------------
 
 PRE, POST, SHIFT and the tail coefficients have active copies that the
-datapath reads. The active copies load from the registers in the cycle in
-which run enable rises, and hold at all other times. A write takes effect
-at the next rise of run enable, and slots still in flight when run enable
-falls keep the settings that they entered with. The per-channel registers act at the
-channel's next slot that reads them. When run enable falls, slots stop
-being enabled, and open bursts close at their channel's next read.
+datapath reads. The datapath follows an internal run enable, which STATUS[1]
+shows, and not CTRL[0] directly.
+
+* The internal run enable falls in the cycle after a write clears CTRL[0].
+* It rises in the cycle after a write sets CTRL[0], but not earlier than
+  32 cycles after its last fall. A CTRL[0] still set when those 32 cycles
+  end raises it then.
+* The active copies load from the registers in the cycle in which the
+  internal run enable rises, and hold at all other times.
+
+A write of a setting therefore takes effect at the next rise. The 32 cycles
+cover the path from the ADC capture to the last use of a setting in the
+keep unit, 7 + 5 x TAIL_STAGES cycles (22 at three stages), so every slot that entered
+before the fall has closed its bursts and left the keep unit before any
+setting changes. A short clear of CTRL[0] thus never changes the ring delay
+under an open burst. When run enable falls, slots stop being enabled, and
+each open burst closes on its last sample before the first slot that is not
+enabled (Section 8.1, case c). The per-channel registers act at the
+channel's next slot that reads them.
 
 11 Raw Bus
 ==========
@@ -506,6 +572,7 @@ FIFO read pointer (Gray)     synchronizer set_max_delay 12.5 ns
 FIFO words                   qualified    by the synchronized write pointer
 core link-up flag            synchronizer into cfg_clk
 combined link reset          reset        a zsu_reset_sync in each domain
+core link clear request      synchronizer zsu_sync after the core zsu_reset_sync
 core_rst_n, cfg_rst_n        reset        a zsu_reset_sync in each domain
 ============================ ============ ==================================
 
@@ -857,19 +924,31 @@ backpressure out_ready high in 70% of cycles at random, with random
              clusters.
 config       Reset values, every register written and read back, bad
              opcodes, reads and writes while bursts stream, deferred
-             settings at the rise of run enable.
+             settings at the rise of run enable. PRE changed from 4 to 20
+             by a short clear of CTRL[0] at every phase of the bin while
+             bursts are open, with no sample delivered twice. STATUS[1]
+             low for 32 cycles after the fall.
 core_reset   Long and one-cycle pulses in mid-traffic and mid-packet,
-             release at every group phase, no replayed write.
+             release at every group phase, no replayed write. A write cut
+             after its header, whose data word is dropped, and the next
+             packet executed.
 cfg_reset    Long and one-cycle pulses in mid-packet, config_ready low
-             during either reset, no replayed write.
+             during either reset, no replayed write. Pulses at 16 phases of
+             each core_clk cycle around a register write, which lands
+             whole or not at all, with no other register changed.
 overflow     Full bank regions and an exhausted descriptor queue, with the
              dropped and truncated counters.
 windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
-             while a halo is open.
+             while a halo is open, also across gaps in adc_valid. A ring
+             left full of valid rows by a core reset.
 framing      Misplaced adc_first with bursts open, the framing counter and
-             realignment.
+             realignment. A ring full of valid rows at realignment, an
+             adc_first refused in the hold-off and no stale sample.
 latency      Isolated pulses on edge and inner pads at three window
-             settings, header latency within the descriptor write window.
+             settings and bursts cut by a gap in adc_valid or by the fall
+             of run enable, header latency within the descriptor write
+             window for each. Bursts cut by full regions, queued in the
+             slot of their last sample.
 filter       Random tail coefficients, pedestals and thresholds, masked
              channels driven into saturation.
 random       Random settings, gaps in adc_valid, configuration traffic and
