@@ -11,6 +11,7 @@ module zsu_cdc_fifo (
 
   input  wire        rd_clk,
   input  wire        rd_rst_n,
+  input  wire        rd_clear,
   input  wire        rd_en,
   output wire [16:0] rd_data,
   output wire        rd_valid
@@ -69,6 +70,10 @@ module zsu_cdc_fifo (
   // Read side
   // ---------------------------------------------------------------------------
 
+  // The write pointer synchronizer keeps only the core reset. The link clear
+  // acts at least once after the synchronizer has settled on the cleared
+  // write pointer, and no word is written before config_ready, which waits
+  // for the clear to end, so both pointers leave the clear at zero.
   zsu_sync #(
     .WIDTH (4)
   ) u_wr_pointer_sync (
@@ -80,6 +85,9 @@ module zsu_cdc_fifo (
 
   always @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_binary <= 4'd0;
+      rd_gray   <= 4'd0;
+    end else if (rd_clear) begin
       rd_binary <= 4'd0;
       rd_gray   <= 4'd0;
     end else if (rd_en) begin
@@ -105,6 +113,18 @@ module zsu_cdc_fifo (
   always @(posedge rd_clk) begin
     if (rd_rst_n && rd_en)
       assert (rd_valid);
+  end
+
+  // never read while the link is cleared
+  always @(posedge rd_clk) begin
+    if (rd_rst_n && rd_clear)
+      assert (!rd_en);
+  end
+
+  // empty when the link clear ends
+  always @(posedge rd_clk) begin
+    if (rd_rst_n && $past(rd_clear) && !rd_clear)
+      assert (!rd_valid);
   end
 
 endmodule

@@ -29,6 +29,9 @@ module zsu_config (
 
   wire        cfg_link_rst_n;
   wire        core_link_rst_n;
+  wire        link_clear_n;
+  wire        link_clear = ~link_clear_n;
+  reg         link_cleared;
   reg         core_link_up;
   wire        cfg_link_up;
 
@@ -43,8 +46,8 @@ module zsu_config (
   // Link resets
   // ---------------------------------------------------------------------------
 
-  // Either reset clears both sides at once. Each side is released on its own
-  // clock, so a pulse shorter than a clock period still reaches both.
+  // Either reset clears the link. Each side is released on its own clock, so
+  // a pulse shorter than a clock period still reaches both.
   wire link_rst_raw_n = core_rst_n & cfg_rst_n;
 
   zsu_reset_sync u_cfg_link_reset (
@@ -61,15 +64,34 @@ module zsu_config (
     .rst_n_out (core_link_rst_n)
   );
 
+  // The core side clears its part of the link only at a clock edge, so a
+  // cfg reset never stops the parser halfway through a register write. The
+  // request is held through a core reset and until the link reset has
+  // crossed the synchronizer.
+  zsu_sync #(
+    .WIDTH (1)
+  ) u_link_clear_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (core_link_rst_n),
+    .q     (link_clear_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Link-up flag
   // ---------------------------------------------------------------------------
 
+  // The clear request can start one edge after the link reset has already
+  // released, so the flag waits until a request has been seen and has ended.
   always @(posedge core_clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n)
+    if (!core_link_rst_n) begin
+      link_cleared <= 1'b0;
       core_link_up <= 1'b0;
-    else
-      core_link_up <= 1'b1;
+    end else begin
+      if (link_clear)
+        link_cleared <= 1'b1;
+      core_link_up <= link_cleared & ~link_clear;
+    end
   end
 
   zsu_sync #(
@@ -105,7 +127,8 @@ module zsu_config (
     .wr_data  (fifo_wr_data),
     .wr_level (fifo_level),
     .rd_clk   (core_clk),
-    .rd_rst_n (core_link_rst_n),
+    .rd_rst_n (core_rst_sync_n),
+    .rd_clear (link_clear),
     .rd_en    (fifo_rd_en),
     .rd_data  (fifo_rd_data),
     .rd_valid (fifo_rd_valid)
@@ -114,7 +137,7 @@ module zsu_config (
   zsu_cfg_parser u_parser (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .link_rst_n    (core_link_rst_n),
+    .link_clear    (link_clear),
     .fifo_rd_en    (fifo_rd_en),
     .fifo_rd_data  (fifo_rd_data),
     .fifo_rd_valid (fifo_rd_valid),
@@ -137,6 +160,12 @@ module zsu_config (
   always @(posedge cfg_clk) begin
     if (cfg_link_rst_n && config_ready)
       assert (cfg_link_up);
+  end
+
+  // link up only after the core side has been cleared
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n && core_link_up)
+      assert (!link_clear);
   end
 
 endmodule

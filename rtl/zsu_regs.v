@@ -48,6 +48,8 @@ module zsu_regs #(
   localparam [15:0] PARAMS_VALUE   = TAIL_STAGES;
 
   reg         ctrl_run;
+  reg         run_enable;
+  reg  [4:0]  drain_count;
   reg  [4:0]  pre;
   reg  [4:0]  post;
   reg  [3:0]  shift;
@@ -81,10 +83,42 @@ module zsu_regs #(
     end
   end
 
-  // Active copies load only when run enable rises, so slots still in flight
-  // after it falls keep the settings they entered with.
-  wire run_rise = reg_wr & (reg_addr == ADDR_CTRL) & reg_wdata[0] & ~ctrl_run;
+  // ---------------------------------------------------------------------------
+  // Internal run enable
+  // ---------------------------------------------------------------------------
 
+  // The enable follows CTRL[0] but stays low for 32 cycles after each fall,
+  // so every slot of the old run has left the keep unit before the active
+  // copies reload. The pipeline up to the keep unit is shorter than that.
+  localparam [4:0] DRAIN_LAST = 5'd31;
+
+  wire ctrl_write = reg_wr & (reg_addr == ADDR_CTRL);
+  wire ctrl_next  = ctrl_write ? reg_wdata[0] : ctrl_run;
+  wire drained    = (drain_count == 5'd0);
+  wire run_rise   = ctrl_next & ~run_enable & drained;
+  wire run_fall   = ~ctrl_next & run_enable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_enable  <= 1'b0;
+      drain_count <= 5'd0;
+    end else begin
+      run_enable <= ctrl_next & (run_enable | drained);
+
+      if (run_fall)
+        drain_count <= DRAIN_LAST;
+      else if (!drained)
+        drain_count <= drain_count - 5'd1;
+    end
+  end
+
+  assign act_run = run_enable;
+
+  // ---------------------------------------------------------------------------
+  // Active copies
+  // ---------------------------------------------------------------------------
+
+  // loaded as the internal run enable rises
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       act_pre   <= 5'd0;
@@ -96,8 +130,6 @@ module zsu_regs #(
       act_shift <= shift;
     end
   end
-
-  assign act_run = ctrl_run;
 
   // ---------------------------------------------------------------------------
   // Tail coefficients
@@ -203,7 +235,7 @@ module zsu_regs #(
       ADDR_PRE:       read_value = {11'd0, pre};
       ADDR_POST:      read_value = {11'd0, post};
       ADDR_SHIFT:     read_value = {12'd0, shift};
-      ADDR_STATUS:    read_value = {14'd0, act_run, aligned};
+      ADDR_STATUS:    read_value = {14'd0, run_enable, aligned};
       ADDR_PARAMS:    read_value = PARAMS_VALUE;
       ADDR_ZERO0:     read_value = {6'd0, zero_bits[9:0]};
       ADDR_POLE0:     read_value = {6'd0, pole_bits[9:0]};
@@ -226,6 +258,22 @@ module zsu_regs #(
       reg_rdata <= read_value;
     else
       reg_rdata <= 16'd0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // internal run enable only under CTRL[0]
+  always @(posedge clk) begin
+    if (rst_n && run_enable)
+      assert (ctrl_run);
+  end
+
+  // internal run enable low through the drain
+  always @(posedge clk) begin
+    if (rst_n && !drained)
+      assert (!run_enable);
   end
 
 endmodule
