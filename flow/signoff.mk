@@ -19,4 +19,5 @@ signoff:
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \
+	  "reset crossing, final=$(MAKE) --no-print-directory reset-crossing-check RESET_CROSSING_NETLIST=$(LAYOUT_RESULTS)/6_final.v" \
 	  "closure targets=$(MAKE) -k --no-print-directory closure CLOSURE_SIGNOFF=$(SIGNOFF_DIR)"

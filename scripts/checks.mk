@@ -11,6 +11,8 @@ CHECKS_KIT      ?= $(CHECKS_ROOT)/build/kit
 CHECKS_LAYOUT   ?= $(CHECKS_ROOT)/build/layout
 CHECKS_THREADS  ?= 4
 CHECKS_OPENROAD ?= openroad
+CHECKS_STA      ?= sta
+CHECKS_YOSYS    ?= yosys
 
 CHECKS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -98,3 +100,43 @@ reset-check-placed: $(abspath $(RESET_DEF))
 	$(call reset_run,placed,$(abspath $(RESET_DEF)))
 
 reset-check: reset-check-synth reset-check-placed
+
+# =============================================================================
+# Reset crossing
+# =============================================================================
+
+# RESET_CROSSING_RTL names an RTL folder that is mapped to cells and checked
+# in place of the netlist. RESET_CROSSING_CASE names a Tcl edit from
+# tests/cases, such as reset_crossing_parser.tcl, applied after linking.
+RESET_CROSSING_NETLIST ?= $(SYNTH_NETLIST)
+RESET_CROSSING_RTL     ?=
+RESET_CROSSING_CASE    ?=
+RESET_CROSSING_DIR      = $(CHECKS_DIR)/reset_crossing$(if $(RESET_CROSSING_RTL),_rtl)$(if $(RESET_CROSSING_CASE),_$(basename $(notdir $(RESET_CROSSING_CASE))))
+RESET_CROSSING_SOURCE   = $(if $(RESET_CROSSING_RTL),$(wildcard $(abspath $(RESET_CROSSING_RTL))/*.v),$(abspath $(RESET_CROSSING_NETLIST)))
+
+RESET_CROSSING_LIBS = CHECK_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                      CHECK_MACRO_LIBS="$(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib)"
+
+.PHONY: reset-crossing-check
+
+reset-crossing-check: $(RESET_CROSSING_SOURCE)
+	rm -rf $(RESET_CROSSING_DIR)
+	mkdir -p $(RESET_CROSSING_DIR)
+	@status=0; netlist=$(abspath $(RESET_CROSSING_NETLIST)); \
+	if [ -n "$(RESET_CROSSING_RTL)" ]; then \
+	  netlist=$(RESET_CROSSING_DIR)/gubbio_zsu.v; \
+	  $(RESET_CROSSING_LIBS) CHECK_RTL_DIR=$(abspath $(RESET_CROSSING_RTL)) CHECK_NETLIST=$$netlist \
+	    $(CHECKS_YOSYS) -q -l $(RESET_CROSSING_DIR)/rtl_netlist.log \
+	    -c $(CHECKS_ROOT)/scripts/reset_crossing/rtl_netlist.tcl > /dev/null 2>&1 \
+	  || { status=1; tail -n 20 $(RESET_CROSSING_DIR)/rtl_netlist.log; }; \
+	fi; \
+	if [ $$status -eq 0 ]; then \
+	  $(RESET_CROSSING_LIBS) CHECK_NETLIST=$$netlist CHECK_CASE=$(abspath $(RESET_CROSSING_CASE)) \
+	  CHECK_REPORT=$(RESET_CROSSING_DIR)/registers.rpt \
+	    $(CHECKS_STA) -no_splash -exit $(CHECKS_ROOT)/scripts/reset_crossing/reset_crossing.tcl \
+	    > $(RESET_CROSSING_DIR)/check.log 2>&1 || status=1; \
+	  grep -e '^reset crossing' -e 'Error' $(RESET_CROSSING_DIR)/check.log; \
+	fi; \
+	grep -q '^reset crossing PASSED' $(RESET_CROSSING_DIR)/check.log 2>/dev/null || status=1; \
+	if [ $$status -ne 0 ]; then echo "reset crossing check FAILED, see $(RESET_CROSSING_DIR)"; fi; \
+	exit $$status
