@@ -29,6 +29,11 @@ export FAST_LIB_FILES = $(KIT_FAST_LIB) $(KIT_SRAM_LIBS)
 
 export DONT_USE_CELLS += $(KIT_DONT_USE)
 
+# Layer RC fitted to OpenRCX on the routed block (make closure-rc), in
+# place of the platform's values. The detailed placement step still reads
+# the platform's file for its own report.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------

@@ -73,7 +73,7 @@ endef
 $(LAYOUT_STAMPS)/synth.hash: STAMP_NOTE = synth $(LAYOUT_NOTE) $(LAYOUT_SDC)
 $(LAYOUT_STAMPS)/synth.hash: STAGE_SETTINGS = Netlist and kit
 $(LAYOUT_STAMPS)/synth.hash: $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) $(LAYOUT_KIT)/kit.mk \
-    $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS) $(FLOW_SCRIPTS)/synth_odb.tcl FORCE
+    $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS) $(LAYOUT_ROOT)/flow/layer_rc.tcl $(FLOW_SCRIPTS)/synth_odb.tcl FORCE
 	$(layout_stamp)
 
 # The constraints are sourced where they stand, so that the files they

@@ -9,7 +9,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 
 read_db $::env(LAYOUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(LAYOUT_PARASITICS)/$corner.spef
 
 # The functional constraints, read with the tree built
