@@ -111,3 +111,65 @@ DR-10  closed   All 124 address and mask drivers stand within 30 um of their
                 pins; the 152 pins are listed for the electrical check, which
                 holds them to the SDC's 0.5 ns, and it passes.
 ====== ======== ==============================================================
+
+4 Second Review
+===============
+
+A second reading of the plan against the requirements gave six more
+cases, each worked through the plan and the specification without a
+simulation. Each was then given a directed test, an assertion or a
+structural check, and run on the design. Three held for the design as it
+stood and were fixed at their cause. Three were already handled by the
+specification's rules, and their tests pass on the design unchanged.
+
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                         | Fix or reason for none             | Covered by                         |
++======+==========+======================================+====================================+====================================+
+| SR-1 | high     | cfg_rst_n falls just before a        | Fixed. The core side takes the     | Reset crossing check (fails with   |
+|      |          | core_clk edge while the parser       | link reset only through a          | 55 parser and FIFO registers on    |
+|      |          | drives a write to 0x015. The link    | synchronizer and clears at the     | the previous RTL, passes now);     |
+|      |          | reset clears the parser's flops at   | clock edge. Parser actions pass    | test=cfg_reset (176 resets at 16   |
+|      |          | slightly different times, so a       | two bus stages, so a stale word    | phases around writes); parser      |
+|      |          | register is written partly or at the | read before the clear never acts.  | assertions. Design Specification   |
+|      |          | wrong address.                       |                                    | 2.2, 10.2.                         |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-2 | medium   | Unwritten ring slots hold arbitrary  | None needed. The tracker follows   | test=windows (a run that starts on |
+|      |          | data. If the tracker followed them,  | only usable samples (valid, fresh  | ring rows left from before a core  |
+|      |          | the baseline would settle low, every | and enabled), and an invalid slot  | reset, and adc_valid gaps inside   |
+|      |          | sample would be kept, and the        | inside a halo leaves it as it is.  | open halos), bit-exact against the |
+|      |          | baseline would freeze.               | Design Specification 7.            | model.                             |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-3 | medium   | A core reset between a write header  | None needed. The receiver's packet | test=core_reset (reset 0 to 16     |
+|      |          | and its data word. If the receiver   | tracker takes cfg_rst_n alone, so  | cycles after header 0x4010, then   |
+|      |          | lost the packet boundary, data word  | 0x4020 stays unmarked and is       | 0x4020; nothing is written and the |
+|      |          | 0x4020 would be taken as a write to  | discarded. Design Specification    | next packet executes).             |
+|      |          | 0x020.                               | 2.2.                               |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-4 | high     | PRE 4 to 20 with CTRL[0] low for     | Fixed. The internal run enable     | test=config (eight bin phases, two |
+|      |          | four cycles. The active PRE loaded   | rises no earlier than 32 cycles    | offsets, no repeated sample,       |
+|      |          | at the rise while slots of the old   | after its fall, and the settings   | STATUS[1] low for 32 cycles).      |
+|      |          | run were still in flight, so the     | load only then. Design             |                                    |
+|      |          | ring delay moved under open bursts.  | Specification 10.4.                |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-5 | medium   | After a framing error and            | None needed. Realignment starts a  | test=framing (error in group 5,    |
+|      |          | realignment, skipped ring slots keep | run period, and the freshness      | refused adc_first eight cycles     |
+|      |          | valid bits from 64 bins earlier.     | count kept outside the ring marks  | later, then a hit on channel 20;   |
+|      |          |                                      | every older slot stale. Design     | no stale sample).                  |
+|      |          |                                      | Specification 5.3.                 |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-6 | high     | A burst whose next sample is         | Fixed. The keep unit predicts the  | Assertion in the descriptor        |
+|      |          | invalid, stale or after run enable   | next read's usability from a line  | arbiter, now over truncated        |
+|      |          | falls closed one bin late, so its    | of slot valid flags, the freshness | bursts too; assertion in the keep  |
+|      |          | descriptor missed the eight-cycle    | count and the enabled flags ahead, | unit on each prediction;           |
+|      |          | limit. A full region had the same    | and the region is tested at the    | test=latency (truncated and        |
+|      |          | effect.                              | third sample of a word. Design     | untruncated bursts at the same     |
+|      |          |                                      | Specification 6.4, 8.1.            | latency).                          |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+One weakness was found by reasoning while these cases were fixed, and it
+stays open. config_ready is cleared asynchronously when a core reset is
+asserted, as the port rule requires. If that happens in the cfg_clk cycle
+in which the decoder offers a word, the decoder and the receiver's packet
+tracker can disagree on whether the word was taken. The integration notes
+ask for core_rst_n to be asserted while the configuration stream is idle.
+No test shows this case, because a simulation without delays cannot.

@@ -333,8 +333,10 @@ written D-1 bins earlier. The ring unit keeps the valid flag of every
 written slot in a shift register of 256 flags (32 bins of eight slots)
 beside the ring, because the ring's read port is busy every cycle. count is
 the freshness count of Section 5.3 in the current slot. ahead_enabled is 1
-when each of the eight slots that follow the current one, up to and
-including the slot of the next read, is enabled. The input unit knows these
+when the current slot and each of the eight slots that follow it, up to
+and including the slot of the next read, are enabled. The current slot is
+included so that a slot before the start of a run period never predicts
+from the count and flags of the previous one. The input unit knows these
 flags ahead of the ring, because they ride the filter pipeline. If all
 eight are enabled, the run period continues, the count rises by exactly
 one, and the next read is fresh exactly when count + 1 >= D. If any of them

@@ -143,6 +143,7 @@ module gubbio_zsu #(
   wire [2:0]  slot_group;
   wire [16:0] slot_bin;
   wire        slot_enabled;
+  wire        slot_ahead;
   wire        slot_valid;
   wire [59:0] slot_sample;
 
@@ -168,6 +169,7 @@ module gubbio_zsu #(
     .slot_group   (slot_group),
     .slot_bin     (slot_bin),
     .slot_enabled (slot_enabled),
+    .slot_ahead   (slot_ahead),
     .slot_valid   (slot_valid),
     .slot_sample  (slot_sample)
   );
@@ -192,6 +194,7 @@ module gubbio_zsu #(
   wire [59:0] read_sample;
   wire [3:0]  read_valid;
   wire        read_fresh;
+  wire        read_next;
   wire [16:0] read_bin;
 
   zsu_ring u_ringbuf (
@@ -218,6 +221,7 @@ module gubbio_zsu #(
     .read_sample   (read_sample),
     .read_valid    (read_valid),
     .read_fresh    (read_fresh),
+    .read_next     (read_next),
     .read_bin      (read_bin)
   );
 
@@ -251,6 +255,7 @@ module gubbio_zsu #(
   wire [16:0] asm_bin;
   wire [3:0]  asm_keep;
   wire [3:0]  asm_next;
+  wire        asm_usable;
   wire [39:0] asm_sample;
 
   zsu_keep u_keep (
@@ -267,16 +272,19 @@ module gubbio_zsu #(
     .reg_rdata    (reg_rdata_keep),
     .slot_group   (slot_group),
     .slot_enabled (slot_enabled),
+    .slot_ahead   (slot_ahead),
     .slot_valid   (slot_valid),
     .slot_sample  (slot_sample),
     .read_sample  (read_sample),
     .read_valid   (read_valid),
     .read_fresh   (read_fresh),
+    .read_next    (read_next),
     .read_bin     (read_bin),
     .asm_group    (asm_group),
     .asm_bin      (asm_bin),
     .asm_keep     (asm_keep),
     .asm_next     (asm_next),
+    .asm_usable   (asm_usable),
     .asm_sample   (asm_sample)
   );
 
@@ -328,6 +336,7 @@ module gubbio_zsu #(
     .asm_bin       (asm_bin),
     .asm_keep      (asm_keep),
     .asm_next      (asm_next),
+    .asm_usable    (asm_usable),
     .asm_sample    (asm_sample),
     .read_pointers (read_pointers),
     .desc_release  (desc_release),

@@ -11,6 +11,7 @@ module zsu_assembler (
   input  wire [16:0]  asm_bin,
   input  wire [3:0]   asm_keep,
   input  wire [3:0]   asm_next,
+  input  wire         asm_usable,
   input  wire [39:0]  asm_sample,
 
   input  wire [223:0] read_pointers,
@@ -131,6 +132,7 @@ module zsu_assembler (
   reg  [16:0]  step_bin;
   reg  [3:0]   step_keep;
   reg  [3:0]   step_next;
+  reg          step_usable;
   reg  [39:0]  step_sample;
   reg  [3:0]   step_open;
   reg  [3:0]   step_blocked;
@@ -202,6 +204,7 @@ module zsu_assembler (
   always @(posedge clk) begin
     step_bin         <= asm_bin;
     step_next        <= asm_next;
+    step_usable      <= asm_usable;
     step_sample      <= asm_sample;
     step_open        <= slot_open;
     step_blocked     <= slot_blocked;
@@ -289,9 +292,9 @@ module zsu_assembler (
   // -------------------------------------------------------------------------
 
   wire [3:0]   appending;
-  wire [3:0]   ending;
   wire [3:0]   closing;
   wire [3:0]   truncating;
+  wire [3:0]   region_block;
   wire [3:0]   dropping;
   wire [3:0]   word_write;
   wire [23:0]  word_address;
@@ -310,27 +313,30 @@ module zsu_assembler (
       wire [9:0]  held_first  = step_accumulator[20*j+10 +: 10];
       wire [9:0]  held_second = step_accumulator[20*j +: 10];
 
-      // steps 2 to 5
-      wire        cut_off    = open & ~keep;
-      wire        region_cut = open & keep & phase0 & step_full[j];
+      // close cases after an append, in order
+      wire        length_end = step_length_last[j];
+      wire        keep_end   = ~step_next[j];
+      wire        usable_end = ~step_usable;
+      wire        region_end = phase2 & step_full[j];
+      wire        complete   = length_end | keep_end;
+      wire        burst_end  = complete | usable_end | region_end;
 
-      assign dropping[j]   = keep & ~open & ~blocked & ~opening[j];
-      assign appending[j]  = opening[j] | (open & keep & ~region_cut);
-      assign ending[j]     = appending[j] & (step_length_last[j] | ~step_next[j]);
-      assign truncating[j] = cut_off | region_cut;
-      assign closing[j]    = truncating[j] | ending[j];
+      assign dropping[j]     = keep & ~open & ~blocked & ~opening[j];
+      assign appending[j]    = opening[j] | (open & keep);
+      assign closing[j]      = appending[j] & burst_end;
+      assign truncating[j]   = appending[j] & ~complete & (usable_end | region_end);
+      assign region_block[j] = appending[j] & ~complete & ~usable_end & region_end;
 
-      // new state
-      assign next_open[j]    = appending[j] & ~ending[j];
-      assign next_blocked[j] = (blocked & step_keep[j]) | dropping[j] | region_cut;
+      // New state. The close cases read only registers, so the append,
+      // which waits for the descriptor count, selects last.
+      wire [6:0]  length_append = burst_end ? 7'd0 : step_length_next[7*j +: 7];
+      wire [1:0]  phase_append  = (burst_end | phase2) ? 2'd0 : phase + 2'd1;
 
-      assign next_length[7*j +: 7] = closing[j]   ? 7'd0 :
-                                     appending[j] ? step_length_next[7*j +: 7] :
-                                                    step_length[7*j +: 7];
+      assign next_open[j]    = appending[j] & ~burst_end;
+      assign next_blocked[j] = (blocked & step_keep[j]) | dropping[j] | region_block[j];
 
-      assign next_phase[2*j +: 2]  = closing[j]   ? 2'd0 :
-                                     appending[j] ? (phase2 ? 2'd0 : phase + 2'd1) :
-                                                    phase;
+      assign next_length[7*j +: 7] = appending[j] ? length_append : step_length[7*j +: 7];
+      assign next_phase[2*j +: 2]  = appending[j] ? phase_append : phase;
 
       assign next_pointer[7*j +: 7] = (appending[j] & phase0) ? step_pointer_next[7*j +: 7] : step_pointer[7*j +: 7];
 
@@ -339,14 +345,22 @@ module zsu_assembler (
       assign next_accumulator[20*j+10 +: 10] = (appending[j] & phase0) ? sample : held_first;
       assign next_accumulator[20*j +: 10]    = (appending[j] & phase1) ? sample : held_second;
 
-      // word to the bank
-      assign word_write[j] = (appending[j] & (phase2 | ending[j])) | (cut_off & ~phase0);
+      // word to the bank, the last one partly filled
+      assign word_write[j] = appending[j] & (phase2 | burst_end);
 
       assign word_address[6*j +: 6] = phase0 ? step_pointer[7*j +: 6] : step_pointer_last[6*j +: 6];
 
       assign word_data[30*j+20 +: 10] = phase0 ? sample : held_first;
-      assign word_data[30*j+10 +: 10] = phase1 ? (appending[j] ? sample : 10'd0) : (phase2 ? held_second : 10'd0);
-      assign word_data[30*j    +: 10] = (phase2 & appending[j]) ? sample : 10'd0;
+      assign word_data[30*j+10 +: 10] = phase1 ? sample : (phase2 ? held_second : 10'd0);
+      assign word_data[30*j    +: 10] = phase2 ? sample : 10'd0;
+
+      // open bursts find their sample kept and a new word free
+      always @(posedge clk) begin
+        if (rst_n && open)
+          assert (keep);
+        if (rst_n && appending[j] && phase0)
+          assert (!step_full[j]);
+      end
     end
   endgenerate
 
@@ -385,7 +399,7 @@ module zsu_assembler (
       bank_wr_addr[9*bank +: 9]   <= {step_group, word_address[6*bank +: 6]};
       bank_wr_data[32*bank +: 32] <= {2'b00, word_data[30*bank +: 30]};
 
-      close_length[7*bank +: 7]   <= ending[bank] ? step_length_next[7*bank +: 7] : step_length[7*bank +: 7];
+      close_length[7*bank +: 7]   <= step_length_next[7*bank +: 7];
       close_truncated[bank]       <= truncating[bank];
       close_start[17*bank +: 17]  <= opening[bank] ? step_bin : step_start[17*bank +: 17];
     end

@@ -137,13 +137,12 @@ module zsu_desc_arbiter (
   // Descriptor latency check
   // -------------------------------------------------------------------------
 
-  // A push reaches this queue two cycles after the slot of its last sample.
-  // The first untruncated descriptor pushed into an empty queue must be
-  // written to the descriptor memory within eight cycles of that slot.
+  // A push reaches this queue two cycles after the slot of its last sample,
+  // truncated or not. The first descriptor pushed into an empty queue must
+  // be written to the descriptor memory within eight cycles of that slot.
   reg          watch_active;
   reg  [3:0]   watch_age;
-  wire [3:0]   push_first = push_valid & ~(push_valid - 4'd1);
-  wire         watch_start = order_empty & ((push_first & ~push_truncated) != 4'd0);
+  wire         watch_start = order_empty & (push_valid != 4'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

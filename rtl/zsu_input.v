@@ -34,6 +34,7 @@ module zsu_input #(
   output wire [2:0]  slot_group,
   output wire [16:0] slot_bin,
   output wire        slot_enabled,
+  output reg         slot_ahead,     // the five slots after this one enabled
   output wire        slot_valid,
   output wire [59:0] slot_sample     // filtered sample s, lane j at [15j+14:15j]
 );
@@ -214,6 +215,29 @@ module zsu_input #(
       tag_line <= {18*TAIL_LATENCY+18{1'b0}};
     else
       tag_line <= {tag_line[18*TAIL_LATENCY-1:0], align_enabled, align_bin};
+  end
+
+  // Enabled flags of the five slots that follow the next output slot. At
+  // one tail stage the last of them is still in the align stage.
+  wire [4:0] ahead_line;
+
+  generate
+    for (k = 0; k < 5; k = k + 1) begin : ahead
+      if (TAIL_LATENCY - 2 - k >= 0) begin : tag
+        assign ahead_line[k] = tag_line[18*(TAIL_LATENCY-2-k)+17];
+      end else begin : align
+        assign ahead_line[k] = align_enabled;
+      end
+    end
+  endgenerate
+
+  // Registered, so in each cycle it covers the five slots after the one at
+  // the slot output.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_ahead <= 1'b0;
+    else
+      slot_ahead <= &ahead_line;
   end
 
   // ---------------------------------------------------------------------------

@@ -22,6 +22,7 @@ module zsu_keep (
   // filtered slot from the input unit, one cycle before the ring address
   input  wire [2:0]  slot_group,
   input  wire        slot_enabled,
+  input  wire        slot_ahead,
   input  wire        slot_valid,
   input  wire [59:0] slot_sample,
 
@@ -29,6 +30,7 @@ module zsu_keep (
   input  wire [59:0] read_sample,
   input  wire [3:0]  read_valid,
   input  wire        read_fresh,
+  input  wire        read_next,
   input  wire [16:0] read_bin,
 
   // assembler
@@ -36,6 +38,7 @@ module zsu_keep (
   output reg  [16:0] asm_bin,
   output reg  [3:0]  asm_keep,
   output reg  [3:0]  asm_next,
+  output reg         asm_usable,
   output reg  [39:0] asm_sample
 );
 
@@ -45,12 +48,18 @@ module zsu_keep (
   //   N-1    select baseline, threshold, mask and stored keep of the group
   //   N      hit compare of the written sample
   //   N+1    wait for the read data
-  //   N+2    keep_eff, next_keep, out, age update, baseline difference
+  //   N+2    keep_eff, next_keep, next_usable, out, age update,
+  //          baseline difference
   //   N+3    baseline difference shifted
   //   N+4    baseline sum written
   //
   // The hit compare uses the baseline selected in N-1, after the channel's
   // previous step (written N-4) and before its own (written N+4).
+  //
+  // The group's next read is usable only if the nine slots from the current
+  // one up to it are enabled. The flags of the current slot and the five
+  // after it ride with the slot from N-1 on, and in N+2 the input unit's
+  // flag at the slot input covers the last five.
 
   genvar c;
   genvar g;
@@ -112,6 +121,7 @@ module zsu_keep (
 
   reg [2:0]  issue_group;
   reg        issue_enabled;
+  reg        issue_ahead;
   reg        issue_valid;
   reg [3:0]  issue_mask;
   reg [3:0]  issue_keep;
@@ -123,12 +133,14 @@ module zsu_keep (
     if (!rst_n) begin
       issue_group   <= 3'd0;
       issue_enabled <= 1'b0;
+      issue_ahead   <= 1'b0;
       issue_valid   <= 1'b0;
       issue_mask    <= 4'd0;
       issue_keep    <= 4'd0;
     end else begin
       issue_group   <= slot_group;
       issue_enabled <= slot_enabled;
+      issue_ahead   <= slot_enabled & slot_ahead;
       issue_valid   <= slot_valid;
       issue_mask    <= mask_all[4*slot_group +: 4];
       issue_keep    <= stored_keep[4*slot_group +: 4];
@@ -162,6 +174,7 @@ module zsu_keep (
 
   reg [2:0]  compare_group;
   reg        compare_enabled;
+  reg        compare_ahead;
   reg [3:0]  compare_hit;
   reg [3:0]  compare_keep;
   reg [91:0] compare_baseline;
@@ -170,11 +183,13 @@ module zsu_keep (
     if (!rst_n) begin
       compare_group   <= 3'd0;
       compare_enabled <= 1'b0;
+      compare_ahead   <= 1'b0;
       compare_hit     <= 4'd0;
       compare_keep    <= 4'd0;
     end else begin
       compare_group   <= issue_group;
       compare_enabled <= issue_enabled;
+      compare_ahead   <= issue_ahead;
       compare_hit     <= hit;
       compare_keep    <= issue_keep;
     end
@@ -190,6 +205,7 @@ module zsu_keep (
 
   reg [2:0]  read_group;
   reg        read_enabled;
+  reg        read_ahead;
   reg [3:0]  read_hit;
   reg [3:0]  read_keep;
   reg [91:0] read_baseline;
@@ -198,11 +214,13 @@ module zsu_keep (
     if (!rst_n) begin
       read_group   <= 3'd0;
       read_enabled <= 1'b0;
+      read_ahead   <= 1'b0;
       read_hit     <= 4'd0;
       read_keep    <= 4'd0;
     end else begin
       read_group   <= compare_group;
       read_enabled <= compare_enabled;
+      read_ahead   <= compare_ahead;
       read_hit     <= compare_hit;
       read_keep    <= compare_keep;
     end
@@ -264,25 +282,52 @@ module zsu_keep (
   wire [33:0] near_padded = {1'b0, near, 1'b0};
   wire [5:0]  near_group  = near_padded[4*read_group +: 6];
 
+  wire [3:0] usable;
   wire [3:0] next_keep;
   wire [3:0] keep_effective;
   wire [3:0] update;
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : flag
-      wire usable = read_valid[j] & read_fresh & read_enabled;
-
+      assign usable[j]         = read_valid[j] & read_fresh & read_enabled;
       assign next_keep[j]      = |near_group[j +: 3];
-      assign keep_effective[j] = usable & read_keep[j];
-      assign update[j]         = usable & ~read_keep[j];
+      assign keep_effective[j] = usable[j] & read_keep[j];
+      assign update[j]         = usable[j] & ~read_keep[j];
     end
   endgenerate
+
+  // one flag for the four lanes, which share the slot valid flag
+  wire next_usable = read_next & read_ahead & slot_ahead;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stored_keep <= 32'd0;
     else
       stored_keep[4*read_group +: 4] <= next_keep;
+  end
+
+  // Each read must be as usable as predicted at the group's read eight
+  // cycles earlier. Alignment restarts the group count, which is harmless
+  // because the slots before it are not enabled.
+  reg [7:0]  check_seen;
+  reg [23:0] check_group;
+  reg [7:0]  check_usable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_seen <= 8'd0;
+    else
+      check_seen <= {check_seen[6:0], 1'b1};
+  end
+
+  always @(posedge clk) begin
+    check_group  <= {check_group[20:0], read_group};
+    check_usable <= {check_usable[6:0], next_usable};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && check_seen[7] && check_group[23:21] == read_group)
+      assert (usable == {4{check_usable[7]}});
   end
 
   // ---------------------------------------------------------------------------
@@ -315,12 +360,14 @@ module zsu_keep (
       asm_bin    <= 17'd0;
       asm_keep   <= 4'd0;
       asm_next   <= 4'd0;
+      asm_usable <= 1'b0;
       asm_sample <= 40'd0;
     end else begin
       asm_group  <= read_group;
       asm_bin    <= read_bin;
       asm_keep   <= keep_effective;
       asm_next   <= next_keep;
+      asm_usable <= next_usable;
       asm_sample <= clipped;
     end
   end

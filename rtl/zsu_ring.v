@@ -36,8 +36,11 @@ module zsu_ring (
   output wire [59:0] read_sample,    // lane j at [15j+14:15j], before baseline
   output wire [3:0]  read_valid,
   output reg         read_fresh,
+  output reg         read_next,      // next read of the group valid and fresh
   output reg  [16:0] read_bin        // bin t of the read samples
 );
+
+  genvar b;
 
   // ---------------------------------------------------------------------------
   // Ring delay D = PRE + 2
@@ -53,6 +56,32 @@ module zsu_ring (
   end
 
   // ---------------------------------------------------------------------------
+  // Valid flags of the written slots
+  // ---------------------------------------------------------------------------
+
+  // The read port is busy every cycle, so the slot valid flags are kept a
+  // second time, in a line of 32 bins. Flag i belongs to the slot that was at
+  // these inputs i + 1 cycles ago. The group's next read, one bin on, reads
+  // the slot that was here D - 1 bins before it, 8D - 9 cycles before the
+  // current slot. The line needs no reset, because its flags count only once
+  // a run period is D - 1 bins old.
+  reg  [255:0] valid_line;
+  wire [31:0]  valid_tap;
+  wire [4:0]   tap_select = ring_delay[4:0] - 5'd2;
+
+  generate
+    for (b = 0; b < 32; b = b + 1) begin : tap
+      assign valid_tap[b] = valid_line[8*b+7];
+    end
+  endgenerate
+
+  wire next_valid = valid_tap[tap_select];
+
+  always @(posedge clk) begin
+    valid_line <= {valid_line[254:0], slot_valid};
+  end
+
+  // ---------------------------------------------------------------------------
   // Freshness
   // ---------------------------------------------------------------------------
 
@@ -65,9 +94,14 @@ module zsu_ring (
                           (slot_group == 3'd0) ? count_step  :
                                                  run_count;
 
+  // The next read of the group, one bin on, is fresh when count + 1 >= D.
+  wire [5:0] next_delay = ring_delay - 6'd1;
+
   reg        issue_fresh;
+  reg        issue_next;
   reg [16:0] issue_bin;
   reg        access_fresh;
+  reg        access_next;
   reg [16:0] access_bin;
 
   always @(posedge clk or negedge rst_n) begin
@@ -75,19 +109,25 @@ module zsu_ring (
       previous_enabled <= 1'b0;
       run_count        <= 6'd0;
       issue_fresh      <= 1'b0;
+      issue_next       <= 1'b0;
       issue_bin        <= 17'd0;
       access_fresh     <= 1'b0;
+      access_next      <= 1'b0;
       access_bin       <= 17'd0;
       read_fresh       <= 1'b0;
+      read_next        <= 1'b0;
       read_bin         <= 17'd0;
     end else begin
       previous_enabled <= slot_enabled;
       run_count        <= count_now;
       issue_fresh      <= (count_now >= ring_delay);
+      issue_next       <= next_valid & (count_now >= next_delay);
       issue_bin        <= slot_bin - {11'd0, ring_delay};
       access_fresh     <= issue_fresh;
+      access_next      <= issue_next;
       access_bin       <= issue_bin;
       read_fresh       <= access_fresh;
+      read_next        <= access_next;
       read_bin         <= access_bin;
     end
   end
