@@ -12,8 +12,11 @@ package zsu_model_pkg;
   localparam int BIN_MASK      = 17'h1FFFF;
   localparam int ARBITER_FIRST = 1;
   localparam int ARBITER_LAST  = 8;
-  localparam int RUN_FIRST     = 1;
-  localparam int RUN_LAST      = 24;
+  localparam int RUN_FIRST     = 7;
+  localparam int RUN_LAST      = 10;
+  localparam int RUN_BLOCKED   = 1000;
+  localparam int RUN_HOLD      = 32;
+  localparam int ACCESS_SPREAD = 2;
 
   localparam int ADDR_CTRL      = 12'h000;
   localparam int ADDR_PRE       = 12'h001;
@@ -40,11 +43,11 @@ package zsu_model_pkg;
     bit      truncated;
     int      samples[$];
     int      filtered[$];
+    longint  capture_cycles[$];
     int      cluster;
     int      delivered;
     int      close_lengths[$];
     int      ring_delay;
-    longint  last_capture_cycle;
     longint  close_cycle;
 
     function int length();
@@ -80,6 +83,32 @@ package zsu_model_pkg;
   endclass
 
   // -------------------------------------------------------------------------
+  // One slot between its capture and its ring read
+  // -------------------------------------------------------------------------
+
+  class zsu_slot;
+    longint  cycle;
+    int      group;
+    int      bin;
+    bit      enabled;
+    bit      doubt;
+    int      count;
+    int      delay;
+    int      window;
+    int      shift;
+  endclass
+
+  // -------------------------------------------------------------------------
+  // A change of the internal run enable as the ADC capture sees it
+  // -------------------------------------------------------------------------
+
+  class zsu_run_change;
+    bit      value;
+    longint  first;
+    longint  last;
+  endclass
+
+  // -------------------------------------------------------------------------
   // Datapath and register model, stepped once per core_clk cycle
   // -------------------------------------------------------------------------
 
@@ -91,14 +120,11 @@ package zsu_model_pkg;
     // mode: exact resources, or unbounded resources with clusters tracked
     bit relaxed;
 
+    // set while the packer is known to have read no word of a filling region
+    bit regions_exact;
+
     // registers
     bit        run_enable;
-    bit        run_active;
-    bit        run_enable_next;
-    bit        run_pending;
-    longint    run_first;
-    longint    run_last;
-    longint    now;
     int        pre_register;
     int        post_register;
     int        shift_register;
@@ -111,6 +137,24 @@ package zsu_model_pkg;
     int        truncated_count;
     int        framing_count;
     int        badop_count;
+    longint    now;
+    int        reads_waiting;
+
+    // internal run enable at the registers, in cycles of the model's accesses
+    bit        run_internal;
+    bit        rise_waiting;
+    longint    rise_time;
+    longint    rise_first;
+    longint    rise_last;
+    longint    fall_time;
+    longint    fall_first;
+    longint    fall_last;
+    longint    status_times[$];
+    longint    status_open_until;
+
+    // internal run enable at the ADC capture
+    bit            run_active;
+    zsu_run_change run_changes[$];
 
     // active settings
     int        pre;
@@ -126,6 +170,7 @@ package zsu_model_pkg;
     int        holdoff;
     bit        previous_enabled;
     int        run_bins;
+    zsu_slot   slots[$];
 
     // input stage state
     int        stage_input[3][CHANNELS];
@@ -140,7 +185,10 @@ package zsu_model_pkg;
     // keep decision and tracker
     int        age[CHANNELS];
     bit        age_uncertain[CHANNELS];
+    int        age_read[CHANNELS];
+    bit        age_read_uncertain[CHANNELS];
     bit        bin_hit[CHANNELS];
+    bit        hit_doubt[CHANNELS];
     bit        next_keep[CHANNELS];
     bit        next_keep_uncertain[CHANNELS];
     int        baseline[CHANNELS];
@@ -181,8 +229,6 @@ package zsu_model_pkg;
 
     function void reset();
       run_enable     = 0;
-      run_active     = 0;
-      run_pending    = 0;
       pre_register   = 0;
       post_register  = 0;
       shift_register = 4;
@@ -201,12 +247,25 @@ package zsu_model_pkg;
       badop_count     = 0;
       follow_settings();
 
+      run_internal = 0;
+      rise_waiting = 0;
+      rise_time    = -1000;
+      fall_time    = -1000;
+      fall_first   = -1000;
+      fall_last    = -1000;
+      status_times.delete();
+      status_open_until = -1000;
+      reads_waiting     = 0;
+      run_active   = 0;
+      run_changes.delete();
+
       aligned          = 0;
       next_group       = 0;
       next_bin         = 0;
       holdoff          = 0;
       previous_enabled = 0;
       run_bins         = 0;
+      slots.delete();
 
       for (int c = 0; c < CHANNELS; c++) begin
         for (int k = 0; k < 3; k++) begin
@@ -219,18 +278,21 @@ package zsu_model_pkg;
           ring_measured[b][c] = 0;
           ring_cycle[b][c]    = 0;
         end
-        age[c]           = 63;
-        age_uncertain[c] = 0;
-        bin_hit[c]       = 0;
-        next_keep[c]     = 0;
+        age[c]                 = 63;
+        age_uncertain[c]       = 0;
+        age_read[c]            = 63;
+        age_read_uncertain[c]  = 0;
+        bin_hit[c]             = 0;
+        hit_doubt[c]           = 0;
+        next_keep[c]           = 0;
         next_keep_uncertain[c] = 0;
-        baseline[c]      = 0;
-        previous_keep[c] = 0;
-        open[c]          = 0;
-        blocked[c]       = 0;
-        current[c]       = null;
-        words_allocated[c] = 0;
-        words_delivered[c] = 0;
+        baseline[c]            = 0;
+        previous_keep[c]       = 0;
+        open[c]                = 0;
+        blocked[c]             = 0;
+        current[c]             = null;
+        words_allocated[c]     = 0;
+        words_delivered[c]     = 0;
         pending_first[c].delete();
         pending_last[c].delete();
         channel_bursts[c].delete();
@@ -267,6 +329,11 @@ package zsu_model_pkg;
       return 16'h0000;
     endfunction
 
+    function bit setting_address(int address);
+      return address == ADDR_PRE || address == ADDR_POST || address == ADDR_SHIFT ||
+             (address >= ADDR_ZERO0 && address < ADDR_ZERO0 + 2 * tail_stages);
+    endfunction
+
     function int saturate_count(int count);
       return (count > 16'hFFFF) ? 16'hFFFF : count;
     endfunction
@@ -277,7 +344,7 @@ package zsu_model_pkg;
         ADDR_PRE:       return 16'(pre_register);
         ADDR_POST:      return 16'(post_register);
         ADDR_SHIFT:     return 16'(shift_register);
-        ADDR_STATUS:    return {14'd0, run_enable, aligned};
+        ADDR_STATUS:    return {14'd0, run_internal, aligned};
         ADDR_PARAMS:    return 16'(tail_stages);
         ADDR_DROPPED:   return 16'(saturate_count(dropped_count));
         ADDR_TRUNCATED: return 16'(saturate_count(truncated_count));
@@ -299,18 +366,28 @@ package zsu_model_pkg;
       return 16'h0000;
     endfunction
 
+    // The other value that a read may return, or -1. STATUS[1] is either value
+    // when the internal run enable changes within the spread of two accesses, or
+    // when the read or the write of CTRL waited behind an earlier read.
+    function int read_other(int address);
+      if (address != ADDR_STATUS)
+        return -1;
+      if (reads_waiting > 0 || now <= status_open_until)
+        return int'(read_register(address) ^ 16'h0002);
+      foreach (status_times[i])
+        if (status_times[i] >= now - ACCESS_SPREAD && status_times[i] <= now + ACCESS_SPREAD)
+          return int'(read_register(address) ^ 16'h0002);
+      return -1;
+    endfunction
+
     function void write_register(int address, bit [15:0] data);
       bit [15:0] value;
       value = data & field_mask(address);
+      if (setting_address(address) && (rise_waiting || run_internal) &&
+          now >= rise_time - ACCESS_SPREAD && now <= rise_time + ACCESS_SPREAD)
+        flag($sformatf("setting %03h written as run enable rises", address));
       case (address)
-        ADDR_CTRL: begin
-          if (value[0] && !run_enable)
-            follow_settings();
-          run_enable = value[0];
-          if (!run_enable)
-            clear_filters();
-          schedule_run();
-        end
+        ADDR_CTRL:      write_run(value[0]);
         ADDR_PRE:       pre_register    = value;
         ADDR_POST:      post_register   = value;
         ADDR_SHIFT:     shift_register  = value;
@@ -334,16 +411,66 @@ package zsu_model_pkg;
         mask[address - ADDR_MASK] = value[0];
     endfunction
 
-    // A write of CTRL reaches the datapath one crossing later, which the specification
-    // leaves open, so the model takes a window of capture cycles for it. Only a burst
-    // that is open and kept throughout may meet it, and it then has a set of possible ends.
-    function void schedule_run();
-      if (run_pending)
-        run_active = run_enable_next;
-      run_enable_next = run_enable;
-      run_pending     = 1;
-      run_first       = now + RUN_FIRST;
-      run_last        = now + RUN_LAST;
+    // -----------------------------------------------------------------------
+    // Internal run enable
+    // -----------------------------------------------------------------------
+
+    // A write reaches the capture RUN_FIRST to RUN_LAST cycles after the model
+    // sees it, because the crossing and the register bus take a varying number of
+    // cycles. A rise waits RUN_HOLD cycles after the fall, so its window is the
+    // later of the write's own and the fall's shifted by RUN_HOLD. The parser
+    // takes one read at a time, so a write behind a waiting read is late by as
+    // much as the output stream holds the response.
+    function void write_run(bit value);
+      int late;
+      late       = RUN_LAST;
+      if (reads_waiting > 0) begin
+        late              = RUN_BLOCKED;
+        status_open_until = now + RUN_BLOCKED + RUN_HOLD;
+      end
+      run_enable = value;
+      if (!value) begin
+        if (rise_waiting) begin
+          if (now + ACCESS_SPREAD >= rise_time)
+            flag("CTRL cleared as the internal run enable rises");
+          rise_waiting = 0;
+        end
+        if (run_internal) begin
+          run_internal = 0;
+          fall_time    = now;
+          fall_first   = now + RUN_FIRST;
+          fall_last    = now + late;
+          status_times.push_back(now);
+          add_run_change(0, fall_first, fall_last);
+        end
+      end else if (!run_internal && !rise_waiting) begin
+        rise_waiting = 1;
+        rise_time    = (now > fall_time + RUN_HOLD) ? now : fall_time + RUN_HOLD;
+        rise_first   = (now + RUN_FIRST > fall_first + RUN_HOLD) ? now + RUN_FIRST : fall_first + RUN_HOLD;
+        rise_last    = (now + late > fall_last + RUN_HOLD) ? now + late : fall_last + RUN_HOLD;
+        follow_run();
+      end
+    endfunction
+
+    function void follow_run();
+      if (rise_waiting && now >= rise_time) begin
+        rise_waiting = 0;
+        run_internal = 1;
+        follow_settings();
+        status_times.push_back(rise_time);
+        add_run_change(1, rise_first, rise_last);
+      end
+      while (status_times.size() > 0 && status_times[0] < now - 100)
+        void'(status_times.pop_front());
+    endfunction
+
+    function void add_run_change(bit value, longint first, longint last);
+      zsu_run_change change;
+      change       = new();
+      change.value = value;
+      change.first = first;
+      change.last  = last;
+      run_changes.push_back(change);
     endfunction
 
     function void bad_opcode();
@@ -445,6 +572,8 @@ package zsu_model_pkg;
         return 1;
       if (words_allocated[channel] - words_delivered[channel] < REGION_WORDS)
         return 1;
+      if (regions_exact)
+        return 0;
       flag($sformatf("region of channel %0d may be full", channel));
       return 1;
     endfunction
@@ -480,13 +609,16 @@ package zsu_model_pkg;
     // Burst assembler, one channel slot
     // -----------------------------------------------------------------------
 
-    function void assemble(int channel, bit keep_effective, bit keep_next, int out, int sample,
-                           int sample_bin, longint capture_cycle, longint cycle);
+    // ahead_doubt marks a read whose next slots may have lost run enable, so the
+    // burst may also have closed here, truncated.
+    function void assemble(int channel, bit keep_effective, bit keep_next, bit usable_next,
+                           bit ahead_doubt, int out, int sample, int sample_bin,
+                           longint capture_cycle, longint cycle);
+      if (open[channel] && !keep_effective)
+        flag($sformatf("open burst of channel %0d finds its next sample not kept", channel));
+
       if (blocked[channel] && !keep_effective)
         blocked[channel] = 0;
-
-      if (open[channel] && !keep_effective)
-        close_burst(channel, 1, cycle);
 
       if (keep_effective && !open[channel] && !blocked[channel]) begin
         if (can_open(channel, cycle)) begin
@@ -508,9 +640,116 @@ package zsu_model_pkg;
           words_allocated[channel]++;
         current[channel].samples.push_back(out);
         current[channel].filtered.push_back(sample);
-        current[channel].last_capture_cycle = capture_cycle;
+        current[channel].capture_cycles.push_back(capture_cycle);
         if (current[channel].length() == MAX_BURST || !keep_next)
           close_burst(channel, 0, cycle);
+        else if (!usable_next)
+          close_burst(channel, 1, cycle);
+        else if (current[channel].length() % 3 == 0 && region_full(channel)) begin
+          close_burst(channel, 1, cycle);
+          blocked[channel] = 1;
+        end else if (ahead_doubt)
+          current[channel].close_lengths.push_back(current[channel].length());
+      end
+    endfunction
+
+    // A full region truncates at the third sample of a word. Region space
+    // depends on the packer's progress, so the exact model flags the case.
+    function bit region_full(int channel);
+      if (relaxed || words_allocated[channel] - words_delivered[channel] < REGION_WORDS)
+        return 0;
+      if (regions_exact)
+        return 1;
+      flag($sformatf("region of channel %0d may be full at a word end", channel));
+      return 0;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Ring read, keep decision and tracker of one slot, eight slots late
+    // -----------------------------------------------------------------------
+
+    // The slot is read once the eight slots after it have been captured, so
+    // next_usable sees their enabled flags. Its tracker step still comes before
+    // the hit compare of the channel's next slot, and it sees the ages as they
+    // stood before the update at the end of its own bin.
+    function void read_slot(zsu_slot slot);
+      bit ahead_enabled;
+      bit ahead_doubt;
+
+      ahead_enabled = 1;
+      ahead_doubt   = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (!slots[k].enabled)
+          ahead_enabled = 0;
+        if (slots[k].doubt)
+          ahead_doubt = 1;
+      end
+
+      // lanes in order, so closes in one slot queue lowest channel first
+      for (int lane = 0; lane < 4; lane++) begin
+        int  channel;
+        int  read_bin;
+        bit  read_valid;
+        int  read_sample;
+        bit  fresh;
+        bit  usable;
+        bit  usable_next;
+        bit  keep_effective;
+        bit  keep_next;
+        bit  keep_doubtful;
+        int  level;
+        int  out;
+
+        channel     = 4 * slot.group + lane;
+        read_bin    = (slot.bin - slot.delay) & (RING_BINS - 1);
+        read_valid  = ring_valid[read_bin][channel];
+        read_sample = ring_sample[read_bin][channel];
+        fresh       = slot.count >= slot.delay;
+        usable      = read_valid && fresh && slot.enabled;
+        usable_next = ring_valid[(read_bin + 1) & (RING_BINS - 1)][channel] &&
+                      slot.count + 1 >= slot.delay && ahead_enabled;
+
+        // keep decision
+        keep_effective = next_keep[channel] && usable;
+        if (next_keep_uncertain[channel] && usable)
+          flag($sformatf("keep of channel %0d rests on an uncertain age", channel));
+        keep_next     = 0;
+        keep_doubtful = 0;
+        for (int p = channel - 1; p <= channel + 1; p++)
+          if (p >= 0 && p < CHANNELS) begin
+            if (age_read_uncertain[p] && (age_read[p] == slot.window || age_read[p] == slot.window + 1))
+              keep_doubtful = 1;
+            if (age_read[p] <= slot.window)
+              keep_next = 1;
+          end
+        next_keep[channel]           = keep_next;
+        next_keep_uncertain[channel] = keep_doubtful;
+        if (keep_doubtful && keep_effective)
+          flag($sformatf("burst end of channel %0d rests on an uncertain age", channel));
+
+        // a slot that run enable may have left
+        if (slot.doubt && slot.enabled && read_valid && fresh && !(open[channel] && keep_effective))
+          flag($sformatf("channel %0d reads a sample while run enable changes", channel));
+
+        // tracker
+        level = baseline[channel] >>> 8;
+        out   = read_sample - level;
+        if (out < 0)    out = 0;
+        if (out > 1023) out = 1023;
+        if (usable && !keep_effective)
+          baseline[channel] = baseline[channel] + (((read_sample <<< 8) - baseline[channel]) >>> slot.shift);
+
+        if (keep_effective && !previous_keep[channel])
+          cluster[channel]++;
+        previous_keep[channel] = keep_effective;
+        if (keep_effective) begin
+          kept_samples++;
+          if (ring_measured[read_bin][channel])
+            kept_measured++;
+        end
+
+        assemble(channel, keep_effective, keep_next, usable_next, ahead_doubt, out, read_sample,
+                 slot.bin - slot.delay, ring_cycle[read_bin][channel], slot.cycle);
       end
     endfunction
 
@@ -519,13 +758,12 @@ package zsu_model_pkg;
     // -----------------------------------------------------------------------
 
     function void step(bit adc_valid, bit adc_first, bit [39:0] adc_data, longint cycle, bit measure);
-      int  group;
-      int  bin;
-      bit  framing;
-      bit  enabled;
-      bit  run_doubt;
-      int  window;
-      int  delay;
+      int       group;
+      int       bin;
+      bit       framing;
+      bit       enabled;
+      bit       run_doubt;
+      zsu_slot  slot;
 
       group   = next_group;
       bin     = next_bin;
@@ -543,8 +781,10 @@ package zsu_model_pkg;
           aligned = 1;
           group   = 0;
           bin     = 0;
-          for (int p = 0; p < CHANNELS; p++)
-            bin_hit[p] = 0;
+          for (int p = 0; p < CHANNELS; p++) begin
+            bin_hit[p]   = 0;
+            hit_doubt[p] = 0;
+          end
         end
       end else if (adc_valid && adc_first && group != 0) begin
         aligned = 0;
@@ -552,16 +792,18 @@ package zsu_model_pkg;
         framing_count++;
       end
 
-      // run enable after the crossing
-      run_doubt = 0;
-      if (run_pending && cycle >= run_last) begin
-        run_active  = run_enable_next;
-        run_pending = 0;
-      end else if (run_pending && cycle >= run_first && run_active != run_enable_next) begin
-        run_doubt = aligned && !framing;
-        if (run_doubt && adc_valid)
-          flag("ADC samples arrive while run enable changes");
+      // internal run enable at the capture
+      follow_run();
+      while (run_changes.size() > 0 && cycle >= run_changes[0].last) begin
+        run_active = run_changes[0].value;
+        if (!run_active)
+          clear_filters();
+        void'(run_changes.pop_front());
       end
+      run_doubt = run_changes.size() > 0 && cycle >= run_changes[0].first &&
+                  run_changes[0].value != run_active && aligned && !framing;
+      if (run_doubt && adc_valid && !run_active)
+        flag("ADC samples arrive while run enable rises");
 
       enabled = aligned && run_active && !framing;
       if (enabled) begin
@@ -572,106 +814,66 @@ package zsu_model_pkg;
       end
       previous_enabled = enabled;
 
-      window = pre + post;
-      delay  = ring_delay();
+      slot         = new();
+      slot.cycle   = cycle;
+      slot.group   = group;
+      slot.bin     = bin;
+      slot.enabled = enabled;
+      slot.doubt   = run_doubt;
+      slot.count   = run_bins;
+      slot.delay   = ring_delay();
+      slot.window  = pre + post;
+      slot.shift   = shift;
+      slots.push_back(slot);
+      if (slots.size() > 8)
+        read_slot(slots.pop_front());
 
-      // lanes in order, so closes in one slot queue lowest channel first
+      // input stage and ring write
       for (int lane = 0; lane < 4; lane++) begin
         int  channel;
         bit  valid;
         int  sample;
         int  level;
         bit  hit;
-        int  read_slot;
-        bit  read_valid;
-        int  read_sample;
-        bit  fresh;
-        bit  keep_effective;
-        bit  keep_next;
-        bit  keep_doubtful;
-        int  out;
 
         channel = 4 * group + lane;
         valid   = enabled && adc_valid;
-
-        // input stage
-        sample = filter(channel, int'(adc_data[10 * lane +: 10]), valid);
-        level  = baseline[channel] >>> 8;
-        hit    = valid && !mask[channel] && (sample - level > threshold[channel]);
-        if (hit)
+        sample  = filter(channel, int'(adc_data[10 * lane +: 10]), valid);
+        level   = baseline[channel] >>> 8;
+        hit     = valid && !mask[channel] && (sample - level > threshold[channel]);
+        if (hit && run_doubt)
+          hit_doubt[channel] = 1;
+        else if (hit)
           bin_hit[channel] = 1;
         if (valid)
           input_measured += measure;
 
-        // ring read, D bins back
-        read_slot   = (bin - delay) & (RING_BINS - 1);
-        read_valid  = ring_valid[read_slot][channel];
-        read_sample = ring_sample[read_slot][channel];
-        fresh       = run_bins >= delay;
-
-        // keep decision
-        keep_effective = next_keep[channel] && read_valid && fresh && enabled;
-        if (next_keep_uncertain[channel] && read_valid && fresh && enabled)
-          flag($sformatf("keep of channel %0d rests on an age counted across re-alignment", channel));
-        keep_next     = 0;
-        keep_doubtful = 0;
-        for (int p = channel - 1; p <= channel + 1; p++)
-          if (p >= 0 && p < CHANNELS) begin
-            if (age_uncertain[p] && (age[p] == window || age[p] == window + 1))
-              keep_doubtful = 1;
-            if (age[p] <= window)
-              keep_next = 1;
-          end
-        next_keep[channel]           = keep_next;
-        next_keep_uncertain[channel] = keep_doubtful;
-        if (keep_doubtful && keep_effective)
-          flag($sformatf("burst end of channel %0d rests on an age counted across re-alignment", channel));
-
-        // slot that run enable may have left
-        if (run_doubt && enabled && read_valid && fresh) begin
-          if (open[channel] && keep_effective && keep_next && current[channel].length() < MAX_BURST - 1)
-            current[channel].close_lengths.push_back(current[channel].length());
-          else
-            flag($sformatf("channel %0d reads a sample while run enable changes", channel));
-        end
-
-        // tracker
-        out = read_sample - level;
-        if (out < 0)    out = 0;
-        if (out > 1023) out = 1023;
-        if (read_valid && fresh && enabled && !keep_effective)
-          baseline[channel] = baseline[channel] + (((read_sample <<< 8) - baseline[channel]) >>> shift);
-
-        if (keep_effective && !previous_keep[channel])
-          cluster[channel]++;
-        previous_keep[channel] = keep_effective;
-        if (keep_effective) begin
-          kept_samples++;
-          if (ring_measured[read_slot][channel])
-            kept_measured++;
-        end
-
-        assemble(channel, keep_effective, keep_next, out, read_sample, (bin - delay),
-                 ring_cycle[read_slot][channel], cycle);
-
-        // ring write
         ring_valid[bin & (RING_BINS - 1)][channel]    = valid;
         ring_sample[bin & (RING_BINS - 1)][channel]   = sample;
         ring_measured[bin & (RING_BINS - 1)][channel] = measure;
         ring_cycle[bin & (RING_BINS - 1)][channel]    = cycle;
       end
 
-      // bin end
+      // bin end, with the ages before it kept for the reads still to come
       if (group == 7) begin
         for (int p = 0; p < CHANNELS; p++) begin
+          age_read[p]           = age[p];
+          age_read_uncertain[p] = age_uncertain[p];
           if (bin_hit[p]) begin
             age[p]           = 0;
             age_uncertain[p] = 0;
+          end else if (hit_doubt[p]) begin
+            // a hit that run enable may have missed is one bin of age at most
+            if (age[p] != 0 || age_uncertain[p])
+              flag($sformatf("pad %0d hit while run enable changes", p));
+            age[p]           = 0;
+            age_uncertain[p] = 1;
           end else if (age[p] < 63)
             age[p]++;
           if (age[p] == 63)
             age_uncertain[p] = 0;
-          bin_hit[p] = 0;
+          bin_hit[p]   = 0;
+          hit_doubt[p] = 0;
         end
         next_bin = (bin + 1) & BIN_MASK;
       end else

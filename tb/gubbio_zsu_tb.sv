@@ -317,9 +317,12 @@ module gubbio_zsu_tb;
   // -------------------------------------------------------------------------
 
   int  cfg_gap_max;
+  longint read_now;
   int  cfg_resets;
   int  cfg_words;
+  int  words_taken;
 
+  int  response_record [$];
   int  response_address [$];
   int  response_value [$];
   int  response_other [$];
@@ -366,8 +369,10 @@ module gubbio_zsu_tb;
     config_data  = word;
     while (!accepted && epoch == cfg_resets) begin
       @(posedge cfg_clk);
-      if (config_ready === 1'b1 && cfg_rst_n === 1'b1)
+      if (config_ready === 1'b1 && cfg_rst_n === 1'b1) begin
         accepted = 1'b1;
+        words_taken++;
+      end
     end
     @(negedge cfg_clk);
     config_valid = 1'b0;
@@ -398,6 +403,7 @@ module gubbio_zsu_tb;
           if (accepted && kind == REQUEST_WRITE) begin
             cfg_word(16'(data), accepted);
             if (accepted) begin
+              model.reads_waiting = response_address.size();
               model.write_register(address, 16'(data));
               cfg_writes++;
             end
@@ -405,8 +411,13 @@ module gubbio_zsu_tb;
         end
         REQUEST_READ, REQUEST_PARAMS: begin
           cfg_word({4'b1000, 12'(address)}, accepted);
-          if (accepted)
+          if (accepted) begin
+            model.reads_waiting = response_address.size();
+            read_now            = model.now;
+            if (other < 0)
+              other = model.read_other(address);
             expect_response(address, model.read_register(address), other, kind == REQUEST_PARAMS);
+          end
         end
         REQUEST_ORPHAN:
           cfg_word(16'(data), accepted);
@@ -437,10 +448,20 @@ module gubbio_zsu_tb;
   int        headers_seen;
   int        truncated_seen;
   int        responses_seen;
-  bit        latency_armed;
+  // A header is timed only after an idle output, because a busy packer holds
+  // it back by a time that says nothing of the descriptor write.
+  localparam int LATENCY_IDLE = 16;
+
+  bit        repeat_check;
+  int        last_bin [CHANNELS];
+  bit        latency_all;
   int        latency_count;
   longint    latency_low;
   longint    latency_high;
+  int        latency_truncated_count;
+  longint    latency_truncated_high;
+  int        latency_full_count;
+  longint    latency_full_high;
   longint    idle_cycles;
 
   function automatic void scoreboard_reset();
@@ -481,6 +502,16 @@ module gubbio_zsu_tb;
     return model.channel_bursts[channel][index];
   endfunction
 
+  function automatic bit header_matches(zsu_burst burst, bit [31:0] word);
+    int length;
+    length = word[24:18];
+    if (word[29:25] != burst.channel[4:0] || int'(word[16:0]) != burst.start_bin)
+      return 1'b0;
+    if (length == burst.length() && word[17] == burst.truncated)
+      return 1'b1;
+    return word[17] && length < burst.length() && (length inside {burst.close_lengths});
+  endfunction
+
   function automatic void check_header(bit [31:0] word);
     zsu_burst burst;
     int       length;
@@ -499,32 +530,52 @@ module gubbio_zsu_tb;
     else if (model.bursts.size() == 0) begin
       fail($sformatf("header %h with no burst expected", word));
       burst = null;
-    end else
-      burst = model.bursts.pop_front();
+    end else begin
+      // bursts that run enable may have closed early can leave out of order
+      int index;
+      index = 0;
+      if (!header_matches(model.bursts[0], word))
+        for (int i = 1; i < model.bursts.size() && i < 12; i++)
+          if ((model.bursts[0].close_lengths.size() > 0 || model.bursts[i].close_lengths.size() > 0) &&
+              header_matches(model.bursts[i], word)) begin
+            index = i;
+            break;
+          end
+      burst = model.bursts[index];
+      model.bursts.delete(index);
+    end
 
     if (burst == null) begin
       out_skip = 1'b1;
     end else if (model.relaxed) begin
       if (!truncated && length != burst.length())
         fail($sformatf("header %h, expected %s", word, describe(burst)));
-      if (truncated && (length >= burst.length() || length % 3 != 0 || length == 0))
+      if (truncated && !(burst.truncated && length == burst.length()) &&
+          (length >= burst.length() || length % 3 != 0 || length == 0))
         fail($sformatf("truncated header %h is no word-aligned prefix of %s", word, describe(burst)));
       burst.delivered = truncated ? 2 : 1;
     end else begin
-      if (truncated && burst.truncated && length < burst.length() && length inside {burst.close_lengths})
-        burst.samples = burst.samples[0:length - 1];
+      // run enable may have fallen at an earlier sample of the burst
+      if (truncated && length < burst.length() && length inside {burst.close_lengths}) begin
+        if (!burst.truncated)
+          model.truncated_count++;
+        burst.samples        = burst.samples[0:length - 1];
+        burst.filtered       = burst.filtered[0:length - 1];
+        burst.capture_cycles = burst.capture_cycles[0:length - 1];
+        burst.truncated      = 1'b1;
+      end
       if (word[29:25] != burst.channel[4:0] || length != burst.length() ||
           truncated != burst.truncated || int'(word[16:0]) != burst.start_bin) begin
         fail($sformatf("header %h, expected %s", word, describe(burst)));
         out_skip = 1'b1;
       end
-      if (latency_armed && !burst.truncated) begin
-        longint latency;
-        latency = cycle - burst.last_capture_cycle - 8 * burst.ring_delay;
-        latency_armed = 1'b0;
-        latency_count++;
-        if (latency_count == 1 || latency < latency_low)  latency_low  = latency;
-        if (latency_count == 1 || latency > latency_high) latency_high = latency;
+      if (latency_all && idle_cycles >= LATENCY_IDLE && !out_skip)
+        measure_latency(burst);
+      if (repeat_check && !out_skip) begin
+        if (int'(word[16:0]) <= last_bin[burst.channel])
+          fail($sformatf("header %h repeats samples of channel %0d up to bin %0d", word,
+                         burst.channel, last_bin[burst.channel]));
+        last_bin[burst.channel] = int'(word[16:0]) + length - 1;
       end
       if (!truncated && !out_skip)
         delivered_samples += length;
@@ -538,6 +589,24 @@ module gubbio_zsu_tb;
       fail($sformatf("header %h has no samples", word));
     if (burst != null && !out_skip)
       check_frozen_baseline(burst, length);
+  endfunction
+
+  // header cycle against the cycle in which the burst's last sample left the ring
+  function automatic void measure_latency(zsu_burst burst);
+    longint latency;
+    latency = cycle - burst.capture_cycles[burst.length() - 1] - 8 * burst.ring_delay;
+    latency_count++;
+    if (latency_count == 1 || latency < latency_low)  latency_low  = latency;
+    if (latency_count == 1 || latency > latency_high) latency_high = latency;
+    if (burst.truncated) begin
+      latency_truncated_count++;
+      if (latency_truncated_count == 1 || latency > latency_truncated_high)
+        latency_truncated_high = latency;
+    end else begin
+      latency_full_count++;
+      if (latency_full_count == 1 || latency > latency_full_high)
+        latency_full_high = latency;
+    end
   endfunction
 
   // kept samples never move the baseline, so out + baseline equals the filtered sample
@@ -581,6 +650,7 @@ module gubbio_zsu_tb;
 
   function automatic void check_response(bit [31:0] word);
     responses_seen++;
+    response_record.push_back(int'(word[15:0]));
     if (response_address.size() == 0) begin
       fail($sformatf("read response %h with no read outstanding", word));
       return;
@@ -923,6 +993,315 @@ module gubbio_zsu_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Directed cases
+  // -------------------------------------------------------------------------
+
+  // A configuration reset at sixteen phases of each core_clk cycle from the
+  // data word's acceptance on, across the cycle in which the write reaches the
+  // register. The register must hold its old or its whole new value.
+  task automatic cfg_reset_sweep();
+    int targets [5] = '{ADDR_CTRL, 12'h015, ADDR_PED + 30, ADDR_THR + 31, ADDR_PED + 27};
+    int landed;
+    int held;
+    int unmapped;
+
+    go_quiet();
+    wait_responses();
+    landed   = 0;
+    held     = 0;
+    unmapped = 0;
+    for (int step = 1; step <= 11 * 16; step++) begin
+      int address;
+      int old_value;
+      int new_value;
+      int taken;
+      address   = targets[step % 5];
+      old_value = model.read_register(address);
+      if (address == ADDR_CTRL)
+        new_value = old_value ? 16'h0000 : 16'h03FF;
+      else
+        new_value = (old_value == 16'h03FF) ? 16'h0155 : 16'h03FF;
+      taken = words_taken;
+      cfg_write(address, new_value);
+      wait (words_taken >= taken + 2);
+      #(core_period * step / 16.0);
+      cfg_rst_n = 1'b0;
+      cfg_resets++;
+      @(posedge cfg_clk);
+      #2;
+      cfg_rst_n = 1'b1;
+
+      // the register, no counted word from nothing, and the next packet
+      cfg_wait();
+      response_record.delete();
+      cfg_read(address, old_value);
+      cfg_read(ADDR_BADOP);
+      cfg_write(ADDR_PED + 28, step);
+      cfg_read(ADDR_PED + 28);
+      wait_responses();
+      if (old_value == model.read_register(address))
+        unmapped++;
+      else if (response_record.size() > 0 && response_record[0] == old_value) begin
+        model.reads_waiting = 0;
+        model.write_register(address, old_value);
+        held++;
+      end else
+        landed++;
+      wait_cycles(48);
+      if (step % 16 == 0)
+        read_all_registers();
+    end
+    $display("cfg_reset: %0d resets at 16 phases per core_clk cycle over 11 cycles after a write's data word; CTRL, PED and THR writes %0d landed whole and %0d left the old value, %0d writes to 0x015 changed nothing; no other register changed, no response or bad opcode from nothing, the next packet executed",
+             landed + held + unmapped, landed, held, unmapped);
+  endtask
+
+  // A write cut after its header 0x4010 by a one-cycle core reset. The decoder
+  // then sends the data word 0x4020, which reads as a write header to 0x020 and
+  // must be dropped, and a normal packet, which must execute.
+  task automatic cut_header_reset();
+    int delays [5] = '{0, 2, 5, 9, 16};
+
+    wait_responses();
+    foreach (delays[i]) begin
+      int taken;
+      taken = words_taken;
+      cfg_request(REQUEST_HEADER, ADDR_DROPPED);
+      wait (words_taken > taken);
+      wait_cycles(delays[i]);
+      core_reset_for(1);
+      cfg_request(REQUEST_ORPHAN, 0, 16'h4020);
+      cfg_write(ADDR_PED + 3, 16'h0155 + i);
+      cfg_read(ADDR_PED + 3);
+      cfg_read(12'h020);
+      cfg_read(ADDR_BADOP);
+      read_all_registers();
+    end
+    $display("core_reset: write header 0x4010 cut by a one-cycle core reset %0d to %0d cycles after it was taken, 5 times; the data word 0x4020 was dropped, 0x020 reads zero, no register changed, BADOP stayed 0, the next packet executed",
+             delays[0], delays[4]);
+  endtask
+
+  // PRE goes from 4 to 20 through a short clear of CTRL[0], issued at each
+  // phase of the bin, while the bursts of channels 4 to 11 are open. Only
+  // groups 1 and 2 carry samples in the rows read while run enable may be
+  // falling, and no group carries any while it may be rising.
+  task automatic run_enable_phases();
+    int base;
+    int pads [4] = '{5, 7, 9, 10};
+    int truncated;
+
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    set_filter(0, 0);
+    set_channels(200, 200, 80);
+    for (int c = 0; c < CHANNELS; c++)
+      cfg_write(ADDR_MASK + c, 0);
+    truncated = model.truncated_count;
+    for (int pass = 0; pass < 16; pass++) begin
+      int fall_bin;
+      start_run(4, 2, 4, base);
+      fall_bin = base + 30;
+      foreach (pads[i])
+        scene_pulse(pads[i], base + 4, base + 100, 400, 900);
+      for (int b = fall_bin - 7; b < fall_bin; b++)
+        for (int g = 0; g < 8; g++)
+          if (g != 1 && g != 2)
+            scene_gap[b % SCENE_BINS][g] = 1'b1;
+      for (int b = fall_bin + 4; b < fall_bin + 10; b++)
+        for (int g = 0; g < 8; g++)
+          scene_gap[b % SCENE_BINS][g] = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        last_bin[c] = -1;
+      repeat_check = 1'b1;
+      resume(base);
+
+      wait_adc_bin(fall_bin - 1);
+      while (adc_group != pass % 8)
+        @(negedge core_clk);
+      repeat (pass / 8)
+        @(negedge core_clk);
+      cfg_write(ADDR_PRE, 20);
+      cfg_write(ADDR_CTRL, 0);
+      cfg_write(ADDR_CTRL, 1);
+      cfg_read(ADDR_STATUS);
+      wait_adc_bin(base + 130);
+      drain();
+      cfg_read(ADDR_STATUS);
+      wait_responses();
+      repeat_check = 1'b0;
+    end
+    $display("config: PRE 4 to 20 through CTRL 0 and 1 back to back at 8 bin phases and 2 offsets with channels 4 to 11 open; %0d bursts cut at the fall, the rest as the model, no sample repeated, STATUS[1] low after the fall and high again",
+             model.truncated_count - truncated);
+  endtask
+
+  // STATUS[1] after CTRL 0 and 1 back to back, read once per pass at a delay
+  // around the 32 cycles of the hold
+  task automatic status_hold();
+    int delays [12] = '{4, 12, 20, 26, 28, 30, 31, 32, 33, 34, 36, 44};
+    int low_last;
+    int high_first;
+
+    go_quiet();
+    wait_responses();
+    low_last   = -1;
+    high_first = 1000;
+    foreach (delays[i]) begin
+      longint fall;
+      cfg_write(ADDR_CTRL, 0);
+      cfg_write(ADDR_CTRL, 1);
+      cfg_wait();
+      fall = model.fall_time;
+      while (model.now < fall + delays[i] - 3)
+        @(posedge core_clk);
+      response_record.delete();
+      cfg_read(ADDR_STATUS);
+      wait_responses();
+      if (response_record.size() == 1) begin
+        if (response_record[0][1])
+          high_first = (read_now - fall < high_first) ? int'(read_now - fall) : high_first;
+        else
+          low_last = (read_now - fall > low_last) ? int'(read_now - fall) : low_last;
+      end
+      wait_cycles(60);
+    end
+    $display("config: STATUS[1] read 0 up to %0d cycles and 1 from %0d cycles after CTRL 0 was taken, with CTRL 1 right behind it",
+             low_last, high_first);
+    if (low_last < 28 || high_first > 36)
+      fail("STATUS[1] reads did not bracket the 32-cycle hold");
+  endtask
+
+  // Ring full of valid rows, bursts open, adc_first in group 5, another eight
+  // cycles later inside the hold-off and the next one aligning. The hit on
+  // channel 20 in bin 2 after realignment keeps bins -2 to 5 at PRE 4, and the
+  // two before bin 0 are stale.
+  task automatic stale_realign();
+    int base;
+    int error_bin;
+    int realign_bin;
+    zsu_burst burst;
+
+    start_run(4, 3, 4, base);
+    error_bin = base + 80;
+    scene_pulse(10, error_bin - 12, error_bin - 3, 400, 800);
+    scene_pulse(26, error_bin - 10, error_bin - 3, 400, 800);
+    resume(base);
+    wait_adc_bin(error_bin);
+    while (adc_group != 5)
+      @(negedge core_clk);
+    realign_bin = adc_bin + 3;
+    scene_pulse(20, realign_bin + 2, realign_bin + 2, 400, 600);
+    adc_skip = 1'b1;
+    wait_adc_bin(realign_bin + 20);
+    drain();
+    burst = null;
+    if (model.channel_bursts[20].size() > 0)
+      burst = model.channel_bursts[20][$];
+    if (burst == null || burst.start_bin != 0 || burst.length() != 6)
+      fail("channel 20 after realignment is not one burst of bins 0 to 5");
+    else
+      $display("framing: ring full of valid rows, error in group 5 with bursts open, adc_first 8 cycles later refused, realigned 16 cycles later; channel 20 hit in bin 2 gave bins 0 to 5 as the model, no stale sample");
+  endtask
+
+  // Every ring slot is written valid with samples near -200, then a core reset
+  // leaves the ring as it is. The run after it starts within a few bins, while
+  // the old rows still stand at the addresses that its first reads see.
+  task automatic garbage_ring();
+    int base;
+    int pads [3] = '{3, 17, 30};
+    int bursts;
+
+    set_channels(150, 150, 80);
+    for (int c = 0; c < CHANNELS; c++)
+      cfg_write(ADDR_PED + c, bench_pedestal[c] + bench_level + 200);
+    start_run(3, 3, 4, base);
+    resume(base);
+    wait_adc_bin(base + 70);
+    core_reset_for(12);
+
+    // align at one of the next two bins, then no samples until the clusters
+    base = adc_bin + 16;
+    for (int g = 1; g < 8; g++) begin
+      scene_gap[(adc_bin + 1) % SCENE_BINS][g] = 1'b1;
+      scene_gap[(adc_bin + 2) % SCENE_BINS][g] = 1'b1;
+    end
+    for (int b = adc_bin + 3; b < base; b++)
+      for (int g = 0; g < 8; g++)
+        scene_gap[b % SCENE_BINS][g] = 1'b1;
+    scene_noise(base, base + 80);
+    foreach (pads[i])
+      scene_pulse(pads[i], base + 2, base + 4, 400, 700);
+    foreach (pads[i])
+      cfg_write(ADDR_THR + pads[i], 150);
+    cfg_write(ADDR_PRE, 31);
+    cfg_write(ADDR_POST, 2);
+    cfg_write(ADDR_CTRL, 1);
+    bursts = headers_seen;
+    wait_adc_bin(base + 45);
+    drain();
+    $display("windows: ring filled with valid samples near -200 before a core reset; the run at PRE 31 right after it delivered %0d bursts as the model, none with an old row",
+             headers_seen - bursts);
+    if (headers_seen - bursts < 9)
+      fail("the clusters after the core reset were not delivered");
+  endtask
+
+  // Channels 12 to 15 are open when CTRL 0 is written. Only their group carries
+  // samples in the rows read while run enable may be falling.
+  task automatic cut_by_fall();
+    int base;
+    int hit;
+    int issue;
+
+    start_run(5, 2, 4, base);
+    hit   = base + 4;
+    issue = hit + 7;
+    scene_pulse(13, hit, hit + 5, 400, 600);
+    scene_pulse(14, hit, hit + 5, 400, 600);
+    for (int b = issue - 8; b < issue - 2; b++)
+      for (int g = 0; g < 8; g++)
+        if (g != 3)
+          scene_gap[b % SCENE_BINS][g] = 1'b1;
+    resume(base);
+    wait_adc_bin(issue);
+    cfg_write(ADDR_CTRL, 0);
+    cfg_wait();
+    wait_bins(12);
+    drain();
+  endtask
+
+  // Case (d) with the output stalled on channel 28's header, so the packer reads
+  // no word of channels 4 to 6. Bursts of 60, 60 and then 72 samples fill their
+  // regions at the third sample of the 64th word. Channels 19 to 21 close later
+  // in the same bin, and the queue order shows the slot of the truncated close.
+  task automatic region_order();
+    int base;
+    int start;
+    int cut;
+
+    start_run(0, 0, 4, base);
+    start = base + 40;
+    scene_pulse(29, base + 2, base + 30, 400, 700);
+    scene_pulse(5, start, start + 59, 400, 700);
+    scene_pulse(5, start + 61, start + 120, 400, 700);
+    scene_pulse(5, start + 122, start + 202, 400, 700);
+    scene_pulse(20, start + 185, start + 193, 400, 700);
+    model.regions_exact = 1'b1;
+    ready_mode          = 1;
+    resume(base);
+    wait_adc_bin(start + 210);
+    ready_mode = 0;
+    drain();
+    model.regions_exact = 1'b0;
+    cut = 0;
+    for (int c = 4; c <= 6; c++)
+      foreach (model.channel_bursts[c][i])
+        if (model.channel_bursts[c][i].truncated && model.channel_bursts[c][i].length() == 72)
+          cut++;
+    if (cut != 3)
+      fail($sformatf("%0d of channels 4 to 6 were cut at 72 samples by a full region", cut));
+    else
+      $display("latency: full regions cut channels 4 to 6 at 72 samples (case d), queued in the slot of the third sample ahead of channels 19 to 21, as the model; the output was stalled, so the u_desc write time itself is not seen at the ports");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Runs
   // -------------------------------------------------------------------------
 
@@ -1162,6 +1541,10 @@ module gubbio_zsu_tb;
     read_counters();
     read_all_registers();
 
+    // short clears of run enable with bursts open, and STATUS[1] through the hold
+    run_enable_phases();
+    status_hold();
+
     // BADOP saturates
     cfg_write(ADDR_BADOP, 0);
     cfg_stream_bad(16'hFFFE);
@@ -1232,6 +1615,9 @@ module gubbio_zsu_tb;
     wait_cycles(40);
     read_all_registers();
 
+    // a write cut after its header, then its data word and a normal packet
+    cut_header_reset();
+
     // a one-cycle pulse in mid-traffic, then traffic again
     set_channels(150, 200, 80);
     start_run(4, 2, 5, base);
@@ -1300,6 +1686,18 @@ module gubbio_zsu_tb;
     wait_responses();
 
     wait_adc_bin(base + 340);
+    drain();
+    go_quiet();
+    read_counters();
+    read_all_registers();
+
+    // resets around a write on its way, then traffic again
+    cfg_reset_sweep();
+    set_channels(150, 200, 80);
+    start_run(2, 3, 4, base);
+    scene_random(base + 2, base + 60, 12, 10, 40, 0, 31);
+    resume(base);
+    wait_adc_bin(base + 70);
     drain();
     go_quiet();
     read_counters();
@@ -1408,14 +1806,18 @@ module gubbio_zsu_tb;
 
   task automatic run_windows();
     int base;
+    int gaps;
     int settings [6][2] = '{'{0, 0}, '{2, 3}, '{31, 31}, '{0, 31}, '{31, 0}, '{3, 2}};
 
     ready_mode = 0;
+    garbage_ring();
     set_channels(150, 150, 80);
+    gaps = 0;
     foreach (settings[i]) begin
       int pre;
       int post;
       int spacing;
+      int halo;
       pre     = settings[i][0];
       post    = settings[i][1];
       spacing = pre + post + 8;
@@ -1433,10 +1835,26 @@ module gubbio_zsu_tb;
       scene_pulse(13, base + pre + 42 + spacing + post / 2, base + pre + 42 + spacing + post / 2,
                   300, 700);
       scene_pulse(30, base + pre + 30 + 2 * spacing, base + pre + 31 + 2 * spacing, 300, 700);
+
+      // a gap in adc_valid inside the halo of pad 13, longer at PRE 31
+      halo = base + pre + 34;
+      if (pre > 0 || post > 0) begin
+        int first;
+        int last;
+        first = (pre > 0) ? halo - 1 : halo + 1;
+        last  = first;
+        if (pre == 31)
+          first = halo - 5;
+        for (int b = first; b <= last; b++)
+          scene_gap[b % SCENE_BINS][3] = 1'b1;
+        gaps++;
+      end
       resume(base);
       wait_adc_bin(base + 3 * spacing + pre + 45);
       drain();
     end
+    $display("windows: adc_valid gaps inside the halo of pad 13 at %0d of 6 settings, bursts cut and resumed as the model, baseline frozen across them",
+             gaps);
     third_close();
     go_quiet();
     read_counters();
@@ -1539,6 +1957,9 @@ module gubbio_zsu_tb;
       cfg_read(ADDR_FRAMING, 0);
     end
     wait_responses();
+
+    // stale rows after realignment
+    stale_realign();
     go_quiet();
     read_counters();
   endtask
@@ -1550,6 +1971,9 @@ module gubbio_zsu_tb;
 
     ready_mode = 0;
     set_channels(150, 150, 80);
+    latency_all = 1'b1;
+
+    // isolated pulses, and from PRE 5 on a gap two bins before the hit
     foreach (settings[i]) begin
       int spacing;
       spacing = settings[i][0] + settings[i][1] + 12;
@@ -1557,22 +1981,30 @@ module gubbio_zsu_tb;
       resume(base);
       foreach (pads[p]) begin
         int hit;
-        hit = adc_bin + 2;
+        hit = adc_bin + 4;
         scene_pulse(pads[p], hit, hit, 400, 600);
-        wait_adc_bin(hit + settings[i][0] + 1);
-        latency_armed = 1'b1;
+        if (settings[i][0] >= 3)
+          scene_gap[(hit - 2) % SCENE_BINS][pads[p] / 4] = 1'b1;
         wait_bins(spacing + 2);
-        if (latency_armed)
-          fail("no header after an isolated pulse");
-        latency_armed = 1'b0;
       end
       drain();
     end
+
+    // bursts cut by the fall of run enable
+    cut_by_fall();
+    latency_all = 1'b0;
+
     $display("FIGURE header_latency_cycles %0d", latency_high);
-    $display("header latency beyond 8*D: %0d to %0d cycles over %0d bursts", latency_low,
-             latency_high, latency_count);
+    $display("latency: header latency beyond 8*D %0d to %0d cycles over %0d lone bursts; worst %0d over %0d untruncated, worst %0d over %0d truncated by a gap or the fall of run enable",
+             latency_low, latency_high, latency_count, latency_full_high, latency_full_count,
+             latency_truncated_high, latency_truncated_count);
     if (latency_high - latency_low > ARBITER_LAST - ARBITER_FIRST)
       fail("header latency varies by more than the descriptor write window");
+    if (latency_truncated_count < 10 || latency_full_count < 10)
+      fail("too few lone bursts for the latency figures");
+
+    // bursts cut by a full region
+    region_order();
     go_quiet();
     read_counters();
   endtask
