@@ -162,6 +162,13 @@ module zsu_config (
       assert (cfg_link_up);
   end
 
+  // a core reset clears the link through the synchronizer's own reset, so
+  // the constraints leave its data pin unbounded from core_rst_n
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n)
+      assert (link_clear);
+  end
+
   // link up only after the core side has been cleared
   always @(posedge core_clk) begin
     if (core_rst_sync_n && core_link_up)
