@@ -898,7 +898,11 @@ cell area (um²)           394,770 477,928  561,946
 cell area with scan (um²) 466,012 562,611  660,068
 ========================= ======= ======== ========
 
-Each stage adds about 7,000 cells and 2,148 flip-flops. TAIL_STAGES = 2 is
+The figures were taken from the RTL as frozen. The changes that followed
+the second design review add 324 flip-flops (the slot valid line, the
+register-bus stages and the drain counter), and at TAIL_STAGES = 2 the
+netlist then holds 38,935 cells, 13,756 flip-flops and 570,913 um² of cells
+with scan. Each stage adds about 7,000 cells and 2,148 flip-flops. TAIL_STAGES = 2 is
 nearest the 37,000-cell estimate, 1,963 cells above it, and is the RTL
 default. After placement the block holds 54,033 standard cells and 15,085
 taps, against the limit of 74,000 cells. The cells that placement added

@@ -336,6 +336,7 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def $(LAYOUT_ROOT)/flow/picture.tcl
 
 layout-check: $(LAYOUT_DIR)/gubbio_zsu_placed.def
 	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$< CHECK_CONFIG=$(LAYOUT_CHECKED) \
+	  CHECK_SYNTH_REPORT=$(basename $(LAYOUT_NETLIST)).cells.rpt \
 	  $(LAYOUT_VIEWER) -no_splash -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 layout-clean:

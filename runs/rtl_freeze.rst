@@ -42,3 +42,23 @@ starting utilization     45.9% computed, 46.9% by
 The die and core areas are the sign-off command's figures of the clean
 build in signoff_final.rst. The floorplan check counts the cells at the
 sizes that repair gave them, hence its higher figure.
+
+3 Changes After the Freeze
+==========================
+
+Three cases of a second review of the plan held for the frozen RTL, and the
+RTL was changed at their cause (doc/design_review.rst, Section 4): the
+configuration link is cleared synchronously on the core side behind two
+register-bus stages (SR-1), the internal run enable drains for 32 cycles
+before it rises (SR-4), and bursts close on their last sample when the next
+read is not usable (SR-6). The outline stayed frozen. The synthesized
+netlist of the changed RTL is listed below against the frozen one, both at
+TAIL_STAGES = 2 from the synthesis report of `make synth`.
+
+================== ========= =========
+Figure             Frozen    Changed
+================== ========= =========
+standard cells     38,963    38,935
+flip-flops         13,432    13,756
+cells with scan    562,611   570,913 um²
+================== ========= =========

@@ -154,9 +154,23 @@ proc run_checks {} {
     }
   }
   set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
-  set start [expr {100.0 * $start_area / $free}]
+
+  # The specification takes the synthesized netlist's cell area with every
+  # flip-flop at its scan twin's size, which synthesis reports. The same
+  # cells at the sizes that repair gave them are shown beside it.
+  set synth_area ""
+  set channel [open $::env(CHECK_SYNTH_REPORT) r]
+  foreach line [split [read $channel] "\n"] {
+    regexp {^cell area with scan, um2\s+([0-9.]+)\s*$} $line -> synth_area
+  }
+  close $channel
+  if {$synth_area eq ""} {
+    error "no cell area with scan in $::env(CHECK_SYNTH_REPORT)"
+  }
+  set start [expr {100.0 * $synth_area / $free}]
   check "starting utilization" [expr {abs($start - 46.0) <= 1.0}] \
-    [format "%.1f %% of %.0f um2 free (46 %% wanted), %.1f %% placed" $start $free [expr {100.0 * $placed_area / $free}]]
+    [format "%.1f %% of %.0f um2 free (46 %% wanted); %.1f %% at repaired sizes, %.1f %% placed" \
+       $start $free [expr {100.0 * $start_area / $free}] [expr {100.0 * $placed_area / $free}]]
 
   # ===========================================================================
   # Macros
