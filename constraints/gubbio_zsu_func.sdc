@@ -113,12 +113,3 @@ set_input_delay {*}$cfg_edge  0.00 [get_ports cfg_rst_n]
 # core period, and the release is retimed there, so hold does not apply.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
-
-# A link reset clears both FIFO pointers, so a word that its assertion
-# catches half written is never read. The core side's link clear
-# synchronizer is cleared by the core reset itself (an assertion in
-# zsu_config checks it), so a core reset needs nothing from its data pin.
-# Neither data pin gets the bound from these ports. cfg_rst_n keeps its
-# bound to the synchronizer, which the link clear timing rests on.
-set_false_path -from [get_ports {core_rst_n cfg_rst_n}] -to [get_cells u_config.u_fifo.storage*]
-set_false_path -from [get_ports core_rst_n] -to [get_pins u_config.u_link_clear_sync.stage1*/D]
