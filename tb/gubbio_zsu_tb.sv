@@ -73,6 +73,7 @@ module gubbio_zsu_tb;
   real         core_period = 12.5;
   real         cfg_period  = 25.1;
   bit          clocks_on = 1'b1;
+  bit          core_stop = 1'b0;
   bit          checks_on = 1'b0;
   int          errors;
   longint      cycle;
@@ -120,11 +121,12 @@ module gubbio_zsu_tb;
     scene_draw  = new(seed, 3);
   end
 
+  // core_stop holds core_clk low, after it has finished a high phase
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #(core_period / 2.0);
     forever begin
-      if (clocks_on)
+      if (clocks_on && !(core_stop && core_clk === 1'b0))
         core_clk = ~core_clk;
       #(core_period / 2.0);
     end
@@ -298,9 +300,10 @@ module gubbio_zsu_tb;
   // config_ready up within eight cfg_clk edges of the later release
   int  ready_edges;
   bit  ready_seen;
+  bit  ready_hold;
 
   always @(posedge cfg_clk) begin
-    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
+    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1 || ready_hold) begin
       ready_edges = 0;
       ready_seen  = 1'b0;
     end else if (ready_edges <= READY_CYCLES) begin
@@ -706,6 +709,16 @@ module gubbio_zsu_tb;
       scoreboard_reset();
     end
 
+  // A reset with core_clk stopped has no edge to clear the port counts, so
+  // they are cleared when the reset is asserted.
+  always @(negedge core_rst_n) begin
+    since_release      = 0;
+    raw_history[0][64] = 1'b0;
+    raw_history[1][64] = 1'b0;
+    raw_known          = 1'b0;
+    out_held           = 1'b0;
+  end
+
   // -------------------------------------------------------------------------
   // Sequences
   // -------------------------------------------------------------------------
@@ -1078,6 +1091,71 @@ module gubbio_zsu_tb;
     end
     $display("core_reset: write header 0x4010 cut by a one-cycle core reset %0d to %0d cycles after it was taken, 5 times; the data word 0x4020 was dropped, 0x020 reads zero, no register changed, BADOP stayed 0, the next packet executed",
              delays[0], delays[4]);
+  endtask
+
+  // core_clk is stopped low before core_rst_n falls and stays stopped through
+  // the release. Without core_clk edges the core side stays in reset, so
+  // config_ready must stay low until the clock runs again.
+  task automatic stopped_clock_reset();
+    int  low_cycles;
+    int  early_cycles;
+    int  ready_cycles;
+    int  responses;
+    bit  core_out;
+
+    go_quiet();
+    drain();
+    wait_responses();
+    ready_hold = 1'b1;
+
+    // stop, then reset and release with cfg_clk running
+    @(negedge core_clk);
+    core_stop = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    #3;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #2;
+    core_rst_n = 1'b1;
+
+    low_cycles = 0;
+    repeat (40) begin
+      @(posedge cfg_clk);
+      #1;
+      if (config_ready === 1'b0)
+        low_cycles++;
+    end
+    if (low_cycles != 40)
+      fail($sformatf("config_ready high in %0d of 40 cfg_clk cycles after a core reset released with core_clk stopped",
+                     40 - low_cycles));
+
+    // since_release counts core_clk edges from the release
+    core_stop    = 1'b0;
+    early_cycles = 0;
+    ready_cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      core_out = since_release >= 2;
+      #1;
+      if (core_out)
+        ready_cycles++;
+      else if (config_ready !== 1'b0)
+        early_cycles++;
+    end while (config_ready !== 1'b1 && ready_cycles < 2 * READY_CYCLES);
+    if (early_cycles > 0)
+      fail("config_ready rose before the second core_clk edge after core_clk resumed");
+    else if (config_ready !== 1'b1 || ready_cycles > READY_CYCLES)
+      fail($sformatf("config_ready not up %0d cfg_clk cycles after the core domain left reset",
+                     READY_CYCLES));
+    ready_hold = 1'b0;
+
+    responses = responses_seen;
+    cfg_write(ADDR_THR + 9, 16'h0123);
+    cfg_read(ADDR_THR + 9);
+    cfg_read(ADDR_CTRL);
+    wait_responses();
+    $display("core_reset: core_clk stopped low before core_rst_n fell and through its release; config_ready low in %0d of 40 cfg_clk cycles after the release, up at cfg_clk edge %0d after the second core_clk edge once the clock resumed (bound %0d); a THR write, then THR and CTRL read back as the model, %0d responses",
+             low_cycles, ready_cycles, READY_CYCLES, responses_seen - responses);
   endtask
 
   // PRE goes from 4 to 20 through a short clear of CTRL[0], issued at each
@@ -1617,6 +1695,9 @@ module gubbio_zsu_tb;
 
     // a write cut after its header, then its data word and a normal packet
     cut_header_reset();
+
+    // a core reset while core_clk is stopped
+    stopped_clock_reset();
 
     // a one-cycle pulse in mid-traffic, then traffic again
     set_channels(150, 200, 80);
