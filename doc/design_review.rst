@@ -80,7 +80,7 @@ The findings, their fixes and their coverage are listed below.
 
 The outcome of each covering run is listed below. Bench figures are those
 of the sign-off command's bench check, and layout figures those of the
-clean build signed off in runs/signoff_final.rst.
+clean build of commit e1fbd66 signed off in runs/signoff_review.rst.
 
 ====== ======== ==============================================================
 ID     State    Outcome
@@ -97,16 +97,17 @@ DR-5   closed   test=core_reset releases at all eight group phases and
                 test=framing realigns on the ninth cycle; no stale sample is
                 delivered.
 DR-6   closed   The assembler writes a descriptor four cycles after its
-                burst's last sample, under an assertion of eight; the header
-                latency at the ports is 31 cycles over 8D, without spread.
+                burst's last sample, under an assertion of eight that now
+                covers truncated bursts too (SR-6); the header latency at the
+                ports is 31 cycles over 8D for truncated and untruncated
+                bursts alike.
 DR-7   closed   test=workload measures occupancy_pct 70.59 with 63 to 96
                 sample bursts.
-DR-8   closed   Every region holds at most 63.4% of its rows after placement,
+DR-8   closed   Every region holds at most 64.5% of its rows after placement,
                 by the floorplan check.
-DR-9   open     Global routing ends 6 tracks over the adjusted capacity and
-                none over the real one, in the center channel where the
-                address pins of u_bank0 and u_bank3 face each other; detailed
-                routing then ends with no violations.
+DR-9   open     Global routing ends 3 tracks over the adjusted capacity and
+                none over the real one (6 before the second review's
+                changes); detailed routing then ends with no violations.
 DR-10  closed   All 124 address and mask drivers stand within 30 um of their
                 pins; the 152 pins are listed for the electrical check, which
                 holds them to the SDC's 0.5 ns, and it passes.

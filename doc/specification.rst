@@ -623,9 +623,11 @@ is larger on both axes, so it sets the size, and the extra width of
 
 The core's lower left corner is snapped to the row grid at (10.12, 10.88),
 so the core as built measures 1,612.30 by 1,933.92 um, with 1,220,116 um²
-outside the macros. The floorplan check measures a starting utilization of
-47.0% on it, because it counts the netlist's cells at the sizes that
-repair gave them.
+outside the macros. The floorplan check takes the synthesized cell area
+with scan from the synthesis report and measures a starting utilization of
+46.9% on it for the RTL after the second design review, whose changes add
+about 9,600 um² of cells. At the sizes that repair gives the cells the
+figure is 47.7%.
 
 14.2 Macro columns
 ------------------
@@ -937,7 +939,8 @@ config       Reset values, every register written and read back, bad
 core_reset   Long and one-cycle pulses in mid-traffic and mid-packet,
              release at every group phase, no replayed write. A write cut
              after its header, whose data word is dropped, and the next
-             packet executed.
+             packet executed. A pulse while core_clk is stopped, with
+             config_ready low until core_clk runs again.
 cfg_reset    Long and one-cycle pulses in mid-packet, config_ready low
              during either reset, no replayed write. Pulses at 16 phases of
              each core_clk cycle around a register write, which lands
@@ -974,8 +977,9 @@ the slow and fast corners with extracted parasitics, the port budgets,
 electrical limits, the power grid and static drop, DRC and LVS. The
 landing checks run the lock, design, testbench, mutant and coverage
 checks, synthesis, placement, the placement checks, the floorplan check,
-the scan shift and reset state checks, the equivalence of the placed
-netlist with the RTL, and the early sign-off on the placed DEF.
+the reset crossing check, the scan shift and reset state checks, the
+equivalence of the placed netlist with the RTL, and the early sign-off on
+the placed DEF.
 
 18.3 Own checks
 ---------------
@@ -992,6 +996,9 @@ floorplan check       Routing layers, utilization and aspect as set and as built
                       supply pins on met5, scan chains.
 scan shift simulation A pattern shifted through every chain.
 four-state reset run  No control output unknown after reset.
+reset crossing check  No core_clk register but the link reset synchronizer and the
+                      link-up flags is cleared or set by cfg_rst_n, and no other
+                      reaches it at a data pin but through a synchronizer.
 placement checks      No unconstrained endpoint, no constraint that matches nothing,
                       seven legal macros, every supply pin on its net and a
                       connected grid, on the placed database.

@@ -2,16 +2,16 @@ name,figure,value
 gubbio_zsu,bench_header_latency_cycles,31
 gubbio_zsu,bench_lost_samples,0
 gubbio_zsu,bench_occupancy_pct,70.59
-gubbio_zsu,cell_area_um2,712636
+gubbio_zsu,cell_area_um2,708956
 gubbio_zsu,core_area_um2,3.11806e+06
 gubbio_zsu,die_area_um2,3.19472e+06
 gubbio_zsu,excepted_endpoints,308
 gubbio_zsu,exceptions,16
-gubbio_zsu,hold_slack_ns,0.093906
+gubbio_zsu,hold_slack_ns,0.102101
 gubbio_zsu,max_delays_ns,12.5
 gubbio_zsu,period_ns,12.5
-gubbio_zsu,power_mw,134.89
-gubbio_zsu,setup_slack_ns,1.19465
-gubbio_zsu,synth_cells,38589
-gubbio_zsu,timed_endpoints,93135
-gubbio_zsu,wire_length_um,2.67185e+06
+gubbio_zsu,power_mw,133.433
+gubbio_zsu,setup_slack_ns,1.06836
+gubbio_zsu,synth_cells,39186
+gubbio_zsu,timed_endpoints,95283
+gubbio_zsu,wire_length_um,2.64413e+06
