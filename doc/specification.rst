@@ -929,13 +929,14 @@ workload     Staggered clusters of 63 to 96 samples and 23 channels that
              reach 96 samples in one bin. occupancy_pct is at least 70 and
              lost_samples is 0.
 backpressure out_ready high in 70% of cycles at random, with random
-             clusters.
+             clusters. DROPPED and TRUNCATED counted to 0xFFFF, held
+             there past it and cleared by a write.
 config       Reset values, every register written and read back, bad
-             opcodes, reads and writes while bursts stream, deferred
-             settings at the rise of run enable. PRE changed from 4 to 20
-             by a short clear of CTRL[0] at every phase of the bin while
-             bursts are open, with no sample delivered twice. STATUS[1]
-             low for 32 cycles after the fall.
+             opcodes with BADOP held at 0xFFFF, reads and writes while
+             bursts stream, deferred settings at the rise of run enable.
+             PRE changed from 4 to 20 by a short clear of CTRL[0] at every
+             phase of the bin while bursts are open, with no sample
+             delivered twice. STATUS[1] low for 32 cycles after the fall.
 core_reset   Long and one-cycle pulses in mid-traffic and mid-packet,
              release at every group phase, no replayed write. A write cut
              after its header, whose data word is dropped, and the next
@@ -953,13 +954,16 @@ windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
 framing      Misplaced adc_first with bursts open, the framing counter and
              realignment. A ring full of valid rows at realignment, an
              adc_first refused in the hold-off and no stale sample.
+             The bin number wrapping at 2^17 under bursts that cross it.
 latency      Isolated pulses on edge and inner pads at three window
              settings and bursts cut by a gap in adc_valid or by the fall
              of run enable, header latency within the descriptor write
              window for each. Bursts cut by full regions, queued in the
              slot of their last sample.
 filter       Random tail coefficients, pedestals and thresholds, masked
-             channels driven into saturation.
+             channels driven into saturation. PED, THR and MASK written
+             while their channels stream, acting from the next valid
+             slot or the one after.
 random       Random settings, gaps in adc_valid, configuration traffic and
              back-pressure.
 ============ =============================================================

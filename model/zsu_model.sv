@@ -138,6 +138,13 @@ package zsu_model_pkg;
     int        framing_count;
     int        badop_count;
     longint    now;
+
+    // per-channel writes waiting for the channel's slot that takes them
+    int        deferred_address[$];
+    int        deferred_value[$];
+    int        deferred_skip[$];
+    longint    deferred_guard[$];
+    longint    last_valid_cycle[CHANNELS];
     int        reads_waiting;
 
     // internal run enable at the registers, in cycles of the model's accesses
@@ -245,6 +252,12 @@ package zsu_model_pkg;
       truncated_count = 0;
       framing_count   = 0;
       badop_count     = 0;
+      deferred_address.delete();
+      deferred_value.delete();
+      deferred_skip.delete();
+      deferred_guard.delete();
+      for (int c = 0; c < CHANNELS; c++)
+        last_valid_cycle[c] = -1000;
       follow_settings();
 
       run_internal = 0;
@@ -339,6 +352,9 @@ package zsu_model_pkg;
     endfunction
 
     function bit [15:0] read_register(int address);
+      for (int i = deferred_address.size() - 1; i >= 0; i--)
+        if (deferred_address[i] == address)
+          return 16'(deferred_value[i]);
       case (address)
         ADDR_CTRL:      return 16'(run_enable);
         ADDR_PRE:       return 16'(pre_register);
@@ -409,6 +425,54 @@ package zsu_model_pkg;
         threshold[address - ADDR_THR] = value;
       if (address >= ADDR_MASK && address < ADDR_MASK + CHANNELS)
         mask[address - ADDR_MASK] = value[0];
+    endfunction
+
+    // A per-channel write whose datapath effect starts at the channel's next valid
+    // slot (skip 0) or the valid slot after it (skip 1). The write lands in the
+    // register two cycles before run enable would reach the capture, and a slot
+    // may read the register as late as the keep unit's last use of a setting. A
+    // valid slot of the channel inside that span would leave the first slot that
+    // sees the write open, so it is flagged.
+    function void write_channel(int address, bit [15:0] data, int skip);
+      int channel;
+      channel = address % CHANNELS;
+      if (last_valid_cycle[channel] >= now + RUN_FIRST - 2 - (7 + 5 * tail_stages))
+        flag($sformatf("write to %03h lands near a valid slot of channel %0d", address, channel));
+      deferred_address.push_back(address);
+      deferred_value.push_back(int'(data & field_mask(address)));
+      deferred_skip.push_back(skip);
+      deferred_guard.push_back(now + RUN_LAST);
+    endfunction
+
+    function void take_deferred(int channel, bit valid, longint cycle);
+      int i;
+      i = 0;
+      while (i < deferred_address.size()) begin
+        if (deferred_address[i] % CHANNELS != channel) begin
+          i++;
+        end else begin
+          if (valid && cycle <= deferred_guard[i])
+            flag($sformatf("valid slot of channel %0d while its write lands", channel));
+          if (deferred_skip[i] == 0) begin
+            write_register(deferred_address[i], 16'(deferred_value[i]));
+            deferred_address.delete(i);
+            deferred_value.delete(i);
+            deferred_skip.delete(i);
+            deferred_guard.delete(i);
+          end else begin
+            if (valid)
+              deferred_skip[i]--;
+            i++;
+          end
+        end
+      end
+    endfunction
+
+    // A copy that shares the closed bursts but owns its open ones
+    function void own_open_bursts();
+      for (int c = 0; c < CHANNELS; c++)
+        if (current[c] != null)
+          current[c] = new current[c];
     endfunction
 
     // -----------------------------------------------------------------------
@@ -838,6 +902,10 @@ package zsu_model_pkg;
 
         channel = 4 * group + lane;
         valid   = enabled && adc_valid;
+        if (deferred_address.size() > 0)
+          take_deferred(channel, valid, cycle);
+        if (valid)
+          last_valid_cycle[channel] = cycle;
         sample  = filter(channel, int'(adc_data[10 * lane +: 10]), valid);
         level   = baseline[channel] >>> 8;
         hit     = valid && !mask[channel] && (sample - level > threshold[channel]);

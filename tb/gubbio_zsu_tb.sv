@@ -68,6 +68,8 @@ module gubbio_zsu_tb;
   // -------------------------------------------------------------------------
 
   zsu_model    model = new();
+  // the same model with the last per-channel write acting one valid slot later
+  zsu_model    model_alt;
   string       test_name = "workload";
   int unsigned seed = 1;
   real         core_period = 12.5;
@@ -144,9 +146,12 @@ module gubbio_zsu_tb;
   always @(negedge core_clk)
     cycle++;
 
-  // watchdog
+  // watchdog, moved out by the long stretches
+  realtime watchdog_ns = 5_000_000;
+
   initial begin
-    #5_000_000;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     $display("BENCH FAIL watchdog: run %s did not finish", test_name);
     $finish;
   end
@@ -242,8 +247,11 @@ module gubbio_zsu_tb;
       since_release++;
     taken = core_rst_n === 1'b1 && since_release >= RELEASE_EDGES;
 
-    if (checks_on && core_rst_n === 1'b1)
+    if (checks_on && core_rst_n === 1'b1) begin
       model.step(adc_valid && taken, adc_first && taken, adc_data, cycle, measure_now);
+      if (model_alt != null)
+        model_alt.step(adc_valid && taken, adc_first && taken, adc_data, cycle, measure_now);
+    end
 
     if (checks_on) begin
       if (core_rst_n !== 1'b1) begin
@@ -337,6 +345,7 @@ module gubbio_zsu_tb;
   localparam int REQUEST_HEADER = 3;
   localparam int REQUEST_PARAMS = 4;
   localparam int REQUEST_ORPHAN = 5;
+  localparam int REQUEST_SPLIT  = 6;
 
   int  request_kind [$];
   int  request_address [$];
@@ -401,13 +410,24 @@ module gubbio_zsu_tb;
       data     = request_data.pop_front();
       other    = request_other.pop_front();
       case (kind)
-        REQUEST_WRITE, REQUEST_HEADER: begin
+        REQUEST_WRITE, REQUEST_HEADER, REQUEST_SPLIT: begin
           cfg_word({4'b0100, 12'(address)}, accepted);
-          if (accepted && kind == REQUEST_WRITE) begin
+          if (accepted && kind != REQUEST_HEADER) begin
             cfg_word(16'(data), accepted);
             if (accepted) begin
               model.reads_waiting = response_address.size();
-              model.write_register(address, 16'(data));
+              if (model_alt != null) begin
+                model_alt.reads_waiting = response_address.size();
+                model_alt.write_register(address, 16'(data));
+              end
+              if (kind == REQUEST_SPLIT) begin
+                model_alt = new model;
+                model_alt.own_open_bursts();
+                out_burst_alt = out_burst;
+                model.write_channel(address, 16'(data), 0);
+                model_alt.write_channel(address, 16'(data), 1);
+              end else
+                model.write_register(address, 16'(data));
               cfg_writes++;
             end
           end
@@ -426,8 +446,11 @@ module gubbio_zsu_tb;
           cfg_word(16'(data), accepted);
         default: begin
           cfg_word(16'(data), accepted);
-          if (accepted)
+          if (accepted) begin
             model.bad_opcode();
+            if (model_alt != null)
+              model_alt.bad_opcode();
+          end
         end
       endcase
       cfg_busy = 1'b0;
@@ -443,6 +466,9 @@ module gubbio_zsu_tb;
 
   int        out_state;
   zsu_burst  out_burst;
+  zsu_burst  out_burst_alt;
+  int        split_taken;
+  bit        split_seen;
   int        out_remaining;
   int        out_index;
   bit        out_skip;
@@ -515,6 +541,53 @@ module gubbio_zsu_tb;
     return word[17] && length < burst.length() && (length inside {burst.close_lengths});
   endfunction
 
+  // The output decides between the two models at the first word that they
+  // predict differently. Until then the second one follows the deliveries.
+  function automatic void split_choose(int variant);
+    split_taken = variant;
+    split_seen  = 1'b1;
+    if (variant == 1) begin
+      model     = model_alt;
+      out_burst = out_burst_alt;
+    end
+    model_alt     = null;
+    out_burst_alt = null;
+  endfunction
+
+  function automatic void split_header(bit [31:0] word);
+    bit first_matches;
+    bit second_matches;
+    first_matches  = model.bursts.size() > 0 && header_matches(model.bursts[0], word);
+    second_matches = model_alt.bursts.size() > 0 && header_matches(model_alt.bursts[0], word);
+    out_burst_alt  = null;
+    if (first_matches && second_matches) begin
+      out_burst_alt = model_alt.bursts.pop_front();
+      model_alt.headers_delivered++;
+    end else if (second_matches)
+      split_choose(1);
+    else begin
+      if (!first_matches)
+        fail($sformatf("header %h fits neither the write acting at the next slot nor at the one after",
+                       word));
+      split_choose(0);
+    end
+  endfunction
+
+  function automatic void split_data(bit [31:0] word);
+    bit [31:0] first_word;
+    bit [31:0] second_word;
+    if (out_burst_alt == null || out_burst == null || out_skip) begin
+      split_choose(0);
+      return;
+    end
+    first_word  = out_burst.data_word(out_index);
+    second_word = out_burst_alt.data_word(out_index);
+    if (first_word != second_word)
+      split_choose((word == second_word) ? 1 : 0);
+    else
+      model_alt.words_delivered[out_burst_alt.channel]++;
+  endfunction
+
   function automatic void check_header(bit [31:0] word);
     zsu_burst burst;
     int       length;
@@ -524,6 +597,8 @@ module gubbio_zsu_tb;
     truncated = word[17];
     out_skip  = 1'b0;
     headers_seen++;
+    if (model_alt != null && !model.relaxed)
+      split_header(word);
     model.headers_delivered++;
     if (truncated)
       truncated_seen++;
@@ -634,6 +709,8 @@ module gubbio_zsu_tb;
       consume(word);
       return;
     end
+    if (model_alt != null)
+      split_data(word);
     if (out_burst != null) begin
       model.words_delivered[out_burst.channel]++;
       if (!out_skip && word !== out_burst.data_word(out_index))
@@ -706,6 +783,7 @@ module gubbio_zsu_tb;
   always @(negedge core_rst_n)
     if (checks_on) begin
       model.reset();
+      model_alt = null;
       scoreboard_reset();
     end
 
@@ -803,6 +881,10 @@ module gubbio_zsu_tb;
 
   function automatic void cfg_read(int address, int other = -1);
     cfg_request(REQUEST_READ, address, 0, other);
+  endfunction
+
+  function automatic void cfg_split(int address, int data);
+    cfg_request(REQUEST_SPLIT, address, data);
   endfunction
 
   function automatic void cfg_bad(int word);
@@ -1379,6 +1461,237 @@ module gubbio_zsu_tb;
       $display("latency: full regions cut channels 4 to 6 at 72 samples (case d), queued in the slot of the third sample ahead of channels 19 to 21, as the model; the output was stalled, so the u_desc write time itself is not seen at the ports");
   endtask
 
+  // PED[9], THR[16] and MASK[24] are written while their channels stream and
+  // bursts are open. The first valid slot of the channel after the write, or
+  // the one after it, may take the new value, so the model splits in two and the
+  // output chooses. The channel's group carries no samples while the write
+  // lands, because a slot may read the register up to the keep unit's depth
+  // after its capture. The THR and MASK writes let pad 16 or 24 hit, and that is
+  // seen in the start bin of channel 15 or 23.
+  task automatic channel_writes();
+    int    base;
+    int    targets [3] = '{ADDR_PED + 9, ADDR_THR + 16, ADDR_MASK + 24};
+    int    values [3];
+    string names [3] = '{"PED[9]", "THR[16]", "MASK[24]"};
+    string taken [3];
+
+    // baselines settle on the new pedestals with every hit masked and no shift
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    set_filter(0, 0);
+    noise = 15;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bench_pedestal[c] = scene_draw.range(80, 0);
+      cfg_write(ADDR_PED + c, bench_pedestal[c]);
+      cfg_write(ADDR_THR + c, 150);
+      cfg_write(ADDR_MASK + c, 1);
+    end
+    start_run(0, 0, 0, base);
+    resume(base);
+    wait_adc_bin(base + 4);
+
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      cfg_write(ADDR_MASK + c, 0);
+    cfg_write(ADDR_THR + 16, 1023);
+    cfg_write(ADDR_MASK + 24, 1);
+    values = '{bench_pedestal[9] + 50, 150, 0};
+    ready_mode = 0;
+    start_run(2, 1, 4, base);
+
+    // other channels keep bursts open throughout
+    scene_random(base + 2, base + 150, 14, 20, 60, 0, 5);
+    scene_random(base + 2, base + 150, 8, 20, 60, 29, 31);
+    resume(base);
+
+    foreach (targets[i]) begin
+      int write_bin;
+      int group;
+      int waited;
+      write_bin = base + 20 + 40 * i;
+      group     = (targets[i] % CHANNELS) / 4;
+      if (i == 0)
+        scene_pulse(9, write_bin - 12, write_bin + 12, 400, 700);
+      else begin
+        scene_pulse(targets[i] % CHANNELS + 1, write_bin - 12, write_bin + 14, 400, 700);
+        scene_pulse(targets[i] % CHANNELS, write_bin - 8, write_bin + 14, 350, 450);
+      end
+      for (int b = write_bin - 2; b <= write_bin + 3; b++)
+        scene_gap[b % SCENE_BINS][group] = 1'b1;
+      wait_adc_bin(write_bin);
+      split_seen = 1'b0;
+      cfg_split(targets[i], values[i]);
+      cfg_wait();
+      waited = 0;
+      while (model_alt != null && waited < 8 * 60) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!split_seen)
+        fail($sformatf("the %s write gave the same output at either slot", names[i]));
+      taken[i] = (split_taken == 0) ? "next slot" : "slot after";
+    end
+    wait_adc_bin(base + 160);
+    go_quiet();
+    drain();
+    $display("filter: PED[9], THR[16] and MASK[24] written while their channels streamed and bursts were open; each accepted at the first valid slot after the write or the one after, nothing else: PED[9] %s, THR[16] %s (seen on channel 15), MASK[24] %s (seen on channel 23)",
+             taken[0], taken[1], taken[2]);
+  endtask
+
+  // Pads hit in every other bin from first, and the bins between carry no
+  // samples at all when gaps is set
+  function automatic void scene_alternate(int first, int last, int pad_low, int pad_high,
+                                          int pad_other, bit gaps);
+    for (int b = first; b < last; b++)
+      if ((b - first) % 2 == 0) begin
+        for (int pad = pad_low; pad <= pad_high; pad++)
+          scene_pulse(pad, b, b, 400, 700);
+        if (pad_other >= 0)
+          scene_pulse(pad_other, b, b, 400, 700);
+      end else if (gaps)
+        for (int g = 0; g < 8; g++)
+          scene_gap[b % SCENE_BINS][g] = 1'b1;
+  endfunction
+
+  // Channels 0 to 29 fill their regions with two bursts of 96 behind a stalled
+  // output, then are kept every other bin, so each kept bin drops a burst. The
+  // packer reads ahead of the stalled header, so channels 30 and 31 queue enough
+  // words in front of the others.
+  task automatic dropped_stretch(int periods);
+    int base;
+    int first;
+    start_run(0, 0, 4, base);
+    scene_noise(0, SCENE_BINS);
+    scene_pulse(31, base + 2, base + 41, 400, 700);
+    first = base + 48;
+    for (int pad = 0; pad <= 28; pad++)
+      scene_pulse(pad, first, first + 191, 400, 700);
+    scene_alternate(first + 192, base + SCENE_BINS, 0, 28, -1, 1'b0);
+    model.regions_exact = 1'b1;
+    ready_mode          = 1;
+    resume(base);
+    adc_stop_bin = first + 192 + 2 * periods;
+
+    // the scene repeats every SCENE_BINS bins, so the fill is replaced once passed
+    wait_adc_bin(first + 194);
+    scene_noise(base, first + 192);
+    scene_alternate(base + SCENE_BINS, first + 192 + SCENE_BINS, 0, 28, -1, 1'b0);
+    wait_adc_bin(adc_stop_bin + 2);
+    go_quiet();
+    ready_mode = 0;
+    drain();
+    model.regions_exact = 1'b0;
+    scene_noise(0, SCENE_BINS);
+  endtask
+
+  // Pads 0, 3 and 31 hit every other bin, and the bins between carry no samples,
+  // so channels 0 to 4, 30 and 31 each close a one-sample burst, truncated.
+  task automatic truncated_stretch(int base, int periods);
+    resume(adc_bin + 2 + (adc_bin - base) % 2);
+    adc_stop_bin = adc_resume_bin + 2 * periods;
+    wait_adc_bin(adc_stop_bin + 2);
+    go_quiet();
+    drain();
+  endtask
+
+  // DROPPED and TRUNCATED count to 0xFFFF, hold there and are cleared by a write
+  task automatic saturate_counters();
+    int base;
+    int dropped;
+    int dropped_over;
+    int truncated;
+    int over;
+
+    watchdog_ns += 3_000_000;
+    ready_mode = 0;
+    set_channels(150, 150, 60);
+    cfg_write(ADDR_DROPPED, 0);
+    cfg_write(ADDR_TRUNCATED, 0);
+    dropped_stretch(2184);
+    dropped = model.dropped_count;
+    cfg_read(ADDR_DROPPED);
+    wait_responses();
+    dropped_stretch(4);
+    dropped_over = model.dropped_count;
+    cfg_read(ADDR_DROPPED);
+    cfg_write(ADDR_DROPPED, 16'h5A5A);
+    cfg_read(ADDR_DROPPED);
+    wait_responses();
+    if (dropped >= 16'hFFFF || dropped_over <= 16'hFFFF)
+      fail($sformatf("the DROPPED stretches gave %0d and %0d bursts, not below and above 65535",
+                     dropped, dropped_over));
+
+    start_run(0, 1, 4, base);
+    cfg_write(ADDR_TRUNCATED, 0);
+    cfg_fence();
+    scene_noise(0, SCENE_BINS);
+    scene_alternate(base + 2, base + 2 + SCENE_BINS, 0, 0, 3, 1'b1);
+    for (int b = base + 2; b < base + 2 + SCENE_BINS; b += 2)
+      scene_pulse(31, b, b, 400, 700);
+    truncated_stretch(base + 2, 9361);
+    truncated = model.truncated_count;
+    cfg_read(ADDR_TRUNCATED);
+    wait_responses();
+    truncated_stretch(base + 2, 2);
+    over = model.truncated_count;
+    cfg_read(ADDR_TRUNCATED);
+    cfg_write(ADDR_TRUNCATED, 16'hA5A5);
+    cfg_read(ADDR_TRUNCATED);
+    wait_responses();
+    if (truncated >= 16'hFFFF || over <= 16'hFFFF)
+      fail($sformatf("the TRUNCATED stretches gave %0d and %0d bursts, not below and above 65535",
+                     truncated, over));
+    scene_noise(0, SCENE_BINS);
+    $display("backpressure: DROPPED read %0d after as many dropped bursts and FFFF after %0d; TRUNCATED read %0d after as many truncated bursts and FFFF after %0d; a write cleared each to 0",
+             dropped, dropped_over, truncated, over);
+  endtask
+
+  // The stream stays aligned and empty until shortly before bin 2^17, then
+  // clusters cross the wrap, start right after it and split at 96 across it.
+  task automatic bin_wrap();
+    int base;
+    int offset;
+    int wrap;
+    int pads [3] = '{12, 20, 27};
+    int starts [3];
+    int lengths [3];
+
+    start_run(3, 2, 4, base);
+    @(posedge core_clk);
+    #1;
+    offset = adc_bin - model.next_bin;
+    if (adc_group != model.next_group)
+      fail("the bench and the model disagree on the group");
+    wrap = offset + 32'h20000;
+    watchdog_ns += 8.0 * core_period * (wrap - adc_bin);
+    scene_noise(wrap - 80, wrap + 90);
+    scene_pulse(12, wrap - 6, wrap + 5, 400, 700);
+    scene_pulse(20, wrap + 6, wrap + 8, 400, 700);
+    scene_pulse(27, wrap - 50, wrap + 60, 400, 700);
+    wait_adc_bin(wrap - 80);
+    resume(wrap - 70);
+    wait_adc_bin(wrap + 80);
+    drain();
+    foreach (pads[i]) begin
+      zsu_burst burst;
+      burst = null;
+      for (int k = model.channel_bursts[pads[i]].size() - 1; k >= 0; k--)
+        if (model.channel_bursts[pads[i]][k].capture_cycles[0] >= cycle - 8 * 140) begin
+          burst = model.channel_bursts[pads[i]][k];
+          break;
+        end
+      starts[i]  = (burst == null) ? -1 : burst.start_bin;
+      lengths[i] = (burst == null) ? -1 : burst.length();
+    end
+    if (starts[0] != 32'h20000 - 9 || lengths[0] != 17 || starts[1] != 3 || lengths[1] != 8 ||
+        starts[2] != 43 || lengths[2] != 20 || model.channel_bursts[27][$ - 1].start_bin != 32'h20000 - 53)
+      fail($sformatf("bursts at the bin wrap: channel 12 start %0d length %0d, channel 20 start %0d length %0d, channel 27 start %0d length %0d",
+                     starts[0], lengths[0], starts[1], lengths[1], starts[2], lengths[2]));
+    $display("framing: %0d bins after alignment the bin number wrapped; channel 12 burst from bin %0d over 17 bins across the wrap, channel 20 from bin %0d, channel 27 split at 96 samples into bins %0d and %0d, headers and data as the model",
+             32'h20000, starts[0], starts[1], model.channel_bursts[27][$ - 1].start_bin, starts[2]);
+  endtask
+
   // -------------------------------------------------------------------------
   // Runs
   // -------------------------------------------------------------------------
@@ -1479,6 +1792,7 @@ module gubbio_zsu_tb;
     wait_adc_bin(base + 310);
     drain();
     run_falls();
+    saturate_counters();
     go_quiet();
     read_counters();
   endtask
@@ -1631,7 +1945,11 @@ module gubbio_zsu_tb;
     cfg_read(ADDR_BADOP);
     cfg_write(ADDR_BADOP, 0);
     cfg_read(ADDR_BADOP);
+    response_record.delete();
     wait_responses();
+    $display("config: BADOP read %0s after 65534 bad opcodes and 3 more, then after a write",
+             (response_record.size() == 3) ? $sformatf("%04h, %04h and %04h", response_record[0],
+                                                      response_record[1], response_record[2]) : "?");
   endtask
 
   task automatic run_core_reset();
@@ -2041,6 +2359,7 @@ module gubbio_zsu_tb;
 
     // stale rows after realignment
     stale_realign();
+    bin_wrap();
     go_quiet();
     read_counters();
   endtask
@@ -2138,6 +2457,8 @@ module gubbio_zsu_tb;
     resume(base);
     wait_adc_bin(base + 80);
     drain();
+
+    channel_writes();
     go_quiet();
     read_counters();
   endtask
@@ -2149,12 +2470,14 @@ module gubbio_zsu_tb;
       ready_high_percent = scene_draw.range(95, 75);
       cfg_gap_max = scene_draw.range(3, 0);
       set_channels(100, 400, 120);
-      // Poles at or above the zeros leave no undershoot after a pulse. A baseline that
-      // follows an undershoot with a small shift would hold the halo open for good.
+      // Poles at or above the zeros leave no undershoot after a pulse, and the bound
+      // keeps the total gain under two, so the pedestal offset stays below the lowest
+      // threshold. A channel over its threshold from the first bin would hold its halo
+      // and its baseline for good.
       begin
         int zero;
         zero = scene_draw.range(400, 0);
-        set_filter(zero, scene_draw.range(512 + zero / 2, zero));
+        set_filter(zero, scene_draw.range(zero + (1024 - zero) / (2 * model.tail_stages), zero));
       end
       start_run(scene_draw.range(12, 0), scene_draw.range(12, 0), scene_draw.range(8, 0), base);
       scene_random(base + 2, base + 55, 7, 1, 50, 0, 31);
