@@ -80,7 +80,7 @@ The findings, their fixes and their coverage are listed below.
 
 The outcome of each covering run is listed below. Bench figures are those
 of the sign-off command's bench check, and layout figures those of the
-clean build of commit e1fbd66 signed off in runs/signoff_review.rst.
+clean build of commit 3959532 signed off in runs/signoff_review.rst.
 
 ====== ======== ==============================================================
 ID     State    Outcome

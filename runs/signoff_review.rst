@@ -109,7 +109,26 @@ global-route to sign-off WNS      0.020 ns         0.093 ns
 RC estimate, median / 90th        9.4% / 25.8%     7.6% / 19.6%
 ================================= ================ ================
 
-4 Unchecked and Open
+4 Confirming Run
+================
+
+The bench then gained directed checks (per-channel writes to streaming
+channels, counter saturation, the 2^17 bin wrap) and a change to the random
+run's filter draws. ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 3959532 rebuilt the block and closed with the same
+verdict::
+
+    PASS  drc          3 of 3 items passed, 1789 s
+    SIGNOFF PASS gubbio_zsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every layout and timing figure of Section 3 repeated exactly, and the
+record in runs/signoff.csv is unchanged. Branch coverage rose to 97.6%, the
+mutants stayed at 26/30 and 19/20 with the same survivors, and the bench
+took 28 s of simulation. The project's own checks gave the same verdicts,
+the RC correlation again at 7.6% and 19.6%. ``make ci`` on a clean
+checkout of the same commit passed 10 steps of 10 in about 14 minutes.
+
+5 Unchecked and Open
 ====================
 
 The RC correlation target is missed after three attempts (platform

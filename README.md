@@ -19,7 +19,7 @@ records are in [runs/](runs/runs.rst).
 ## Status
 
 The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit e1fbd66 rebuilt it from the RTL to GDS and the
+clean checkout of commit 3959532 rebuilt it from the RTL to GDS and the
 sign-off command closed with `SIGNOFF PASS gubbio_zsu: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`
 ([runs/signoff_review.rst](runs/signoff_review.rst)). Of the project's own
@@ -31,10 +31,10 @@ outline ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 ## Targets and results
 
 The results below come from `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit e1fbd66 (figures in runs/signoff.csv, the
+clean checkout of commit 3959532 (figures in runs/signoff.csv, the
 sign-off command's report and runs/signoff_review.rst), and the CI figure
 from `make ci` on a clean checkout of the same commit. Later commits change
-only documents, run records and signoff/pending.
+only documents and run records.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -55,9 +55,9 @@ only documents, run records and signoff/pending.
 | throughput | occupancy at least 70%, nothing lost | 70.59%, 0 lost samples |
 | descriptor latency | queued within 8 cycles of the last sample | 4 cycles, truncated bursts included (assertion in the arbiter) |
 | raw bus | exactly two cycles | checked in every bench run |
-| bench, coverage, mutants | 12 runs; 90% lines and branches; 85% and 75% caught | PASS; 99.9% and 97.1%; 26/30 and 19/20 |
+| bench, coverage, mutants | 12 runs; 90% lines and branches; 85% and 75% caught | PASS (28 s of simulation); 99.9% and 97.6%; 26/30 and 19/20 |
 | power | workload activity | 133.4 mW at typical (SRAMs from typical views, an estimate) |
-| CI | under 180 minutes, aim at 20 | 10 passed, 0 failed in about 13 minutes |
+| CI | under 180 minutes, aim at 20 | 10 passed, 0 failed in about 14 minutes |
 
 ## Closed and open
 
@@ -96,13 +96,19 @@ Open, with reasons:
   differently from the module as written, so it is simulated as written
   (the mutants entry in signoff/gubbio_zsu.toml). The RTL, gate-level and
   RTL-to-netlist checks pass on it.
-- Not tested by the bench: the 2^17 bin wrap, saturation of DROPPED,
-  TRUNCATED and FRAMING, test_mode in capture, and per-channel register
-  writes to busy channels. The model takes a CTRL write to reach the ADC
-  capture 7 to 10 core_clk cycles after the bench sees it, a window that
-  the specification does not state. At TAIL_STAGES = 3 (not the default) the second
-  random seed orders two 96-sample headers differently from the model, on
-  the previous RTL as well; the cause is not found.
+- Not tested by the bench: saturation of FRAMING (65,535 errors at ten
+  cycles each would add about 10 s of simulation to the 23 s that the runs
+  take with the bin wrap, close to the 40 s budget) and test_mode in
+  capture. The model takes a CTRL write to
+  reach the ADC capture 7 to 10 core_clk cycles after the bench sees it, a
+  window that the specification does not state. Per-channel writes to
+  streaming channels are accepted from the next valid slot after a gap of
+  a few bins around the write, so a write applied one slot late early in
+  that gap would pass.
+- At TAIL_STAGES = 3 (not the default), random seed 6 of the previous
+  stimulus stopped on a model decision left open by an age counted across
+  realignment; the stimulus has changed since, and that case was not
+  traced.
 - The configuration-reset fix rests on a static check and on the cycle
   argument in the parser; the simulation has no delays, so it cannot show a
   register written partly.
