@@ -79,3 +79,9 @@ min    = 70.0
 [[goal]]
 figure = "bench_lost_samples"
 max    = 0
+
+# frozen outline: 1632.76 x 1956.64 um, from 46% starting utilization at 1.2 : 1
+[[goal]]
+figure = "die_area_um2"
+min    = 3194000
+max    = 3195500
