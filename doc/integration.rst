@@ -72,25 +72,23 @@ drive them free of glitches. In the test modes the synchronizers are bypassed an
 drives both resets directly, with the 10 ns budget of Section 5.
 
 A core reset alone clears the datapath and the registers, holds out_valid
-and raw_out_valid low and ignores adc_valid and raw_in_valid. It also
-resets the configuration link, so config_ready is low. A configuration
-reset alone resets the link and leaves the datapath and the register
-values as they were. After either reset config_ready rises within eight
+and raw_out_valid low and ignores adc_valid and raw_in_valid. The
+configuration port goes on accepting words while the FIFO has room, and
+config_ready changes only at cfg_clk edges. Words that the block had taken
+from the FIFO in the last cycles before it saw the reset are lost with
+their packets, and every other word is executed in order after the reset,
+as the Design Specification, Section 2.2, bounds. A configuration reset
+alone resets the link and leaves the datapath and the register values as
+they were. After a configuration reset config_ready rises within eight
 cfg_clk cycles, and the Interface Specification, Section 5, gives each
 port's behaviour at reset.
 
 The downlink decoder resets its own packet state with cfg_rst_n, so that
 the first word that it offers after the reset is the first word of a
-packet, and keeps it through a core reset. A configuration reset may be
-asserted at any time, also during a register write.
-
-config_ready is cleared asynchronously when either reset is asserted, as
-the block's port rule requires. When core_rst_n is asserted in the cfg_clk
-cycle in which the decoder offers a word, the decoder and the receiver can
-disagree on whether that word was taken, and the next packet can then be
-misread. The chip should therefore assert core_rst_n while the
-configuration stream is idle. This case is listed as open in the design
-review.
+packet. It clears that state asynchronously, or the chip holds cfg_rst_n
+low across two rising cfg_clk edges. The decoder keeps its packet state
+through a core reset. Either reset may be asserted at any time, also
+during a register write and in mid-packet, and the two may overlap.
 
 5 Ports
 =======

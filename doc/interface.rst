@@ -131,10 +131,12 @@ both high, at the rising edge of its clock.
 * out_valid rises only with a word in out_data. While out_valid is high and
   out_ready is low, out_data and out_valid hold. out_ready only enables the
   output registers, so it can change in any cycle.
-* config_ready is driven from a register. A word offered with
+* config_ready is driven from a register on cfg_clk. A word offered with
   config_valid while config_ready is low is not taken and must be held.
   config_ready falls when the eight-word FIFO, counting words on their way,
-  has no room, so no word is lost at full. While the FIFO is empty the
+  has no room, so no word is lost at full. It depends only on that room and
+  on cfg_rst_n, so it changes only at cfg_clk edges, except when cfg_rst_n
+  is asserted. A core reset leaves it as it is. While the FIFO is empty the
   parser waits.
 
 4 Concurrent Requests
@@ -178,6 +180,11 @@ open bursts, run enable falls  Each open burst closes, truncated, on its last sa
                                before the first slot that is not enabled. A set of
                                CTRL[0] within 32 cycles of the fall waits for them.
 CDC FIFO full                  config_ready is low; the decoder holds its word.
+core reset, configuration      Words that the link side takes up to the second or
+stream                         third core_clk edge after core_rst_n falls are lost,
+                               with the rest of their packets. Every other word is
+                               executed in order after the reset (Design
+                               Specification, Section 2.2).
 CDC FIFO empty                 The parser waits. No register bus cycle is issued.
 ============================== ========================================================
 
@@ -186,27 +193,33 @@ CDC FIFO empty                 The parser waits. No register bus cycle is issued
 
 The behaviour around each reset is listed below. A cycle here is a rising
 edge of the named clock, counted from the edge after the reset input rises.
+Where a synchronizer settles an edge late, a bound moves by one edge for
+each synchronizer on the path, and the bounds below allow for that.
 
 ================= ==============================================================
 Reset             Ports
 ================= ==============================================================
 core_rst_n low    out_valid and raw_out_valid are low. adc_* and raw_in_* are
-                  ignored. config_ready is low.
+                  ignored. config_ready follows the room in the FIFO, so
+                  words are accepted and held until the FIFO is full.
 core_rst_n rises  The core domain leaves reset at the second core_clk edge. ADC
                   inputs are taken from the third edge on, and an adc_first with
                   adc_valid there aligns the block. raw_in_* is taken from the
-                  third edge on. config_ready rises after the release has
-                  crossed into cfg_clk, within eight cfg_clk cycles.
+                  third edge on. The link side takes its next configuration
+                  word at the fifth edge (seventh at most), and a register
+                  write takes effect three edges after that.
 cfg_rst_n low     config_ready is low. The datapath, the output stream and the
                   register values are not affected. A register write that
                   is on the register bus completes whole; no later word of
                   the link reaches the registers.
-cfg_rst_n rises   config_ready rises after the release of both link resets has
-                  crossed, within eight cfg_clk cycles. The first word then
+cfg_rst_n rises   config_ready rises after the release has cleared the link
+                  side, within eight cfg_clk cycles. The first word then
                   offered must be the first word of a packet.
 ================= ==============================================================
 
 The downlink decoder must reset its packet state with cfg_rst_n, so that
 the first word that it offers after the reset is the first word of a
-packet. A core reset leaves the receiver's packet state as it is, so the
-decoder keeps its packet state through a core reset.
+packet. It must clear that state asynchronously, or hold cfg_rst_n low
+across two rising cfg_clk edges. A core reset leaves the receiver's packet
+state and config_ready as they are, so the decoder keeps its packet state
+and goes on offering words through a core reset.

@@ -65,48 +65,101 @@ Reset asserted  Effect
 =============== ============================================================
 core_rst_n      Every datapath state and every register is cleared to its
                 reset value. out_valid and raw_out_valid are low, adc_valid
-                and raw_in_valid are ignored. The configuration link (FIFO
-                and parser) is reset too, and config_ready is low.
+                and raw_in_valid are ignored. The configuration port keeps
+                accepting words while the FIFO has room.
 cfg_rst_n       The configuration link and the receiver's packet tracker
                 are reset, and config_ready is low.
                 The datapath and the register values are not touched.
 =============== ============================================================
 
-The configuration link is reset when either reset is asserted. The two
-raw resets are combined (AND of the active-low inputs), and the combination
-enters one ``zsu_reset_sync`` in each domain. On the cfg_clk side it clears
-the FIFO write pointer, its read pointer synchronizer and config_ready at
-once.
+The configuration link has three parts, each with its own reset rule.
 
-On the core_clk side the combined reset acts only synchronously, so a
-configuration reset can never clear the parser's flip-flops at different
-times while it drives a register write. The output of the core side's
-``zsu_reset_sync`` is taken through a ``zsu_sync`` into a link clear
-request. While the request is asserted, the FIFO read pointer, the parser
-and the two register bus stages behind the parser are cleared at the clock
-edge, and no FIFO word is read. A core reset clears the same flip-flops
-asynchronously, together with the rest of the core domain.
+================ ================================ =========================
+Part             Contents                         Cleared by
+================ ================================ =========================
+cfg_clk side     port registers, config_ready,    cfg_rst_n alone, at once
+                 packet tracker, FIFO write
+                 pointer, read pointer
+                 synchronizer, link-up
+                 synchronizer
+link side        FIFO read pointer, write         link clear (cfg_rst_n) and
+(core_clk)       pointer synchronizer, parser,    core hold (core_rst_n),
+                 two register bus stages          at the clock edge only
+core side        response register, link output   core_rst_n, at once
+(core_clk)       enable, registers, datapath
+================ ================================ =========================
+
+The cfg_clk side takes cfg_rst_n alone, through ``u_cfg_reset``. A core
+reset never reaches it, so config_ready changes only at cfg_clk edges,
+except when cfg_rst_n is asserted, and follows the room in the FIFO alone.
+The decoder and the packet tracker therefore always agree on which words
+were taken.
+
+The link side has no asynchronous reset. cfg_rst_n enters a
+``zsu_reset_sync`` on core_clk (``u_core_link_reset``), whose output passes
+a two-flop synchronizer without reset into the link clear. core_rst_n acts
+through the core domain's ``zsu_reset_sync``, whose output passes a second
+such synchronizer into the core hold. While either is asserted, the parser
+and its bus stages are cleared at the clock edge and no word is taken from
+the FIFO. The link clear also returns the FIFO read pointer to zero, and
+the core hold leaves it as it is, so the words in the FIFO survive a core
+reset. Since both requests leave flip-flops, the read pointer, the parser
+and the read enable never change between clock edges.
+
+The link side drives the registers and the response register only through
+the link output enable. The core reset clears the enable at once, so no
+bus cycle of the link side reaches the core side while it is in reset. The
+enable is set again in the cycle after the core hold ends, once the core
+hold has been seen with the core side out of reset, so the link side has
+been cleared before any of its bus cycles can act again.
+
+The response register, which holds a read response for the packer, is on
+the core side and takes only the core reset, so a configuration reset
+never withdraws a word that the packer has been offered. The link side
+learns that the packer has taken a response through a third two-flop
+synchronizer, and issues no read until then.
 
 After a configuration reset the write side is cleared up to three
-core_clk cycles before the request reaches the core side, and in that
-window the core side can read words that are no longer valid. Every
+core_clk cycles before the link clear reaches the link side, and in that
+window the link side can read words that are no longer valid. Every
 parser action (register write, register read, bad opcode count) passes the
-two bus stages before it reaches the registers, so the request always
-clears it first. The register write already on the bus when the reset
+two bus stages before it reaches the registers, so the link clear always
+cancels it first. The register write already on the bus when the reset
 arrives completes whole, and no register is written partly.
 
 The link-up flag, which the cfg_clk side synchronizes before it raises
-config_ready, is cleared at once by the core side's ``zsu_reset_sync``,
-together with a flag that records the link clear request. It is set again
-only after a request has been recorded and released, so config_ready rises
-only after the core side has been cleared. These two flags and the stages
-of the ``zsu_reset_sync`` are the only core_clk flip-flops that the
+config_ready, is cleared at once by ``u_core_link_reset``, together with a
+flag that records the link clear. It is set again only after a link clear
+has been recorded and released, so config_ready rises only after the link
+side has been cleared. These two flags and the stages of
+``u_core_link_reset`` are the only core_clk flip-flops that the
 configuration reset clears asynchronously.
 
-The receiver's packet tracker is the exception. It mirrors the packet state
-of the downlink decoder, which is reset with cfg_rst_n, so it takes
-cfg_rst_n alone. After a core reset in mid-packet the decoder's next word is
-still marked as a data word, and the parser discards it (Section 10.2).
+The configuration words around a core reset are handled as follows. A
+cycle is a rising core_clk edge, counted from the first edge after
+core_rst_n falls.
+
+* The link side takes words from the FIFO up to the second edge, or the
+  third if the synchronizer settles late. A word taken up to then is lost
+  with the core reset: a register write reaches registers that the reset
+  clears, or is blocked by the link output enable, and a read response that
+  has not entered the output stream is dropped. The rest of a packet begun
+  by such a word is discarded as unmarked words (Section 10.2).
+* The core domain leaves reset at the second edge after core_rst_n rises
+  (Interface Specification, Section 5). The link side takes its next word
+  at the fifth edge, or the seventh if the synchronizers settle late, and
+  a register write takes effect three edges after that.
+* Every other word, those in the FIFO when the link side stops and those
+  accepted at the port during and after the reset, is executed in order.
+  During a long core reset the FIFO fills and config_ready falls, so the
+  decoder holds its words.
+* If core_clk is stopped when core_rst_n falls, the edges are counted from
+  its first edge, so up to three words taken when it resumes are lost.
+
+The receiver's packet tracker mirrors the packet state of the downlink
+decoder, which is reset with cfg_rst_n. The decoder must clear its packet
+state asynchronously, or keep cfg_rst_n low across two rising cfg_clk
+edges, so that both agree after a pulse shorter than a cfg_clk period.
 
 2.3 Modes
 ---------
@@ -511,16 +564,22 @@ Opcode Packet  Action
 
 The cfg_clk receiver tracks packet boundaries and marks each first word
 with a 17th bit. Words cross to core_clk through an eight-word FIFO with
-Gray pointers and two-flop synchronizers in each direction. After any
-reset the core-side parser discards words until a marked one, so a packet
-cut by a reset is dropped whole. A marked word that arrives while the
-parser waits for a data word ends the incomplete write, which is dropped,
-and starts a new packet.
+Gray pointers and two-flop synchronizers in each direction. config_ready
+is high while the FIFO, counting the captured word and one more accepted
+at the next edge, has room. After either reset the parser discards words
+until a marked one, so a packet cut by a reset is dropped whole. A marked
+word that arrives while the parser waits for a data word ends the
+incomplete write, which is dropped, and starts a new packet.
 
 The parser's register write, register read and bad opcode event pass two
 register bus stages before they reach the registers and the counter. The
 stages add two cycles to every configuration access and let the link clear
 of Section 2.2 cancel any word read while the link was being reset.
+
+One read is in flight at a time. The parser takes no word after a read
+header until the response register has been loaded and the packer's take
+of the response has crossed the synchronizer back to the link side, six
+cycles or more after the read reaches the registers.
 
 10.3 Registers
 --------------
@@ -573,9 +632,12 @@ FIFO write pointer (Gray)    synchronizer set_max_delay 12.5 ns
 FIFO read pointer (Gray)     synchronizer set_max_delay 12.5 ns
 FIFO words                   qualified    by the synchronized write pointer
 core link-up flag            synchronizer into cfg_clk
-combined link reset          reset        a zsu_reset_sync in each domain
-core link clear request      synchronizer zsu_sync after the core zsu_reset_sync
-core_rst_n, cfg_rst_n        reset        a zsu_reset_sync in each domain
+cfg_rst_n                    reset        u_cfg_reset on cfg_clk,
+                                          u_core_link_reset on core_clk
+core_rst_n                   reset        u_core_reset on core_clk
+link clear                   synchronizer zsu_sync after u_core_link_reset
+core hold                    synchronizer zsu_sync after u_core_reset
+response taken               synchronizer zsu_sync, core side to link side
 ============================ ============ ==================================
 
 13 Test
