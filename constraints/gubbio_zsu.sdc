@@ -42,14 +42,9 @@ set_false_path -hold -from $test_controls
 # release a reset right at the clock edge, so removal is repaired here too.
 unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
-# With test_mode free, the reset ports reach two sets of data pins through
-# the synchronizer bypass, which sign-off times only in the test modes, at
-# 40 ns. At the functional period here they would only lengthen the reset
-# buffering. A link reset clears both FIFO pointers, so a word that it
-# catches half written is never read, and the core side's link clear
-# synchronizer is cleared by the core reset itself (an assertion in
-# zsu_config checks it). cfg_rst_n keeps its bound to that synchronizer,
-# which here stands for the functional path through the link reset
-# synchronizer's clear, on the same wires.
-set_false_path -from [get_ports {core_rst_n cfg_rst_n}] -to [get_cells u_config.u_fifo.storage*]
-set_false_path -from [get_ports core_rst_n] -to [get_pins u_config.u_link_clear_sync.stage1*/D]
+# With test_mode free, cfg_rst_n reaches the FIFO words through the
+# synchronizer bypass, which sign-off times only in the test modes, at
+# 40 ns. At the functional period here it would only lengthen the reset
+# buffering. A configuration reset clears both FIFO pointers, so a word
+# that it catches half written is never read.
+set_false_path -from [get_ports cfg_rst_n] -to [get_cells u_config.u_fifo.storage*]

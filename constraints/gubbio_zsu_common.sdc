@@ -54,12 +54,14 @@ set fifo_write_gray [get_cells u_config.u_fifo.wr_gray*]
 set fifo_read_gray  [get_cells u_config.u_fifo.rd_gray*]
 set link_up_flag    [get_cells u_config.core_link_up*]
 
-# Gray pointers into two-flop synchronizers. One core period bounds the
-# spread between pointer bits, so a synchronizer never sees two of them
-# change in one capture cycle. Hold does not apply to an unrelated clock.
+# Gray pointers into two-flop synchronizers. The bound keeps the spread
+# between pointer bits under the source period, so a synchronizer never
+# sees two of them change in one capture window. The read pointer can step
+# every core period, so its bound leaves 2.5 ns between steps. Hold does
+# not apply to an unrelated clock.
 set_max_delay 12.5 -ignore_clock_latency -from $fifo_write_gray -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_write_gray -to [get_clocks core_clk]
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_read_gray -to [get_clocks cfg_clk]
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_read_gray -to [get_clocks cfg_clk]
 set_false_path -hold -from $fifo_read_gray -to [get_clocks cfg_clk]
 
 # FIFO words are read on core_clk only behind the synchronized write

@@ -134,10 +134,11 @@ both high, at the rising edge of its clock.
 * config_ready is driven from a register on cfg_clk. A word offered with
   config_valid while config_ready is low is not taken and must be held.
   config_ready falls when the eight-word FIFO, counting words on their way,
-  has no room, so no word is lost at full. It depends only on that room and
-  on cfg_rst_n, so it changes only at cfg_clk edges, except when cfg_rst_n
-  is asserted. A core reset leaves it as it is. While the FIFO is empty the
-  parser waits.
+  has no room, so no word is lost at full. It depends only on that room,
+  on cfg_rst_n and on the link-up flag that a configuration reset clears,
+  so it changes only at cfg_clk edges, except when cfg_rst_n is asserted.
+  A core reset leaves it as it is. While the FIFO is empty the parser
+  waits.
 
 4 Concurrent Requests
 =====================
@@ -202,19 +203,20 @@ Reset             Ports
 core_rst_n low    out_valid and raw_out_valid are low. adc_* and raw_in_* are
                   ignored. config_ready follows the room in the FIFO, so
                   words are accepted and held until the FIFO is full.
-core_rst_n rises  The core domain leaves reset at the second core_clk edge. ADC
-                  inputs are taken from the third edge on, and an adc_first with
-                  adc_valid there aligns the block. raw_in_* is taken from the
-                  third edge on. The link side takes its next configuration
-                  word at the fifth edge (seventh at most), and a register
-                  write takes effect three edges after that.
+core_rst_n rises  The core domain leaves reset at the second core_clk edge
+                  (third at most). ADC inputs are taken from the third edge on
+                  (fourth at most), and an adc_first with adc_valid there aligns
+                  the block. raw_in_* is taken from the same edge. The link
+                  side takes its next configuration word at the fifth edge
+                  (seventh at most), and a register write takes effect three
+                  edges after that.
 cfg_rst_n low     config_ready is low. The datapath, the output stream and the
                   register values are not affected. A register write that
                   is on the register bus completes whole; no later word of
                   the link reaches the registers.
 cfg_rst_n rises   config_ready rises after the release has cleared the link
-                  side, within eight cfg_clk cycles. The first word then
-                  offered must be the first word of a packet.
+                  side, within eight cfg_clk cycles while core_clk runs. The
+                  first word then offered must be the first word of a packet.
 ================= ==============================================================
 
 The downlink decoder must reset its packet state with cfg_rst_n, so that

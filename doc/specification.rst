@@ -74,26 +74,31 @@ cfg_rst_n       The configuration link and the receiver's packet tracker
 
 The configuration link has three parts, each with its own reset rule.
 
-================ ================================ =========================
-Part             Contents                         Cleared by
-================ ================================ =========================
-cfg_clk side     port registers, config_ready,    cfg_rst_n alone, at once
-                 packet tracker, FIFO write
-                 pointer, read pointer
-                 synchronizer, link-up
-                 synchronizer
-link side        FIFO read pointer, write         link clear (cfg_rst_n) and
-(core_clk)       pointer synchronizer, parser,    core hold (core_rst_n),
-                 two register bus stages          at the clock edge only
-core side        response register, link output   core_rst_n, at once
-(core_clk)       enable, registers, datapath
-================ ================================ =========================
+====================== ============================== ======================
+Part                   Flip-flops                     Cleared by
+====================== ============================== ======================
+cfg_clk side           port registers, config_ready,  cfg_rst_n, at once
+                       packet tracker, FIFO write
+                       pointer, read pointer and
+                       link-up synchronizers
+link side, core_clk    FIFO read pointer              link clear
+                       parser, two register bus       link clear, core hold
+                       stages
+                       response wait                  core hold
+                       write pointer, link clear,     none
+                       core hold and response
+                       synchronizers
+core side, core_clk    response register, link        core_rst_n, at once
+                       output enable, registers,
+                       datapath
+====================== ============================== ======================
 
 The cfg_clk side takes cfg_rst_n alone, through ``u_cfg_reset``. A core
 reset never reaches it, so config_ready changes only at cfg_clk edges,
-except when cfg_rst_n is asserted, and follows the room in the FIFO alone.
-The decoder and the packet tracker therefore always agree on which words
-were taken.
+except when cfg_rst_n is asserted. config_ready follows the room in the
+FIFO and the link-up flag, which only a configuration reset clears. The
+decoder and the packet tracker therefore always agree on which words were
+taken.
 
 The link side has no asynchronous reset. cfg_rst_n enters a
 ``zsu_reset_sync`` on core_clk (``u_core_link_reset``), whose output passes
@@ -117,15 +122,20 @@ The response register, which holds a read response for the packer, is on
 the core side and takes only the core reset, so a configuration reset
 never withdraws a word that the packer has been offered. The link side
 learns that the packer has taken a response through a third two-flop
-synchronizer, and issues no read until then.
+synchronizer, and issues no read until then. The response wait is cleared
+by the core hold but not by the link clear, so a read that follows a
+configuration reset still waits for a response that the packer has not
+yet taken.
 
 After a configuration reset the write side is cleared up to three
 core_clk cycles before the link clear reaches the link side, and in that
 window the link side can read words that are no longer valid. Every
 parser action (register write, register read, bad opcode count) passes the
 two bus stages before it reaches the registers, so the link clear always
-cancels it first. The register write already on the bus when the reset
-arrives completes whole, and no register is written partly.
+cancels it first. A word that the link side took up to the first core_clk
+edge after cfg_rst_n falls may still execute, whole. The register write
+already on the bus when the reset arrives completes whole, and no register
+is written partly.
 
 The link-up flag, which the cfg_clk side synchronizes before it raises
 config_ready, is cleared at once by ``u_core_link_reset``, together with a
@@ -144,11 +154,13 @@ core_rst_n falls.
   with the core reset: a register write reaches registers that the reset
   clears, or is blocked by the link output enable, and a read response that
   has not entered the output stream is dropped. The rest of a packet begun
-  by such a word is discarded as unmarked words (Section 10.2).
-* The core domain leaves reset at the second edge after core_rst_n rises
-  (Interface Specification, Section 5). The link side takes its next word
-  at the fifth edge, or the seventh if the synchronizers settle late, and
-  a register write takes effect three edges after that.
+  by such a word is discarded as unmarked words (Section 10.2). A response
+  counts as sent once out_valid and out_ready were both high at an edge.
+* The core domain leaves reset at the second edge after core_rst_n rises,
+  or the third if its synchronizer settles late (Interface Specification,
+  Section 5). The link side takes its next word at the fifth edge, or the
+  seventh at most, and a register write takes effect three edges after
+  that.
 * Every other word, those in the FIFO when the link side stops and those
   accepted at the port during and after the reset, is executed in order.
   During a long core reset the FIFO fills and config_ready falls, so the
@@ -160,6 +172,11 @@ The receiver's packet tracker mirrors the packet state of the downlink
 decoder, which is reset with cfg_rst_n. The decoder must clear its packet
 state asynchronously, or keep cfg_rst_n low across two rising cfg_clk
 edges, so that both agree after a pulse shorter than a cfg_clk period.
+
+After a configuration reset config_ready rises within eight cfg_clk cycles
+only while core_clk runs, since the link side must be cleared first. In
+test mode the reset synchronizers are bypassed, and core_rst_n must stay
+low across a rising core_clk edge to be seen by the core hold.
 
 2.3 Modes
 ---------
@@ -629,8 +646,9 @@ The crossings are listed below.
 Signal                       Scheme       Bound
 ============================ ============ ==================================
 FIFO write pointer (Gray)    synchronizer set_max_delay 12.5 ns
-FIFO read pointer (Gray)     synchronizer set_max_delay 12.5 ns
-FIFO words                   qualified    by the synchronized write pointer
+FIFO read pointer (Gray)     synchronizer set_max_delay 10 ns
+FIFO words                   qualified    synchronized write pointer,
+                                          set_max_delay 12.5 ns
 core link-up flag            synchronizer into cfg_clk
 cfg_rst_n                    reset        u_cfg_reset on cfg_clk,
                                           u_core_link_reset on core_clk
