@@ -2,6 +2,7 @@
   "top": "gubbio_zsu",
   "files": [
     "rtl/zsu_sync.v",
+    "rtl/zsu_sync_free.v",
     "rtl/zsu_reset_sync.v",
     "rtl/zsu_clock_gate.v",
     "rtl/zsu_sram_512x32.v",

@@ -653,9 +653,9 @@ core link-up flag            synchronizer into cfg_clk
 cfg_rst_n                    reset        u_cfg_reset on cfg_clk,
                                           u_core_link_reset on core_clk
 core_rst_n                   reset        u_core_reset on core_clk
-link clear                   synchronizer zsu_sync after u_core_link_reset
-core hold                    synchronizer zsu_sync after u_core_reset
-response taken               synchronizer zsu_sync, core side to link side
+link clear                   synchronizer zsu_sync_free after u_core_link_reset
+core hold                    synchronizer zsu_sync_free after u_core_reset
+response taken               synchronizer zsu_sync_free, core side to link side
 ============================ ============ ==================================
 
 13 Test

@@ -94,7 +94,6 @@ module gubbio_zsu #(
   zsu_config u_config (
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
-    .core_rst_n      (core_rst_n),
     .cfg_rst_n       (cfg_rst_n),
     .core_rst_sync_n (core_rst_sync_n),
     .cfg_rst_sync_n  (cfg_rst_sync_n),

@@ -10,7 +10,6 @@ module zsu_cdc_fifo (
   output wire [3:0]  wr_level,
 
   input  wire        rd_clk,
-  input  wire        rd_rst_n,
   input  wire        rd_clear,
   input  wire        rd_en,
   output wire [16:0] rd_data,
@@ -70,24 +69,21 @@ module zsu_cdc_fifo (
   // Read side
   // ---------------------------------------------------------------------------
 
-  // The write pointer synchronizer keeps only the core reset. The link clear
-  // acts at least once after the synchronizer has settled on the cleared
-  // write pointer, and no word is written before config_ready, which waits
-  // for the clear to end, so both pointers leave the clear at zero.
-  zsu_sync #(
+  // The read side has no asynchronous reset, so neither reset can leave
+  // the read pointer half updated. The link clear acts at least once after
+  // the synchronizer has settled on the cleared write pointer, and no word
+  // is written before config_ready, which waits for the clear to end, so
+  // both pointers leave the clear at zero.
+  zsu_sync_free #(
     .WIDTH (4)
   ) u_wr_pointer_sync (
-    .clk   (rd_clk),
-    .rst_n (rd_rst_n),
-    .d     (wr_gray),
-    .q     (wr_gray_synced)
+    .clk (rd_clk),
+    .d   (wr_gray),
+    .q   (wr_gray_synced)
   );
 
-  always @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_binary <= 4'd0;
-      rd_gray   <= 4'd0;
-    end else if (rd_clear) begin
+  always @(posedge rd_clk) begin
+    if (rd_clear) begin
       rd_binary <= 4'd0;
       rd_gray   <= 4'd0;
     end else if (rd_en) begin
@@ -111,19 +107,19 @@ module zsu_cdc_fifo (
 
   // never read when empty
   always @(posedge rd_clk) begin
-    if (rd_rst_n && rd_en)
+    if (rd_en)
       assert (rd_valid);
   end
 
   // never read while the link is cleared
   always @(posedge rd_clk) begin
-    if (rd_rst_n && rd_clear)
+    if (rd_clear)
       assert (!rd_en);
   end
 
   // empty when the link clear ends
   always @(posedge rd_clk) begin
-    if (rd_rst_n && $past(rd_clear) && !rd_clear)
+    if ($past(rd_clear) && !rd_clear)
       assert (!rd_valid);
   end
 

@@ -4,8 +4,8 @@
 
 module zsu_cfg_parser (
   input  wire        clk,
-  input  wire        rst_n,
   input  wire        link_clear,
+  input  wire        core_hold,
 
   output wire        fifo_rd_en,
   input  wire [16:0] fifo_rd_data,
@@ -15,12 +15,10 @@ module zsu_cfg_parser (
   output reg         reg_rd,
   output reg  [11:0] reg_addr,
   output reg  [15:0] reg_wdata,
-  input  wire [15:0] reg_rdata,
   output reg         badop_evt,
+  output reg         read_capture,
 
-  output reg         resp_valid,
-  output reg  [31:0] resp_word,
-  input  wire        resp_ready
+  input  wire        resp_pending
 );
 
   localparam [1:0] OPCODE_WRITE = 2'b01;
@@ -28,7 +26,9 @@ module zsu_cfg_parser (
 
   reg         expect_data;
   reg  [11:0] header_addr;
-  reg         read_capture;
+  reg         resp_wait;
+  reg         resp_seen;
+  wire        clear = link_clear | core_hold;
 
   reg         decode_wr;
   reg         decode_rd;
@@ -49,9 +49,8 @@ module zsu_cfg_parser (
   // Decode
   // ---------------------------------------------------------------------------
 
-  // one read at a time, and none while a response waits for the packer
-  wire read_busy    = decode_rd | bus_rd | reg_rd | read_capture
-                    | (resp_valid & ~resp_ready);
+  // one read at a time, and none until the packer has taken the response
+  wire read_busy    = decode_rd | bus_rd | reg_rd | read_capture | resp_wait;
 
   wire take_header  = fifo_rd_en & marked;
   wire take_data    = fifo_rd_en & ~marked & expect_data;
@@ -59,7 +58,7 @@ module zsu_cfg_parser (
   wire header_read  = take_header & (opcode == OPCODE_READ);
   wire header_bad   = take_header & (opcode != OPCODE_WRITE) & (opcode != OPCODE_READ);
 
-  assign fifo_rd_en = fifo_rd_valid & ~read_busy & ~link_clear;
+  assign fifo_rd_en = fifo_rd_valid & ~read_busy & ~clear;
 
   // ---------------------------------------------------------------------------
   // Packet state
@@ -67,11 +66,8 @@ module zsu_cfg_parser (
 
   // An unmarked word without a pending write header is discarded. This
   // resynchronizes on the next packet after any reset.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      expect_data <= 1'b0;
-      header_addr <= 12'd0;
-    end else if (link_clear) begin
+  always @(posedge clk) begin
+    if (clear) begin
       expect_data <= 1'b0;
       header_addr <= 12'd0;
     end else if (fifo_rd_en) begin
@@ -85,26 +81,23 @@ module zsu_cfg_parser (
   // Register bus
   // ---------------------------------------------------------------------------
 
-  // A cfg reset clears the write pointer at once, so the read side can take
-  // stale words until the clear request arrives. Every bus cycle passes two
-  // stages after the decode register, and the clear empties all three.
+  // The parser has no asynchronous reset. Both resets reach it as
+  // synchronized clear requests, so the read enable and the read pointer
+  // only change at clock edges. A cfg reset clears the write pointer at
+  // once, and the read side can take stale words until the link clear
+  // arrives. Every bus cycle passes two stages after the decode register,
+  // and the clear empties all three.
   //
   //   edge  after a cfg reset, worst case
   //   E2    changed write pointer leaves its synchronizer
   //   E3    stale word read, its cycle enters decode_*
-  //   E3    clear request leaves its synchronizer
+  //   E3    link clear leaves its synchronizer
   //   E4    clear drops the cycle, bus_* stays empty
   //   E5    last edge at which a clear still drops it
   //   E6    the cycle would reach the registers
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decode_wr    <= 1'b0;
-      decode_rd    <= 1'b0;
-      decode_addr  <= 12'd0;
-      decode_wdata <= 16'd0;
-      decode_badop <= 1'b0;
-    end else if (link_clear) begin
+  always @(posedge clk) begin
+    if (clear) begin
       decode_wr    <= 1'b0;
       decode_rd    <= 1'b0;
       decode_addr  <= 12'd0;
@@ -124,14 +117,8 @@ module zsu_cfg_parser (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_wr    <= 1'b0;
-      bus_rd    <= 1'b0;
-      bus_addr  <= 12'd0;
-      bus_wdata <= 16'd0;
-      bus_badop <= 1'b0;
-    end else if (link_clear) begin
+  always @(posedge clk) begin
+    if (clear) begin
       bus_wr    <= 1'b0;
       bus_rd    <= 1'b0;
       bus_addr  <= 12'd0;
@@ -146,14 +133,8 @@ module zsu_cfg_parser (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_wr    <= 1'b0;
-      reg_rd    <= 1'b0;
-      reg_addr  <= 12'd0;
-      reg_wdata <= 16'd0;
-      badop_evt <= 1'b0;
-    end else if (link_clear) begin
+  always @(posedge clk) begin
+    if (clear) begin
       reg_wr    <= 1'b0;
       reg_rd    <= 1'b0;
       reg_addr  <= 12'd0;
@@ -173,27 +154,31 @@ module zsu_cfg_parser (
   // ---------------------------------------------------------------------------
 
   // the register units answer one cycle after reg_rd
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      read_capture <= 1'b0;
-    else if (link_clear)
+  always @(posedge clk) begin
+    if (clear)
       read_capture <= 1'b0;
     else
       read_capture <= reg_rd;
   end
 
-  // The response register takes only the core reset, so a cfg reset never
-  // withdraws a word that the packer has been offered. reg_addr still holds
-  // the read's address, because read_busy stops the FIFO until the capture.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resp_valid <= 1'b0;
-      resp_word  <= 32'd0;
+  // The response register is on the core side and takes the core reset,
+  // so its state returns through a synchronizer. The wait ends once the
+  // response has been seen and then taken. A link clear leaves the wait,
+  // so a response that the packer has been offered is never overwritten.
+  always @(posedge clk) begin
+    if (core_hold) begin
+      resp_wait <= 1'b0;
+      resp_seen <= 1'b0;
     end else if (read_capture) begin
-      resp_valid <= 1'b1;
-      resp_word  <= {2'b11, 2'b00, reg_addr, reg_rdata};
-    end else if (resp_ready) begin
-      resp_valid <= 1'b0;
+      resp_wait <= 1'b1;
+      resp_seen <= 1'b0;
+    end else if (resp_wait) begin
+      if (resp_seen && !resp_pending) begin
+        resp_wait <= 1'b0;
+        resp_seen <= 1'b0;
+      end else if (resp_pending) begin
+        resp_seen <= 1'b1;
+      end
     end
   end
 
@@ -201,33 +186,27 @@ module zsu_cfg_parser (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // a held response is never overwritten
-  always @(posedge clk) begin
-    if (rst_n && read_capture)
-      assert (!resp_valid || resp_ready);
-  end
-
   // one bus access per cycle
   always @(posedge clk) begin
-    if (rst_n)
+    if (!clear)
       assert (!(reg_wr && reg_rd));
   end
 
   // one read in flight
   always @(posedge clk) begin
-    if (rst_n)
+    if (!clear)
       assert ($onehot0({decode_rd, bus_rd, reg_rd, read_capture}));
   end
 
-  // no FIFO word taken while the link is cleared
+  // no FIFO word taken while the link is cleared or held
   always @(posedge clk) begin
-    if (rst_n && link_clear)
+    if (clear)
       assert (!fifo_rd_en);
   end
 
   // no bus cycle leaves the last stage in the cycle after a clear
   always @(posedge clk) begin
-    if (rst_n && $past(rst_n) && $past(link_clear))
+    if ($past(clear))
       assert (!reg_wr && !reg_rd && !badop_evt && !read_capture);
   end
 

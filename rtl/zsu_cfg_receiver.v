@@ -5,7 +5,6 @@
 module zsu_cfg_receiver (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        link_rst_n,
   input  wire        link_up,
 
   input  wire [15:0] config_data,
@@ -29,9 +28,6 @@ module zsu_cfg_receiver (
   // Port registers
   // ---------------------------------------------------------------------------
 
-  // The capture stage and the packet tracker stay out of the link reset. A
-  // word accepted just before a core reset still advances the packet state,
-  // so the decoder and the tracker keep the same packet boundaries.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_data  <= 16'd0;
@@ -49,9 +45,11 @@ module zsu_cfg_receiver (
   // ---------------------------------------------------------------------------
 
   // Room is kept for the captured word and for one more accepted at the
-  // next edge, since config_ready comes from a register.
-  always @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n)
+  // next edge, since config_ready comes from a register. Only cfg_rst_n
+  // clears it, so a core reset never takes back a word that the decoder
+  // has seen accepted.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       config_ready <= 1'b0;
     else
       config_ready <= link_up & (committed < 4'd8);

@@ -5,7 +5,6 @@
 module zsu_config (
   input  wire        core_clk,
   input  wire        cfg_clk,
-  input  wire        core_rst_n,
   input  wire        cfg_rst_n,
   input  wire        core_rst_sync_n,
   input  wire        cfg_rst_sync_n,
@@ -22,18 +21,19 @@ module zsu_config (
   input  wire [15:0] reg_rdata,
   output wire        badop_evt,
 
-  output wire        resp_valid,
-  output wire [31:0] resp_word,
+  output reg         resp_valid,
+  output reg  [31:0] resp_word,
   input  wire        resp_ready
 );
 
-  wire        cfg_link_rst_n;
   wire        core_link_rst_n;
-  wire        link_clear_n;
-  wire        link_clear = ~link_clear_n;
+  wire        link_clear;
+  wire        core_hold;
   reg         link_cleared;
   reg         core_link_up;
   wire        cfg_link_up;
+  reg         hold_seen;
+  reg         link_out_en;
 
   wire        fifo_wr_en;
   wire [16:0] fifo_wr_data;
@@ -42,39 +42,37 @@ module zsu_config (
   wire [16:0] fifo_rd_data;
   wire        fifo_rd_valid;
 
+  wire        parser_wr;
+  wire        parser_rd;
+  wire        parser_badop;
+  wire        read_capture;
+  wire        resp_pending;
+
   // ---------------------------------------------------------------------------
   // Link resets
   // ---------------------------------------------------------------------------
 
-  // Either reset clears the link. Each side is released on its own clock, so
-  // a pulse shorter than a clock period still reaches both.
-  wire link_rst_raw_n = core_rst_n & cfg_rst_n;
-
-  zsu_reset_sync u_cfg_link_reset (
-    .clk       (cfg_clk),
-    .rst_n_in  (link_rst_raw_n),
-    .test_mode (test_mode),
-    .rst_n_out (cfg_link_rst_n)
-  );
-
+  // cfg_rst_n clears the link side through a synchronizer without reset, so
+  // the parser and the read pointer change only at clock edges.
   zsu_reset_sync u_core_link_reset (
     .clk       (core_clk),
-    .rst_n_in  (link_rst_raw_n),
+    .rst_n_in  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_link_rst_n)
   );
 
-  // The core side clears its part of the link only at a clock edge, so a
-  // cfg reset never stops the parser halfway through a register write. The
-  // request is held through a core reset and until the link reset has
-  // crossed the synchronizer.
-  zsu_sync #(
-    .WIDTH (1)
-  ) u_link_clear_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .d     (core_link_rst_n),
-    .q     (link_clear_n)
+  zsu_sync_free u_link_clear_sync (
+    .clk (core_clk),
+    .d   (~core_link_rst_n),
+    .q   (link_clear)
+  );
+
+  // A core reset holds the link side in the same way. The words in the
+  // FIFO stay, and the cfg_clk side goes on accepting words.
+  zsu_sync_free u_core_hold_sync (
+    .clk (core_clk),
+    .d   (~core_rst_sync_n),
+    .q   (core_hold)
   );
 
   // ---------------------------------------------------------------------------
@@ -98,10 +96,32 @@ module zsu_config (
     .WIDTH (1)
   ) u_link_up_sync (
     .clk   (cfg_clk),
-    .rst_n (cfg_link_rst_n),
+    .rst_n (cfg_rst_sync_n),
     .d     (core_link_up),
     .q     (cfg_link_up)
   );
+
+  // ---------------------------------------------------------------------------
+  // Link output enable
+  // ---------------------------------------------------------------------------
+
+  // The core reset blocks the link side's bus cycles at once. They pass
+  // again only after the core hold has been seen out of reset and has
+  // ended, so every cycle begun before the reset has been cleared.
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      hold_seen   <= 1'b0;
+      link_out_en <= 1'b0;
+    end else begin
+      if (core_hold)
+        hold_seen <= 1'b1;
+      link_out_en <= hold_seen & ~core_hold;
+    end
+  end
+
+  assign reg_wr    = parser_wr & link_out_en;
+  assign reg_rd    = parser_rd & link_out_en;
+  assign badop_evt = parser_badop & link_out_en;
 
   // ---------------------------------------------------------------------------
   // Receiver, FIFO and parser
@@ -110,7 +130,6 @@ module zsu_config (
   zsu_cfg_receiver u_receiver (
     .clk          (cfg_clk),
     .rst_n        (cfg_rst_sync_n),
-    .link_rst_n   (cfg_link_rst_n),
     .link_up      (cfg_link_up),
     .config_data  (config_data),
     .config_valid (config_valid),
@@ -122,12 +141,11 @@ module zsu_config (
 
   zsu_cdc_fifo u_fifo (
     .wr_clk   (cfg_clk),
-    .wr_rst_n (cfg_link_rst_n),
+    .wr_rst_n (cfg_rst_sync_n),
     .wr_en    (fifo_wr_en),
     .wr_data  (fifo_wr_data),
     .wr_level (fifo_level),
     .rd_clk   (core_clk),
-    .rd_rst_n (core_rst_sync_n),
     .rd_clear (link_clear),
     .rd_en    (fifo_rd_en),
     .rd_data  (fifo_rd_data),
@@ -136,43 +154,72 @@ module zsu_config (
 
   zsu_cfg_parser u_parser (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
     .link_clear    (link_clear),
+    .core_hold     (core_hold),
     .fifo_rd_en    (fifo_rd_en),
     .fifo_rd_data  (fifo_rd_data),
     .fifo_rd_valid (fifo_rd_valid),
-    .reg_wr        (reg_wr),
-    .reg_rd        (reg_rd),
+    .reg_wr        (parser_wr),
+    .reg_rd        (parser_rd),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
-    .reg_rdata     (reg_rdata),
-    .badop_evt     (badop_evt),
-    .resp_valid    (resp_valid),
-    .resp_word     (resp_word),
-    .resp_ready    (resp_ready)
+    .badop_evt     (parser_badop),
+    .read_capture  (read_capture),
+    .resp_pending  (resp_pending)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read response
+  // ---------------------------------------------------------------------------
+
+  // The response register takes only the core reset, so a cfg reset never
+  // withdraws a word that the packer has been offered. reg_addr still
+  // holds the read's address, because the parser reads no word until the
+  // response has been taken.
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      resp_valid <= 1'b0;
+      resp_word  <= 32'd0;
+    end else if (read_capture && link_out_en) begin
+      resp_valid <= 1'b1;
+      resp_word  <= {2'b11, 2'b00, reg_addr, reg_rdata};
+    end else if (resp_ready) begin
+      resp_valid <= 1'b0;
+    end
+  end
+
+  zsu_sync_free u_resp_sync (
+    .clk (core_clk),
+    .d   (resp_valid),
+    .q   (resp_pending)
   );
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // ready only after the core release has crossed
+  // ready only after the link side has been cleared
   always @(posedge cfg_clk) begin
-    if (cfg_link_rst_n && config_ready)
+    if (cfg_rst_sync_n && config_ready)
       assert (cfg_link_up);
   end
 
-  // a core reset clears the link through the synchronizer's own reset, so
-  // the constraints leave its data pin unbounded from core_rst_n
+  // a held response is never overwritten
   always @(posedge core_clk) begin
-    if (!core_rst_sync_n)
-      assert (link_clear);
+    if (core_rst_sync_n && read_capture && link_out_en)
+      assert (!resp_valid || resp_ready);
   end
 
-  // link up only after the core side has been cleared
+  // link up only after the link side has been cleared
   always @(posedge core_clk) begin
-    if (core_rst_sync_n && core_link_up)
+    if (core_link_rst_n && core_link_up)
       assert (!link_clear);
+  end
+
+  // the link side is held before the core side leaves reset
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n && !hold_seen)
+      assert (core_hold);
   end
 
 endmodule
