@@ -107,7 +107,7 @@ reset-check: reset-check-synth reset-check-placed
 
 # RESET_CROSSING_RTL names an RTL folder that is mapped to cells and checked
 # in place of the netlist. RESET_CROSSING_CASE names a Tcl edit from
-# tests/cases, such as reset_crossing_parser.tcl, applied after linking.
+# tests/cases, such as reset_crossing_ready.tcl, applied after linking.
 RESET_CROSSING_NETLIST ?= $(SYNTH_NETLIST)
 RESET_CROSSING_RTL     ?=
 RESET_CROSSING_CASE    ?=

@@ -1,5 +1,5 @@
 # =============================================================================
-# reset_crossing.tcl : cfg_rst_n reach into core_clk flip-flops
+# reset_crossing.tcl : reset reach across the configuration link
 # =============================================================================
 
 # A netlist that cannot be read or traced ends the run without the PASS
@@ -38,7 +38,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # Clocks and functional mode
 # -----------------------------------------------------------------------------
 
-foreach port {core_clk cfg_clk cfg_rst_n test_mode scan_en} {
+foreach port {core_clk cfg_clk core_rst_n cfg_rst_n test_mode scan_en} {
   if {[get_ports -quiet $port] eq ""} {
     stop "no port $port"
   }
@@ -89,9 +89,10 @@ foreach cell $samplers {
 # Allowed instances
 # -----------------------------------------------------------------------------
 
-# The core side's reset synchronizer and the link-up flag may be cleared
-# asynchronously. Elsewhere in core_clk only a synchronizer's first stage
-# may take the reset, and only at its data pin.
+# cfg_rst_n may clear the core side's link reset synchronizer and the
+# link-up flags asynchronously. core_rst_n may clear any core_clk flop
+# outside the link side. Elsewhere a reset may reach only a synchronizer's
+# first stage, and only at its data pin.
 
 # The suffix after a register name depends on where the netlist came from
 # (reg_wr$_DFF_PP0_ from synthesis, reg_wr_sky130_fd_sc_hd__dfrtp_1_Q from
@@ -103,7 +104,11 @@ append allowed $suffix
 set first_stage {[./]stage1}
 append first_stage $suffix
 
-foreach flop {u_config.u_core_link_reset.stage1 u_config.u_core_link_reset.stage2 u_config.core_link_up u_config.link_cleared} {
+# The link side reads the FIFO on core_clk and takes neither reset
+# asynchronously, so that its read pointer never changes between edges.
+set link_side {^u_config[./](u_parser[./]|u_fifo[./](rd_binary|rd_gray|u_wr_pointer_sync[./])|u_(link_clear|core_hold|resp)_sync[./])}
+
+foreach flop {u_config.u_core_link_reset.stage1 u_config.u_core_link_reset.stage2 u_config.core_link_up u_config.link_cleared u_config.u_fifo.rd_gray u_config.u_parser.reg_wr} {
   set pattern "^[string map {. {[./]}} $flop]$suffix"
   if {[lsearch -regexp [dict keys $domains] $pattern] < 0} {
     stop "no flop $flop"
@@ -117,83 +122,103 @@ foreach flop {u_config.u_core_link_reset.stage1 u_config.u_core_link_reset.stage
 # get_fanout follows the enabled combinational arcs, so the test_mode
 # bypass of each reset synchronizer is cut. A flop reached at its clear or
 # set pin drives its outputs at once, and the trace continues from there.
-set sources [get_ports cfg_rst_n]
-set traced  {}
-set reached {}
-while {[llength $sources] > 0} {
-  set next {}
-  foreach pin [get_fanout -from $sources -flat] {
-    set pin_name [get_full_name $pin]
-    if {[dict exists $async_pins $pin_name]} {
-      set kind async
-    } elseif {[dict exists $data_pins $pin_name]} {
-      set kind data
-    } else {
-      continue
-    }
+proc trace_reset {port} {
+  global async_pins data_pins
+  set sources [get_ports $port]
+  set traced  {}
+  set reached {}
+  while {[llength $sources] > 0} {
+    set next {}
+    foreach pin [get_fanout -from $sources -flat] {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $async_pins $pin_name]} {
+        set kind async
+      } elseif {[dict exists $data_pins $pin_name]} {
+        set kind data
+      } else {
+        continue
+      }
 
-    # scan data is ignored with scan_en held low
-    set lib_pin [get_property $pin lib_pin_name]
-    if {$lib_pin eq "SCD"} {
-      continue
-    }
+      # scan data is ignored with scan_en held low
+      set lib_pin [get_property $pin lib_pin_name]
+      if {$lib_pin eq "SCD"} {
+        continue
+      }
 
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    dict lappend reached $name $lib_pin
-    if {$kind eq "async" && ![dict exists $traced $name]} {
-      dict set traced $name 1
-      lappend next {*}[get_pins -of_objects $cell -filter "direction==output"]
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      dict lappend reached $name $lib_pin
+      if {$kind eq "async" && ![dict exists $traced $name]} {
+        dict set traced $name 1
+        lappend next {*}[get_pins -of_objects $cell -filter "direction==output"]
+      }
     }
+    set sources $next
   }
-  set sources $next
-}
-
-if {[dict size $reached] == 0} {
-  stop "cfg_rst_n reaches no register"
+  if {[dict size $reached] == 0} {
+    stop "$port reaches no register"
+  }
+  return $reached
 }
 
 # -----------------------------------------------------------------------------
-# Report
+# Judge
 # -----------------------------------------------------------------------------
 
-# A core_clk flop reached at its data pin outside a synchronizer samples
-# an asynchronous edge, so it fails as well. It is listed after the flops
+# A flop reached at its data pin outside a synchronizer samples an
+# asynchronous edge, so it fails as well. It is listed after the flops
 # reached at a clear or set pin, which are the cause.
 set report [open $::env(CHECK_REPORT) w]
-puts $report [format "%-10s %-14s %-9s %s" domain pins verdict instance]
+puts $report [format "%-10s %-10s %-14s %-9s %s" reset domain pins verdict instance]
 set async_offenders {}
 set data_offenders  {}
-foreach name [lsort -dictionary [dict keys $reached]] {
-  set pins   [join [lsort -unique [dict get $reached $name]] ,]
-  set domain unclocked
-  if {[dict exists $domains $name]} {
-    set domain [join [dict get $domains $name] ,]
-  }
-  set async_reach [regexp {RESET_B|SET_B} $pins]
+set core_cleared    0
 
-  # cfg_clk flops are listed but not judged, and an unclocked one fails
-  if {$domain eq "cfg_clk" || [regexp $allowed $name]} {
-    set verdict allowed
-  } elseif {!$async_reach && [regexp $first_stage $name]} {
-    set verdict sync
-  } else {
-    set verdict OFFENDER
-    set line [format "%-10s %-14s %s" $domain $pins $name]
-    if {$async_reach} {
-      lappend async_offenders $line
-    } else {
-      lappend data_offenders $line
+foreach port {cfg_rst_n core_rst_n} {
+  set reached [trace_reset $port]
+  foreach name [lsort -dictionary [dict keys $reached]] {
+    set pins   [join [lsort -unique [dict get $reached $name]] ,]
+    set domain unclocked
+    if {[dict exists $domains $name]} {
+      set domain [join [dict get $domains $name] ,]
     }
+    set async_reach [regexp {RESET_B|SET_B} $pins]
+    set on_link     [regexp $link_side $name]
+
+    if {$port eq "cfg_rst_n"} {
+      set home [expr {$domain eq "cfg_clk" || [regexp $allowed $name]}]
+    } else {
+      set home [expr {$domain eq "core_clk" && !$on_link}]
+    }
+
+    # core_rst_n clears the whole core side; those flops are only counted
+    if {$home} {
+      set verdict allowed
+      if {$port eq "core_rst_n"} {
+        incr core_cleared
+        continue
+      }
+    } elseif {!$async_reach && [regexp $first_stage $name]} {
+      set verdict sync
+    } else {
+      set verdict OFFENDER
+      set line [format "%-10s %-10s %-14s %s" $port $domain $pins $name]
+      if {$async_reach} {
+        lappend async_offenders $line
+      } else {
+        lappend data_offenders $line
+      }
+    }
+    puts $report [format "%-10s %-10s %-14s %-9s %s" $port $domain $pins $verdict $name]
   }
-  puts $report [format "%-10s %-14s %-9s %s" $domain $pins $verdict $name]
+  puts "reset crossing: $port reaches [dict size $reached] registers"
 }
+puts $report "core_rst_n clears $core_cleared core_clk flops outside the link side"
 close $report
 
 foreach line [concat $async_offenders $data_offenders] {
   puts "reset crossing: offender $line"
 }
-puts "reset crossing: cfg_rst_n reaches [dict size $reached] registers"
 puts "reset crossing: [llength $async_offenders] offenders at a clear or set pin"
 puts "reset crossing: [llength $data_offenders] offenders at a data pin"
 if {[llength $async_offenders] + [llength $data_offenders] > 0} {
