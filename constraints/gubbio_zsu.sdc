@@ -4,7 +4,8 @@
 
 # The functional constraints with scan_en and test_mode left free, so that
 # placement, tree and repair also see the shift and bypass paths, at the
-# functional clock. Sign-off holds the controls by case analysis per mode.
+# functional clock. Sign-off holds test_mode by case analysis in every mode
+# and scan_en in all but capture.
 
 # The set is found beside this file, or under the project root where the
 # flow has copied this file alone.
@@ -21,18 +22,19 @@ source $constraints_dir/gubbio_zsu_func.sdc
 # Case analysis of the functional mode is taken back.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Both controls reach both domains. They get the test modes' quarter of
-# the period, as the scan ports do.
-set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge -max $core_scan_budget $test_controls -add_delay
-set_input_delay {*}$core_edge -min 0.00              $test_controls -add_delay
-set_input_delay {*}$cfg_edge  -max $cfg_scan_budget  $test_controls -add_delay
-set_input_delay {*}$cfg_edge  -min 0.00              $test_controls -add_delay
+# Both controls get the test modes' quarter of the period, as the scan
+# ports do. scan_en is timed against core_clk alone, as in capture mode.
+# test_mode reaches both domains through the reset synchronizer bypass.
+set_input_delay {*}$core_edge -max $core_scan_budget [get_ports {scan_en test_mode}] -add_delay
+set_input_delay {*}$core_edge -min 0.00              [get_ports {scan_en test_mode}] -add_delay
+set_input_delay {*}$cfg_edge  -max $cfg_scan_budget  [get_ports test_mode] -add_delay
+set_input_delay {*}$cfg_edge  -min 0.00              [get_ports test_mode] -add_delay
 
-# Their hold is not repaired. Every sign-off mode holds both controls by
-# case analysis, and here the budget against each clock reaches registers
-# of the other domain, which would ask nanoseconds of delay on every SCE.
-set_false_path -hold -from $test_controls
+# test_mode's hold is not repaired. Every sign-off mode holds it by case
+# analysis, and here its budget against each clock reaches registers of
+# the other domain, which would ask nanoseconds of delay on every bypass.
+# scan_en keeps its hold, which capture mode times.
+set_false_path -hold -from [get_ports test_mode]
 
 # ---------------------------------------------------------------------------
 # Resets

@@ -13,9 +13,13 @@ if {![file exists $constraints_dir/gubbio_zsu_common.sdc]} {
 # Mode
 # ---------------------------------------------------------------------------
 
-# In capture the chains are closed and the reset synchronizers bypassed,
-# so both resets act on the flip-flops directly, timed as tester inputs.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so this mode times the functional paths, the shift
+# paths, and scan_en itself at every scan flip-flop, clock gate (SCE) and
+# SRAM chip select, against its budget in the test modes' port list.
+
+# test_mode is set before the first pattern and held through the whole
+# test, so it is static here. It bypasses the reset synchronizers, and both
+# resets then act on the flip-flops directly, timed as tester inputs.
 set_case_analysis 1 [get_ports test_mode]
 
 source $constraints_dir/gubbio_zsu_test.sdc

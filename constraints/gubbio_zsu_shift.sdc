@@ -15,7 +15,8 @@ if {![file exists $constraints_dir/gubbio_zsu_common.sdc]} {
 
 # In shift the chains are open, every clock gate is held on through SCE,
 # the SRAM chip selects are held inactive and the reset synchronizers are
-# bypassed.
+# bypassed. Both controls stay high through the whole shift, and the edges
+# of scan_en are timed in capture mode.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -30,7 +30,11 @@ set cfg_edge  [at_mean_arrival cfg_clk]
 # core_clk ports
 # ---------------------------------------------------------------------------
 
-set core_inputs  {adc_data[*] adc_valid adc_first raw_in_data[*] raw_in_valid out_ready core_rst_n}
+# scan_en reaches both domains but is one tester signal, so it is timed
+# against core_clk alone. The core_clk flip-flops are clocked after the
+# cfg_clk ones, so hold binds there, and the cfg_clk flip-flops are held
+# to the same window.
+set core_inputs  {adc_data[*] adc_valid adc_first raw_in_data[*] raw_in_valid out_ready core_rst_n scan_en}
 set core_outputs {out_data[*] out_valid raw_out_data[*] raw_out_valid}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_inputs  "scan_in\[$chain\]"

@@ -108,7 +108,15 @@ raw_out_data, raw_out_valid             core_clk               6.25 ns
 config_data, config_valid, config_ready cfg_clk  10 ns         10 ns
 scan_in, scan_out, functional mode      both     25% of period 25% of period
 every port, capture and shift           both     10 ns of 40   10 ns of 40
+scan_en, capture                        core_clk 10 ns of 40
 ======================================= ======== ============= =============
+
+scan_en is timed in capture mode only, for setup and hold at every scan
+flip-flop, clock gate and SRAM chip select. It reaches both domains, and
+its budget counts from the mean core_clk arrival for the cfg_clk
+flip-flops too, so the chip times it against core_clk alone. test_mode is
+static during test and is not timed. In functional mode both controls are
+held low.
 
 The raw bus passes through the block in exactly two core_clk cycles.
 raw_out_data and raw_out_valid repeat raw_in_data and raw_in_valid of two
@@ -151,7 +159,8 @@ turns every clock gate on through its SCE pin and holds every SRAM chip
 select inactive, so scan does not test the SRAM contents. test_mode high
 bypasses every reset synchronizer. In functional operation both controls
 must be held low. Capture uses test_mode high and scan_en low, shift both
-high, at 25 MHz.
+high, at 25 MHz. scan_en changes between the two within the budget of
+Section 5.
 
 8 Views
 =======

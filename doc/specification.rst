@@ -181,14 +181,20 @@ low across a rising core_clk edge to be seen by the core hold.
 2.3 Modes
 ---------
 
-Three modes are timed. The test modes hold their controls by case
-analysis.
+Three modes are timed, with the clock periods and control settings below.
+test_mode is static in every mode and is held by case analysis. scan_en is
+held in func and shift, and is timed in capture, where it may change in
+any cycle. Capture therefore times the functional paths, the shift paths
+and scan_en itself at every scan flip-flop, clock gate and SRAM chip
+select, for setup and hold. scan_en reaches both domains as one tester
+signal, so its 10 ns budget counts from the mean core_clk arrival for
+the flip-flops of both domains.
 
 ======= ========= ======== ======= =========
 Mode    core_clk  cfg_clk  scan_en test_mode
 ======= ========= ======== ======= =========
 func    12.5 ns   25 ns    0       0
-capture 40 ns     40 ns    0       1
+capture 40 ns     40 ns    timed   1
 shift   40 ns     40 ns    1       1
 ======= ========= ======== ======= =========
 
