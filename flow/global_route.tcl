@@ -9,13 +9,21 @@
 # the center channel carries its vertical wires on met2 and met4 past the
 # facing address pins of u_bank0 and u_bank3. met4 holds the grid's straps
 # and no cell pins, so it keeps nothing back.
+#
+# The global router rounds each gcell's capacity down to whole tracks, of
+# the 20, 15 and 10 that a gcell has on met1, met2 and met3. A share of
+# 0.10 on met2 kept back 2 tracks (13%) and 0.05 on met3 kept back 1
+# (10%), so met2 now keeps back 1 track. met3 carries no cell pins, and
+# the detailed router used all 10 of its tracks on 35 gcell edges without
+# a violation, 13 of them at the mouth of the strip above u_bank1, where
+# the global route overflowed: it keeps nothing back.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 #        layer   share kept back
 set adjustments {
          met1    0.15
-         met2    0.10
-         met3    0.05
+         met2    0.05
+         met3    0.00
          met4    0.00
 }
 foreach {layer share} $adjustments {

@@ -44,6 +44,16 @@ proc error_figures {estimates extracted nets field} {
   return [list [percentile $sizes 0.5] [percentile $sizes 0.9] [percentile $signed 0.5]]
 }
 
+# The same figures for a list of relative errors, as they stand and with
+# their median ratio divided out
+proc share_figures {errors} {
+  set sizes [lmap value $errors {expr {abs($value)}}]
+  set middle [expr {1.0 + [percentile $errors 0.5]}]
+  set centred [lmap value $errors {expr {abs((1.0 + $value) / $middle - 1.0)}}]
+  return [list [percentile $sizes 0.5] [percentile $sizes 0.9] [expr {$middle - 1.0}] \
+    [percentile $centred 0.5] [percentile $centred 0.9]]
+}
+
 # The flow's layer values, read by running its file with stand-ins for
 # the two commands that it holds
 proc layer_values {path} {
@@ -417,6 +427,9 @@ foreach {corner rc} $corners {
         $corner [expr {100 * $median}] [expr {100 * $tail}] [expr {100 * $median_target}] [expr {100 * $tail_target}]]
     }
     if {$corner eq $judged && $values eq "flow"} {
+      set split_nets $nets
+      set split_estimates $estimates
+      set split_extracted $extracted
       set ranked [lmap net $nets {
         set reference [lindex [dict get $extracted $net] 0]
         list [expr {([lindex [dict get $estimates $net] 0] - $reference) / $reference}] $net $reference
@@ -462,6 +475,58 @@ section "Capacitance error by routed length, at the $judged corner"
 puts $report [format "%-7s %-12s %6s %8s %8s %8s" values "length (um)" nets median "90th" bias]
 foreach line $band_lines {
   puts $report $line
+}
+
+section "Length and unit parts of the error, at the $judged corner"
+
+# The estimate's own wire length against the routed length, and its
+# capacitance per um of that wire against the extraction's per um of
+# routed wire. The two parts multiply to the whole error, and a layer
+# value moves only the unit part.
+set estimate_length {}
+foreach path [glob -nocomplain $rc_dir/basis_*_$judged.spef] {
+  if {[string match *basis_cuts_* $path]} continue
+  dict for {net totals} [spef_totals $path] {
+    set before [expr {[dict exists $estimate_length $net] ? [dict get $estimate_length $net] : 0.0}]
+    dict set estimate_length $net [expr {$before + [lindex $totals 0]}]
+  }
+}
+set routed_length {}
+set channel [open $extract_dir/lengths.txt r]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] net type length
+  dict set routed_length $net $length
+}
+close $channel
+set whole {}
+set length_part {}
+set unit_part {}
+if {[info exists split_nets]} {
+  foreach net $split_nets {
+    if {![dict exists $estimate_length $net] || [dict get $estimate_length $net] <= 0} continue
+    set wire [dict get $estimate_length $net]
+    set routed [dict get $routed_length $net]
+    set estimate_cap [lindex [dict get $split_estimates $net] 0]
+    set reference [lindex [dict get $split_extracted $net] 0]
+    lappend whole [expr {$estimate_cap / $reference - 1.0}]
+    lappend length_part [expr {$wire / $routed - 1.0}]
+    lappend unit_part [expr {($estimate_cap / $wire) / ($reference / $routed) - 1.0}]
+  }
+}
+if {![llength $whole]} {
+  lappend failures "no layer lengths of the estimate in $rc_dir for the split"
+} else {
+  puts $report [format "%-30s %6s %8s %8s %8s %16s %14s" part nets median "90th" bias \
+    "median, no bias" "90th, no bias"]
+  foreach {name errors} [list "whole error" $whole "length, estimate over routed" $length_part \
+                              "unit, estimate over extracted" $unit_part] {
+    lassign [share_figures $errors] median tail bias centred_median centred_tail
+    puts $report [format "%-30s %6d %7.1f%% %7.1f%% %+7.1f%% %15.1f%% %13.1f%%" $name [llength $errors] \
+      [expr {100 * $median}] [expr {100 * $tail}] [expr {100 * $bias}] \
+      [expr {100 * $centred_median}] [expr {100 * $centred_tail}]]
+  }
+  puts $report ""
+  puts $report "The unit part is the estimate's capacitance per um of its own wire over the extracted capacitance per um of routed wire."
 }
 
 section "Largest errors of the flow's estimate, at the $judged corner"
