@@ -16,6 +16,7 @@ signoff:
 	sh $(ROOT)/scripts/ci_steps.sh $(SIGNOFF_STEPS) \
 	  "layout to GDS=$(MAKE) --no-print-directory layout-final" \
 	  "sign-off=signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)" \
+	  "keep unit mutants=$(MAKE) --no-print-directory keep-mutants" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \

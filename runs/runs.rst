@@ -31,6 +31,7 @@ signoff_final            clean build, sign-off    +1.195   0.000    +0.094    6 
 signoff_review           clean build, sign-off    +1.068   0.000    +0.102    3        0   708,956
 scan_enable_timing       timing sign-off          +1.068   0.000    +0.102
 global_route_third       routed, GDS              +0.930   0.000    +0.102    1        0
+mutants_keep             RTL mutants, keep unit
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,

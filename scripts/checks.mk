@@ -140,3 +140,122 @@ reset-crossing-check: $(RESET_CROSSING_SOURCE)
 	grep -q '^reset crossing PASSED' $(RESET_CROSSING_DIR)/check.log 2>/dev/null || status=1; \
 	if [ $$status -ne 0 ]; then echo "reset crossing check FAILED, see $(RESET_CROSSING_DIR)"; fi; \
 	exit $$status
+
+# =============================================================================
+# Keep unit mutants
+# =============================================================================
+
+# The sign-off command draws no mutant inside zsu_keep (see flat-select-case
+# below), so one-line edits of a copy of the unit stand in. Each copy runs
+# the testbench until a run fails or hangs, which catches the mutant. The
+# unedited copy must pass every run, and a copy that does not build or
+# start fails the check.
+KEEP_MUTANTS      ?= $(CHECKS_ROOT)/tests/cases/keep_mutants.txt
+KEEP_MUTANTS_DIR  ?= $(CHECKS_DIR)/$(basename $(notdir $(KEEP_MUTANTS)))
+KEEP_MUTANTS_BAR  ?= 85
+KEEP_MUTANTS_RUNS ?= test=windows test=workload test=filter test=latency test=random,seed=1 \
+                     test=random,seed=2 test=overflow test=core_reset test=cfg_reset \
+                     test=config test=backpressure test=framing
+
+KEEP_RTL    = $(filter-out %/zsu_keep.v,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.v)))
+KEEP_BENCH  = $(CHECKS_ROOT)/model/zsu_model.sv $(CHECKS_ROOT)/tb/gubbio_zsu_tb.sv
+KEEP_SRAMS  = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KEEP_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+              $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+              $(foreach name,$(KEEP_SRAMS),$(KEEP_MUTANTS_DIR)/models/$(name).v)
+
+.PHONY: keep-mutants flat-select-case
+
+# The SRAM models print every access unless VERBOSE is 0, which would
+# fill gigabytes of logs, so they are read from quiet copies.
+keep-mutants:
+	rm -rf $(KEEP_MUTANTS_DIR)
+	mkdir -p $(KEEP_MUTANTS_DIR)/models
+	tclsh $(CHECKS_ROOT)/scripts/keep_mutants/keep_mutants.tcl $(KEEP_MUTANTS) \
+	  $(CHECKS_ROOT)/rtl/zsu_keep.v $(KEEP_MUTANTS_DIR)
+	for name in $(KEEP_SRAMS); do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$name.v \
+	    > $(KEEP_MUTANTS_DIR)/models/$$name.v || exit 1; \
+	done
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CHECKS_THREADS) KEEP_MUTANTS=$(KEEP_MUTANTS) \
+	  $(KEEP_MUTANTS_DIR)/none/verdict \
+	  $$(sed 's|.*|$(KEEP_MUTANTS_DIR)/&/verdict|' $(KEEP_MUTANTS_DIR)/mutants.txt) || exit 1; \
+	status=0; caught=0; total=0; \
+	read verdict run < $(KEEP_MUTANTS_DIR)/none/verdict; \
+	if [ "$$verdict" != survived ]; then \
+	  echo "keep mutants: with no mutant, run $$run does not pass"; status=1; \
+	fi; \
+	while read name; do \
+	  read verdict run < $(KEEP_MUTANTS_DIR)/$$name/verdict; \
+	  printf '  %-20s %-9s %s\n' "$$name" "$$verdict" "$$run"; \
+	  total=$$((total + 1)); \
+	  case $$verdict in \
+	    caught|hung) caught=$$((caught + 1)) ;; \
+	    survived) ;; \
+	    *) echo "keep mutants: $$name did not build or start, see $$run.log"; status=1 ;; \
+	  esac; \
+	done < $(KEEP_MUTANTS_DIR)/mutants.txt; \
+	echo "keep mutants: $$caught of $$total caught in $$(( $$(date +%s) - start )) s, bar $(KEEP_MUTANTS_BAR)%"; \
+	if [ $$((100 * caught)) -lt $$(($(KEEP_MUTANTS_BAR) * total)) ]; then status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "keep mutants FAILED, see $(KEEP_MUTANTS_DIR)"; fi; \
+	exit $$status
+
+$(KEEP_MUTANTS_DIR)/%/verdict: $(KEEP_MUTANTS_DIR)/%/zsu_keep.v
+	@verdict=survived; failed=-; \
+	for run in $(KEEP_MUTANTS_RUNS); do \
+	  log=$(@D)/$$run.log; status=0; \
+	  $(call bench_simulation,$$log,$(KEEP_RTL) $< $(KEEP_BENCH),$(KEEP_MODELS),+$$(echo $$run | sed 's/,/ +/g')) \
+	    || status=$$?; \
+	  if ! grep -q '^run ' $$log; then \
+	    verdict=error; \
+	  elif [ $$status -eq 124 ]; then \
+	    verdict=hung; \
+	  elif [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || \
+	       [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    verdict=caught; \
+	  fi; \
+	  if [ $$verdict != survived ]; then failed=$$run; break; fi; \
+	done; \
+	echo "$$verdict $$failed" > $@
+
+# =============================================================================
+# Flattened reading of a part-select store
+# =============================================================================
+
+# The simulator that the sign-off command runs, for the flattened reading.
+VERILATOR ?= verilator
+
+# Builds TOP from SOURCES in WORK_DIR and runs it once into TOP.log.
+# $(call signoff_simulation,WORK_DIR,TOP,SOURCES)
+signoff_simulation = cd $(1) && \
+	$(VERILATOR) --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(2) --Mdir obj $(3) > build.log 2>&1 && \
+	./obj/V$(2) > $(2).log 2>&1
+
+# The sign-off command reads the RTL flattened into Verilog for its mutants.
+# A store into an indexed part-select becomes a read at a negative offset
+# there, which its simulator places at offset zero, so the write of a keep
+# flag into stored_keep misses every group but the first. The case runs a
+# one-register store as written and flattened, and fails only when it
+# cannot run or the written form does not pass.
+FLAT_CASE_DIR = $(CHECKS_DIR)/flat_select
+
+flat-select-case:
+	rm -rf $(FLAT_CASE_DIR)
+	mkdir -p $(FLAT_CASE_DIR)/written $(FLAT_CASE_DIR)/flat
+	$(CHECKS_YOSYS) -q -l $(FLAT_CASE_DIR)/flatten.log \
+	  -p "read_slang --top flat_select $(CHECKS_ROOT)/tests/cases/flat_select.v; proc; bwmuxmap; write_verilog -noattr $(FLAT_CASE_DIR)/flat/flat_select.v" \
+	  > /dev/null
+	cp $(CHECKS_ROOT)/tests/cases/flat_select.v $(FLAT_CASE_DIR)/written/
+	@status=0; \
+	for form in written flat; do \
+	  ( $(call signoff_simulation,$(FLAT_CASE_DIR)/$$form,flat_select_tb,flat_select.v $(CHECKS_ROOT)/tests/cases/flat_select_tb.sv) ) \
+	    || { echo "flat select case: the $$form form did not run, see $(FLAT_CASE_DIR)/$$form"; exit 1; }; \
+	  echo "flat select case, $$form: $$(grep -e '^stored' -e '^BENCH' $(FLAT_CASE_DIR)/$$form/flat_select_tb.log | tr '\n' ' ')"; \
+	done; \
+	grep -q '^BENCH PASS' $(FLAT_CASE_DIR)/written/flat_select_tb.log || status=1; \
+	grep -q '^BENCH PASS' $(FLAT_CASE_DIR)/flat/flat_select_tb.log \
+	  && echo "flat select case: the flattened reading matches, so zsu_keep needs no [[mutants.keep]] entry"; \
+	exit $$status

@@ -91,11 +91,13 @@ Open, with reasons:
 - Four mutants survive, each a register whose reset or clear is removed
   where the value is rewritten before any port can see it (listed in
   runs/signoff_review.rst). No port-level test was found for them.
-- No mutant is drawn inside the keep unit: read flat by the sign-off
-  command's mutant flow, its group-clocked baseline registers simulate
-  differently from the module as written, so it is simulated as written
-  (the mutants entry in signoff/gubbio_zsu.toml). The RTL, gate-level and
-  RTL-to-netlist checks pass on it.
+- No mutant is drawn inside the keep unit by the sign-off command. Its
+  flattened Verilog writes stored_keep through a part-select read at a
+  negative offset, which Verilator takes from offset zero, so every run
+  fails there with no mutant (tests/cases/flat_select.v,
+  `make flat-select-case`; runs/mutants_keep.rst). `make keep-mutants`
+  stands in: 17 of 20 one-line edits of the unit are caught, and three
+  survive (a reset value, an enable and the pad ages after reset).
 - Not tested by the bench: saturation of FRAMING (65,535 errors at ten
   cycles each would add about 10 s of simulation to the 23 s that the runs
   take with the bin wrap, close to the 40 s budget) and test_mode in
@@ -131,7 +133,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, synthesis, the reset crossing check, placement, the placement
+checks, the keep unit's mutant check, synthesis, the reset crossing
+check, placement, the placement
 checks (constraints that match nothing, unconstrained endpoints, illegal
 macros, open supplies), the floorplan and scan target check, the scan
 shift and reset state checks,
@@ -150,6 +153,8 @@ Other targets are listed below.
 | `make scan-check`   | shift through all sixteen scan chains                            |
 | `make reset-check`  | four-state check of the control outputs after reset              |
 | `make reset-crossing-check` | registers that cfg_rst_n clears or reaches, on a netlist |
+| `make keep-mutants` | one-line edits of the keep unit (`KEEP_MUTANTS`), each run on the testbench |
+| `make flat-select-case` | the part-select store as written and flattened, in Verilator |
 | `make closure`      | RC correlation, stage margins and clock figures                  |
 | `make signoff`      | the whole build to GDS, the sign-off command and the own checks  |
 
