@@ -766,7 +766,7 @@ center channel.
 ---------
 
 Pins are placed in ordered groups by edge, on met2 at the north and south
-edges and on met3 at the west edge. The supplies VDD and VSS are block pins
+edges and on met3 at the west edge, at least four tracks apart. The supplies VDD and VSS are block pins
 on the met5 straps (Section 15). The groups are listed below, with each
 span measured along its edge from the die's lower left corner.
 

@@ -67,6 +67,11 @@ export MACRO_COLUMN_EAST     = u_ring1 u_bank2 u_bank3 u_desc
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Pins stand four tracks apart. At the packed pitch of two met3 tracks the
+# twenty configuration pins filled 26 um of the west edge, and the vertical
+# wires that fan out from them overflowed the global route beside it.
+export PLACE_PINS_ARGS        = -min_distance 4 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/macro_drivers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl

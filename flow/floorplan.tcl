@@ -264,7 +264,8 @@ pin_group [concat cfg_clk cfg_rst_n [port_names config_*]] \
 pin_group [concat test_mode scan_en [port_names scan_in*] [port_names scan_out*]] \
   left:[expr {$core_bottom + 20}]-[expr {$west_bottom - 20}]
 
-place_pins -hor_layers met3 -ver_layers met2
+# four tracks apart, as PLACE_PINS_ARGS gives the placement stage
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 4 -min_distance_in_tracks
 
 # =============================================================================
 # Regions and track budget

@@ -17,11 +17,17 @@
 # the detailed router used all 10 of its tracks on 35 gcell edges without
 # a violation, 13 of them at the mouth of the strip above u_bank1, where
 # the global route overflowed: it keeps nothing back.
+#
+# met1 kept back 3 of its 20 tracks a gcell for pin access. With the
+# configuration pins spread, the last overflow of the global route was
+# one track on horizontal gcell edges at the mouth of the strip above
+# u_bank1, where the detailed router had used only 4 to 13 of the 20 met1
+# tracks, so met1 now keeps back 2.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 #        layer   share kept back
 set adjustments {
-         met1    0.15
+         met1    0.10
          met2    0.05
          met3    0.00
          met4    0.00
