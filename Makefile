@@ -111,4 +111,5 @@ include flow/layout.mk
 include scripts/checks.mk
 include scripts/closure.mk
 include flow/ci.mk
+include scripts/integration.mk
 include flow/signoff.mk

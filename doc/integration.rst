@@ -173,13 +173,95 @@ The views and their state are listed below.
 ======= ========================================= =====================================
 View    Contents                                  State
 ======= ========================================= =====================================
-GDS     layout with the SRAMs merged, pins on     built, no DRC or LVS run on it yet
-        the drawing datatype
-LEF     abstract with pins, every used layer      built
+GDS     layout with the SRAMs merged, pins on     the file that sign-off reads as
+        the drawing datatype                      [files] gds, compared byte for byte
+LEF     abstract at the die size, signal pins as  checked by a top (8.2)
+        in Section 2, VDD and VSS on the met5
+        straps at the chip pitch, li1 to met4
         blocked over the die
-Liberty timing model at the slow and fast corners built, SRAM paths from typical views
+Liberty timing model at the slow and fast corners checked against the block (8.3), SRAM
+                                                  paths from typical views
 netlist Verilog gate-level netlist                built, final netlist
 SPEF    parasitics at slow, typical and fast,     built
         kit's OpenRCX rules
 SDC     constraints for func, capture and shift   copied as signed off
 ======= ========================================= =====================================
+
+8.1 Abstract
+------------
+
+The abstract takes its size from the die of the signed-off DEF, which is
+also the boundary of the GDS, and stops if the database differs. Each
+supply pin holds only the met5 straps that cross the core, which must lie
+one chip pitch (180 um) apart. The SRAM grids also have short met5 straps
+between them, off the chip pitch. These are blocked as drawn, so that the
+chip's met5 meets the block only at its ports. li1 to met4 are blocked
+over the whole die, and the signal pins keep the antenna areas of the
+routed block.
+
+8.2 Integration Check
+---------------------
+
+``make integration-check`` reads the views as the chip will. A top of
+the block and one flop at each timed pin is placed with the block as a
+fixed macro, 100 um inside a larger die, and every pin is routed in
+detail on met1 to met4. The check fails on a pin off the edge or layer
+of Section 2, an abstract whose size is not the GDS's, a hand-off GDS
+that is not the signed-off file, a pin without access or a routing
+violation. The routed top is extracted and timed at slow and fast with
+each corner's model, ideal clocks and the chip's derates and
+uncertainty. With ideal clocks the timer takes the block's own tree out
+of the model, so the top's flops and the block's port registers share
+one edge, from which the budgets of Section 5 count. Every pin with a
+budget must keep within it, and every path of the top must meet setup and
+hold. The test modes are not timed here.
+
+8.3 Timing Models Against the Block
+-----------------------------------
+
+``make model-check`` times every port of the routed block, from its
+netlist and SPEF, and of each model, in a wrapper with the same ports,
+against the same functional constraints at each corner. Each figure is
+counted from the clock edge at the clock port, as the model's arcs are,
+so that the input delays drop out: the setup and hold time of an input
+for each capture clock, and the late and early clock-to-output of an
+output.
+
+Both sides read the same parasitics, cell views and constraints, so a
+figure can differ only where two timers reduce the same RC networks
+differently, or where the hand-off netlist leaves out the antenna diodes
+whose pin capacitance the SPEF names. Both grow with the path behind the
+figure, the capture clock's insertion included. The tolerance is
+therefore 1% of that path, the share by which the sign-off command lets
+a rebuilt Liberty figure differ, with a floor of 1 ps for the figures'
+rounding. This is 74 ps on the longest port path (scan_out at slow,
+7.4 ns) and 6 ps on the shortest. A model that is wrong by more than 1%
+of a path would take a large part of the 50 ps hold uncertainty at the
+fast corner, where the paths are shortest.
+
+8.4 Constraints the Models Leave Out
+------------------------------------
+
+The constraint set has no multicycle path. The exceptions and modes that
+the models do not carry as the block does are listed below.
+
+=============================== ======================== =====================================
+Constraint                      In the models            Effect at the chip
+=============================== ======================== =====================================
+set_max_delay 12.5              setup arcs against both  with the same 12.5 ns bound, the
+-ignore_clock_latency from      clocks, less each        models accept a reset up to 2.3 ns
+core_rst_n and cfg_rst_n        clock's insertion        (slow) and 0.8 ns (fast) later than
+                                                         the block does, so the chip bounds
+                                                         it by 10.2 ns
+set_false_path -hold from the   kept: no hold arc        none
+resets
+set_max_delay and hold false    left out (-to clocks)    none at the ports: the paths lie
+paths of the configuration                               inside, between the FIFO and its
+FIFO and link-up flag                                    synchronizers
+set_case_analysis 0 on scan_en  no arcs on either pin    both must be held low; the chip
+and test_mode                                            does not time them from the models
+capture and shift modes         not modelled             the test-mode budgets of Section 5
+                                                         are checked by sign-off alone
+set_timing_derate, 5%           in the check arcs, not   the chip must derate the models'
+                                in clock-to-output       clock-to-output arcs by its own 5%
+=============================== ======================== =====================================

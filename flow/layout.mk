@@ -273,21 +273,25 @@ VIEWS        := $(addprefix $(VIEWS_DIR)/gubbio_zsu,.gds .lef .v) \
 
 views: $(VIEWS)
 
+# The GDS handed over is the file that sign-off judged, byte for byte
 $(VIEWS_DIR)/gubbio_zsu.gds: $(LAYOUT_FINAL)/gubbio_zsu.gds
 	mkdir -p $(@D)
 	cp $< $@
+	cmp $< $@
 
 $(VIEWS_DIR)/gubbio_zsu.v: $(LAYOUT_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# Abstract and one SPEF a corner, in files named by corner
-$(VIEWS_DIR)/gubbio_zsu.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_ROOT)/flow/abstract.tcl \
-    $(LAYOUT_ROOT)/flow/extract.tcl
+# Abstract and one SPEF a corner, in files named by corner. The abstract
+# takes its size from the DEF that sign-off reads, which holds the die of
+# the signed-off GDS.
+$(VIEWS_DIR)/gubbio_zsu.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL)/gubbio_zsu.def \
+    $(LAYOUT_ROOT)/flow/abstract.tcl $(LAYOUT_ROOT)/flow/extract.tcl
 	mkdir -p $(@D)/parasitics
 	LAYOUT_ODB=$< LAYOUT_PARASITICS=$(@D)/parasitics \
 	  $(LAYOUT_FLOW) RUN_LOG_NAME_STEM=7_extract run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/extract.tcl
-	LAYOUT_ODB=$< LAYOUT_LEF=$@ \
+	LAYOUT_ODB=$< LAYOUT_LEF=$@ LAYOUT_SIGNOFF_DEF=$(LAYOUT_FINAL)/gubbio_zsu.def \
 	  $(LAYOUT_FLOW) RUN_LOG_NAME_STEM=7_abstract run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/abstract.tcl
 
 # The mode constraints as handed over, and a copy for the timing models

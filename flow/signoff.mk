@@ -21,4 +21,7 @@ signoff:
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \
 	  "reset crossing, final=$(MAKE) --no-print-directory reset-crossing-check RESET_CROSSING_NETLIST=$(LAYOUT_RESULTS)/6_final.v" \
-	  "closure targets=$(MAKE) -k --no-print-directory closure CLOSURE_SIGNOFF=$(SIGNOFF_DIR)"
+	  "closure targets=$(MAKE) -k --no-print-directory closure CLOSURE_SIGNOFF=$(SIGNOFF_DIR)" \
+	  "hand-off views=$(MAKE) --no-print-directory views" \
+	  "views in a top=$(MAKE) --no-print-directory integration-check" \
+	  "timing models=$(MAKE) --no-print-directory model-check"

@@ -26,6 +26,7 @@ global_route_second      global route             +0.586   0.000    +0.102    6
 eco_extracted            repair round, sign-off   +0.704   0.000    +0.102    6        0
 route_second             routed, sign-off         +0.704   0.000    +0.103    6        0   711,354
 views_first              hand-off views
+views_second             hand-off views in a top
 signoff_first            whole sign-off           +0.367   0.000    +0.095    417      0   724,415
 signoff_final            clean build, sign-off    +1.195   0.000    +0.094    6        0   712,636
 signoff_review           clean build, sign-off    +1.068   0.000    +0.102    3        0   708,956

@@ -149,6 +149,8 @@ Other targets are listed below.
 | `make layout-place` | floorplan, power grid, scan, placement in build/layout/          |
 | `make layout-final` | clock tree, routing, ECO, fill, DEF and GDS in build/layout/final/ |
 | `make views`        | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views/ |
+| `make integration-check` | the views placed, routed and timed in a small top          |
+| `make model-check`  | timing models against the routed block, port by port             |
 | `make equiv`        | equivalence of a netlist (`EQUIV_NETLIST`) against the RTL       |
 | `make scan-check`   | shift through all sixteen scan chains                            |
 | `make reset-check`  | four-state check of the control outputs after reset              |
