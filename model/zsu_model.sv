@@ -956,4 +956,192 @@ package zsu_model_pkg;
 
   endclass
 
+  // -------------------------------------------------------------------------
+  // Configuration words on the link side around a core reset
+  // -------------------------------------------------------------------------
+
+  localparam int     LINK_LOST    = 0;
+  localparam int     LINK_FREE    = 1;
+  localparam int     LINK_KEPT    = 2;
+  localparam longint LINK_NEVER   = 64'h4000_0000_0000_0000;
+  localparam int     LINK_HISTORY = 64;
+
+  // Take bounds in core_clk edges, numbered from the start. The write pointer
+  // passes a two-flop synchronizer, so the link side takes a word at the third
+  // edge after its FIFO write, or the fourth if the pointer settles late, and
+  // at most one word per edge. After a read header it waits for the response
+  // to leave the response register, which is six edges or more after the read
+  // reaches the registers and three edges or more after the packer takes it,
+  // and the packer takes it before the response is sent. Words held through a
+  // core reset are taken from the fifth edge after the release, or the
+  // seventh. The reset loses the words taken up to the second edge after it
+  // falls, or the third.
+  class zsu_link;
+    longint  edges;
+    longint  words;
+    bit      released = 1;
+    longint  release_edge;
+
+    realtime word_time[$];
+    longint  word_after[$];
+    bit      word_read[$];
+    longint  word_sent[$];
+    bit      word_held[$];
+    longint  word_resume[$];
+    int      word_status[$];
+    longint  take_low[$];
+    longint  take_high[$];
+
+    // every rising core_clk edge; words come in time order, so only the
+    // newest can still wait for their first edge
+    function void core_edge(realtime time_ns);
+      edges++;
+      for (int i = word_time.size() - 1; i >= 0 && word_after[i] < 0; i--)
+        if (word_time[i] < time_ns)
+          word_after[i] = edges - 1;
+    endfunction
+
+    // a word written into the FIFO at a cfg_clk edge, numbered from the start
+    function longint write(realtime time_ns, bit read_header);
+      word_time.push_back(time_ns);
+      word_after.push_back(-1);
+      word_read.push_back(read_header);
+      word_sent.push_back(-1);
+      word_held.push_back(!released);
+      word_resume.push_back(LINK_NEVER);
+      word_status.push_back(LINK_KEPT);
+      if (word_time.size() > LINK_HISTORY) begin
+        void'(word_time.pop_front());
+        void'(word_after.pop_front());
+        void'(word_read.pop_front());
+        void'(word_sent.pop_front());
+        void'(word_held.pop_front());
+        void'(word_resume.pop_front());
+        void'(word_status.pop_front());
+      end
+      words++;
+      return words - 1;
+    endfunction
+
+    function int index(longint word);
+      longint position;
+      position = word - (words - word_time.size());
+      return (position < 0 || position >= word_time.size()) ? -1 : int'(position);
+    endfunction
+
+    function void response_sent(longint word, longint edge_number);
+      int i;
+      i = index(word);
+      if (i >= 0)
+        word_sent[i] = edge_number;
+    endfunction
+
+    // link clear of a configuration reset
+    function void clear();
+      word_time.delete();
+      word_after.delete();
+      word_read.delete();
+      word_sent.delete();
+      word_held.delete();
+      word_resume.delete();
+      word_status.delete();
+    endfunction
+
+    function void core_reset();
+      released = 0;
+    endfunction
+
+    // the words held through the reset resume from its release
+    function void core_release();
+      released     = 1;
+      release_edge = edges;
+      foreach (word_time[i])
+        if (word_held[i] && word_resume[i] == LINK_NEVER)
+          word_resume[i] = edges + 5;
+    endfunction
+
+    function longint later(longint a, longint b);
+      return (a > b) ? a : b;
+    endfunction
+
+    function void take_bounds();
+      take_low.delete();
+      take_high.delete();
+      foreach (word_time[i]) begin
+        longint first;
+        longint low;
+        longint high;
+        first = (word_after[i] < 0) ? edges : word_after[i];
+        low   = first + 3;
+        high  = first + 4;
+        if (i > 0) begin
+          low  = later(low, take_low[i - 1] + 1);
+          high = later(high, take_high[i - 1] + 1);
+          if (word_read[i - 1]) begin
+            low = later(low, take_low[i - 1] + 9);
+            if (word_sent[i - 1] < 0)
+              high = LINK_NEVER;
+            else
+              high = later(high, later(take_high[i - 1] + 10, word_sent[i - 1] + 5));
+          end
+        end
+        if (word_held[i]) begin
+          low  = later(low, word_resume[i]);
+          high = later(high, word_resume[i] + 2);
+        end
+        take_low.push_back(low);
+        take_high.push_back(high);
+      end
+    endfunction
+
+    // a core reset whose first core_clk edge is first_edge; the words that
+    // stay are held until the release
+    function void classify(longint first_edge);
+      take_bounds();
+      foreach (word_time[i]) begin
+        if (take_high[i] <= first_edge + 1)
+          word_status[i] = LINK_LOST;
+        else if (take_low[i] > first_edge + 2)
+          word_status[i] = LINK_KEPT;
+        else
+          word_status[i] = LINK_FREE;
+        if (word_status[i] != LINK_LOST) begin
+          word_held[i]   = 1;
+          word_resume[i] = released ? release_edge + 5 : LINK_NEVER;
+        end else
+          word_read[i] = 0;
+      end
+    endfunction
+
+    // a read that the reset lost leaves no response to wait for
+    function void read_lost(longint word);
+      int i;
+      i = index(word);
+      if (i >= 0)
+        word_read[i] = 0;
+    endfunction
+
+    // a word held through a core reset that the link side may not have taken yet
+    function bit holding();
+      take_bounds();
+      foreach (word_time[i])
+        if (word_held[i] && take_high[i] >= edges)
+          return 1;
+      return 0;
+    endfunction
+
+    // the latest edge at which the link side takes a word, after take_bounds
+    function longint latest_take(longint word);
+      int i;
+      i = index(word);
+      return (i < 0 || i >= take_high.size()) ? -1 : take_high[i];
+    endfunction
+
+    function int status(longint word);
+      int i;
+      i = index(word);
+      return (i < 0) ? LINK_LOST : word_status[i];
+    endfunction
+  endclass
+
 endpackage

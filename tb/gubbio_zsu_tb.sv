@@ -290,28 +290,38 @@ module gubbio_zsu_tb;
     raw_history[0] = {raw_in_valid === 1'b1 && taken, raw_in_data};
   end
 
-  // config_ready is low while either reset is asserted
+  // config_ready is low while cfg_rst_n is asserted, and a core reset leaves it alone
   always @(posedge cfg_clk)
-    if (checks_on && (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) && config_ready !== 1'b0)
-      fail("config_ready is not low during a reset");
+    if (checks_on && cfg_rst_n !== 1'b1 && config_ready !== 1'b0)
+      fail("config_ready is not low during a configuration reset");
 
-  always @(negedge core_rst_n or negedge cfg_rst_n) begin
+  always @(negedge cfg_rst_n) begin
     #1;
     if (checks_on && config_ready !== 1'b0)
-      fail("config_ready did not fall with the reset");
+      fail("config_ready did not fall with the configuration reset");
   end
 
   always @(posedge cfg_clk)
-    if (checks_on && core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && $isunknown(config_ready))
+    if (checks_on && cfg_rst_n === 1'b1 && $isunknown(config_ready))
       fail("unknown config_ready");
 
-  // config_ready up within eight cfg_clk edges of the later release
+  realtime cfg_edge_time = -1.0;
+
+  always @(posedge cfg_clk)
+    cfg_edge_time = $realtime;
+
+  always @(config_ready)
+    if (checks_on && cfg_rst_n === 1'b1 && $realtime != cfg_edge_time)
+      fail($sformatf("config_ready changed to %b between cfg_clk edges, %0.2f ns after the last",
+                     config_ready, $realtime - cfg_edge_time));
+
+  // config_ready up within eight cfg_clk edges of the configuration reset's
+  // release, while core_clk runs
   int  ready_edges;
   bit  ready_seen;
-  bit  ready_hold;
 
   always @(posedge cfg_clk) begin
-    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1 || ready_hold) begin
+    if (cfg_rst_n !== 1'b1 || core_stop) begin
       ready_edges = 0;
       ready_seen  = 1'b0;
     end else if (ready_edges <= READY_CYCLES) begin
@@ -319,7 +329,8 @@ module gubbio_zsu_tb;
       if (ready_edges > 1 && config_ready === 1'b1)
         ready_seen = 1'b1;
       if (checks_on && ready_edges == READY_CYCLES + 1 && !ready_seen)
-        fail($sformatf("config_ready not up %0d cfg_clk cycles after the reset", READY_CYCLES));
+        fail($sformatf("config_ready not up %0d cfg_clk cycles after the configuration reset",
+                       READY_CYCLES));
     end
   end
 
@@ -333,11 +344,28 @@ module gubbio_zsu_tb;
   int  cfg_words;
   int  words_taken;
 
-  int  response_record [$];
-  int  response_address [$];
-  int  response_value [$];
-  int  response_other [$];
-  bit  response_capture [$];
+  // Packets as the receiver's tracker frames them. A core reset decides for
+  // each whether it is lost, executed after the reset, or either (free).
+  class link_packet;
+    longint word;
+    bit [1:0] opcode;
+    int     address;
+    int     data;
+    int     other;
+    bit     capture;
+    bit     split;
+    bit     complete;
+    int     status;
+    int     outcome;
+  endclass
+
+  int          response_record [$];
+  int          response_address [$];
+  int          response_value [$];
+  int          response_other [$];
+  bit          response_capture [$];
+  link_packet  response_packet [$];
+  bit          response_optional [$];
 
   localparam int REQUEST_WRITE  = 0;
   localparam int REQUEST_READ   = 1;
@@ -360,12 +388,229 @@ module gubbio_zsu_tb;
       ready_fell = 1'b1;
 
   function automatic void expect_response(int address, int value, int other = -1,
-                                          bit capture = 1'b0);
+                                          bit capture = 1'b0, link_packet packet = null,
+                                          bit optional = 1'b0);
     response_address.push_back(address);
     response_value.push_back(value);
     response_other.push_back(other);
     response_capture.push_back(capture);
+    response_packet.push_back(packet);
+    response_optional.push_back(optional);
   endfunction
+
+  // -------------------------------------------------------------------------
+  // Decoder's view of config_ready
+  // -------------------------------------------------------------------------
+
+  // The decoder's flop sees config_ready as it stood at the end of the 10 ns
+  // output budget before its edge. A change inside those 10 ns reaches the
+  // block's own capture at that edge but not the decoder, so the two would
+  // disagree on whether the word was taken.
+  localparam real READY_BUDGET_NS = 10.0;
+
+  realtime ready_change_time [$];
+  logic    ready_change_value [$];
+
+  always @(config_ready) begin
+    ready_change_time.push_back($realtime);
+    ready_change_value.push_back(config_ready);
+    if (ready_change_time.size() > 8) begin
+      void'(ready_change_time.pop_front());
+      void'(ready_change_value.pop_front());
+    end
+  end
+
+  function automatic logic decoder_ready();
+    logic value;
+    value = 1'bx;
+    foreach (ready_change_time[i])
+      if (ready_change_time[i] <= $realtime - READY_BUDGET_NS)
+        value = ready_change_value[i];
+    return value;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Link words and packets
+  // -------------------------------------------------------------------------
+
+  zsu_link     link = new();
+  link_packet  link_packets [$];
+  link_packet  link_free [$];
+  link_packet  link_open;
+  bit          link_first = 1'b1;
+  bit          link_waiting;
+  longint      link_first_edge;
+  int          link_free_count;
+  int          link_lost_count;
+  int          link_kept_count;
+  int          link_free_executed;
+  longint      decoder_words;
+  longint      block_words;
+
+  // what the driver knows of the header that it offers
+  int          note_other = -1;
+  bit          note_capture;
+  bit          note_split;
+
+  function automatic void link_apply(link_packet packet);
+    case (packet.opcode)
+      2'b01: begin
+        model.reads_waiting = response_address.size();
+        if (model_alt != null) begin
+          model_alt.reads_waiting = response_address.size();
+          model_alt.write_register(packet.address, 16'(packet.data));
+        end
+        if (packet.split) begin
+          model_alt = new model;
+          model_alt.own_open_bursts();
+          out_burst_alt = out_burst;
+          model.write_channel(packet.address, 16'(packet.data), 0);
+          model_alt.write_channel(packet.address, 16'(packet.data), 1);
+        end else
+          model.write_register(packet.address, 16'(packet.data));
+        cfg_writes++;
+      end
+      2'b10: begin
+        int other;
+        other               = packet.other;
+        model.reads_waiting = response_address.size();
+        read_now            = model.now;
+        if (other < 0)
+          other = model.read_other(packet.address);
+        if (other < 0)
+          other = link_free_value(packet.address);
+        expect_response(packet.address, model.read_register(packet.address), other, packet.capture,
+                        packet);
+      end
+      default: begin
+        model.bad_opcode();
+        if (model_alt != null)
+          model_alt.bad_opcode();
+      end
+    endcase
+  endfunction
+
+  // the value that an unresolved free write would leave, or -1
+  function automatic int link_free_value(int address);
+    int value;
+    value = -1;
+    foreach (link_free[i])
+      if (link_free[i].opcode == 2'b01 && link_free[i].complete && link_free[i].address == address &&
+          link_free[i].outcome < 0)
+        value = int'(16'(link_free[i].data) & model.field_mask(address));
+    return value;
+  endfunction
+
+  function automatic void link_done(link_packet packet);
+    packet.complete = 1'b1;
+    if (!link_waiting && packet.status == LINK_KEPT)
+      link_apply(packet);
+  endfunction
+
+  // The receiver marks a word as first unless it follows a write header. The
+  // word enters the FIFO at the next cfg_clk edge.
+  function automatic void link_word(bit [15:0] word);
+    longint number;
+    number = link.write($realtime + cfg_period, link_first && word[15:14] == 2'b10);
+    if (link_first) begin
+      link_packet packet;
+      packet         = new();
+      packet.word    = number;
+      packet.opcode  = word[15:14];
+      packet.address = word[11:0];
+      packet.other   = note_other;
+      packet.capture = note_capture;
+      packet.split   = note_split;
+      packet.status  = LINK_KEPT;
+      packet.outcome = -1;
+      link_packets.push_back(packet);
+      if (link_packets.size() > 32)
+        void'(link_packets.pop_front());
+      if (packet.opcode == 2'b01)
+        link_open = packet;
+      else
+        link_done(packet);
+    end else if (link_open != null) begin
+      link_open.data = word;
+      link_done(link_open);
+      link_open = null;
+    end
+    link_first = !link_first || word[15:14] != 2'b01;
+  endfunction
+
+  // At the reset's first core_clk edge every word that it can lose has been
+  // written, so the packets are sorted and the model gets those that stay.
+  function automatic void link_classify();
+    link.classify(link_first_edge);
+    link_free.delete();
+    link_waiting = 1'b0;
+    foreach (link_packets[i]) begin
+      link_packet packet;
+      packet        = link_packets[i];
+      packet.status = link.status(packet.word);
+      if (packet.status == LINK_FREE) begin
+        link_free.push_back(packet);
+        link_free_count++;
+        if (packet.complete && packet.opcode == 2'b10)
+          expect_response(packet.address, model.read_register(packet.address),
+                          link_free_value(packet.address), packet.capture, packet, 1'b1);
+      end
+      if (packet.status == LINK_KEPT)
+        link_kept_count++;
+      else if (packet.status == LINK_LOST && link.latest_take(packet.word) >= link_first_edge - 3)
+        link_lost_count++;
+      if (packet.complete && packet.status == LINK_KEPT)
+        link_apply(packet);
+    end
+  endfunction
+
+  // words taken at the port, as the decoder and as the block see them
+  always @(posedge cfg_clk) begin
+    bit decoder_takes;
+    bit block_takes;
+    decoder_takes = config_valid === 1'b1 && decoder_ready() === 1'b1 && cfg_rst_n === 1'b1;
+    block_takes   = config_valid === 1'b1 && config_ready === 1'b1 && cfg_rst_n === 1'b1;
+    decoder_words += decoder_takes;
+    block_words   += block_takes;
+    if (checks_on && decoder_takes != block_takes)
+      fail($sformatf("word %h %s by the block and %s by the decoder, config_ready %b at the edge, %b 10 ns before",
+                     config_data, block_takes ? "taken" : "refused",
+                     decoder_takes ? "taken" : "refused", config_ready, decoder_ready()));
+    if (block_takes)
+      link_word(config_data);
+  end
+
+  always @(posedge core_clk) begin
+    link.core_edge($realtime);
+    if (link_waiting && link.edges >= link_first_edge)
+      link_classify();
+  end
+
+  always @(negedge core_rst_n) begin
+    link.core_reset();
+    link_waiting    = 1'b1;
+    link_first_edge = link.edges + 1;
+  end
+
+  always @(posedge core_rst_n)
+    link.core_release();
+
+  // The link clear drops every word in the FIFO. During a core reset that is
+  // every word that the model has been given since the reset.
+  always @(negedge cfg_rst_n) begin
+    if (checks_on && core_rst_n === 1'b1 && link.holding())
+      model.flag("configuration reset while words held through a core reset drain");
+    link_first   = 1'b1;
+    link_open    = null;
+    link.clear();
+    link_packets.delete();
+    link_free.delete();
+    if (checks_on && core_rst_n !== 1'b1) begin
+      model.reset();
+      model_alt = null;
+      scoreboard_reset();
+    end
+  end
 
   // one word on the stream, from a falling edge of cfg_clk; a cfg reset abandons it
   task automatic cfg_word(bit [15:0] word, output bit accepted);
@@ -381,7 +626,7 @@ module gubbio_zsu_tb;
     config_data  = word;
     while (!accepted && epoch == cfg_resets) begin
       @(posedge cfg_clk);
-      if (config_ready === 1'b1 && cfg_rst_n === 1'b1) begin
+      if (decoder_ready() === 1'b1 && cfg_rst_n === 1'b1) begin
         accepted = 1'b1;
         words_taken++;
       end
@@ -393,7 +638,7 @@ module gubbio_zsu_tb;
       cfg_words++;
   endtask
 
-  // requests are sent in order, and the model sees each when its last word is taken
+  // requests are sent in order, and the model sees each packet when its last word is taken
   initial begin : cfg_driver
     forever begin
       int  kind;
@@ -404,54 +649,24 @@ module gubbio_zsu_tb;
       @(negedge cfg_clk);
       while (request_kind.size() == 0)
         @(negedge cfg_clk);
-      cfg_busy = 1'b1;
-      kind     = request_kind.pop_front();
-      address  = request_address.pop_front();
-      data     = request_data.pop_front();
-      other    = request_other.pop_front();
+      cfg_busy     = 1'b1;
+      kind         = request_kind.pop_front();
+      address      = request_address.pop_front();
+      data         = request_data.pop_front();
+      other        = request_other.pop_front();
+      note_other   = other;
+      note_capture = kind == REQUEST_PARAMS;
+      note_split   = kind == REQUEST_SPLIT;
       case (kind)
         REQUEST_WRITE, REQUEST_HEADER, REQUEST_SPLIT: begin
           cfg_word({4'b0100, 12'(address)}, accepted);
-          if (accepted && kind != REQUEST_HEADER) begin
+          if (accepted && kind != REQUEST_HEADER)
             cfg_word(16'(data), accepted);
-            if (accepted) begin
-              model.reads_waiting = response_address.size();
-              if (model_alt != null) begin
-                model_alt.reads_waiting = response_address.size();
-                model_alt.write_register(address, 16'(data));
-              end
-              if (kind == REQUEST_SPLIT) begin
-                model_alt = new model;
-                model_alt.own_open_bursts();
-                out_burst_alt = out_burst;
-                model.write_channel(address, 16'(data), 0);
-                model_alt.write_channel(address, 16'(data), 1);
-              end else
-                model.write_register(address, 16'(data));
-              cfg_writes++;
-            end
-          end
         end
-        REQUEST_READ, REQUEST_PARAMS: begin
+        REQUEST_READ, REQUEST_PARAMS:
           cfg_word({4'b1000, 12'(address)}, accepted);
-          if (accepted) begin
-            model.reads_waiting = response_address.size();
-            read_now            = model.now;
-            if (other < 0)
-              other = model.read_other(address);
-            expect_response(address, model.read_register(address), other, kind == REQUEST_PARAMS);
-          end
-        end
-        REQUEST_ORPHAN:
+        default:
           cfg_word(16'(data), accepted);
-        default: begin
-          cfg_word(16'(data), accepted);
-          if (accepted) begin
-            model.bad_opcode();
-            if (model_alt != null)
-              model_alt.bad_opcode();
-          end
-        end
       endcase
       cfg_busy = 1'b0;
     end
@@ -504,6 +719,8 @@ module gubbio_zsu_tb;
     response_value.delete();
     response_other.delete();
     response_capture.delete();
+    response_packet.delete();
+    response_optional.delete();
   endfunction
 
   function automatic string describe(zsu_burst burst);
@@ -728,9 +945,29 @@ module gubbio_zsu_tb;
            (int'(word[15:0]) == response_value[index] || int'(word[15:0]) == response_other[index]);
   endfunction
 
+  function automatic void response_pop();
+    void'(response_address.pop_front());
+    void'(response_value.pop_front());
+    void'(response_other.pop_front());
+    void'(response_capture.pop_front());
+    void'(response_packet.pop_front());
+    void'(response_optional.pop_front());
+  endfunction
+
+  // a free read that has not answered before this response was lost
+  function automatic void response_skip();
+    if (response_packet[0] != null) begin
+      response_packet[0].outcome = 0;
+      link.read_lost(response_packet[0].word);
+    end
+    response_pop();
+  endfunction
+
   function automatic void check_response(bit [31:0] word);
     responses_seen++;
     response_record.push_back(int'(word[15:0]));
+    while (response_optional.size() > 0 && response_optional[0] && !response_matches(0, word))
+      response_skip();
     if (response_address.size() == 0) begin
       fail($sformatf("read response %h with no read outstanding", word));
       return;
@@ -744,10 +981,12 @@ module gubbio_zsu_tb;
       fail($sformatf("read response %h, expected address %03h data %04h%s", word,
                      response_address[0], response_value[0],
                      (response_other[0] >= 0) ? $sformatf(" or %04h", response_other[0]) : ""));
-    void'(response_address.pop_front());
-    void'(response_value.pop_front());
-    void'(response_other.pop_front());
-    void'(response_capture.pop_front());
+    if (response_packet[0] != null) begin
+      if (response_optional[0])
+        response_packet[0].outcome = 1;
+      link.response_sent(response_packet[0].word, link.edges);
+    end
+    response_pop();
   endfunction
 
   function automatic void consume(bit [31:0] word);
@@ -904,22 +1143,38 @@ module gubbio_zsu_tb;
     end
   endtask
 
+  function automatic int responses_required();
+    int count;
+    count = 0;
+    foreach (response_optional[i])
+      if (!response_optional[i])
+        count++;
+    return count;
+  endfunction
+
+  // A free read that a core reset may have lost answers ahead of the reads
+  // behind it, so once those have answered it is given a while and then dropped.
   task automatic wait_responses(int limit = 20000);
     int waited;
     cfg_wait();
     waited = 0;
-    while (response_address.size() > 0 && waited < limit) begin
+    while (responses_required() > 0 && waited < limit) begin
       @(posedge core_clk);
       waited++;
     end
-    if (response_address.size() > 0) begin
+    if (responses_required() > 0) begin
       fail($sformatf("%0d read responses missing, first for address %03h",
-                     response_address.size(), response_address[0]));
-      response_address.delete();
-      response_value.delete();
-      response_other.delete();
-      response_capture.delete();
+                     responses_required(), response_address[0]));
+      while (response_address.size() > 0)
+        response_pop();
     end
+    waited = 0;
+    while (response_address.size() > 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    while (response_address.size() > 0)
+      response_skip();
   endtask
 
   // bad opcodes back to back, one per cfg_clk cycle
@@ -932,10 +1187,8 @@ module gubbio_zsu_tb;
       config_valid = 1'b1;
       config_data  = {sent[0] ? 2'b11 : 2'b00, 14'(sent)};
       @(posedge cfg_clk);
-      if (config_ready === 1'b1 && cfg_rst_n === 1'b1) begin
+      if (decoder_ready() === 1'b1 && cfg_rst_n === 1'b1)
         sent++;
-        model.bad_opcode();
-      end
       @(negedge cfg_clk);
     end
     config_valid = 1'b0;
@@ -1076,10 +1329,14 @@ module gubbio_zsu_tb;
                      model.ambiguity));
     if (headers_seen == 0 && test_name != "config")
       fail("no burst was delivered");
+    if (decoder_words != block_words)
+      fail($sformatf("the decoder counted %0d configuration words taken, the block %0d",
+                     decoder_words, block_words));
     clocks_on = 1'b0;
     #200;
     $display("bursts %0d, truncated %0d, responses %0d, config words %0d, cycles %0d",
              headers_seen, truncated_seen, responses_seen, cfg_words, cycle);
+    $display("config words taken at the port: decoder %0d, block %0d", decoder_words, block_words);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1151,8 +1408,10 @@ module gubbio_zsu_tb;
   endtask
 
   // A write cut after its header 0x4010 by a one-cycle core reset. The decoder
-  // then sends the data word 0x4020, which reads as a write header to 0x020 and
-  // must be dropped, and a normal packet, which must execute.
+  // keeps its packet state and sends the data word 0x4020, which completes the
+  // write if the header was still in the FIFO and is dropped with it otherwise.
+  // It reads as a write header to 0x020 and must never act as one. A normal
+  // packet follows, which must execute.
   task automatic cut_header_reset();
     int delays [5] = '{0, 2, 5, 9, 16};
 
@@ -1169,75 +1428,403 @@ module gubbio_zsu_tb;
       cfg_read(ADDR_PED + 3);
       cfg_read(12'h020);
       cfg_read(ADDR_BADOP);
+      link_resolve();
       read_all_registers();
     end
-    $display("core_reset: write header 0x4010 cut by a one-cycle core reset %0d to %0d cycles after it was taken, 5 times; the data word 0x4020 was dropped, 0x020 reads zero, no register changed, BADOP stayed 0, the next packet executed",
+    $display("core_reset: write header 0x4010 cut by a one-cycle core reset %0d to %0d cycles after it was taken, 5 times; its data word 0x4020 never acted as a header, 0x020 reads zero, no register changed, BADOP stayed 0, the next packet executed",
              delays[0], delays[4]);
   endtask
 
+  // cfg_rst_n pulses of 10 ns between cfg_clk edges, on channels that the
+  // scene never keeps. The first two cut a write after its header, and the
+  // decoder clears its packet state at once, so its next word starts a
+  // packet. The third follows a whole write, which either lands or not. The
+  // write after each pulse is offered from the release on, is taken at the
+  // first edge at which config_ready allows it, and executes.
+  task automatic short_cfg_pulses();
+    int first_edges [3];
+
+    foreach (first_edges[position]) begin
+      int address;
+      int value;
+      int taken;
+      address = ADDR_PED + 26 + position;
+      wait_responses();
+      value = model.read_register(address);
+      taken = words_taken;
+      if (position < 2) begin
+        cfg_request(REQUEST_HEADER, address);
+        wait (words_taken > taken);
+      end else begin
+        cfg_write(address, 16'h0100 + value + 1);
+        wait (words_taken >= taken + 2);
+        @(posedge cfg_clk);
+      end
+      #(2 + 6 * position);
+      cfg_rst_n = 1'b0;
+      cfg_resets++;
+      #10;
+      cfg_rst_n = 1'b1;
+
+      taken = words_taken;
+      cfg_write(ADDR_MASK + 26 + position, 1);
+      first_edges[position] = 0;
+      while (words_taken == taken && first_edges[position] < 40) begin
+        @(posedge cfg_clk);
+        #1;
+        first_edges[position]++;
+      end
+      response_record.delete();
+      cfg_read(address, value);
+      cfg_read(ADDR_MASK + 26 + position);
+      wait_responses();
+      if (response_record.size() > 0 && response_record[0] == value &&
+          model.read_register(address) != value) begin
+        model.reads_waiting = 0;
+        model.write_register(address, value);
+      end
+    end
+    $display("cfg_reset: 3 cfg_rst_n pulses of 10 ns between cfg_clk edges, 2 cutting a write after its header; the cut writes left their register, the next packets executed, the first write after each pulse taken at cfg_clk edge %0d, %0d and %0d after the release",
+             first_edges[0], first_edges[1], first_edges[2]);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Configuration words through core resets
+  // -------------------------------------------------------------------------
+
+  int  stream_channel;
+  int  stream_writes;
+
+  // Writes to PED registers, a bad opcode and, from the eighth packet on, a read
+  // of an earlier write, in groups of four packets. The first seven packets
+  // carry no read, so the link side takes their words without waiting. Each
+  // data word reads as a read header, so a data word taken as a command
+  // answers with a response.
+  function automatic void link_stream(int packets, int first_channel);
+    stream_channel = first_channel;
+    stream_writes  = 0;
+    for (int j = 0; j < packets; j++)
+      if (j % 4 == 2)
+        cfg_bad({2'b11, 14'(j)});
+      else if (j % 4 == 3 && j >= 7)
+        cfg_read(ADDR_PED + (first_channel + stream_writes - 2) % CHANNELS);
+      else begin
+        cfg_write(ADDR_PED + (first_channel + stream_writes) % CHANNELS,
+                  16'h8000 | 16'(cfg_draw.range(1023, 1)));
+        stream_writes++;
+      end
+  endfunction
+
+  // the registers of the last stream and BADOP, as the model has them
+  task automatic link_readback();
+    link_resolve();
+    for (int w = 0; w < stream_writes; w++)
+      cfg_read(ADDR_PED + (stream_channel + w) % CHANNELS);
+    cfg_read(ADDR_BADOP);
+    wait_responses();
+  endtask
+
+  function automatic int link_written_value(int address, int data);
+    if (address >= ADDR_DROPPED && address <= ADDR_BADOP)
+      return 0;
+    return int'(16'(data) & model.field_mask(address));
+  endfunction
+
+  function automatic bit link_rewritten(link_packet packet);
+    bit later;
+    later = 1'b0;
+    foreach (link_packets[i]) begin
+      if (later && link_packets[i].opcode == 2'b01 && link_packets[i].address == packet.address)
+        return 1'b1;
+      if (link_packets[i] == packet)
+        later = 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The free packets of the last core reset are read back. Those executed
+  // must all come after those lost, and the model then takes them.
+  task automatic link_resolve();
+    int free_bad;
+    bit executed_seen;
+
+    wait_responses();
+    free_bad = 0;
+    foreach (link_free[i])
+      if (link_free[i].complete && link_free[i].opcode inside {2'b00, 2'b11})
+        free_bad++;
+    if (free_bad > 1)
+      model.flag("more than one bad opcode free at a core reset");
+
+    foreach (link_free[i]) begin
+      link_packet packet;
+      int         with_write;
+      int         without_write;
+      packet = link_free[i];
+      if (!packet.complete || packet.opcode != 2'b01 || link_rewritten(packet))
+        continue;
+      without_write = model.read_register(packet.address);
+      with_write    = link_written_value(packet.address, packet.data);
+      if (with_write == without_write)
+        continue;
+      response_record.delete();
+      cfg_read(packet.address, with_write);
+      wait_responses();
+      if (response_record.size() == 1)
+        packet.outcome = response_record[0] == with_write;
+    end
+
+    if (free_bad == 1) begin
+      int count;
+      count = model.saturate_count(model.badop_count);
+      response_record.delete();
+      cfg_read(ADDR_BADOP, model.saturate_count(model.badop_count + 1));
+      wait_responses();
+      foreach (link_free[i])
+        if (link_free[i].complete && link_free[i].opcode inside {2'b00, 2'b11} &&
+            response_record.size() == 1)
+          link_free[i].outcome = response_record[0] != count;
+    end
+
+    executed_seen = 1'b0;
+    foreach (link_free[i]) begin
+      if (link_free[i].outcome == 1)
+        executed_seen = 1'b1;
+      else if (link_free[i].outcome == 0 && executed_seen)
+        fail($sformatf("packet %h of word %0d lost by a core reset after an earlier packet executed",
+                       {link_free[i].opcode, 2'b00, 12'(link_free[i].address)}, link_free[i].word));
+      if (link_free[i].outcome == 1) begin
+        link_free_executed++;
+        if (link_free[i].opcode == 2'b01)
+          model.write_register(link_free[i].address, 16'(link_free[i].data));
+        else if (link_free[i].opcode != 2'b10)
+          model.bad_opcode();
+      end
+    end
+    link_free.delete();
+  endtask
+
+  // A core reset at sixteen phases of the cfg_clk cycle at whose end the data
+  // word of the stream's fifth packet is offered, and at sixteen of the cycle
+  // after it, in which the link side takes that packet's header. Each is held
+  // for one to three core_clk cycles. Every word taken at the port is also
+  // taken by the decoder, the words lost are those that the link side took up
+  // to the second or third core_clk edge, and the rest execute in order.
+  task automatic core_reset_phases();
+    int lost;
+    int kept;
+    int free_count;
+    int executed;
+
+    go_quiet();
+    wait_responses();
+    lost       = link_lost_count;
+    kept       = link_kept_count;
+    free_count = link_free_count;
+    executed   = link_free_executed;
+    for (int phase = 0; phase < 32; phase++) begin
+      int taken;
+      taken = words_taken;
+      link_stream(12, 2 * phase);
+      wait (words_taken >= taken + 8);
+      #(cfg_period * (phase + 0.5) / 16.0);
+      core_rst_n = 1'b0;
+      wait_cycles(1 + phase % 3);
+      #2;
+      core_rst_n = 1'b1;
+      cfg_wait();
+      link_readback();
+    end
+    $display("core_reset: 32 core resets at 1/16 cfg_clk steps over the cycle before a data word is offered and the next, streams of writes, bad opcodes and reads; decoder and block agreed on every word; packets lost %0d, kept %0d, free %0d of which %0d executed, the rest lost; no replay, no data word as a command, order kept",
+             link_lost_count - lost, link_kept_count - kept, link_free_count - free_count,
+             link_free_executed - executed);
+  endtask
+
+  // core_rst_n pulses of 8 ns between core_clk edges, at four phases of cfg_clk,
+  // with the stream running
+  task automatic short_core_pulses();
+    int lost;
+    int free_count;
+
+    go_quiet();
+    wait_responses();
+    lost       = link_lost_count;
+    free_count = link_free_count;
+    for (int phase = 0; phase < 4; phase++) begin
+      int taken;
+      taken = words_taken;
+      link_stream(12, 8 * phase);
+      wait (words_taken >= taken + 5);
+      #(cfg_period * phase / 4.0);
+      @(posedge core_clk);
+      #2;
+      core_rst_n = 1'b0;
+      #8;
+      core_rst_n = 1'b1;
+      cfg_wait();
+      link_readback();
+    end
+    $display("core_reset: 4 core_rst_n pulses of 8 ns between core_clk edges in a running stream; packets lost %0d, free %0d; the rest executed in order",
+             link_lost_count - lost, link_free_count - free_count);
+  endtask
+
+  // A long core reset with the stream running: the FIFO fills, config_ready
+  // falls and the decoder holds its word. After the release the held words
+  // execute in order, and a write offered at the first cfg_clk edge after the
+  // release of a second reset executes.
+  task automatic long_core_reset();
+    int taken;
+    int reset_words;
+    int low_edges;
+    int rise_edges;
+
+    go_quiet();
+    wait_responses();
+    taken = words_taken;
+    link_stream(24, 4);
+    wait (words_taken >= taken + 5);
+    @(posedge core_clk);
+    #3;
+    core_rst_n  = 1'b0;
+    reset_words = words_taken;
+    low_edges   = 0;
+    repeat (30) begin
+      @(posedge cfg_clk);
+      #1;
+      if (config_ready === 1'b0)
+        low_edges++;
+    end
+    reset_words = words_taken - reset_words;
+    if (low_edges == 0 || reset_words > 10)
+      fail($sformatf("config_ready low at %0d of 30 cfg_clk edges of a core reset, %0d words taken",
+                     low_edges, reset_words));
+    #2;
+    core_rst_n = 1'b1;
+    rise_edges = 0;
+    while (config_ready !== 1'b1 && rise_edges < 40) begin
+      @(posedge cfg_clk);
+      rise_edges++;
+    end
+    cfg_wait();
+    link_readback();
+
+    // first cfg_clk edge after the release, FIFO empty
+    for (int offset = 0; offset < 4; offset++) begin
+      int edges;
+      @(posedge core_clk);
+      #3;
+      core_rst_n = 1'b0;
+      wait_cycles(3);
+      @(posedge cfg_clk);
+      #(1 + 3 * offset);
+      core_rst_n = 1'b1;
+      taken = words_taken;
+      cfg_write(ADDR_PED + 12 + offset, 16'h0200 + offset);
+      edges = 0;
+      while (words_taken == taken && edges < 40) begin
+        @(posedge cfg_clk);
+        #1;
+        edges++;
+      end
+      if (edges != 1)
+        fail($sformatf("write header offered after a core release taken at cfg_clk edge %0d", edges));
+      cfg_read(ADDR_PED + 12 + offset);
+      wait_responses();
+    end
+    $display("core_reset: core reset for 30 cfg_clk cycles in a running stream; config_ready low at %0d edges by back-pressure, %0d words taken during the reset, up %0d edges after the release; all held words executed in order; a write offered at the first cfg_clk edge after a core release executed, 4 times",
+             low_edges, reset_words, rise_edges);
+  endtask
+
+  // Both resets overlapping, in each order of assertion and release, with the
+  // stream running. Words taken before the configuration reset are lost, and
+  // words taken after it execute once both resets have ended.
+  task automatic overlapping_resets();
+    string orders [4] = '{"core, cfg, core up, cfg up", "core, cfg, cfg up, core up",
+                          "cfg, core, cfg up, core up", "cfg, core, core up, cfg up"};
+
+    foreach (orders[i]) begin
+      int taken;
+      go_quiet();
+      wait_responses();
+      taken = words_taken;
+      link_stream(16, 6 * i);
+      wait (words_taken >= taken + 5);
+      @(posedge cfg_clk);
+      #3;
+      if (i < 2)
+        core_rst_n = 1'b0;
+      else begin
+        cfg_rst_n = 1'b0;
+        cfg_resets++;
+      end
+      repeat (3) @(posedge cfg_clk);
+      #5;
+      if (i < 2) begin
+        cfg_rst_n = 1'b0;
+        cfg_resets++;
+      end else
+        core_rst_n = 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      #7;
+      if (i == 0 || i == 3)
+        core_rst_n = 1'b1;
+      else
+        cfg_rst_n = 1'b1;
+      repeat ((i == 0 || i == 3) ? 3 : 12) @(posedge cfg_clk);
+      #9;
+      if (i == 0 || i == 3)
+        cfg_rst_n = 1'b1;
+      else
+        core_rst_n = 1'b1;
+      cfg_wait();
+      link_readback();
+    end
+    $display("core_reset: resets overlapping in 4 orders (%s; %s; %s; %s) in a running stream; words before the configuration reset lost, words after it executed in order, config_ready up within %0d cfg_clk cycles of the configuration release",
+             orders[0], orders[1], orders[2], orders[3], READY_CYCLES);
+  endtask
+
   // core_clk is stopped low before core_rst_n falls and stays stopped through
-  // the release. Without core_clk edges the core side stays in reset, so
-  // config_ready must stay low until the clock runs again.
+  // the release, while the decoder offers packets. The FIFO fills and
+  // config_ready falls by back-pressure. Once the clock runs again the words
+  // execute in order, apart from those that the link side takes at its first
+  // edges, which the reset may lose.
   task automatic stopped_clock_reset();
-    int  low_cycles;
-    int  early_cycles;
-    int  ready_cycles;
-    int  responses;
-    bit  core_out;
+    int taken;
+    int stopped_words;
+    int low_edges;
 
     go_quiet();
     drain();
     wait_responses();
-    ready_hold = 1'b1;
 
-    // stop, then reset and release with cfg_clk running
     @(negedge core_clk);
     core_stop = 1'b1;
+    taken     = words_taken;
+    link_stream(12, 16);
     repeat (3) @(posedge cfg_clk);
     #3;
     core_rst_n = 1'b0;
     repeat (4) @(posedge cfg_clk);
     #2;
     core_rst_n = 1'b1;
-
-    low_cycles = 0;
-    repeat (40) begin
+    low_edges = 0;
+    for (int edge_count = 0; edge_count < 40; edge_count++) begin
       @(posedge cfg_clk);
       #1;
       if (config_ready === 1'b0)
-        low_cycles++;
+        low_edges++;
+      else if (edge_count >= 30)
+        fail("config_ready high with a full FIFO and core_clk stopped");
     end
-    if (low_cycles != 40)
-      fail($sformatf("config_ready high in %0d of 40 cfg_clk cycles after a core reset released with core_clk stopped",
-                     40 - low_cycles));
+    stopped_words = words_taken - taken;
+    if (stopped_words > 8)
+      fail($sformatf("%0d words taken into an empty FIFO with core_clk stopped", stopped_words));
 
-    // since_release counts core_clk edges from the release
-    core_stop    = 1'b0;
-    early_cycles = 0;
-    ready_cycles = 0;
-    do begin
-      @(posedge cfg_clk);
-      core_out = since_release >= 2;
-      #1;
-      if (core_out)
-        ready_cycles++;
-      else if (config_ready !== 1'b0)
-        early_cycles++;
-    end while (config_ready !== 1'b1 && ready_cycles < 2 * READY_CYCLES);
-    if (early_cycles > 0)
-      fail("config_ready rose before the second core_clk edge after core_clk resumed");
-    else if (config_ready !== 1'b1 || ready_cycles > READY_CYCLES)
-      fail($sformatf("config_ready not up %0d cfg_clk cycles after the core domain left reset",
-                     READY_CYCLES));
-    ready_hold = 1'b0;
-
-    responses = responses_seen;
-    cfg_write(ADDR_THR + 9, 16'h0123);
-    cfg_read(ADDR_THR + 9);
-    cfg_read(ADDR_CTRL);
-    wait_responses();
-    $display("core_reset: core_clk stopped low before core_rst_n fell and through its release; config_ready low in %0d of 40 cfg_clk cycles after the release, up at cfg_clk edge %0d after the second core_clk edge once the clock resumed (bound %0d); a THR write, then THR and CTRL read back as the model, %0d responses",
-             low_cycles, ready_cycles, READY_CYCLES, responses_seen - responses);
+    core_stop = 1'b0;
+    cfg_wait();
+    link_readback();
+    $display("core_reset: core_clk stopped low before core_rst_n fell and through its release, stream running; %0d words taken, then config_ready low at %0d of 40 cfg_clk edges; after the clock resumed every word executed in order but for those free at its first edges",
+             stopped_words, low_edges);
   endtask
 
   // PRE goes from 4 to 20 through a short clear of CTRL[0], issued at each
@@ -1976,10 +2563,12 @@ module gubbio_zsu_tb;
     #2;
     core_rst_n = 1'b1;
 
-    // The decoder's data word stays unmarked, so the parser drops it. It reads as a
-    // write header to THR[5], which would swallow the next read.
+    // The decoder's data word completes the write if its header was still in
+    // the FIFO, and is dropped with it otherwise. It reads as a write header to
+    // THR[5], which would swallow the next read.
     cfg_request(REQUEST_ORPHAN, 0, 16'h4145);
     wait_cycles(40);
+    link_resolve();
     read_all_registers();
 
     // release at every group phase with the stream, output and config busy
@@ -2016,6 +2605,12 @@ module gubbio_zsu_tb;
 
     // a core reset while core_clk is stopped
     stopped_clock_reset();
+
+    // configuration words through core resets
+    core_reset_phases();
+    short_core_pulses();
+    long_core_reset();
+    overlapping_resets();
 
     // a one-cycle pulse in mid-traffic, then traffic again
     set_channels(150, 200, 80);
@@ -2073,6 +2668,9 @@ module gubbio_zsu_tb;
       wait_responses();
       wait_bins(20);
     end
+
+    // pulses shorter than a cfg_clk period
+    short_cfg_pulses();
 
     // a one-cycle reset after the FIFO has carried words: nothing is replayed
     for (int i = 0; i < 5; i++)
