@@ -116,3 +116,15 @@ reason = "reserved bits of a packet's first word; the parser decodes only the op
 [[mutants.keep]]
 module = "zsu_keep"
 reason = "tool: in the flattened Verilog of the mutant runs, the store stored_keep[4*read_group +: 4] becomes a part-select read at a negative offset, which the command's simulator takes from offset zero, so the keep flags of groups 1 to 7 are lost and every run fails with no mutant on; tests/cases/flat_select.v shows it (make flat-select-case), and make keep-mutants stands in with one-line edits of the unit"
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views, equal to the ones just built
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/gubbio_zsu.lef"
+built     = "build/views/gubbio_zsu.lef"
+
+[[rebuilt]]
+committed = "views/gubbio_zsu_*.lib"
+built     = "build/views/gubbio_zsu_*.lib"

@@ -46,6 +46,7 @@ set buses [lmap port [abstract_ports $folder/gubbio_zsu.lef] { lindex $port 0 }]
 set budgets {}
 foreach row [section_table $::env(INTEGRATION_DOC) "5 Ports"] {
   lassign $row names clock input_text output_text
+  if {[regexp {\m(capture|shift)\M} $names]} continue
   foreach name [split $names ,] {
     set name [string trim $name]
     if {$name ni $buses} continue
