@@ -626,6 +626,11 @@ shows, and not CTRL[0] directly.
 * The active copies load from the registers in the cycle in which the
   internal run enable rises, and hold at all other times.
 
+The ADC capture follows the internal run enable without delay of its own,
+so the first slot that a rise or a fall reaches is the ADC word presented
+in the first cycle in which STATUS[1] reads the new value, and the capture
+takes it at the core_clk edge that ends that cycle.
+
 A write of a setting therefore takes effect at the next rise. The 32 cycles
 cover the path from the ADC capture to the last use of a setting in the
 keep unit, 7 + 5 x TAIL_STAGES cycles (22 at three stages), so every slot that entered
@@ -1041,15 +1046,24 @@ framing      Misplaced adc_first with bursts open, the framing counter and
              realignment. A ring full of valid rows at realignment, an
              adc_first refused in the hold-off and no stale sample.
              The bin number wrapping at 2^17 under bursts that cross it.
+             FRAMING counted to 0xFFFF, held there past it and cleared
+             by a write.
 latency      Isolated pulses on edge and inner pads at three window
              settings and bursts cut by a gap in adc_valid or by the fall
              of run enable, header latency within the descriptor write
              window for each. Bursts cut by full regions, queued in the
-             slot of their last sample.
+             slot of their last sample. Run enable set, cleared and set
+             again inside its drain at every bin phase, under hits on
+             every group, each change first taken by the capture after
+             the register write. test_mode with scan_en low: a core reset
+             released just before the edge that takes adc_first, a core
+             reset pulse between two edges and a configuration reset.
 filter       Random tail coefficients, pedestals and thresholds, masked
              channels driven into saturation. PED, THR and MASK written
              while their channels stream, acting from the next valid
-             slot or the one after.
+             slot or the one after, once after a gap in the channel's
+             samples and once with none, where the slot before the first
+             that reads the write must keep the old value.
 random       Random settings, gaps in adc_valid, configuration traffic and
              back-pressure.
 ============ =============================================================

@@ -144,8 +144,12 @@ package zsu_model_pkg;
     int        deferred_value[$];
     int        deferred_skip[$];
     longint    deferred_guard[$];
+    longint    deferred_from[$];
     longint    last_valid_cycle[CHANNELS];
     int        reads_waiting;
+
+    // core_clk edge at which the link lands the write being taken, or -1
+    longint    link_landing;
 
     // internal run enable at the registers, in cycles of the model's accesses
     bit        run_internal;
@@ -256,6 +260,8 @@ package zsu_model_pkg;
       deferred_value.delete();
       deferred_skip.delete();
       deferred_guard.delete();
+      deferred_from.delete();
+      link_landing = -1;
       for (int c = 0; c < CHANNELS; c++)
         last_valid_cycle[c] = -1000;
       follow_settings();
@@ -432,23 +438,25 @@ package zsu_model_pkg;
     // register two cycles before run enable would reach the capture, and a slot
     // may read the register as late as the keep unit's last use of a setting. A
     // valid slot of the channel inside that span would leave the first slot that
-    // sees the write open, so it is flagged.
-    function void write_channel(int address, bit [15:0] data, int skip);
+    // sees the write open, so it is flagged. A caller that knows the first slot
+    // to read the new value gives its capture cycle as first.
+    function void write_channel(int address, bit [15:0] data, int skip, longint first = -1);
       int channel;
       channel = address % CHANNELS;
-      if (last_valid_cycle[channel] >= now + RUN_FIRST - 2 - (7 + 5 * tail_stages))
+      if (first < 0 && last_valid_cycle[channel] >= now + RUN_FIRST - 2 - (7 + 5 * tail_stages))
         flag($sformatf("write to %03h lands near a valid slot of channel %0d", address, channel));
       deferred_address.push_back(address);
       deferred_value.push_back(int'(data & field_mask(address)));
       deferred_skip.push_back(skip);
-      deferred_guard.push_back(now + RUN_LAST);
+      deferred_guard.push_back((first < 0) ? now + RUN_LAST : -1);
+      deferred_from.push_back(first);
     endfunction
 
     function void take_deferred(int channel, bit valid, longint cycle);
       int i;
       i = 0;
       while (i < deferred_address.size()) begin
-        if (deferred_address[i] % CHANNELS != channel) begin
+        if (deferred_address[i] % CHANNELS != channel || cycle < deferred_from[i]) begin
           i++;
         end else begin
           if (valid && cycle <= deferred_guard[i])
@@ -459,6 +467,7 @@ package zsu_model_pkg;
             deferred_value.delete(i);
             deferred_skip.delete(i);
             deferred_guard.delete(i);
+            deferred_from.delete(i);
           end else begin
             if (valid)
               deferred_skip[i]--;
@@ -484,13 +493,19 @@ package zsu_model_pkg;
     // cycles. A rise waits RUN_HOLD cycles after the fall, so its window is the
     // later of the write's own and the fall's shifted by RUN_HOLD. The parser
     // takes one read at a time, so a write behind a waiting read is late by as
-    // much as the output stream holds the response.
+    // much as the output stream holds the response. With the link idle and its
+    // landing edge known, the window is the one capture after that edge.
     function void write_run(bit value);
-      int late;
-      late       = RUN_LAST;
+      longint early;
+      longint late;
+      early = now + RUN_FIRST;
+      late  = now + RUN_LAST;
       if (reads_waiting > 0) begin
-        late              = RUN_BLOCKED;
+        late              = now + RUN_BLOCKED;
         status_open_until = now + RUN_BLOCKED + RUN_HOLD;
+      end else if (link_landing > now) begin
+        early = link_landing + 1;
+        late  = early;
       end
       run_enable = value;
       if (!value) begin
@@ -502,16 +517,16 @@ package zsu_model_pkg;
         if (run_internal) begin
           run_internal = 0;
           fall_time    = now;
-          fall_first   = now + RUN_FIRST;
-          fall_last    = now + late;
+          fall_first   = early;
+          fall_last    = late;
           status_times.push_back(now);
           add_run_change(0, fall_first, fall_last);
         end
       end else if (!run_internal && !rise_waiting) begin
         rise_waiting = 1;
         rise_time    = (now > fall_time + RUN_HOLD) ? now : fall_time + RUN_HOLD;
-        rise_first   = (now + RUN_FIRST > fall_first + RUN_HOLD) ? now + RUN_FIRST : fall_first + RUN_HOLD;
-        rise_last    = (now + late > fall_last + RUN_HOLD) ? now + late : fall_last + RUN_HOLD;
+        rise_first   = (early > fall_first + RUN_HOLD) ? early : fall_first + RUN_HOLD;
+        rise_last    = (late > fall_last + RUN_HOLD) ? late : fall_last + RUN_HOLD;
         follow_run();
       end
     endfunction
@@ -547,6 +562,34 @@ package zsu_model_pkg;
           stage_input[k][c]  = 0;
           stage_output[k][c] = 0;
         end
+    endfunction
+
+    // The state that a stretch of at least 64 bins without a valid sample
+    // leaves, for a stretch that the model is not stepped through: the ring
+    // and the pad ages hold nothing of the stream before it, and the slot
+    // counters have moved on by the steps left out.
+    function void pass_empty(longint steps);
+      longint position;
+      position   = next_group + steps;
+      next_group = int'(position % 8);
+      next_bin   = int'((next_bin + position / 8) & BIN_MASK);
+      holdoff    = 0;
+      if (previous_enabled)
+        run_bins = 63;
+      slots.delete();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int b = 0; b < RING_BINS; b++)
+          ring_valid[b][c] = 0;
+        age[c]                 = 63;
+        age_uncertain[c]       = 0;
+        age_read[c]            = 63;
+        age_read_uncertain[c]  = 0;
+        bin_hit[c]             = 0;
+        hit_doubt[c]           = 0;
+        next_keep[c]           = 0;
+        next_keep_uncertain[c] = 0;
+        previous_keep[c]       = 0;
+      end
     endfunction
 
     function int ring_delay();

@@ -70,6 +70,8 @@ module gubbio_zsu_tb;
   zsu_model    model = new();
   // the same model with the last per-channel write acting one valid slot later
   zsu_model    model_alt;
+  // set while a stretch of the stream runs with the model not stepped
+  bit          model_held;
   string       test_name = "workload";
   int unsigned seed = 1;
   real         core_period = 12.5;
@@ -185,6 +187,7 @@ module gubbio_zsu_tb;
   int  measure_from = -1;
   int  measure_to = -1;
   bit  measure_now;
+  int  adc_first_run;
 
   always @(negedge core_clk) begin
     bit valid;
@@ -198,8 +201,10 @@ module gubbio_zsu_tb;
     slot  = adc_bin % SCENE_BINS;
     valid = !adc_hold && adc_bin >= adc_resume_bin && adc_bin < adc_stop_bin &&
             !scene_gap[slot][adc_group];
-    adc_valid = valid;
-    adc_first = (adc_group == 0) || scene_stray[slot][adc_group];
+    adc_valid = valid || adc_first_run > 0;
+    adc_first = (adc_group == 0) || scene_stray[slot][adc_group] || adc_first_run > 0;
+    if (adc_first_run > 0)
+      adc_first_run--;
     for (int lane = 0; lane < 4; lane++)
       adc_data[10 * lane +: 10] = 10'(scene[slot][4 * adc_group + lane]);
     measure_now  = adc_bin >= measure_from && adc_bin < measure_to;
@@ -238,16 +243,18 @@ module gubbio_zsu_tb;
   int          since_release;
 
   // The ports are taken from the third edge after core_rst_n rises, so the
-  // model steps from there and earlier raw words are expected to vanish.
+  // model steps from there and earlier raw words are expected to vanish. In
+  // test_mode the synchronizers pass the reset through, and the first edge
+  // takes them.
   always @(posedge core_clk) begin
     bit taken;
     if (core_rst_n !== 1'b1)
       since_release = 0;
     else if (since_release < 1000)
       since_release++;
-    taken = core_rst_n === 1'b1 && since_release >= RELEASE_EDGES;
+    taken = core_rst_n === 1'b1 && since_release >= (test_mode ? 1 : RELEASE_EDGES);
 
-    if (checks_on && core_rst_n === 1'b1) begin
+    if (checks_on && core_rst_n === 1'b1 && !model_held) begin
       model.step(adc_valid && taken, adc_first && taken, adc_data, cycle, measure_now);
       if (model_alt != null)
         model_alt.step(adc_valid && taken, adc_first && taken, adc_data, cycle, measure_now);
@@ -1035,6 +1042,121 @@ module gubbio_zsu_tb;
     raw_known          = 1'b0;
     out_held           = 1'b0;
   end
+
+  // -------------------------------------------------------------------------
+  // Link timing
+  // -------------------------------------------------------------------------
+
+  // With the link idle, the FIFO takes a data word at the cfg_clk edge after
+  // the one that accepts it at the port, and the write lands in its register
+  // at the fifth core_clk edge after the first one that follows. In the
+  // simulation the synchronizer always takes a pointer at that first edge.
+  localparam int LINK_EDGES = 5;
+
+  realtime core_edge_time;
+  longint  core_edge_cycle;
+  realtime cfg_fall_time;
+  bit      link_expect_data;
+
+  always @(posedge core_clk) begin
+    core_edge_time  = $realtime;
+    core_edge_cycle = cycle;
+  end
+
+  always @(negedge cfg_clk)
+    cfg_fall_time = $realtime;
+
+  // core_clk edge at which a write lands, from the time at which the FIFO
+  // takes its data word; -1 where a core_clk edge falls at that time
+  function automatic longint landing_edge(realtime fifo_time);
+    real edges;
+    edges = (fifo_time - core_edge_time) / core_period;
+    if (edges - $floor(edges) < 1.0e-6)
+      return -1;
+    return core_edge_cycle + longint'($floor(edges)) + 1 + LINK_EDGES;
+  endfunction
+
+  // Each slot reads a register at its own stage. The capture takes run enable
+  // at the slot's own edge, the pedestal stage latches PED two edges later,
+  // and the keep unit's group select latches THR and MASK after the tail
+  // stages. The first slot to read a new value is the first one captured at
+  // or after landing - read_edges + 1.
+  function automatic int read_edges(int address);
+    if (address >= ADDR_PED && address < ADDR_PED + CHANNELS)
+      return 2;
+    if (address >= ADDR_THR && address < ADDR_MASK + CHANNELS)
+      return 3 + 5 * model.tail_stages;
+    return 0;
+  endfunction
+
+  // every data word of a write tells the model where the write lands
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1)
+      link_expect_data = 1'b0;
+    else if (config_valid === 1'b1 && config_ready === 1'b1) begin
+      if (link_expect_data) begin
+        model.link_landing = landing_edge($realtime + cfg_period);
+        if (model_alt != null)
+          model_alt.link_landing = model.link_landing;
+      end
+      link_expect_data = !link_expect_data && config_data[15:14] == 2'b01;
+    end
+  end
+
+  // group of the slot captured at a core_clk edge, while the stream is aligned
+  function automatic int slot_group(longint capture);
+    return int'((model.next_group + capture - model.now - 1) % 8);
+  endfunction
+
+  // bin of the ADC scene that the slot captured at a core_clk edge carries
+  function automatic int slot_bin(longint capture);
+    return adc_bin + int'((adc_group + capture - model.now - 1) / 8);
+  endfunction
+
+  // A write packet offered at cfg_clk falling edges that the bench chooses, with
+  // the link idle. The data word goes out at the first falling edge, two or
+  // more ahead, at which the first slot that reads the new value is captured
+  // after the model's next step and in the given group. The two clocks drift
+  // by a core_clk cycle in 125 cfg_clk cycles, so every group comes within
+  // reach in time.
+  task automatic timed_plan(int address, int group, output int ahead, output longint landing,
+                            output longint first);
+    cfg_wait();
+    wait_responses();
+    @(posedge core_clk);
+    #1;
+    ahead = 1;
+    do begin
+      ahead++;
+      landing = landing_edge(cfg_fall_time + (ahead + 1.5) * cfg_period);
+      first   = landing - read_edges(address) + 1;
+    end while (ahead < 400 && (landing < 0 || first <= core_edge_cycle + 1 ||
+                               slot_group(first) != group));
+    if (ahead >= 400)
+      fail($sformatf("no cfg_clk edge lands a write to %03h in group %0d", address, group));
+  endtask
+
+  task automatic timed_send(int address, int data, int ahead, longint landing);
+    bit taken;
+    repeat (ahead - 1)
+      @(negedge cfg_clk);
+    config_valid = 1'b1;
+    config_data  = {4'b0100, 12'(address)};
+    @(posedge cfg_clk);
+    taken = config_ready === 1'b1;
+    @(negedge cfg_clk);
+    config_data = 16'(data);
+    @(posedge cfg_clk);
+    taken = taken && config_ready === 1'b1;
+    @(negedge cfg_clk);
+    config_valid = 1'b0;
+    if (!taken || model.link_landing != landing)
+      fail($sformatf("write to %03h not taken at its planned edges (landing %0d, planned %0d)",
+                     address, model.link_landing, landing));
+    words_taken += 2;
+    cfg_words   += 2;
+    cfg_writes++;
+  endtask
 
   // -------------------------------------------------------------------------
   // Sequences
@@ -2014,6 +2136,148 @@ module gubbio_zsu_tb;
     drain();
   endtask
 
+  // Run enable rises, falls and rises again after its drain under a running
+  // stream, with pads 1, 5, ..., 29 over their thresholds around each change,
+  // so that each group's bursts start at its first enabled slot and close,
+  // truncated, on its last. The writes land at every phase of the bin, and the
+  // model takes each change at the capture after the landing edge, so a slot
+  // early or late changes a start bin or a length.
+  task automatic run_enable_edges();
+    int     base;
+    int     bursts;
+    int     ahead;
+    longint landing;
+    longint first;
+    int     change_bin;
+
+    bursts = headers_seen;
+    for (int pass = 0; pass < 8; pass++) begin
+      go_quiet();
+      cfg_write(ADDR_CTRL, 0);
+      cfg_write(ADDR_PRE, 1);
+      cfg_write(ADDR_POST, 1);
+      cfg_fence();
+      wait_cycles(40);
+      base = adc_bin + 3;
+      scene_noise(base, base + 400);
+      resume(base);
+      wait_adc_bin(base + 2);
+
+      // rise, with hits from the bin before it
+      timed_plan(ADDR_CTRL, pass, ahead, landing, first);
+      change_bin = slot_bin(first);
+      for (int g = 0; g < 8; g++)
+        scene_pulse(4 * g + 1, change_bin - 1, change_bin + 3, 400, 600);
+      timed_send(ADDR_CTRL, 1, ahead, landing);
+      model.reads_waiting = 0;
+      model.write_register(ADDR_CTRL, 1);
+      wait_adc_bin(change_bin + 8);
+
+      // fall with the bursts open, CTRL set again inside the drain
+      timed_plan(ADDR_CTRL, (pass + 3) % 8, ahead, landing, first);
+      change_bin = slot_bin(first);
+      for (int g = 0; g < 8; g++)
+        scene_pulse(4 * g + 1, adc_bin + 1, change_bin + 8, 400, 600);
+      timed_send(ADDR_CTRL, 0, ahead, landing);
+      model.reads_waiting = 0;
+      model.write_register(ADDR_CTRL, 0);
+      cfg_write(ADDR_CTRL, 1);
+      wait_adc_bin(change_bin + 16);
+      drain();
+    end
+    $display("latency: run enable rose, fell and rose again after its drain at each of 8 bin phases under hits on every group; %0d bursts started at the first enabled slot and closed on the last, as the model",
+             headers_seen - bursts);
+    if (headers_seen - bursts < 8 * 3 * 8)
+      fail("too few bursts around the changes of run enable");
+  endtask
+
+  // test_mode with scan_en low, so that both resets act through the
+  // synchronizers' bypass. A core reset released just before an edge that
+  // carries adc_first aligns the block at that edge, and the traffic after it
+  // shows the bins counted from there. A core reset pulse between two edges,
+  // with every channel masked and the first tail stage driven into saturation,
+  // must leave no slot of the old stream behind: the run that follows at PRE
+  // and POST 31 keeps nothing. A configuration reset leaves the registers.
+  task automatic test_mode_resets();
+    int base;
+    int bursts;
+    int released;
+
+    go_quiet();
+    drain();
+    wait_responses();
+    test_mode = 1'b1;
+    wait_cycles(4);
+
+    // release before the edge that takes adc_first, with the stream running
+    resume(adc_bin + 1);
+    wait_adc_bin(adc_bin + 2);
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b0;
+    wait_cycles(12);
+    do begin
+      @(negedge core_clk);
+      #1;
+    end while (adc_first !== 1'b1 || adc_valid !== 1'b1);
+    core_rst_n = 1'b1;
+    bursts = headers_seen;
+    set_channels(150, 150, 80);
+    start_run(2, 2, 4, base);
+    scene_random(base + 2, base + 40, 10, 5, 30, 0, 31);
+    resume(base);
+    wait_adc_bin(base + 50);
+    drain();
+    read_all_registers();
+    released = headers_seen - bursts;
+    if (released < 8)
+      fail("too few bursts after the core reset in test_mode");
+
+    // every channel masked, the first stage saturated by its pole at 1000
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    for (int k = 0; k < model.tail_stages; k++) begin
+      cfg_write(ADDR_ZERO0 + 2 * k, 0);
+      cfg_write(ADDR_ZERO0 + 2 * k + 1, k ? 0 : 1000);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      bench_pedestal[c] = 0;
+      cfg_write(ADDR_PED + c, 0);
+      cfg_write(ADDR_MASK + c, 1);
+    end
+    start_run(0, 0, 4, base);
+    scene_noise(base, base + 200);
+    for (int c = 0; c < CHANNELS; c++)
+      scene_pulse(c, base, base + 200, 450, 550);
+    resume(base);
+    wait_adc_bin(base + 60);
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b0;
+    #(core_period / 2.0);
+    core_rst_n = 1'b1;
+    bursts = headers_seen;
+    cfg_write(ADDR_PRE, 31);
+    cfg_write(ADDR_POST, 31);
+    cfg_write(ADDR_CTRL, 1);
+    wait_adc_bin(base + 120);
+    drain();
+    if (headers_seen != bursts)
+      fail("bursts after a core reset pulse between two edges in test_mode");
+    read_all_registers();
+
+    // configuration reset, then a write and every register read back
+    cfg_reset_for(2);
+    cfg_write(ADDR_THR + 7, 16'h0123);
+    read_all_registers();
+
+    go_quiet();
+    test_mode = 1'b0;
+    scene_noise(0, SCENE_BINS);
+    $display("latency: test_mode with scan_en low; a core reset released just before the edge carrying adc_first aligned there, then %0d bursts as the model; a core reset pulse between two edges left no slot of a saturated, masked stream, and the run at PRE and POST 31 after it kept nothing; registers read their reset values, and a configuration reset left them",
+             released);
+  endtask
+
   // Case (d) with the output stalled on channel 28's header, so the packer reads
   // no word of channels 4 to 6. Bursts of 60, 60 and then 72 samples fill their
   // regions at the third sample of the 64th word. Channels 19 to 21 close later
@@ -2126,6 +2390,81 @@ module gubbio_zsu_tb;
              taken[0], taken[1], taken[2]);
   endtask
 
+  // PED[9], THR[16] and MASK[24] are set and cleared while their channels
+  // stream with no gap. Each write lands so that the first slot to read it is
+  // the channel's own slot or comes one cycle after it. The model splits at
+  // that slot: the slot before keeps the old value, the slot or the next one
+  // takes the new one, and every later slot has it. PED shows in the channel's
+  // samples, THR and MASK in the start or end bin of the neighbour's burst.
+  task automatic channel_writes_exact();
+    int    base;
+    int    channels [3] = '{9, 16, 24};
+    string names [3] = '{"PED[9]", "THR[16]", "MASK[24]"};
+    string taken [6];
+
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_write(ADDR_PED + c, bench_pedestal[c]);
+      cfg_write(ADDR_THR + c, 150);
+      cfg_write(ADDR_MASK + c, 0);
+    end
+    cfg_write(ADDR_THR + 16, 1023);
+    cfg_write(ADDR_MASK + 24, 1);
+    start_run(2, 1, 4, base);
+    resume(base);
+    wait_adc_bin(base + 4);
+
+    for (int i = 0; i < 6; i++) begin
+      int     channel;
+      int     address;
+      int     value;
+      int     ahead;
+      longint landing;
+      longint first;
+      int     write_bin;
+      int     waited;
+      channel = channels[i / 2];
+      case (i / 2)
+        0:       address = ADDR_PED + channel;
+        1:       address = ADDR_THR + channel;
+        default: address = ADDR_MASK + channel;
+      endcase
+      case (i)
+        0:       value = bench_pedestal[channel] + 50;
+        1:       value = bench_pedestal[channel];
+        2:       value = 150;
+        3:       value = 1023;
+        4:       value = 0;
+        default: value = 1;
+      endcase
+      timed_plan(address, channel / 4 + i % 2, ahead, landing, first);
+      write_bin = slot_bin(first);
+      scene_pulse(channel, (write_bin - 3 > adc_bin) ? write_bin - 3 : adc_bin + 1, write_bin + 6,
+                  (i < 2) ? 400 : 350, (i < 2) ? 700 : 450);
+      model_alt = new model;
+      model_alt.own_open_bursts();
+      out_burst_alt = out_burst;
+      model.write_channel(address, 16'(value), 0, first);
+      model_alt.write_channel(address, 16'(value), 1, first);
+      split_seen = 1'b0;
+      timed_send(address, value, ahead, landing);
+      waited = 0;
+      while (model_alt != null && waited < 8 * 80) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!split_seen)
+        fail($sformatf("the %s write gave the same output at either slot", names[i / 2]));
+      taken[i] = (split_taken == 0) ? "the first slot" : "the slot after";
+      wait_adc_bin(write_bin + 12);
+    end
+    go_quiet();
+    drain();
+    $display("filter: PED[9], THR[16] and MASK[24] set and cleared while their channels streamed with no gap, the first slot to read each write being the channel's own or one cycle later; every slot before it kept the old value and every slot after the next the new one; the new value came at %s and %s for PED[9], %s and %s for THR[16], %s and %s for MASK[24]",
+             taken[0], taken[1], taken[2], taken[3], taken[4], taken[5]);
+  endtask
+
   // Pads hit in every other bin from first, and the bins between carry no
   // samples at all when gaps is set
   function automatic void scene_alternate(int first, int last, int pad_low, int pad_high,
@@ -2234,6 +2573,69 @@ module gubbio_zsu_tb;
              dropped, dropped_over, truncated, over);
   endtask
 
+  // FRAMING counts to 0xFFFF, holds there and is cleared by a write. With
+  // adc_first and adc_valid high in every cycle, an unaligned block aligns,
+  // errs in the next cycle and waits out the hold-off, an error every ten
+  // cycles, and a stretch of 10(n-1)+2 such cycles ends on its nth error. Run
+  // enable is low, so no slot is enabled, and the model is not stepped through
+  // the stretches; it stays unaligned and aligns again with the block.
+  task automatic saturate_framing();
+    int errors_first;
+    int errors_over;
+
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    cfg_write(ADDR_FRAMING, 0);
+    cfg_fence();
+    wait_cycles(40);
+
+    // one error seen by the model, then the hold-off
+    @(posedge core_clk);
+    #1;
+    while (adc_group == 0) begin
+      @(posedge core_clk);
+      #1;
+    end
+    adc_first_run = 1;
+    wait_cycles(12);
+    if (model.aligned || model.framing_count != 1)
+      fail("the block is not unaligned after one framing error");
+
+    errors_first = 16'hFFFF - 2;
+    errors_over  = 4;
+    watchdog_ns += 10.0 * core_period * (errors_first + errors_over + 100);
+    model_held = 1'b1;
+    @(posedge core_clk);
+    #1;
+    adc_first_run = 10 * (errors_first - 1) + 2;
+    wait (adc_first_run == 0);
+    wait_cycles(12);
+    model.framing_count += errors_first;
+    response_record.delete();
+    cfg_read(ADDR_FRAMING);
+    wait_responses();
+
+    @(posedge core_clk);
+    #1;
+    adc_first_run = 10 * (errors_over - 1) + 2;
+    wait (adc_first_run == 0);
+    wait_cycles(12);
+    model.framing_count += errors_over;
+    cfg_read(ADDR_FRAMING);
+    cfg_write(ADDR_FRAMING, 16'h3C3C);
+    cfg_read(ADDR_FRAMING);
+    wait_responses();
+
+    @(posedge core_clk);
+    #1;
+    model.pass_empty(core_edge_cycle - model.now);
+    model_held = 1'b0;
+    if (response_record.size() == 3)
+      $display("framing: FRAMING read %04h after %0d errors, %04h after %0d more and %04h after a write",
+               response_record[0], 1 + errors_first, response_record[1], errors_over,
+               response_record[2]);
+  endtask
+
   // The stream stays aligned and empty until shortly before bin 2^17, then
   // clusters cross the wrap, start right after it and split at 96 across it.
   task automatic bin_wrap();
@@ -2256,6 +2658,16 @@ module gubbio_zsu_tb;
     scene_pulse(12, wrap - 6, wrap + 5, 400, 700);
     scene_pulse(20, wrap + 6, wrap + 8, 400, 700);
     scene_pulse(27, wrap - 50, wrap + 60, 400, 700);
+
+    // the model is not stepped through the empty bins
+    model_held = 1'b1;
+    wait_adc_bin(wrap - 100);
+    @(posedge core_clk);
+    #1;
+    model.pass_empty(core_edge_cycle - model.now);
+    model_held = 1'b0;
+    if (adc_group != model.next_group || adc_bin - model.next_bin != offset)
+      fail("the bench and the model disagree on the slot after the empty bins");
     wait_adc_bin(wrap - 80);
     resume(wrap - 70);
     wait_adc_bin(wrap + 80);
@@ -2958,6 +3370,7 @@ module gubbio_zsu_tb;
     // stale rows after realignment
     stale_realign();
     bin_wrap();
+    saturate_framing();
     go_quiet();
     read_counters();
   endtask
@@ -2991,6 +3404,7 @@ module gubbio_zsu_tb;
     // bursts cut by the fall of run enable
     cut_by_fall();
     latency_all = 1'b0;
+    run_enable_edges();
 
     $display("FIGURE header_latency_cycles %0d", latency_high);
     $display("latency: header latency beyond 8*D %0d to %0d cycles over %0d lone bursts; worst %0d over %0d untruncated, worst %0d over %0d truncated by a gap or the fall of run enable",
@@ -3003,6 +3417,7 @@ module gubbio_zsu_tb;
 
     // bursts cut by a full region
     region_order();
+    test_mode_resets();
     go_quiet();
     read_counters();
   endtask
@@ -3057,6 +3472,7 @@ module gubbio_zsu_tb;
     drain();
 
     channel_writes();
+    channel_writes_exact();
     go_quiet();
     read_counters();
   endtask
