@@ -60,7 +60,21 @@ configuration FIFO inside the block. In both test modes the tester drives
 both clocks at 25 MHz in phase. The clock trees are built inside the
 block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
-which the timing model will carry.
+which the timing models carry. The insertion delays from each clock pin
+to the registers are listed below, from the routed block's own report
+(flow extraction).
+
+======== ======= ====== ========= ========= ========= =============
+Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
+======== ======= ====== ========= ========= ========= =============
+core_clk slow    13,611 3.435     3.624     3.758     0.152
+core_clk fast    13,611 1.361     1.433     1.485     0.065
+cfg_clk  slow    158    1.104     1.129     1.167     0.038
+cfg_clk  fast    158    0.440     0.449     0.464     0.016
+======== ======= ====== ========= ========= ========= =============
+
+To balance a chip register that talks to a port register, its clock
+should arrive at the block's mean insertion delay of its corner.
 
 4 Resets
 ========
@@ -69,7 +83,9 @@ core_rst_n and cfg_rst_n are active low and asserted asynchronously. Each
 is released through a reset synchronizer on its own clock inside the
 block, so the chip may assert and release them at any time, but must
 drive them free of glitches. In the test modes the synchronizers are bypassed and the tester
-drives both resets directly, with the 10 ns budget of Section 5.
+drives both resets directly, with the 10 ns budget of Section 5. Each must
+then stay low across a rising core_clk edge, so that the configuration
+link sees it.
 
 A core reset alone clears the datapath and the registers, holds out_valid
 and raw_out_valid low and ignores adc_valid and raw_in_valid. The

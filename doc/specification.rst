@@ -175,8 +175,9 @@ edges, so that both agree after a pulse shorter than a cfg_clk period.
 
 After a configuration reset config_ready rises within eight cfg_clk cycles
 only while core_clk runs, since the link side must be cleared first. In
-test mode the reset synchronizers are bypassed, and core_rst_n must stay
-low across a rising core_clk edge to be seen by the core hold.
+test mode the reset synchronizers are bypassed, and each reset must stay
+low across a rising core_clk edge, so that the core hold or the link clear
+sees it.
 
 2.3 Modes
 ---------
@@ -240,7 +241,7 @@ ring slots keep being written, with their valid bits clear.
 --------------
 
 Every slot carries two flags from the ADC capture on, and each lane a
-valid bit. The active settings of Section 11.4 are read at the stage that
+valid bit. The active settings of Section 10.4 are read at the stage that
 needs them.
 
 ============ ============================================================
@@ -599,6 +600,12 @@ register bus stages before they reach the registers and the counter. The
 stages add two cycles to every configuration access and let the link clear
 of Section 2.2 cancel any word read while the link was being reset.
 
+With the FIFO otherwise empty and the parser idle, a register write takes
+effect at the sixth core_clk edge after the cfg_clk edge that writes its
+data word into the FIFO, which is the cfg_clk edge after the port accepts
+the word. The first core_clk edge after that cfg_clk edge counts as the
+first, and a synchronizer that settles late adds one edge.
+
 One read is in flight at a time. The parser takes no word after a read
 header until the response register has been loaded and the packer's take
 of the response has crossed the synchronizer back to the link side, six
@@ -639,7 +646,9 @@ setting changes. A short clear of CTRL[0] thus never changes the ring delay
 under an open burst. When run enable falls, slots stop being enabled, and
 each open burst closes on its last sample before the first slot that is not
 enabled (Section 8.1, case c). The per-channel registers act at the
-channel's next slot that reads them.
+channel's next slot that reads them. A slot reads PED at the second
+core_clk edge after its capture, and THR and MASK at edge 3 + 5 x
+TAIL_STAGES (13 at two stages).
 
 11 Raw Bus
 ==========
