@@ -89,8 +89,10 @@ DR-1   closed   test=workload passes with lost_samples 0, and test=overflow
                 passes with drops and truncations counted as the model says.
 DR-2   closed   test=windows passes bit-exact at PRE/POST 0/0, 2/3, 31/31 and
                 more; the keep unit's assertion never fired.
-DR-3   closed   test=core_reset and test=cfg_reset pass, with config_ready low
-                in either reset and no write repeated.
+DR-3   closed   The link was changed by CR-1 (Section 5): a core reset no
+                longer clears either FIFO pointer, so the FIFO words survive
+                it, and a configuration reset clears both. test=core_reset
+                and test=cfg_reset pass with no word repeated.
 DR-4   closed   The data word held over a core reset is discarded unmarked,
                 and the next packet decodes (test=core_reset, test=cfg_reset).
 DR-5   closed   test=core_reset releases at all eight group phases and
@@ -105,9 +107,10 @@ DR-7   closed   test=workload measures occupancy_pct 70.59 with 63 to 96
                 sample bursts.
 DR-8   closed   Every region holds at most 64.5% of its rows after placement,
                 by the floorplan check.
-DR-9   open     Global routing ends 3 tracks over the adjusted capacity and
-                none over the real one (6 before the second review's
-                changes); detailed routing then ends with no violations.
+DR-9   closed   Global routing ends with no overflow, with pins four tracks
+                apart and met1 keeping back 2 of its 20 tracks
+                (runs/global_route_fourth.rst); detailed routing ends with
+                no violations.
 DR-10  closed   All 124 address and mask drivers stand within 30 um of their
                 pins; the 152 pins are listed for the electrical check, which
                 holds them to the SDC's 0.5 ns, and it passes.
@@ -174,3 +177,122 @@ in which the decoder offers a word, the decoder and the receiver's packet
 tracker can disagree on whether the word was taken. The integration notes
 ask for core_rst_n to be asserted while the configuration stream is idle.
 No test shows this case, because a simulation without delays cannot.
+
+5 Closure Review
+================
+
+A review of the signed-off block gave the cases below, each worked
+through the design with its failing case. CR-1 changed the
+specification, the RTL, the model and the bench, CR-2 and CR-3 the
+verification, and CR-4 the constraints.
+
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                         | Fix or reason for none             | Covered by                         |
++======+==========+======================================+====================================+====================================+
+| CR-1 | high     | The decoder offers 0x4010 with       | Fixed. The cfg_clk side takes      | Reset crossing check (fails with   |
+|      |          | config_ready high, and core_rst_n    | cfg_rst_n alone, so config_ready   | 277 offenders on the RTL of        |
+|      |          | falls within 10 ns of a cfg_clk      | follows FIFO room and changes only | 29cbe51, passes now; bad case      |
+|      |          | edge. config_ready, cleared at once, | at cfg_clk edges. A core reset     | reset_crossing_ready.tcl fails);   |
+|      |          | falls at the port; the decoder       | reaches the link side only through | test=core_reset and                |
+|      |          | counts the word as sent, the         | a synchronizer (core hold), the    | test=cfg_reset, whose decoder      |
+|      |          | receiver does not, and the data word | FIFO words survive it, and a link  | samples config_ready through its   |
+|      |          | 0x4020 is taken as a command.        | output enable blocks stale bus     | 10 ns budget and counts the words  |
+|      |          |                                      | cycles. Design Specification 2.2,  | taken against the block's (fails   |
+|      |          |                                      | 10.2, 12; Interface Specification  | on 29cbe51: 4,597 against 4,585).  |
+|      |          |                                      | 3 to 5.                            |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| CR-2 | medium   | A mutant that drops the neighbour    | None in the design. The sign-off   | tests/cases/flat_select.v          |
+|      |          | term of the keep flag is never       | command's flattened reading turns  | (``make flat-select-case``: the    |
+|      |          | drawn, since the mutant flow leaves  | the store into stored_keep into a  | written form passes, the flattened |
+|      |          | zsu_keep out.                        | part-select read at a negative     | one fails); ``make keep-mutants``  |
+|      |          |                                      | offset, which its simulator places | draws 20 mutants in zsu_keep and   |
+|      |          |                                      | at offset zero. The entry's reason | runs the bench as written on each  |
+|      |          |                                      | starts with 'tool:'.               | (runs/mutants_keep.rst).           |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| CR-3 | medium   | Four mutants of the whole design     | None in the design. One is now     | Section 5.2; runs/bench_exact.rst, |
+|      |          | survive the bench.                   | caught; for the others no port can | Section 3.                         |
+|      |          |                                      | see the change in any reset case.  |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| CR-4 | medium   | Every sign-off mode holds scan_en by | Fixed. Capture mode leaves scan_en | Sign-off timing in capture mode    |
+|      |          | case analysis, so the scan-enable    | free, timed against its 10 ns      | (runs/scan_enable_timing.rst).     |
+|      |          | tree to about 13,800 SE pins, the    | budget of the 40 ns test clock     |                                    |
+|      |          | clock gates' SCE pins and the SRAM   | against core_clk, so the shift     |                                    |
+|      |          | deselect are timed nowhere.          | paths are timed at 40 ns too.      |                                    |
+|      |          |                                      | test_mode stays held by case       |                                    |
+|      |          |                                      | analysis. Design Specification     |                                    |
+|      |          |                                      | 2.3.                               |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+5.1 Review of the Link Change
+-----------------------------
+
+Before the RTL of CR-1 was changed, a reviewer who had only the
+requirements and the changed sections of the specifications worked
+cases through them. The findings and what followed are listed below.
+
+==== ========== ============================================ ==============================================
+No.  Severity   Failing case                                 Outcome
+==== ========== ============================================ ==============================================
+1    fault      A read response waits for the packer with    The response wait is cleared by the core hold
+                out_ready low, and a configuration reset     only, never by the link clear, so a read after
+                clears the parser, which forgets the read.   the reset still waits for the response. Stated
+                A second read then overwrites the response.  in Section 2.2 of the specification.
+2    ambiguity  The read pointer and the write pointer       Section 2.2 gives the clear of every link
+                synchronizer are listed as cleared by the    flip-flop: the read pointer takes only the link
+                core hold; clearing either replays words.    clear, the synchronizers neither.
+3    fault      A release inside the first stage's recovery  The bounds now read "second edge (third at
+                window leaves reset at the third edge, not   most)", and ADC inputs are taken from the third
+                the second, against the stated bound.        edge (fourth at most).
+4    fault      core_clk stopped, cfg_rst_n pulses:          config_ready is stated to follow the link-up
+                config_ready waits for core_clk, against     flag as well, and the eight-cycle bound holds
+                "depends only on the room" and the           while core_clk runs.
+                eight-cycle bound.
+5    ambiguity  A word taken at the first edge after         Stated: such a word may still execute, whole.
+                cfg_rst_n falls can still reach the
+                registers.
+6    fault      The read pointer can step every core         The read pointer's Gray bound is now
+                period, and its 12.5 ns bound lets two steps set_max_delay 10 ns; the FIFO words' 12.5 ns
+                share a capture window.                      bound is stated in Section 12.
+7    ambiguity  A response on out_data with out_ready low    A response counts as sent once out_valid and
+                at a core reset: sent or lost?               out_ready were both high at an edge.
+8    editorial  A section reference in the integration       None: it names that document's own Section 5.
+                notes reads as ambiguous.
+==== ========== ============================================ ==============================================
+
+The reviewer also worked through, and found holding, a core reset pulse
+between edges with a word taken, a pulse across an edge, a long core
+reset with the stream running, a reset while a response waits, both
+resets overlapping in each order, a 10 ns cfg_rst_n pulse between edges,
+the config_ready rise with every synchronizer one edge late (eighth
+edge, no edge to spare) and core_clk stopped at the fall.
+
+5.2 Surviving Mutants
+---------------------
+
+The mutants of the whole design that survived the bench before this
+review, and their outcome, are listed below. A reset of a register that
+is rewritten before any port can read it cannot be seen. Each argument is
+worked edge by edge in runs/bench_exact.rst, Section 3.
+
+================================== ===========================================================
+Mutant                             Outcome
+================================== ===========================================================
+tail stage 1 valid_1 never reset   Caught. In test_mode a core reset pulse with no core_clk
+                                   edge inside leaves a stale valid flag, and the keep unit
+                                   then counts a hit against the reset threshold
+                                   (test=latency).
+parser reg_addr under a link clear No longer drawn: the parser was rebuilt for CR-1 and has
+                                   no such clear.
+act_zero_stage never reset         Survives. Its product multiplies a previous input held at
+                                   zero until slots captured after the next run enable rise,
+                                   which reloads the copy first.
+bank_wr_en never reset             Survives. The extra write lands at an address that the
+                                   first burst after the reset writes again before its
+                                   descriptor is queued and the word read.
+u_ring0 write select stuck active  Survives. The extra writes hit address 0 inside a reset,
+                                   which the slot line writes again right after the release;
+                                   otherwise only scan_en differs, and the bench holds it low.
+================================== ===========================================================
+
+The keep unit is left out of the sign-off command's draw (CR-2), and its
+own mutant check catches the share given in runs/mutants_keep.rst.
