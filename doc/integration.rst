@@ -83,9 +83,9 @@ core_rst_n and cfg_rst_n are active low and asserted asynchronously. Each
 is released through a reset synchronizer on its own clock inside the
 block, so the chip may assert and release them at any time, but must
 drive them free of glitches. In the test modes the synchronizers are bypassed and the tester
-drives both resets directly, with the 10 ns budget of Section 5. Each must
-then stay low across a rising core_clk edge, so that the configuration
-link sees it.
+drives both resets directly, with the 10 ns budget of Section 5.
+cfg_rst_n must then stay low across a rising core_clk edge, so that the
+configuration link sees it.
 
 A core reset alone clears the datapath and the registers, holds out_valid
 and raw_out_valid low and ignores adc_valid and raw_in_valid. The

@@ -175,9 +175,12 @@ edges, so that both agree after a pulse shorter than a cfg_clk period.
 
 After a configuration reset config_ready rises within eight cfg_clk cycles
 only while core_clk runs, since the link side must be cleared first. In
-test mode the reset synchronizers are bypassed, and each reset must stay
-low across a rising core_clk edge, so that the core hold or the link clear
-sees it.
+test mode the reset synchronizers are bypassed. cfg_rst_n must then stay
+low across a rising core_clk edge, so that the link clear sees it. A
+core_rst_n pulse with no rising core_clk edge inside it resets the core
+side but not the link side, and the link output enable does not wait for
+the core hold in test mode, so a bus cycle in flight may still act after
+such a pulse.
 
 2.3 Modes
 ---------

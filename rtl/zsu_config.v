@@ -107,7 +107,9 @@ module zsu_config (
 
   // The core reset blocks the link side's bus cycles at once. They pass
   // again only after the core hold has been seen out of reset and has
-  // ended, so every cycle begun before the reset has been cleared.
+  // ended, so every cycle begun before the reset has been cleared. In test
+  // mode the bypassed reset can end before any edge, which the hold never
+  // sees, so the enable does not wait for it there.
   always @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       hold_seen   <= 1'b0;
@@ -115,7 +117,7 @@ module zsu_config (
     end else begin
       if (core_hold)
         hold_seen <= 1'b1;
-      link_out_en <= hold_seen & ~core_hold;
+      link_out_en <= (hold_seen | test_mode) & ~core_hold;
     end
   end
 
@@ -218,7 +220,7 @@ module zsu_config (
 
   // the link side is held before the core side leaves reset
   always @(posedge core_clk) begin
-    if (core_rst_sync_n && !hold_seen)
+    if (core_rst_sync_n && !hold_seen && !test_mode)
       assert (core_hold);
   end
 
