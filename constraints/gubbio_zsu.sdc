@@ -30,11 +30,13 @@ set_input_delay {*}$core_edge -min 0.00              [get_ports {scan_en test_mo
 set_input_delay {*}$cfg_edge  -max $cfg_scan_budget  [get_ports test_mode] -add_delay
 set_input_delay {*}$cfg_edge  -min 0.00              [get_ports test_mode] -add_delay
 
-# test_mode's hold is not repaired. Every sign-off mode holds it by case
-# analysis, and here its budget against each clock reaches registers of
-# the other domain, which would ask nanoseconds of delay on every bypass.
-# scan_en keeps its hold, which capture mode times.
-set_false_path -hold -from [get_ports test_mode]
+# Neither control's hold is repaired here. Every sign-off mode holds
+# test_mode by case analysis, and its budget against each clock reaches
+# registers of the other domain, which would ask nanoseconds of delay on
+# every bypass. scan_en's hold is timed by sign-off in capture mode, where
+# the unrepaired tree met it by 0.22 ns at ff; repairing it here to the
+# flow's 0.1 ns margin took 1,650 more hold buffers, 5.8% of the cell area.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # ---------------------------------------------------------------------------
 # Resets
