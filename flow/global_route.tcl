@@ -11,24 +11,20 @@
 # and no cell pins, so it keeps nothing back.
 #
 # The global router rounds each gcell's capacity down to whole tracks, of
-# the 20, 15 and 10 that a gcell has on met1, met2 and met3. A share of
-# 0.10 on met2 kept back 2 tracks (13%) and 0.05 on met3 kept back 1
-# (10%), so met2 now keeps back 1 track. met3 carries no cell pins, and
-# the detailed router used all 10 of its tracks on 35 gcell edges without
-# a violation, 13 of them at the mouth of the strip above u_bank1, where
-# the global route overflowed: it keeps nothing back.
-#
-# met1 kept back 3 of its 20 tracks a gcell for pin access. With the
-# configuration pins spread, the last overflow of the global route was
-# one track on horizontal gcell edges at the mouth of the strip above
-# u_bank1, where the detailed router had used only 4 to 13 of the 20 met1
-# tracks, so met1 now keeps back 2.
+# the 20, 15 and 10 that a gcell has on met1, met2 and met3, so a small
+# share keeps back a whole track. Only met1 carries cell pins, and it
+# keeps back 2 of its 20 tracks for pin access: the detailed router used
+# only 4 to 13 of them at the mouth of the strip above u_bank1, where a
+# share of 0.15 overflowed. met2 and met3 keep nothing back. The detailed
+# router used all 10 met3 tracks on 35 gcell edges without a violation,
+# and up to 13 of 15 met2 tracks in the west side channel below u_bank1,
+# where a share of 0.05 overflowed.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 #        layer   share kept back
 set adjustments {
          met1    0.10
-         met2    0.05
+         met2    0.00
          met3    0.00
          met4    0.00
 }

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. global_route_fourth.rst : pin pitch and met1 share, no overflow
+.. global_route_fourth.rst : pin pitch and layer shares, no overflow
 .. ===========================================================================
 
 =====================
@@ -68,5 +68,28 @@ hold WNS, final report, fast      +0.072 ns
 floorplan check                   all passed
 ================================= ===========================
 
-This build was not signed off on its own. The clean build of the next
-whole sign-off carries the same settings.
+4 Later Changes
+===============
+
+Two later changes moved the placement: the link output enable in test
+mode (commit d48ac6f) and scan_en's hold left to sign-off in the layout
+constraints, which took out 1,650 hold buffers. The global route of
+that build then ended 3 tracks over, on vertical edges of the west side
+channel just below u_bank1 (x = 13.8 to 41.4 um, y = 1,469.7 um), and 7
+after the first route. In the routed block of the same build the
+detailed router used 8, 11, 13 and 10 of the 15 met2 tracks at those four
+gcells, and met2 carries no cell pins, so met2 keeps nothing back now.
+
+================================= ============== ==============
+Figure                            met2 0.05      met2 0.00
+================================= ============== ==============
+overflow, first route             7 tracks       0
+overflow, end of stage            3 tracks       0
+hold buffers at global route      2,594          2,732
+detailed route, final             0 violations   0 violations
+setup WNS, final report, slow     +0.955 ns      +0.847 ns
+hold WNS, final report, fast      +0.097 ns      +0.102 ns
+================================= ============== ==============
+
+Neither build was signed off on its own. The clean build of the next
+whole sign-off carries the met2 share of 0.
