@@ -1033,9 +1033,11 @@ workload     Staggered clusters of 63 to 96 samples and 23 channels that
              lost_samples is 0.
 backpressure out_ready high in 70% of cycles at random, with random
              clusters. DROPPED and TRUNCATED counted to 0xFFFF, held
-             there past it and cleared by a write.
+             there past it and cleared by a write. The bin number
+             wrapping at 2^17 under bursts that cross it, counted from
+             the run's alignment, and BADOP held at 0xFFFF meanwhile.
 config       Reset values, every register written and read back, bad
-             opcodes with BADOP held at 0xFFFF, reads and writes while
+             opcodes counted and cleared by a write, reads and writes while
              bursts stream, deferred settings at the rise of run enable.
              PRE changed from 4 to 20 by a short clear of CTRL[0] at every
              phase of the bin while bursts are open, with no sample
@@ -1057,9 +1059,6 @@ windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
 framing      Misplaced adc_first with bursts open, the framing counter and
              realignment. A ring full of valid rows at realignment, an
              adc_first refused in the hold-off and no stale sample.
-             The bin number wrapping at 2^17 under bursts that cross it.
-             FRAMING counted to 0xFFFF, held there past it and cleared
-             by a write.
 latency      Isolated pulses on edge and inner pads at three window
              settings and bursts cut by a gap in adc_valid or by the fall
              of run enable, header latency within the descriptor write

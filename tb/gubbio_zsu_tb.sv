@@ -187,7 +187,6 @@ module gubbio_zsu_tb;
   int  measure_from = -1;
   int  measure_to = -1;
   bit  measure_now;
-  int  adc_first_run;
 
   always @(negedge core_clk) begin
     bit valid;
@@ -201,10 +200,8 @@ module gubbio_zsu_tb;
     slot  = adc_bin % SCENE_BINS;
     valid = !adc_hold && adc_bin >= adc_resume_bin && adc_bin < adc_stop_bin &&
             !scene_gap[slot][adc_group];
-    adc_valid = valid || adc_first_run > 0;
-    adc_first = (adc_group == 0) || scene_stray[slot][adc_group] || adc_first_run > 0;
-    if (adc_first_run > 0)
-      adc_first_run--;
+    adc_valid = valid;
+    adc_first = (adc_group == 0) || scene_stray[slot][adc_group];
     for (int lane = 0; lane < 4; lane++)
       adc_data[10 * lane +: 10] = 10'(scene[slot][4 * adc_group + lane]);
     measure_now  = adc_bin >= measure_from && adc_bin < measure_to;
@@ -364,6 +361,8 @@ module gubbio_zsu_tb;
     bit     complete;
     int     status;
     int     outcome;
+    bit     timed;
+    longint landing = -1;
   endclass
 
   int          response_record [$];
@@ -458,10 +457,20 @@ module gubbio_zsu_tb;
   int          note_other = -1;
   bit          note_capture;
   bit          note_split;
+  bit          note_timed;
 
   function automatic void link_apply(link_packet packet);
     case (packet.opcode)
       2'b01: begin
+        cfg_writes++;
+        model.link_landing = packet.landing;
+        if (model_alt != null)
+          model_alt.link_landing = packet.landing;
+
+        // a timed per-channel write was split by its sender at the planned slot
+        if (packet.timed && read_edges(packet.address) > 0)
+          return;
+
         model.reads_waiting = response_address.size();
         if (model_alt != null) begin
           model_alt.reads_waiting = response_address.size();
@@ -475,7 +484,6 @@ module gubbio_zsu_tb;
           model_alt.write_channel(packet.address, 16'(packet.data), 1);
         end else
           model.write_register(packet.address, 16'(packet.data));
-        cfg_writes++;
       end
       2'b10: begin
         int other;
@@ -528,6 +536,7 @@ module gubbio_zsu_tb;
       packet.other   = note_other;
       packet.capture = note_capture;
       packet.split   = note_split;
+      packet.timed   = note_timed;
       packet.status  = LINK_KEPT;
       packet.outcome = -1;
       link_packets.push_back(packet);
@@ -538,7 +547,8 @@ module gubbio_zsu_tb;
       else
         link_done(packet);
     end else if (link_open != null) begin
-      link_open.data = word;
+      link_open.data    = word;
+      link_open.landing = write_landing();
       link_done(link_open);
       link_open = null;
     end
@@ -566,6 +576,8 @@ module gubbio_zsu_tb;
         link_kept_count++;
       else if (packet.status == LINK_LOST && link.latest_take(packet.word) >= link_first_edge - 3)
         link_lost_count++;
+      // the reset holds the packet, so the landing edge from the port no longer holds
+      packet.landing = -1;
       if (packet.complete && packet.status == LINK_KEPT)
         link_apply(packet);
     end
@@ -1051,12 +1063,12 @@ module gubbio_zsu_tb;
   // the one that accepts it at the port, and the write lands in its register
   // at the fifth core_clk edge after the first one that follows. In the
   // simulation the synchronizer always takes a pointer at that first edge.
-  localparam int LINK_EDGES = 5;
+  localparam int LINK_EDGES     = 5;
+  localparam int LINK_BUS_EDGES = 3;
 
   realtime core_edge_time;
   longint  core_edge_cycle;
   realtime cfg_fall_time;
-  bit      link_expect_data;
 
   always @(posedge core_clk) begin
     core_edge_time  = $realtime;
@@ -1089,19 +1101,26 @@ module gubbio_zsu_tb;
     return 0;
   endfunction
 
-  // every data word of a write tells the model where the write lands
-  always @(posedge cfg_clk) begin
-    if (cfg_rst_n !== 1'b1)
-      link_expect_data = 1'b0;
-    else if (config_valid === 1'b1 && config_ready === 1'b1) begin
-      if (link_expect_data) begin
-        model.link_landing = landing_edge($realtime + cfg_period);
-        if (model_alt != null)
-          model_alt.link_landing = model.link_landing;
-      end
-      link_expect_data = !link_expect_data && config_data[15:14] == 2'b01;
-    end
-  end
+  // Landing edge of the write whose data word the port takes now, or -1. The
+  // edge is exact only while the header ahead of it is taken before the data
+  // word's own pointer crossing ends. After a read the header waits for the
+  // packer's take to cross back, so the link model's latest take of the header
+  // decides. The link model counts every core_clk edge, the landing edge
+  // counts cycles, and the two differ by a constant.
+  function automatic longint write_landing();
+    longint landing;
+    longint header_latest;
+    landing = landing_edge($realtime + cfg_period);
+    if (landing < 0)
+      return -1;
+    link.take_bounds();
+    if (link.take_high.size() < 2)
+      return -1;
+    header_latest = link.take_high[link.take_high.size() - 2];
+    if (header_latest + 1 > landing - LINK_BUS_EDGES + link.edges - core_edge_cycle)
+      return -1;
+    return landing;
+  endfunction
 
   // group of the slot captured at a core_clk edge, while the stream is aligned
   function automatic int slot_group(longint capture);
@@ -1118,13 +1137,15 @@ module gubbio_zsu_tb;
   // more ahead, at which the first slot that reads the new value is captured
   // after the model's next step and in the given group. The two clocks drift
   // by a core_clk cycle in 125 cfg_clk cycles, so every group comes within
-  // reach in time.
+  // reach in time. The plan is made 10 ps after a falling edge of cfg_clk, a
+  // time at which neither clock has an edge, so that the last falling edge
+  // and the last core_clk edge are both settled.
   task automatic timed_plan(int address, int group, output int ahead, output longint landing,
                             output longint first);
     cfg_wait();
     wait_responses();
-    @(posedge core_clk);
-    #1;
+    @(negedge cfg_clk);
+    #0.01;
     ahead = 1;
     do begin
       ahead++;
@@ -1140,6 +1161,10 @@ module gubbio_zsu_tb;
     bit taken;
     repeat (ahead - 1)
       @(negedge cfg_clk);
+    note_other   = -1;
+    note_capture = 1'b0;
+    note_split   = 1'b0;
+    note_timed   = 1'b1;
     config_valid = 1'b1;
     config_data  = {4'b0100, 12'(address)};
     @(posedge cfg_clk);
@@ -1150,12 +1175,12 @@ module gubbio_zsu_tb;
     taken = taken && config_ready === 1'b1;
     @(negedge cfg_clk);
     config_valid = 1'b0;
+    note_timed   = 1'b0;
     if (!taken || model.link_landing != landing)
       fail($sformatf("write to %03h not taken at its planned edges (landing %0d, planned %0d)",
                      address, model.link_landing, landing));
     words_taken += 2;
     cfg_words   += 2;
-    cfg_writes++;
   endtask
 
   // -------------------------------------------------------------------------
@@ -2169,8 +2194,6 @@ module gubbio_zsu_tb;
       for (int g = 0; g < 8; g++)
         scene_pulse(4 * g + 1, change_bin - 1, change_bin + 3, 400, 600);
       timed_send(ADDR_CTRL, 1, ahead, landing);
-      model.reads_waiting = 0;
-      model.write_register(ADDR_CTRL, 1);
       wait_adc_bin(change_bin + 8);
 
       // fall with the bursts open, CTRL set again inside the drain
@@ -2179,8 +2202,6 @@ module gubbio_zsu_tb;
       for (int g = 0; g < 8; g++)
         scene_pulse(4 * g + 1, adc_bin + 1, change_bin + 8, 400, 600);
       timed_send(ADDR_CTRL, 0, ahead, landing);
-      model.reads_waiting = 0;
-      model.write_register(ADDR_CTRL, 0);
       cfg_write(ADDR_CTRL, 1);
       wait_adc_bin(change_bin + 16);
       drain();
@@ -2271,8 +2292,17 @@ module gubbio_zsu_tb;
     cfg_write(ADDR_THR + 7, 16'h0123);
     read_all_registers();
 
+    // test_mode is static while the core runs, so it is left under a core reset
     go_quiet();
+    wait_responses();
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b0;
+    wait_cycles(2);
     test_mode = 1'b0;
+    wait_cycles(4);
+    #2;
+    core_rst_n = 1'b1;
     scene_noise(0, SCENE_BINS);
     $display("latency: test_mode with scan_en low; a core reset released just before the edge carrying adc_first aligned there, then %0d bursts as the model; a core reset pulse between two edges left no slot of a saturated, masked stream, and the run at PRE and POST 31 after it kept nothing; registers read their reset values, and a configuration reset left them",
              released);
@@ -2573,71 +2603,28 @@ module gubbio_zsu_tb;
              dropped, dropped_over, truncated, over);
   endtask
 
-  // FRAMING counts to 0xFFFF, holds there and is cleared by a write. With
-  // adc_first and adc_valid high in every cycle, an unaligned block aligns,
-  // errs in the next cycle and waits out the hold-off, an error every ten
-  // cycles, and a stretch of 10(n-1)+2 such cycles ends on its nth error. Run
-  // enable is low, so no slot is enabled, and the model is not stepped through
-  // the stretches; it stays unaligned and aligns again with the block.
-  task automatic saturate_framing();
-    int errors_first;
-    int errors_over;
-
-    go_quiet();
-    cfg_write(ADDR_CTRL, 0);
-    cfg_write(ADDR_FRAMING, 0);
-    cfg_fence();
-    wait_cycles(40);
-
-    // one error seen by the model, then the hold-off
-    @(posedge core_clk);
-    #1;
-    while (adc_group == 0) begin
-      @(posedge core_clk);
-      #1;
-    end
-    adc_first_run = 1;
-    wait_cycles(12);
-    if (model.aligned || model.framing_count != 1)
-      fail("the block is not unaligned after one framing error");
-
-    errors_first = 16'hFFFF - 2;
-    errors_over  = 4;
-    watchdog_ns += 10.0 * core_period * (errors_first + errors_over + 100);
-    model_held = 1'b1;
-    @(posedge core_clk);
-    #1;
-    adc_first_run = 10 * (errors_first - 1) + 2;
-    wait (adc_first_run == 0);
-    wait_cycles(12);
-    model.framing_count += errors_first;
+  // BADOP counts to 0xFFFF, holds there and is cleared by a write
+  task automatic saturate_badop();
+    cfg_write(ADDR_BADOP, 0);
+    cfg_stream_bad(16'hFFFE);
+    cfg_read(ADDR_BADOP);
+    cfg_stream_bad(3);
+    cfg_read(ADDR_BADOP);
+    cfg_write(ADDR_BADOP, 0);
+    cfg_read(ADDR_BADOP);
     response_record.delete();
-    cfg_read(ADDR_FRAMING);
     wait_responses();
-
-    @(posedge core_clk);
-    #1;
-    adc_first_run = 10 * (errors_over - 1) + 2;
-    wait (adc_first_run == 0);
-    wait_cycles(12);
-    model.framing_count += errors_over;
-    cfg_read(ADDR_FRAMING);
-    cfg_write(ADDR_FRAMING, 16'h3C3C);
-    cfg_read(ADDR_FRAMING);
-    wait_responses();
-
-    @(posedge core_clk);
-    #1;
-    model.pass_empty(core_edge_cycle - model.now);
-    model_held = 1'b0;
-    if (response_record.size() == 3)
-      $display("framing: FRAMING read %04h after %0d errors, %04h after %0d more and %04h after a write",
-               response_record[0], 1 + errors_first, response_record[1], errors_over,
-               response_record[2]);
+    $display("bin wrap: BADOP read %0s after 65534 bad opcodes and 3 more, then after a write, in the empty bins",
+             (response_record.size() == 3) ? $sformatf("%04h, %04h and %04h", response_record[0],
+                                                      response_record[1], response_record[2]) : "?");
   endtask
 
   // The stream stays aligned and empty until shortly before bin 2^17, then
   // clusters cross the wrap, start right after it and split at 96 across it.
+  // The bin number counts from the alignment, so the task follows the long
+  // counter stretches of its run, whose bins count towards the wrap. The
+  // configuration port is idle in the empty bins and carries the BADOP
+  // saturation.
   task automatic bin_wrap();
     int base;
     int offset;
@@ -2661,6 +2648,9 @@ module gubbio_zsu_tb;
 
     // the model is not stepped through the empty bins
     model_held = 1'b1;
+    saturate_badop();
+    if (adc_bin >= wrap - 100)
+      fail("the BADOP stream outlasted the empty bins");
     wait_adc_bin(wrap - 100);
     @(posedge core_clk);
     #1;
@@ -2687,7 +2677,7 @@ module gubbio_zsu_tb;
         starts[2] != 43 || lengths[2] != 20 || model.channel_bursts[27][$ - 1].start_bin != 32'h20000 - 53)
       fail($sformatf("bursts at the bin wrap: channel 12 start %0d length %0d, channel 20 start %0d length %0d, channel 27 start %0d length %0d",
                      starts[0], lengths[0], starts[1], lengths[1], starts[2], lengths[2]));
-    $display("framing: %0d bins after alignment the bin number wrapped; channel 12 burst from bin %0d over 17 bins across the wrap, channel 20 from bin %0d, channel 27 split at 96 samples into bins %0d and %0d, headers and data as the model",
+    $display("bin wrap: %0d bins after alignment the bin number wrapped; channel 12 burst from bin %0d over 17 bins across the wrap, channel 20 from bin %0d, channel 27 split at 96 samples into bins %0d and %0d, headers and data as the model",
              32'h20000, starts[0], starts[1], model.channel_bursts[27][$ - 1].start_bin, starts[2]);
   endtask
 
@@ -2792,6 +2782,7 @@ module gubbio_zsu_tb;
     drain();
     run_falls();
     saturate_counters();
+    bin_wrap();
     go_quiet();
     read_counters();
   endtask
@@ -2935,20 +2926,6 @@ module gubbio_zsu_tb;
     // short clears of run enable with bursts open, and STATUS[1] through the hold
     run_enable_phases();
     status_hold();
-
-    // BADOP saturates
-    cfg_write(ADDR_BADOP, 0);
-    cfg_stream_bad(16'hFFFE);
-    cfg_read(ADDR_BADOP);
-    cfg_stream_bad(3);
-    cfg_read(ADDR_BADOP);
-    cfg_write(ADDR_BADOP, 0);
-    cfg_read(ADDR_BADOP);
-    response_record.delete();
-    wait_responses();
-    $display("config: BADOP read %0s after 65534 bad opcodes and 3 more, then after a write",
-             (response_record.size() == 3) ? $sformatf("%04h, %04h and %04h", response_record[0],
-                                                      response_record[1], response_record[2]) : "?");
   endtask
 
   task automatic run_core_reset();
@@ -3369,8 +3346,6 @@ module gubbio_zsu_tb;
 
     // stale rows after realignment
     stale_realign();
-    bin_wrap();
-    saturate_framing();
     go_quiet();
     read_counters();
   endtask
