@@ -173,8 +173,8 @@ The chain order changes with every placement, so test patterns must be
 generated from the delivered netlist. scan_en high shifts the chains,
 turns every clock gate on through its SCE pin and holds every SRAM chip
 select inactive, so scan does not test the SRAM contents. test_mode high
-bypasses every reset synchronizer. In functional operation both controls
-must be held low. Capture uses test_mode high and scan_en low, shift both
+bypasses every reset synchronizer, and may change only while core_rst_n
+is low. In functional operation both controls must be held low. Capture uses test_mode high and scan_en low, shift both
 high, at 25 MHz. scan_en changes between the two within the budget of
 Section 5.
 

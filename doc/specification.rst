@@ -186,7 +186,9 @@ such a pulse.
 ---------
 
 Three modes are timed, with the clock periods and control settings below.
-test_mode is static in every mode and is held by case analysis. scan_en is
+test_mode is static in every mode and is held by case analysis. It may
+change only while core_rst_n is asserted, since the link output enable
+behaves differently in test mode (Section 2.2). scan_en is
 held in func and shift, and is timed in capture, where it may change in
 any cycle. Capture therefore times the functional paths, the shift paths
 and scan_en itself at every scan flip-flop, clock gate and SRAM chip

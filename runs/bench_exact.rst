@@ -137,15 +137,21 @@ all twelve   26.5 s   33.4 s
 The second figure was taken with the machine more loaded, so the change
 costs about 6 s, inside the 40 s that the runs together may take.
 
+After the merge with the link bench (commit 98124a7), the bin wrap moved
+into the backpressure run and FRAMING saturation was taken out again:
+with both, the runs took 37.1 s in a sign-off run on a loaded machine,
+under 3 s from the budget. The twelve runs then took 25.0 s. FRAMING
+saturation stays a listed gap.
+
 5 Unchecked and Open
 ====================
 
-The link landing edge and the read stages of PED, THR and MASK are bench
-figures taken from the RTL. The specification states neither, so a change
-of the link or the pipeline fails the exact checks until the bench is set
-to it. The test_mode runs use the func clock periods, not the 40 ns of the
-capture mode, since the zero-delay simulation depends only on their order.
-Mutant 6 was not worked on.
+The link landing edge and the read stages of PED, THR and MASK were
+bench figures taken from the RTL; the specification now states both
+(Sections 10.2 and 10.4). The test_mode runs use the func clock periods,
+not the 40 ns of the capture mode, since the zero-delay simulation depends
+only on their order. Mutant 6 is no longer drawn, since the parser was
+rebuilt.
 
 In test_mode a cfg_rst_n pulse with no core_clk edge inside it clears the
 write side of the link but never raises the core side's link clear, whose
@@ -154,4 +160,5 @@ with a 4 ns pulse, config_ready stayed low past eight cfg_clk cycles and
 the parser read stale FIFO words again, giving read responses that no read
 had asked for. In func the reset synchronizer stretches every pulse over
 two edges. The bench keeps its test_mode configuration reset over two
-cfg_clk cycles, and the specification gives no shortest pulse for test_mode.
+cfg_clk cycles, and the specification now asks cfg_rst_n to hold across
+a rising core_clk edge in test mode (Section 2.2).
