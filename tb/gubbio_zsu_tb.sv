@@ -1974,6 +1974,42 @@ module gubbio_zsu_tb;
              stopped_words, low_edges);
   endtask
 
+  // The first run after a core reset, at POST 31, aligns about five bins after
+  // the release and reads fresh rows two bins later. Pad ages start at 63, so
+  // only the halo of the one hit on pad 20 is kept, as three bursts. Ages that
+  // started at 0 would keep every channel up to bin 31. The ADC stream is held
+  // until CTRL has landed, which also holds the alignment.
+  task automatic reset_ages();
+    int released;
+    int first;
+    int hit;
+    int bursts;
+
+    go_quiet();
+    drain();
+    wait_responses();
+    core_reset_for(4);
+    released = adc_bin;
+    bursts   = headers_seen;
+    cfg_write(ADDR_POST, 31);
+    cfg_write(ADDR_THR + 20, 150);
+    cfg_write(ADDR_CTRL, 1);
+    cfg_wait();
+    wait_cycles(12);
+    first = adc_bin + 1;
+    hit   = first + 12;
+    scene_noise(first, hit + 50);
+    scene_pulse(20, hit, hit, 400, 600);
+    resume(first);
+    wait_adc_bin(hit + 40);
+    drain();
+    if (headers_seen - bursts != 3)
+      fail($sformatf("%0d bursts in the first run after a core reset, with one hit on pad 20",
+                     headers_seen - bursts));
+    $display("core_reset: run at POST 31 aligned %0d bins after a core reset, one hit on pad 20 %0d bins later; %0d bursts as the model, no sample kept by an age left from the reset",
+             first - released, hit - first, headers_seen - bursts);
+  endtask
+
   // PRE goes from 4 to 20 through a short clear of CTRL[0], issued at each
   // phase of the bin, while the bursts of channels 4 to 11 are open. Only
   // groups 1 and 2 carry samples in the rows read while run enable may be
@@ -3000,6 +3036,7 @@ module gubbio_zsu_tb;
     short_core_pulses();
     long_core_reset();
     overlapping_resets();
+    reset_ages();
 
     // a one-cycle pulse in mid-traffic, then traffic again
     set_channels(150, 200, 80);
