@@ -62,6 +62,9 @@ at ff in capture, the same hold as in shift. The worst slacks of capture
 mode lie on other paths (+5.909 ns setup at ss, +0.102 ns hold at ff),
 equal to those of shift mode. The timed endpoints rose from 95,283 to 109,071 and the
 exceptions fell from 16 to 15, so the next whole sign-off must be recorded
-again. No layout was built with the changed layout constraints. On this
-block their scan_en hold reads +0.222 ns at ff, above the flow's 0.10 ns
-margin, so repair would add nothing.
+again. No layout was built with the changed layout constraints here.
+The next layout built with them repaired scan_en's hold at global route
+to the flow's 0.1 ns margin and took 1,650 more hold buffers, 5.8% of the
+cell area, since the global route's estimate read that hold lower than
+sign-off does. The layout constraints now leave scan_en's hold to
+sign-off's capture mode (commit c5e7c82 and later).
