@@ -180,6 +180,42 @@ foreach {side wrappers} $columns {
   }
 }
 
+# Address and mask pins on a macro's lower edge face the logic below it,
+# whose placement filled the rows under them, and legalization then set a
+# driver 31 um from its pin. Below each group of those pins a band of the
+# pocket's depth is kept from global placement, so that the drivers find
+# room there.
+foreach {side wrappers} $columns {
+  foreach wrapper $wrappers {
+    set inst [find_macro $wrapper]
+    lassign $macro_box($wrapper) x1 y1 x2 y2
+    set spans {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} continue
+      lassign [bbox_um $iterm] px1 py1 px2 py2
+      if {abs($py1 - $y1) < 2.0} {
+        lappend spans [list [expr {$px1 - 10.0}] [expr {$px2 + 10.0}]]
+      }
+    }
+    set band {}
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span low high
+      if {[llength $band] && $low <= [lindex $band 1]} {
+        lset band 1 [expr {max([lindex $band 1], $high)}]
+        continue
+      }
+      if {[llength $band]} {
+        blockage [lindex $band 0] [expr {$y1 - $halo - $pocket}] [lindex $band 1] [expr {$y1 - $halo}] 1
+      }
+      set band [list $low $high]
+    }
+    if {[llength $band]} {
+      blockage [lindex $band 0] [expr {$y1 - $halo - $pocket}] [lindex $band 1] [expr {$y1 - $halo}] 1
+    }
+  }
+}
+
 # The first global route crowded the mouths of these gaps, where the
 # macros' data pins turn into the center channel: logic stays out of the
 # 45 um at each mouth.
