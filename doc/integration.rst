@@ -15,7 +15,11 @@ cells and seven SRAM macros. Signals use li1 to met4 inside the outline
 and met5 carries the supplies, so no chip signal is routed across the
 block. The function, the ports and the registers are given in the
 Gubbio-ZSU Design Specification and the Gubbio-ZSU Interface
-Specification. The block is not signed off.
+Specification. The sign-off command passes on release 1.0, but one of
+the project's own targets is missed (the RC correlation of the global
+route's estimate), so the block is not signed off against it. The SRAM
+macros have typical timing views only, so every timing, power and drop
+figure that involves them is an estimate.
 
 2 Pins
 ======
@@ -62,15 +66,15 @@ block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
 which the timing models carry. The insertion delays from each clock pin
 to the registers are listed below, from the routed block's own report
-(flow extraction).
+(flow extraction) of the release 1.0 build, commit 91dc8e2.
 
 ======== ======= ====== ========= ========= ========= =============
 Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
 ======== ======= ====== ========= ========= ========= =============
-core_clk slow    13,611 3.435     3.624     3.758     0.152
-core_clk fast    13,611 1.361     1.433     1.485     0.065
-cfg_clk  slow    158    1.104     1.129     1.167     0.038
-cfg_clk  fast    158    0.440     0.449     0.464     0.016
+core_clk slow    13,611 4.060     4.270     4.522     0.177
+core_clk fast    13,611 1.592     1.684     1.758     0.080
+cfg_clk  slow    158    1.334     1.357     1.403     0.041
+cfg_clk  fast    158    0.524     0.534     0.553     0.019
 ======== ======= ====== ========= ========= ========= =============
 
 To balance a chip register that talks to a port register, its clock
