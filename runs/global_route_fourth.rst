@@ -92,4 +92,7 @@ hold WNS, final report, fast      +0.097 ns      +0.102 ns
 ================================= ============== ==============
 
 Neither build was signed off on its own. The clean build of the next
-whole sign-off carries the met2 share of 0.
+whole sign-off carries the met2 share of 0. The release build of commit
+91dc8e2, which adds a pocket below the SRAM pins on a macro's lower edge,
+also ended the global route with no overflow and detailed routing with
+no violation (runs/signoff_closure.rst).
