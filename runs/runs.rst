@@ -35,6 +35,7 @@ global_route_third       routed, GDS              +0.930   0.000    +0.102    1 
 mutants_keep             RTL mutants, keep unit
 global_route_fourth      routed, GDS              +0.847   0.000    +0.102    0        0
 signoff_closure          clean build, sign-off    +0.648   0.000    +0.098    0        0   716,702
+release_1_0              release bars, same build +0.648   0.000    +0.098    0        0   716,702
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,
