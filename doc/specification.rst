@@ -204,6 +204,43 @@ capture 40 ns     40 ns    timed   1
 shift   40 ns     40 ns    1       1
 ======= ========= ======== ======= =========
 
+
+2.4 Clock gating
+----------------
+
+A register group that loads a new value in few cycles is clocked through
+its own clock gate, whose enable is the group's load condition. Such a
+register holds its value in every other cycle, as a register with that
+load enable would. The gated groups are listed below. Each gate is a
+zsu_clock_gate with scan_en on its test pin, so that every flip-flop is
+clocked in shift mode. Every enable is decoded from registers of the same
+domain, so it is settled well ahead of the gate's clock edge at the slow
+corner.
+
+========================================= ===== ===== ============================================
+Group                                     Gates Flops Load condition
+========================================= ===== ===== ============================================
+Tail-stage state, per group               16    1,920 a valid slot of the group, or a clear
+Baseline tracker, per group               8     736   an update in the group's slot
+Assembler group state, per group          8     1,760 a valid assembler step of the group
+Pedestal, per channel                     32    320   register write to the channel's pedestal
+Threshold, per channel                    32    320   register write to the channel's threshold
+Masks                                     1     32    register write to any mask
+Pad ages                                  1     192   last slot of a bin
+Descriptor lane entries, per entry        64    1,792 push into the lane at that entry
+Close-order entries, per entry            64    256   push at that entry
+Descriptor write register                 1     40    descriptor pop
+Pending counts, per group of 4 channels   8     64    close or descriptor write of the group
+Packer read pointers, per channel         32    224   data word issued for the channel
+Descriptor queue, per entry               4     120   descriptor fetched into the entry
+Output FIFO, per entry                    8     256   word written into the entry
+SRAM read captures, per bank              4     128   read data of the bank arriving
+Descriptor read capture                   1     32    descriptor read data arriving
+========================================= ===== ===== ============================================
+
+The 284 gates clock 8,192 of the 13,762 flip-flops. The rest load in most
+cycles (the tail-cancellation, keep and assembler pipelines) or shift in
+every cycle (the slot valid and tag lines), and are clocked directly.
 3 Time Multiplex
 ================
 

@@ -421,6 +421,7 @@ module gubbio_zsu #(
   zsu_packer u_packer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .desc_written  (desc_written),
     .desc_release  (desc_release),
     .desc_rd_en    (desc_rd_en),

@@ -424,12 +424,25 @@ module zsu_assembler (
 
   wire [4:0]   written_channel = desc_wr_data[29:25];
 
+  // A count changes only with a close or a descriptor write of its channel,
+  // so the counts of each group of four channels share a clock gate.
+  wire [7:0] pending_clock;
+
   generate
+    for (g = 0; g < 8; g = g + 1) begin : pending_group
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (((close_valid != 4'd0) & (close_group == g)) | (desc_wr_en & (written_channel[4:2] == g))),
+        .scan_en (scan_en),
+        .gclk    (pending_clock[g])
+      );
+    end
+
     for (g = 0; g < 32; g = g + 1) begin : pending
       wire closed  = close_valid[g % 4] & (close_group == (g / 4));
       wire written = desc_wr_en & (written_channel == g);
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge pending_clock[g / 4] or negedge rst_n) begin
         if (!rst_n) begin
           pending_count[2*g +: 2] <= 2'd0;
         end else if (closed & ~written) begin
@@ -448,6 +461,7 @@ module zsu_assembler (
   zsu_desc_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .push_valid      (close_valid),
     .push_group      (close_group),
     .push_length     (close_length),

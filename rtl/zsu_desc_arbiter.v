@@ -5,6 +5,7 @@
 module zsu_desc_arbiter (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [3:0]   push_valid,
   input  wire [2:0]   push_group,
@@ -31,14 +32,31 @@ module zsu_desc_arbiter (
   wire [111:0] lane_entry;
   wire [3:0]   lane_pop;
 
+  // An entry is written once per descriptor and read many cycles later,
+  // so each entry has its own clock gate.
+  genvar e;
+
   generate
     for (j = 0; j < 4; j = j + 1) begin : lane
-      reg [27:0] entry [0:15];
+      wire [27:0] push_entry = {push_group, push_length[7*j +: 7], push_truncated[j], push_start[17*j +: 17]};
+      wire [447:0] entries;
 
-      always @(posedge clk) begin
-        if (push_valid[j]) begin
-          entry[lane_tail[4*j +: 4]] <= {push_group, push_length[7*j +: 7], push_truncated[j], push_start[17*j +: 17]};
+      for (e = 0; e < 16; e = e + 1) begin : slot
+        wire       entry_clock;
+        reg [27:0] value;
+
+        zsu_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (push_valid[j] & (lane_tail[4*j +: 4] == e)),
+          .scan_en (scan_en),
+          .gclk    (entry_clock)
+        );
+
+        always @(posedge entry_clock) begin
+          value <= push_entry;
         end
+
+        assign entries[28*e +: 28] = value;
       end
 
       always @(posedge clk or negedge rst_n) begin
@@ -55,7 +73,7 @@ module zsu_desc_arbiter (
         end
       end
 
-      assign lane_entry[28*j +: 28] = entry[lane_head[4*j +: 4]];
+      assign lane_entry[28*j +: 28] = entries[28*lane_head[4*j +: 4] +: 28];
     end
   endgenerate
 
@@ -65,13 +83,13 @@ module zsu_desc_arbiter (
 
   // One entry per slot with closes, holding its lane mask. At most 64
   // descriptors are pending, so 64 entries never overflow.
-  reg  [3:0]   order_mask [0:63];
+  wire [255:0] order_mask;
   reg  [6:0]   order_tail;
   reg  [6:0]   order_head;
   reg  [3:0]   served;
 
   wire         order_empty = (order_tail == order_head);
-  wire [3:0]   remaining   = order_mask[order_head[5:0]] & ~served;
+  wire [3:0]   remaining   = order_mask[4*order_head[5:0] +: 4] & ~served;
   wire [3:0]   lowest      = remaining & ~(remaining - 4'd1);
   wire         last        = ((remaining & ~lowest) == 4'd0);
   wire         pop         = ~order_empty;
@@ -82,11 +100,27 @@ module zsu_desc_arbiter (
 
   assign lane_pop = pop ? lowest : 4'd0;
 
-  always @(posedge clk) begin
-    if (push_valid != 4'd0) begin
-      order_mask[order_tail[5:0]] <= push_valid;
+  genvar k;
+
+  generate
+    for (k = 0; k < 64; k = k + 1) begin : order
+      wire      order_clock;
+      reg [3:0] mask;
+
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  ((push_valid != 4'd0) & (order_tail[5:0] == k)),
+        .scan_en (scan_en),
+        .gclk    (order_clock)
+      );
+
+      always @(posedge order_clock) begin
+        mask <= push_valid;
+      end
+
+      assign order_mask[4*k +: 4] = mask;
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,11 +160,18 @@ module zsu_desc_arbiter (
     end
   end
 
-  always @(posedge clk) begin
-    if (pop) begin
-      desc_wr_addr <= write_count[7:0];
-      desc_wr_data <= {2'b10, pop_entry[27:25], pop_lane, pop_entry[24:0]};
-    end
+  wire write_clock;
+
+  zsu_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always @(posedge write_clock) begin
+    desc_wr_addr <= write_count[7:0];
+    desc_wr_data <= {2'b10, pop_entry[27:25], pop_lane, pop_entry[24:0]};
   end
 
   // -------------------------------------------------------------------------

@@ -148,12 +148,20 @@ module zsu_input #(
 
   generate
     for (c = 0; c < 32; c = c + 1) begin : channel
+      wire      pedestal_clock;
       reg [9:0] pedestal;
 
-      always @(posedge clk or negedge rst_n) begin
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (reg_wr && pedestal_address && reg_addr[4:0] == c),
+        .scan_en (scan_en),
+        .gclk    (pedestal_clock)
+      );
+
+      always @(posedge pedestal_clock or negedge rst_n) begin
         if (!rst_n)
           pedestal <= 10'd0;
-        else if (reg_wr && pedestal_address && reg_addr[4:0] == c)
+        else
           pedestal <= reg_wdata[9:0];
       end
 

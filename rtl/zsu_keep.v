@@ -74,22 +74,40 @@ module zsu_keep (
 
   wire [319:0] threshold_all;
   wire [31:0]  mask_all;
+  wire         mask_clock;
+
+  zsu_clock_gate u_mask_gate (
+    .clk     (clk),
+    .enable  (reg_wr && mask_address),
+    .scan_en (scan_en),
+    .gclk    (mask_clock)
+  );
 
   generate
     for (c = 0; c < 32; c = c + 1) begin : channel
+      wire      threshold_clock;
       reg [9:0] threshold;
       reg       mask;
 
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (reg_wr && threshold_address && reg_addr[4:0] == c),
+        .scan_en (scan_en),
+        .gclk    (threshold_clock)
+      );
+
+      always @(posedge threshold_clock or negedge rst_n) begin
+        if (!rst_n)
           threshold <= 10'h3FF;
-          mask      <= 1'b0;
-        end else if (reg_wr && reg_addr[4:0] == c) begin
-          if (threshold_address)
-            threshold <= reg_wdata[9:0];
-          if (mask_address)
-            mask <= reg_wdata[0];
-        end
+        else
+          threshold <= reg_wdata[9:0];
+      end
+
+      always @(posedge mask_clock or negedge rst_n) begin
+        if (!rst_n)
+          mask <= 1'b0;
+        else if (reg_addr[4:0] == c)
+          mask <= reg_wdata[0];
       end
 
       assign threshold_all[10*c +: 10] = threshold;
@@ -247,6 +265,15 @@ module zsu_keep (
   wire [31:0] near;
   reg  [31:0] bin_hit;
   wire        bin_end = (read_group == 3'd7);
+  wire        age_clock;
+
+  // The ages change only at the end of a bin
+  zsu_clock_gate u_age_gate (
+    .clk     (clk),
+    .enable  (bin_end),
+    .scan_en (scan_en),
+    .gclk    (age_clock)
+  );
 
   generate
     for (c = 0; c < 32; c = c + 1) begin : pad
@@ -256,10 +283,10 @@ module zsu_keep (
       assign hit_now[c] = read_hit[c % 4] & (read_group == c / 4);
       assign near[c]    = (age <= window);
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge age_clock or negedge rst_n) begin
         if (!rst_n)
           age <= 6'd63;
-        else if (bin_end)
+        else
           age <= (bin_hit[c] | hit_now[c]) ? 6'd0 : age_step;
       end
     end

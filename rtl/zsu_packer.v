@@ -5,6 +5,7 @@
 module zsu_packer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [8:0]   desc_written,
   output reg          desc_release,
@@ -42,27 +43,60 @@ module zsu_packer (
   // Read capture at the macro pins
   // -------------------------------------------------------------------------
 
+  // Each capture loads only in the cycle that its read data arrives, one
+  // cycle after the read, as fetch_macro and macro_valid show.
   reg  [31:0]  desc_capture;
-  reg  [127:0] bank_capture;
+  wire [127:0] bank_capture;
+  wire [127:0] bank_rd_data = {bank3_rd_data, bank2_rd_data, bank1_rd_data, bank0_rd_data};
+  wire         desc_capture_clock;
+  reg          fetch_macro;
+  reg          macro_valid;
+  reg          macro_direct;
+  reg  [1:0]   macro_bank;
 
-  always @(posedge clk) begin
+  zsu_clock_gate u_desc_gate (
+    .clk     (clk),
+    .enable  (fetch_macro),
+    .scan_en (scan_en),
+    .gclk    (desc_capture_clock)
+  );
+
+  always @(posedge desc_capture_clock) begin
     desc_capture <= desc_rd_data;
-    bank_capture <= {bank3_rd_data, bank2_rd_data, bank1_rd_data, bank0_rd_data};
   end
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : bank
+      wire       capture_clock;
+      reg [31:0] capture;
+
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (macro_valid & ~macro_direct & (macro_bank == c)),
+        .scan_en (scan_en),
+        .gclk    (capture_clock)
+      );
+
+      always @(posedge capture_clock) begin
+        capture <= bank_rd_data[32*c +: 32];
+      end
+
+      assign bank_capture[32*c +: 32] = capture;
+    end
+  endgenerate
 
   // -------------------------------------------------------------------------
   // Descriptor prefetch
   // -------------------------------------------------------------------------
 
   reg  [8:0]   desc_read_count;
-  reg          fetch_macro;
   reg          fetch_ready;
 
-  reg  [29:0]  queue_entry [0:3];
+  wire [119:0] queue_entry;
   reg  [1:0]   queue_head;
   reg  [1:0]   queue_tail;
   reg  [2:0]   queue_count;
-  wire [29:0]  queue_first = queue_entry[queue_head];
+  wire [29:0]  queue_first = queue_entry[30*queue_head +: 30];
   wire         queue_pop;
 
   // Fetches in flight count against the queue, so every fetch finds room.
@@ -91,10 +125,27 @@ module zsu_packer (
     if (fetch) begin
       desc_rd_addr <= desc_read_count[7:0];
     end
-    if (fetch_ready) begin
-      queue_entry[queue_tail] <= desc_capture[29:0];
-    end
   end
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : queue
+      wire       queue_clock;
+      reg [29:0] entry;
+
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (fetch_ready & (queue_tail == c)),
+        .scan_en (scan_en),
+        .gclk    (queue_clock)
+      );
+
+      always @(posedge queue_clock) begin
+        entry <= desc_capture[29:0];
+      end
+
+      assign queue_entry[30*c +: 30] = entry;
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +167,7 @@ module zsu_packer (
   // Read pointers
   // -------------------------------------------------------------------------
 
-  reg  [223:0] pointer;
+  wire [223:0] pointer;
   reg          burst_active;
   reg  [4:0]   burst_channel;
   reg  [6:0]   burst_pointer;
@@ -125,13 +176,25 @@ module zsu_packer (
 
   generate
     for (c = 0; c < 32; c = c + 1) begin : channel
-      always @(posedge clk or negedge rst_n) begin
+      wire      pointer_clock;
+      reg [6:0] value;
+
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (data_issue & (burst_channel == c)),
+        .scan_en (scan_en),
+        .gclk    (pointer_clock)
+      );
+
+      always @(posedge pointer_clock or negedge rst_n) begin
         if (!rst_n) begin
-          pointer[7*c +: 7] <= 7'd0;
-        end else if (data_issue & (burst_channel == c)) begin
-          pointer[7*c +: 7] <= burst_pointer + 7'd1;
+          value <= 7'd0;
+        end else begin
+          value <= burst_pointer + 7'd1;
         end
       end
+
+      assign pointer[7*c +: 7] = value;
     end
   endgenerate
 
@@ -145,7 +208,6 @@ module zsu_packer (
   // words in flight never find the FIFO full.
   wire [3:0]   fifo_count;
   reg          issue_valid;
-  reg          macro_valid;
   reg          ready_valid;
   wire [3:0]   fifo_load = fifo_count + {3'b000, issue_valid} + {3'b000, macro_valid} + {3'b000, ready_valid};
   wire         credit    = (fifo_load < 4'd8);
@@ -186,10 +248,8 @@ module zsu_packer (
   reg  [3:0]   bank_rd_en;
   reg  [8:0]   bank_rd_addr;
   reg          issue_direct;
-  reg          macro_direct;
   reg          ready_direct;
   reg  [1:0]   issue_bank;
-  reg  [1:0]   macro_bank;
   reg  [1:0]   ready_bank;
   reg  [31:0]  issue_word;
   reg  [31:0]  macro_word;
@@ -244,7 +304,7 @@ module zsu_packer (
   // -------------------------------------------------------------------------
 
   // out_ready only enables the head pointer and the port registers
-  reg  [31:0]  fifo_entry [0:7];
+  wire [255:0] fifo_entry;
   reg  [3:0]   fifo_head;
   reg  [3:0]   fifo_tail;
   wire [31:0]  fifo_word = ready_direct ? ready_word : bank_capture[32*ready_bank +: 32];
@@ -252,11 +312,25 @@ module zsu_packer (
 
   assign fifo_count = fifo_tail - fifo_head;
 
-  always @(posedge clk) begin
-    if (ready_valid) begin
-      fifo_entry[fifo_tail[2:0]] <= fifo_word;
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : fifo
+      wire       fifo_clock;
+      reg [31:0] entry;
+
+      zsu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (ready_valid & (fifo_tail[2:0] == c)),
+        .scan_en (scan_en),
+        .gclk    (fifo_clock)
+      );
+
+      always @(posedge fifo_clock) begin
+        entry <= fifo_word;
+      end
+
+      assign fifo_entry[32*c +: 32] = entry;
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +347,7 @@ module zsu_packer (
       end
       if (fifo_take & (fifo_count != 4'd0)) begin
         fifo_head <= fifo_head + 4'd1;
-        out_data  <= fifo_entry[fifo_head[2:0]];
+        out_data  <= fifo_entry[32*fifo_head[2:0] +: 32];
       end
     end
   end
