@@ -12,5 +12,9 @@ LAYOUT_ROUTER ?= /usr/local/bin/laypnr
 # The bound itself is a layout setting (CTS_SKEW_LIMIT).
 export CTS_SKEW_OPTION = -max_skew
 
+# laypnr's hold repair also pads endpoints that already meet the margin,
+# unless told to mend only those that miss it.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # Version line, which the layout stage stamps hold
 LAYOUT_ROUTER_VERSION := $(shell $(LAYOUT_ROUTER) -version 2>/dev/null | head -n 1)
