@@ -80,7 +80,7 @@ module zsu_assembler (
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (step_valid & (step_group == g)),
+        .enable  ((step_valid & (step_group == g)) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (group_clk[g])
       );
@@ -432,7 +432,7 @@ module zsu_assembler (
     for (g = 0; g < 8; g = g + 1) begin : pending_group
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (((close_valid != 4'd0) & (close_group == g)) | (desc_wr_en & (written_channel[4:2] == g))),
+        .enable  (((close_valid != 4'd0) & (close_group == g)) | (desc_wr_en & (written_channel[4:2] == g)) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (pending_clock[g])
       );

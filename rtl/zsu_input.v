@@ -153,7 +153,7 @@ module zsu_input #(
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (reg_wr && pedestal_address && reg_addr[4:0] == c),
+        .enable  ((reg_wr && pedestal_address && reg_addr[4:0] == c) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (pedestal_clock)
       );

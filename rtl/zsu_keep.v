@@ -78,7 +78,7 @@ module zsu_keep (
 
   zsu_clock_gate u_mask_gate (
     .clk     (clk),
-    .enable  (reg_wr && mask_address),
+    .enable  ((reg_wr && mask_address) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (mask_clock)
   );
@@ -91,7 +91,7 @@ module zsu_keep (
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (reg_wr && threshold_address && reg_addr[4:0] == c),
+        .enable  ((reg_wr && threshold_address && reg_addr[4:0] == c) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (threshold_clock)
       );
@@ -270,7 +270,7 @@ module zsu_keep (
   // The ages change only at the end of a bin
   zsu_clock_gate u_age_gate (
     .clk     (clk),
-    .enable  (bin_end),
+    .enable  (bin_end | ~rst_n),
     .scan_en (scan_en),
     .gclk    (age_clock)
   );
@@ -487,7 +487,7 @@ module zsu_keep (
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (write),
+        .enable  (write | ~rst_n),
         .scan_en (scan_en),
         .gclk    (group_clock)
       );

@@ -181,7 +181,7 @@ module zsu_packer (
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (data_issue & (burst_channel == c)),
+        .enable  ((data_issue & (burst_channel == c)) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (pointer_clock)
       );
