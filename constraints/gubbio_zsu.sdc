@@ -33,9 +33,11 @@ set_input_delay {*}$cfg_edge  -min 0.00              [get_ports test_mode] -add_
 # Neither control's hold is repaired here. Every sign-off mode holds
 # test_mode by case analysis, and its budget against each clock reaches
 # registers of the other domain, which would ask nanoseconds of delay on
-# every bypass. scan_en's hold is timed by sign-off in capture mode, where
-# the unrepaired tree met it by 0.22 ns at ff; repairing it here to the
-# flow's 0.1 ns margin took 1,650 more hold buffers, 5.8% of the cell area.
+# every bypass. scan_en's hold is timed by sign-off in capture mode, and is
+# met there by the delay of its own two-level tree (flow/scan_stitch.tcl).
+# Repaired here, it took 1,650 hold buffers on the release 1.0 layout and
+# 1,327 with missed endpoints alone, since the estimates before routing
+# read it far lower than the extraction does (runs/power_gating.rst).
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # ---------------------------------------------------------------------------

@@ -215,7 +215,10 @@ load enable would. The gated groups are listed below. Each gate is a
 zsu_clock_gate with scan_en on its test pin, so that every flip-flop is
 clocked in shift mode. Every enable is decoded from registers of the same
 domain, so it is settled well ahead of the gate's clock edge at the slow
-corner.
+corner. A gate whose registers have an asynchronous reset is also open
+while that reset is asserted. The registers then see clock edges during
+reset, which a two-state simulator needs to apply a reset that was
+asserted from time zero, and the gate costs no power for it.
 
 ========================================= ===== ===== ============================================
 Group                                     Gates Flops Load condition
@@ -770,6 +773,12 @@ with scan from the synthesis report and measures a starting utilization of
 46.9% on it for the RTL after the second design review, whose changes add
 about 9,600 um² of cells. At the sizes that repair gives the cells the
 figure is 47.7%.
+
+The outline stays frozen after the RTL freeze. The netlist of release 1.1,
+whose clock gates take the place of about 3,800 enable multiplexers,
+measures 44.5% on it, under the 46% that sized the outline. The floorplan
+check therefore holds the figure to at most 47%, where the outline would
+no longer hold the netlist at the planned density, and reports it.
 
 14.2 Macro columns
 ------------------

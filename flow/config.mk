@@ -90,14 +90,21 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = $(KIT_CLOCK_BUFFERS)
+export CLOCK_GATE_SIZES       = sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 \
+                                sky130_fd_sc_hd__sdlclkp_1
 export HOLD_FIX_CELLS         = $(KIT_HOLD_CELLS)
 
 # Skew bound of each tree, well inside the 500 ps that port registers may
 # stand from the mean arrival
 export CTS_SKEW_LIMIT         = 0.25
 
+# Hold margin of the tree and global-route repairs. On release 1.0 the hold
+# slack of endpoints within 0.25 ns of sign-off moved by at most 0.046 ns
+# from the tree stage and 0.068 ns from global route to sign-off (fast
+# corner), and the repair round on the routed block takes the rest with
+# its own margin (ECO_HOLD_SLACK_MARGIN).
 export SETUP_SLACK_MARGIN     = 0.15
-export HOLD_SLACK_MARGIN      = 0.10
+export HOLD_SLACK_MARGIN      = 0.05
 
 # Slow-corner slew, on placement estimates, above which cts_repair.tcl gives
 # a clock leaf the next larger buffer. Sign-off allows 150 ps at a register
@@ -114,11 +121,14 @@ export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# global_route.tcl sets the layer capacity, antennas.tcl repairs antennas
-# with a margin and reports timing; the stage's own antenna repair, which
-# takes no margin, is left out
+# global_route.tcl sets the layer capacity. global_route_repair.tcl repairs
+# timing with the kit's hold cells alone, and antennas.tcl, which it runs
+# next, repairs antennas with a margin and reports timing. The stage's own
+# timing repair, which takes any buffer for hold, and its antenna repair,
+# which takes no margin, are left out.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export ANTENNA_RATIO_MARGIN  = 30
 
@@ -150,6 +160,10 @@ export ECO_CLOCK_SLEW      = 0.145
 
 # Percent of each slew limit that the round's design repair keeps in hand
 export ECO_SLEW_MARGIN     = 5
+
+# Hold margin of the round. On release 1.0 hold slack moved by at most
+# 0.046 ns from this extraction to sign-off's, on endpoints within 0.25 ns.
+export ECO_HOLD_SLACK_MARGIN = 0.05
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -49,11 +49,14 @@ if {[env_var_exists_and_non_empty CTS_SKEW_OPTION]} {
   set skew_bound [list $::env(CTS_SKEW_OPTION) $::env(CTS_SKEW_LIMIT)]
 }
 
-# Leaf clusters of core_clk stay within the 45 um gaps at the SRAM pins.
+# At a 45 um span a free-running core_clk leaf collected 5.4 registers on
+# average, since gated and free-running registers lie interleaved, and the
+# leaves drew two thirds of the free-running tree's power. At 90 um a leaf
+# fills until its buffer's drive limits it (runs/power_gating.rst).
 # cfg_clk's 160 flops sit in the west gaps and need two levels at most.
 #        clock      sinks per leaf   leaf span (um)
 set trees {
-         core_clk   20               45
+         core_clk   20               90
          cfg_clk    16               80
 }
 

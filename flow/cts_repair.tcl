@@ -67,25 +67,30 @@ foreach entry $::sram_clock_pins {
 # 240 um of it, and such a leaf failed sign-off's clock-pin slew on the
 # first routed block. A leaf whose slowest sink passes CTS_LEAF_SLEW gets
 # the next larger buffer of the kit's clock list, which gives the root
-# buffer first, until every leaf passes or has the largest.
-proc slow_clock_leaves {limit buffers} {
+# buffer first, until every leaf passes or has the largest. A clock gate
+# that drives its registers without a buffer steps up its own sizes
+# (CLOCK_GATE_SIZES), since the repairs size gates down like any cell.
+proc slow_clock_leaves {limit size_lists} {
   set leaves {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $limit} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
-    set index [lsearch -exact $buffers [get_property $cell ref_name]]
-    if {$index > 0} {
-      dict set leaves [get_full_name $cell] [lindex $buffers [expr {$index - 1}]]
+    foreach sizes $size_lists {
+      set index [lsearch -exact $sizes [get_property $cell ref_name]]
+      if {$index > 0} {
+        dict set leaves [get_full_name $cell] [lindex $sizes [expr {$index - 1}]]
+      }
     }
   }
   return $leaves
 }
 
 estimate_parasitics -placement
-set clock_buffers [split [string trim $::env(CTS_BUF_LIST)]]
+set clock_sizes [list [split [string trim $::env(CTS_BUF_LIST)]] \
+                      [split [string trim $::env(CLOCK_GATE_SIZES)]]]
 set upsized 0
-while {[dict size [set leaves [slow_clock_leaves $::env(CTS_LEAF_SLEW) $clock_buffers]]]} {
+while {[dict size [set leaves [slow_clock_leaves $::env(CTS_LEAF_SLEW) $clock_sizes]]]} {
   dict for {cell master} $leaves {
     replace_cell [get_cells $cell] $master
     incr upsized
@@ -114,19 +119,8 @@ estimate_parasitics -placement
 
 repair_timing_helper -setup
 
-# Hold repair may use only the kit's hold cells: every other buffer and
-# delay cell is barred for the call and freed after it.
-set hold_cells [split [string trim $::env(HOLD_FIX_CELLS)]]
-set barred {}
-foreach cell [get_lib_cells {*/sky130_fd_sc_hd__*buf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}] {
-  if {[get_name $cell] ni $hold_cells} {
-    lappend barred $cell
-  }
-}
-set_dont_use $barred
-repair_timing_helper -hold
-unset_dont_use $barred
-set_dont_use $::env(DONT_USE_CELLS)
+source $flow_dir/hold_repair.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/timing_report.tcl
+source $flow_dir/hold_repair.tcl
 
 foreach corner $::env(ECO_CORNERS) {
   read_spef -corner $corner $::env(LAYOUT_PARASITICS)/$corner.spef
@@ -40,14 +41,15 @@ set setup_ok 1
 set hold_ok  1
 foreach scene [sta::scenes] {
   set setup_ok [expr {$setup_ok && [sta::worst_slack_scene $scene max] >= 0}]
-  set hold_ok  [expr {$hold_ok && [sta::worst_slack_scene $scene min] >= 0}]
+  set hold_ok  [expr {$hold_ok && [sta::worst_slack_scene $scene min] >= $::env(ECO_HOLD_SLACK_MARGIN)}]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                       + [sta::max_fanout_violation_count]}]
 timing_report 6_eco_before $::env(REPORTS_DIR)
-puts [format "eco: %d clock leaves over %.3f ns at typical, setup %s, hold %s, %d electrical misses" \
+puts [format "eco: %d clock leaves over %.3f ns at typical, setup %s, hold %s (margin %.2f ns), %d electrical misses" \
   [dict size $leaves] $::env(ECO_CLOCK_SLEW) \
-  [expr {$setup_ok ? "met" : "missed"}] [expr {$hold_ok ? "met" : "missed"}] $electrical]
+  [expr {$setup_ok ? "met" : "missed"}] [expr {$hold_ok ? "met" : "missed"}] \
+  $::env(ECO_HOLD_SLACK_MARGIN) $electrical]
 
 # Each cell's master and place before the round, to find what it changed
 proc cell_states {} {
@@ -69,36 +71,34 @@ if {[dict size $leaves] || !$setup_ok || !$hold_ok || $electrical} {
   global_route -start_incremental
 
   # A slow leaf gets the next larger buffer of the kit's clock list, which
-  # gives the root buffer first
-  set clock_buffers [split [string trim $::env(CTS_BUF_LIST)]]
+  # gives the root buffer first, or the next larger clock gate
+  set clock_sizes [list [split [string trim $::env(CTS_BUF_LIST)]] \
+                        [split [string trim $::env(CLOCK_GATE_SIZES)]]]
   dict for {cell pin} $leaves {
-    set index [lsearch -exact $clock_buffers [get_property [get_cells $cell] ref_name]]
-    if {$index > 0} {
-      replace_cell [get_cells $cell] [lindex $clock_buffers [expr {$index - 1}]]
+    set master [get_property [get_cells $cell] ref_name]
+    set larger ""
+    foreach sizes $clock_sizes {
+      set index [lsearch -exact $sizes $master]
+      if {$index > 0} {
+        set larger [lindex $sizes [expr {$index - 1}]]
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells $cell] $larger
     } else {
-      puts "eco: $cell drives $pin and has no larger clock buffer"
+      puts "eco: $cell drives $pin and has no larger clock buffer or gate"
     }
   }
 
   # The extracted parasitics stand for sign-off's, so the round repairs
-  # timing with no margin. Slew keeps a small one, because the nets that it
-  # buffers are estimated until they are routed again.
+  # setup with no margin. Hold keeps ECO_HOLD_SLACK_MARGIN, the largest
+  # movement from this extraction to sign-off's. Slew keeps a small one,
+  # because the nets that it buffers are estimated until they are routed
+  # again.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set ::env(SETUP_SLACK_MARGIN) 0
-  set ::env(HOLD_SLACK_MARGIN)  0
   repair_timing_helper -setup
-
-  set hold_cells [split [string trim $::env(HOLD_FIX_CELLS)]]
-  set barred {}
-  foreach cell [get_lib_cells {*/sky130_fd_sc_hd__*buf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}] {
-    if {[get_name $cell] ni $hold_cells} {
-      lappend barred $cell
-    }
-  }
-  set_dont_use $barred
-  repair_timing_helper -hold
-  unset_dont_use $barred
-  set_dont_use $::env(DONT_USE_CELLS)
+  repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
 
   # Only new and resized cells move: the rest are locked while the rows are
   # legalized, and free again after

@@ -248,12 +248,38 @@ dict for {chain flops} $chains {
 }
 set leaves   [enable_level $enables 48 sky130_fd_sc_hd__buf_8 scan_enable_leaf]
 set branches [enable_level $leaves 16 sky130_fd_sc_hd__buf_16 scan_enable_branch]
-foreach iterm $branches {
-  $iterm connect $enable
-}
 
+# Two delay cells lead the tree, so that scan_en reaches every SCE pin well
+# after the clock whatever repair does below them. The layout leaves
+# scan_en's hold to sign-off, and once repair had moved SCE pins onto the
+# port's own net they missed it by 0.055 ns at ff. The cells and the net
+# between them are kept as built, so that repair cannot go round them.
+# Global placement moves them to the port afterwards.
+set block  [ord::get_db_block]
+set delay  [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+lassign [[[lindex $branches 0] getInst] getLocation] delay_x delay_y
+set source $enable
+set kept {}
+foreach index {0 1} {
+  set cell [odb::dbInst_create $block $delay scan_enable_delay_$index]
+  set net  [odb::dbNet_create $block scan_enable_delay_net_$index]
+  [$cell findITerm A] connect $source
+  [$cell findITerm X] connect $net
+  $cell setLocation $delay_x $delay_y
+  $cell setPlacementStatus PLACED
+  lappend kept $cell
+  set source $net
+}
+foreach iterm $branches {
+  $iterm connect $source
+}
 # new buffers join the supplies
 global_connect
+
+foreach cell $kept {
+  $cell setDoNotTouch 1
+}
+[[[lindex $kept 0] findITerm X] getNet] setDoNotTouch 1
 
 # -----------------------------------------------------------------------------
 # Report

@@ -167,9 +167,13 @@ proc run_checks {} {
   if {$synth_area eq ""} {
     error "no cell area with scan in $::env(CHECK_SYNTH_REPORT)"
   }
+  # The outline was sized at RTL freeze for 46% and is frozen since. A
+  # smaller netlist lowers the figure, which the frozen outline cannot
+  # follow; above 47% the outline no longer holds the netlist at the
+  # planned density.
   set start [expr {100.0 * $synth_area / $free}]
-  check "starting utilization" [expr {abs($start - 46.0) <= 1.0}] \
-    [format "%.1f %% of %.0f um2 free (46 %% wanted); %.1f %% at repaired sizes, %.1f %% placed" \
+  check "starting utilization" [expr {$start <= 47.0}] \
+    [format "%.1f %% of %.0f um2 free (46 %% at freeze, 47 %% at most); %.1f %% at repaired sizes, %.1f %% placed" \
        $start $free [expr {100.0 * $start_area / $free}] [expr {100.0 * $placed_area / $free}]]
 
   # ===========================================================================

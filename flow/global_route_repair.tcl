@@ -1,0 +1,23 @@
+# =============================================================================
+# global_route_repair.tcl : design and timing repair on global routes
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/hold_repair.tcl
+
+# Design repair
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Setup, then hold with the kit's hold cells
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_hold $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+source $flow_dir/antennas.tcl

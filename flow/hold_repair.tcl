@@ -1,0 +1,25 @@
+# =============================================================================
+# hold_repair.tcl : hold repair with the kit's hold cells
+# =============================================================================
+
+# Every other buffer and delay cell is barred for the call and freed after
+# it. Only endpoints under the margin get cells: HOLD_REPAIR_OPTIONS holds
+# the router's own option for that, since by default it also pads endpoints
+# that already meet the margin.
+proc repair_hold {margin} {
+  set hold_cells [split [string trim $::env(HOLD_FIX_CELLS)]]
+  set barred {}
+  foreach cell [get_lib_cells {*/sky130_fd_sc_hd__*buf_* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}] {
+    if {[get_name $cell] ni $hold_cells} {
+      lappend barred $cell
+    }
+  }
+
+  set_dont_use $barred
+  set flow_margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $margin
+  repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
+  set ::env(HOLD_SLACK_MARGIN) $flow_margin
+  unset_dont_use $barred
+  set_dont_use $::env(DONT_USE_CELLS)
+}
