@@ -66,16 +66,20 @@ block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
 which the timing models carry. The insertion delays from each clock pin
 to the registers are listed below, from the routed block's own report
-(flow extraction) of the release 1.0 build, commit 91dc8e2.
+(flow extraction) of the release 1.1 build.
 
 ======== ======= ====== ========= ========= ========= =============
 Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
 ======== ======= ====== ========= ========= ========= =============
-core_clk slow    13,611 4.060     4.270     4.522     0.177
-core_clk fast    13,611 1.592     1.684     1.758     0.080
-cfg_clk  slow    158    1.334     1.357     1.403     0.041
-cfg_clk  fast    158    0.524     0.534     0.553     0.019
+core_clk slow    13,611 3.526     3.845     4.138     0.183
+core_clk fast    13,611 1.422     1.519     1.656     0.089
+cfg_clk  slow    158    1.886     1.935     1.986     0.051
+cfg_clk  fast    158    0.735     0.762     0.794     0.033
 ======== ======= ====== ========= ========= ========= =============
+
+Release 1.0 had 4.270 ns (slow) and 1.684 ns (fast) of mean core_clk
+insertion. Release 1.1's tree is shallower, because its leaves hold more
+registers, so a chip balanced to 1.0's views must be balanced again.
 
 To balance a chip register that talks to a port register, its clock
 should arrive at the block's mean insertion delay of its corner.
@@ -154,11 +158,35 @@ lower edge. The block must be placed with these straps on the lines of the
 chip's met5 grid. The pitch is the one parameter that ties the two grids
 together, and the block's grid is rebuilt if the chip's pitch changes.
 
+The block's power at the bench's workload (80 MHz, func mode, typical
+corner) is listed below, from the sign-off command's report of the release
+1.1 build. The command counts each SRAM twice over: at its typical
+Liberty power, and at the 5 mW that the specification takes for each SRAM
+in the drop analysis, which it adds to every instance. The standard cells'
+figure is the command's power_mw less its macro_power_mw, and leakage
+(0.12 mW) is inside the rows.
+
+============================================ ========== ==========
+Part                                         1.0 (mW)   1.1 (mW)
+============================================ ========== ==========
+Registers                                    36.18      24.21
+Clock tree and clock gates                   21.11      15.74
+Combinational cells                          12.90      12.53
+Standard cells                               70.18      52.48
+SRAMs, typical Liberty power                 29.70      29.70
+SRAMs, 5 mW each for the drop analysis       35.00      35.00
+Total (power_mw)                             134.88     117.18
+============================================ ========== ==========
+
 The static drop limit of 2% per rail is the block's own, counted from its
-met5 straps to the cells, with the power taken at the typical corner and
-each SRAM at 5 mW (35 mW for the seven). The drop in the chip's grid from
-the pads to those straps adds to it, so the chip's own grid may take only
-what remains of the chip's limit after the block's 2%.
+met5 straps to the cells, with the power taken at the typical corner. The
+drop is computed at the command's total, so each SRAM draws its Liberty
+power plus 5 mW there, 64.7 mW for the seven, which covers the
+specification's 5 mW each with room. The release 1.1 build's drop was
+0.19% (3.4 mV). The drop in the chip's grid from the pads to those straps
+adds to it, so the chip's own grid may take only what remains of the
+chip's limit after the block's 2%. For the chip's own power budget, the
+block's SRAMs should be counted once, at their own figure.
 
 7 Test
 ======

@@ -1,13 +1,86 @@
 .. ===========================================================================
-.. release_notes.rst : Gubbio-ZSU release 1.0
+.. release_notes.rst : Gubbio-ZSU releases 1.1 and 1.0
 .. ===========================================================================
 
-===========================
-Gubbio-ZSU Release 1.0
-===========================
+=========================
+Gubbio-ZSU Release Notes
+=========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 of ``gubbio_zsu`` is commit f6a5baf. It keeps the function,
+the locked testbench, the clock, the port budgets and the frozen
+1,632.76 x 1,956.64 um die of release 1.0, and draws 25% less
+standard-cell power in 7% less cell area. The block holds 35,244
+synthesized cells, 284 of them clock gates, and seven SRAM macros.
+
+1.2 Verdicts
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
+build folder closed with ``SIGNOFF PASS gubbio_zsu: 30 passed``, and
+ten of the project's eleven own checks passed, the RC correlation target
+being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that
+build closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
+
+1.3 Changes
+-----------
+
+The changes and their effect on the sign-off command's figures are listed
+below. Power is at the bench's workload and the typical corner.
+
+=============================== ============ ============
+Figure                          Release 1.0  Release 1.1
+=============================== ============ ============
+Standard-cell power             70.18 mW     52.48 mW
+Registers                       36.18 mW     24.21 mW
+Clock tree and gates            21.11 mW     15.74 mW
+Combinational cells             12.90 mW     12.53 mW
+Cell area                       716,702 um²  665,145 um²
+Synthesized cells               39,687       35,244
+Clock gates                     32           284
+Hold buffers                    3,750        378
+Setup slack, ss                 +0.648 ns    +0.889 ns
+Hold slack, ff                  +0.098 ns    +0.047 ns
+Mean core_clk insertion, ss     4.270 ns     3.845 ns
+Port skew                       0.215 ns     0.274 ns
+=============================== ============ ============
+
+* Register groups that load once per configuration write or once per
+  entry are clocked through their own clock gates (Design Specification,
+  Section 2.4). Gates of registers with a reset also open during reset.
+* Hold repair mends only endpoints that miss its margin, with the kit's
+  hold cells, at margins taken from the measured slack movement.
+* core_clk's clock leaves gather registers over 90 um in place of 45 um.
+* scan_en's tree starts with two delay cells that repair may not remove.
+* The mean insertion delay of core_clk fell, so a chip balanced to the
+  1.0 views must be balanced again to the 1.1 views (integration notes,
+  Section 3).
+* The integration notes give the power by part and state how the SRAMs
+  are counted.
+
+1.4 Known Limitations
+---------------------
+
+* The RC correlation target of the global route's estimate is missed, so
+  the block is not signed off against it.
+* The starting utilization on the frozen outline is 44.5%, under the 46%
+  that sized it, because the netlist shrank while the outline stayed.
+* The twelve bench runs take 60.3 s together in the sign-off command's
+  simulator, against the plan's 40 s (22.4 s for release 1.0's RTL on the
+  same machine), because each new clock gate is a latch with a clock of
+  its own there.
+* The other limitations of release 1.0 below still hold.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``gubbio_zsu`` is commit 91dc8e2. It holds the full-size
 zero-suppression block of 32 channels on sky130hd, 39,687 synthesized
@@ -16,8 +89,8 @@ its RTL, testbench, constraints, layout scripts, sign-off configuration
 and hand-off views. The deliverables and their make targets are listed
 in the Gubbio-ZSU Hand-off List.
 
-2 Verdicts
-==========
+2.2 Verdicts
+------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
 build folder closed with ``SIGNOFF PASS gubbio_zsu: 30 passed``, and ten
@@ -25,8 +98,8 @@ of the project's eleven own checks passed. ``signoff run
 signoff/gubbio_zsu.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-3 Changes Since the Last Sign-off
-=================================
+2.3 Changes Since the Last Sign-off
+-----------------------------------
 
 * The configuration port keeps running through a core reset. config_ready
   changes only at cfg_clk edges, except when cfg_rst_n is asserted, and
@@ -38,8 +111,8 @@ signoff/gubbio_zsu.toml --release`` on that build closed with
 * The hand-off abstract and timing models are committed in views/ and
   checked in a small top and against the block's own timing.
 
-4 Known Limitations
-===================
+2.4 Known Limitations
+---------------------
 
 * The RC correlation target of the global route's estimate is missed
   (7.6% median, 19.9% at the 90th percentile, against 5% and 15%), so the

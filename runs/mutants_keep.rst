@@ -181,3 +181,22 @@ by that pulse (runs/bench_exact.rst).
 The check covers zsu_keep only, and the sign-off mutant run still draws
 nothing inside it. Its catch rate was measured with the bench of this
 record's commit.
+
+7 Tried Again
+=============
+
+The sign-off command was updated to version 1.6d, so the entry was tried
+again. ``signoff run --only mutants`` on commit 3e3fdb6 with a copy of
+the configuration that lacks the [[mutants.keep]] entry failed as
+before, with no mutant on::
+
+    ERROR mutants      0 of 1 items passed, 870 s
+      error run: with no mutant on, run test=workload of gubbio_zsu_tb does
+      not pass on the RTL as Yosys reads it: BENCH FAIL at 17706.2 ns:
+      header 874c0054, expected channel 0 start 72 length 96 truncated 0
+
+``make flat-select-case`` also still shows the flattened store at offset
+zero (stored 00000001, expected 87654321). The entry stays, with its
+'tool:' reason. ``make keep-mutants`` on the gated RTL of release 1.1,
+whose keep unit gained the threshold, mask and age gates, caught 18 of 20
+in 58 s, the same two surviving.

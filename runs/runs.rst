@@ -36,6 +36,9 @@ mutants_keep             RTL mutants, keep unit
 global_route_fourth      routed, GDS              +0.847   0.000    +0.102    0        0
 signoff_closure          clean build, sign-off    +0.648   0.000    +0.098    0        0   716,702
 release_1_0              release bars, same build +0.648   0.000    +0.098    0        0   716,702
+power_breakdown          power report, 1.0 build
+power_gating             routed, sign-off timing  +0.889   0.000    +0.047    0            665,145
+release_1_1              clean build, sign-off    +0.889   0.000    +0.047    0        0   665,145
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,

@@ -4,13 +4,13 @@ Gubbio-ZSU is the zero-suppression block of a 32-channel TPC front-end
 ASIC on sky130hd. It takes a 32-pad row segment at 10 MS/s and 10 bits per
 sample, four samples per 80 MHz core_clk cycle, and forwards only the
 samples of clusters and their halo as packed bursts on a 32-bit valid/ready
-stream. It holds 39,687 synthesized standard cells and seven SRAM macros
-on a 1632.76 x 1956.64 um die, and is implemented flat as one level,
-`gubbio_zsu`.
+stream. It holds 35,244 synthesized standard cells, 284 of them clock
+gates, and seven SRAM macros on a 1632.76 x 1956.64 um die, and is
+implemented flat as one level, `gubbio_zsu`.
 
 ![Routed layout](runs/route_final.png)
 
-The picture is the routed block of release 1.0 (commit 91dc8e2), drawn by
+The picture is the routed block of release 1.1 (commit f6a5baf), drawn by
 `make layout-pictures` and scaled down for this page.
 
 The design is described in [doc/specification.rst](doc/specification.rst),
@@ -23,117 +23,129 @@ records are in [runs/](runs/runs.rst), and the hand-off list in
 ## Status
 
 The sign-off command passes: `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 91dc8e2 rebuilt the block from the RTL to GDS,
-and the command closed with `SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record` ([runs/signoff_closure.rst](runs/signoff_closure.rst)). One of the project's
-own checks misses its target: the RC correlation of the global-route
-estimate, after four attempts, stands in [signoff/pending](signoff/pending).
-The block is therefore **not signed off** against that target; every
-other own check passed in the same run. The hand-off and the release
-went on from that run's database (Release 1.0 below).
+clean checkout of commit f6a5baf rebuilt the block from the RTL to GDS,
+and the command closed with `SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record`
+([runs/release_1_1.rst](runs/release_1_1.rst)). Of the project's own checks in the same run, ten passed and one failed: the RC correlation of the global-route estimate misses its target, as in release 1.0. The
+block is therefore **not signed off** against the RC correlation target,
+which stands in [signoff/pending](signoff/pending). Release 1.1 went on
+from that run's database (Release 1.1 below).
 
 ## Targets and results
 
 The results below come from `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 91dc8e2 (figures in runs/signoff.csv, the
-sign-off command's report and [runs/signoff_closure.rst](runs/signoff_closure.rst)), and the CI figure from `.ci/run`
-on a clean clone of the same commit. Later commits change only documents
-and run records.
+clean checkout of commit f6a5baf (figures in runs/signoff.csv, the
+sign-off command's report and [runs/release_1_1.rst](runs/release_1_1.rst)),
+and the CI figure from `.ci/run` on a clean clone of the same commit.
+Later commits change only documents and run records.
 
 | Target | Specification | Result |
 |---|---|---|
-| core_clk at ss 1.60 V 100 C | 80 MHz, 0.4 ns setup uncertainty, 5% OCV | setup slack +0.648 ns (func) |
-| hold | 50 ps uncertainty, also at ff | +0.098 ns at ff, every mode |
-| cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | crossings PASS; capture and shift setup +4.217 ns |
+| core_clk at ss 1.60 V 100 C | 80 MHz, 0.4 ns setup uncertainty, 5% OCV | setup slack +0.889 ns (func) |
+| hold | 50 ps uncertainty, also at ff | +0.047 ns at ff, every mode |
+| cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | crossings PASS; capture and shift setup +5.216 ns |
 | scan_en | 10 ns of the 40 ns test clock, setup and hold | timed in capture mode, inside the slacks above |
 | port budgets, drivers, loads | as the specification's port table | sdc and constrained PASS |
-| clocks | built tree, 150 ps pin slew, port registers near the mean | 133 ps; port skew 0.215 ns (bar 0.5) |
-| full scan and clock gating | every flop on 16 chains | 13,762 flops, chains 906/907 and 158; 32 clock gates; shift simulation PASS |
-| outline | the frozen 1632.76 x 1956.64 um (goal on die area) | 3,194,724 um², goals PASS; 46.8% starting utilization |
+| clocks | built tree, 150 ps pin slew, port registers near the mean | 131 ps; port skew 0.274 ns (bar 0.5) |
+| full scan and clock gating | every flop on 16 chains | 13,762 flops, chains 906/907 and 158; 284 clock gates; shift simulation PASS |
+| outline | the frozen 1632.76 x 1956.64 um (goal on die area) | 3,194,724 um², goals PASS; 44.5% starting utilization on the frozen outline (46% sized it) |
 | floorplan targets | own check of the floorplan and scan targets | PASS; 124 of 124 SRAM address drivers within 30 um |
 | layers | signals li1 to met4, met5 straps at the chip pitch | met1 to met4 only; met5 straps at 180 um |
 | static IR drop | 2% per rail, SRAMs at 5 mW | 0.19% (3.4 mV) |
-| RC estimate | median within 5%, 90% within 15% (nets over 100 um) | **7.6% and 19.9%, missed** |
+| standard-cell power | at least 20% below release 1.0 (at most 56.1 mW) | 52.48 mW, 25.2% below 70.18 mW |
+| cell area | no larger than release 1.0 (716,702 um²) | 665,145 um² |
+| hold buffers | counted before and after, with their cause | 378, on missed endpoints only (3,750 at 1.0, mostly padding at global route) |
+| RC estimate | median within 5%, 90% within 15% (nets over 100 um) | **7.4% and 21.0%, missed** |
 | global route | no overflow before detailed routing | 0 tracks over the adjusted capacity |
-| global route to sign-off | WNS within 0.25 ns | 0.157 ns at ss, 0.105 ns at ff |
-| stage margins | no endpoint that meets its stage's margin fails | PASS |
+| global route to sign-off | WNS within 0.25 ns | 0.004 ns at ss, 0.203 ns at ff |
+| stage margins | no endpoint that meets its stage's margin fails | PASS; the 0.05 ns hold margins lie under the measured 0.11 and 0.13 ns (noted in runs/release_1_1.rst) |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS PASS, 0 antennas, 0 router violations |
-| size | about 37,000 cells (ceiling 74,000) | 39,687 synthesized at TAIL_STAGES = 2 |
+| size | about 37,000 cells (ceiling 74,000) | 35,244 synthesized at TAIL_STAGES = 2 |
 | throughput | occupancy at least 70%, nothing lost | 70.59%, 0 lost samples |
-| descriptor latency | queued within 8 cycles of the last sample | 4 cycles, truncated bursts included (assertion in the arbiter) |
+| descriptor latency | queued within 8 cycles of the last sample | checked by the assertion in the arbiter in every run |
 | raw bus | exactly two cycles | checked in every bench run |
-| bench, coverage, mutants | 12 runs in 40 s; 90% lines and branches; 85% and 70% caught | PASS (21.9 s of simulation); 99.9% and 97.9%; 28/30 and 19/20; keep unit 18/20 (own check) |
+| bench, coverage, mutants | 12 runs in 40 s; 90% lines and branches; 85% and 70% caught | **bench PASS, but 60.3 s of simulation against 40 s, missed** (22.4 s for 1.0's RTL); 99.9% and 97.8%; 28/30 and 20/20; keep unit 18/20 (own check) |
 | hand-off views | abstract and models that a top can read | integration check and model check PASS at slow and fast |
-| power | workload activity | 134.9 mW at typical (SRAMs from typical views, an estimate) |
-| CI | under 180 minutes, aim at 20 | 11 passed, 0 failed in 23 minutes |
+| power | workload activity, typical corner | 117.18 mW = standard cells 52.48 + SRAMs at their Liberty power 29.70 + 35.00 that the command adds for the specification's 5 mW per SRAM (SRAM figures are estimates) |
+| CI | under 180 minutes, aim at 20 | 11 passed, 0 failed in 28 minutes, beside two other sign-off runs |
 
 ## Closed and open
 
-Closed: every check of the sign-off command on the clean build; the
-bench's twelve runs in the simulator and in Verilator, with mutants and
-coverage; equivalence of the synthesized and placed netlists; the scan
-shift, reset state and reset crossing checks; the keep unit's mutant
-check; the stage margins and clock figures; the integration and timing
-model checks of the hand-off views; all findings of the first and second
-design reviews; and the four cases of the closure review
-([doc/design_review.rst](doc/design_review.rst), Section 5). The
-configuration port now keeps running through a core reset: config_ready
-changes only at cfg_clk edges, and the words that a core reset may lose
-are bounded in the specification (CR-1). scan_en is timed in capture mode
-(CR-4). The global route ends with no overflow (DR-9), and a pocket below
-the SRAM pins on a macro's lower edge keeps every address driver within
-30 um of its pin.
+Closed for release 1.1: standard-cell power 52.48 mW against 70.18 mW at
+release 1.0 (25.2% less), from clock gates on the register groups that
+hold in most cycles, hold repair only where it is missed (3,750 hold
+buffers to 378) and wider clock leaves
+([runs/power_breakdown.rst](runs/power_breakdown.rst),
+[runs/power_gating.rst](runs/power_gating.rst)); cell area 665,145 um²
+against 716,702 um²; every check of the sign-off command on the clean
+build; the bench's twelve runs in the simulator and in Verilator, with
+mutants and coverage; equivalence of the synthesized and placed netlists;
+the scan shift, reset state and reset crossing checks; the keep unit's
+mutant check; the floorplan and scan targets; the integration and timing
+model checks of the hand-off views.
 
 Open, with reasons:
 
-- RC correlation: the global route's capacitance estimate lies 7.6%
-  (median) and 19.9% (90th percentile) from OpenRCX, against 5% and 15%,
-  after four attempts (platform values, values fitted per layer, those
-  values adopted by the flow, and a split of the error into length and
-  unit). The larger part is length: the estimate lengthens each global
-  route by the gcell usage along it (1.11 to 1.34 times the guides),
-  while the detailed routes follow the guides (0.98). Listed in
+- RC correlation: the global route's capacitance estimate lies 7.4%
+  (median) and 21.0% (90th percentile) from OpenRCX on the 1.1 build,
+  against 5% and 15%, after four attempts in release 1.0 (platform
+  values, values fitted per layer, those values adopted by the flow, and
+  a split of the error into length and unit). The larger part is length:
+  the estimate lengthens each global route by the gcell usage along it,
+  while the detailed routes follow the guides. Listed in
   [signoff/pending](signoff/pending), with
   [runs/rc_correlation_split.rst](runs/rc_correlation_split.rst).
+- Bench run time: the twelve runs took 60.3 s together in the sign-off
+  command's simulator, alone on an idle machine, against the plan's
+  40 s. Release 1.0's RTL took 22.4 s there in the same hour. The 252 new
+  clock gates cause it, since each is a latch with a clock of its own in
+  the two-state simulator. The bench is locked and the gates are the power
+  recovery itself, so the miss stands. The command notes that gatesim and
+  mutants run slower, and both passed.
+- The floorplan check's starting utilization is held to at most 47% on
+  the frozen outline (the outline was sized at 46%); the gated netlist
+  measures 44.5%, under the 46% of the requirements, because the outline
+  stays frozen while the enable multiplexers went (specification 14.1).
 - Mutants: two of the whole design survive with a cycle argument that no
   port sees them (a tail coefficient's active copy and the bank write
-  enable never reset), and one in control logic (u_ring0's write select
-  stuck active, seen only with scan_en high); runs/bench_exact.rst. No
-  mutant is drawn inside the keep unit by the sign-off command: its
-  flattened reading of a part-select store differs from the RTL
-  (tests/cases/flat_select.v, `make flat-select-case`, a 'tool:' reason
-  in the configuration). `make keep-mutants` stands in and catches 18 of
-  20; the two survivors change nothing at the ports
+  enable never reset; runs/bench_exact.rst). No mutant is drawn inside the
+  keep unit by the sign-off command: its flattened reading of a
+  part-select store differs from the RTL (tests/cases/flat_select.v,
+  `make flat-select-case`, a 'tool:' reason in the configuration), which
+  version 1.6d of the command still shows. `make keep-mutants` stands in
+  and catches 18 of 20; the two survivors change nothing at the ports
   ([runs/mutants_keep.rst](runs/mutants_keep.rst)).
-- Bench: FRAMING saturation is not driven; with the 2^17 bin wrap it
-  took the runs to 37.1 s of the 40 s budget on a loaded machine, and it
-  was taken out again. A per-channel write's exact-slot check accepts the
-  slot after, which the interface leaves free.
+- Bench: FRAMING saturation is not driven. The bench is locked for
+  release 1.1, so no result that it cannot show was added.
 - In test mode, cfg_rst_n must span a rising core_clk edge and test_mode
   may change only under core reset; a core reset pulse between edges
   lets a bus cycle in flight act after it. These are stated rules of the
   specification, not checked by sign-off.
+- scan_en's hold at the SCE pins is left to sign-off, and is held by two
+  kept delay cells at the root of its tree (runs/power_gating.rst).
 - SRAM timing, power and IR figures rest on the kit's typical-only views
   and are estimates. The sign-off DRC did not check density.
 - The block is one level, so flat timing across a hierarchy does not
   apply.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 91dc8e2. On a clean clone with an empty build
-folder and an empty HOME, as a new user would start, `.ci/run` passed 11
-steps of 11 in 23 minutes, and `make signoff SIGNOFF_FLAGS=--record`
-(which also runs `make views`) closed with `SIGNOFF PASS gubbio_zsu: 30
-passed`, with ten of the eleven own checks passing and the RC correlation
-missed. `signoff run signoff/gubbio_zsu.toml --release` on that build
-closed with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`. Both verdicts are recorded in
-[runs/release_1_0.rst](runs/release_1_0.rst), the release note is
-[doc/release_notes.rst](doc/release_notes.rst), and the deliverables are
-listed in [doc/handoff.rst](doc/handoff.rst).
+Release 1.1 is commit f6a5baf (tag release-1.1). It keeps the function,
+the locked bench, the clock, the port budgets and the frozen outline of
+release 1.0, and takes standard-cell power and area out at their causes.
+On a clean clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` closed with `SIGNOFF PASS gubbio_zsu: 30 passed`,
+and `signoff run signoff/gubbio_zsu.toml --release` on that build closed
+with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`. Both verdicts and a table against release 1.0 are in
+[runs/release_1_1.rst](runs/release_1_1.rst), and the release note is
+[doc/release_notes.rst](doc/release_notes.rst).
 
-Closed for the release: every check of the sign-off command, the hand-off
-views with their integration and model checks, and the closure review's
-items but the RC correlation. Open: the RC correlation target, and the
-limitations that the release note lists.
+The releases are listed below. A clean checkout of either commit builds
+that release.
+
+| Release | Commit | Standard-cell power | Cell area | Setup / hold | Record |
+|---|---|---|---|---|---|
+| 1.0 | 91dc8e2 | 70.18 mW | 716,702 um² | +0.648 / +0.098 ns | [runs/release_1_0.rst](runs/release_1_0.rst) |
+| 1.1 | f6a5baf | 52.48 mW | 665,145 um² | +0.889 / +0.047 ns | [runs/release_1_1.rst](runs/release_1_1.rst) |
 
 ## Use
 
@@ -151,7 +163,7 @@ The test command, which CI runs through .ci/run, is:
 A new user starts from a clean clone with an empty build folder:
 `.ci/run` checks the tools and runs `make ci` (about 20 minutes), `make
 signoff` rebuilds the block from the RTL to GDS, writes the hand-off
-views and runs the sign-off command and the own checks (about 55
+views and runs the sign-off command and the own checks (about 70
 minutes), and `make views` alone writes the hand-off views of a routed
 build. Figures of a run are compared with runs/signoff.csv unless
 `SIGNOFF_FLAGS=--record` writes them anew.
@@ -182,6 +194,7 @@ Other targets are listed below.
 | `make keep-mutants` | one-line edits of the keep unit (`KEEP_MUTANTS`), each run on the testbench |
 | `make flat-select-case` | the part-select store as written and flattened, in Verilator |
 | `make closure`      | RC correlation, stage margins and clock figures                  |
+| `scripts/power/breakdown.py DIR` | power by class, clock tree and register group from a sign-off output folder |
 | `make signoff`      | the whole build to GDS, the sign-off command and the own checks  |
 
 build/ is a scratch folder and is never committed. Every stage restarts
