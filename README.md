@@ -120,6 +120,11 @@ Open, with reasons:
   may change only under core reset; a core reset pulse between edges
   lets a bus cycle in flight act after it. These are stated rules of the
   specification, not checked by sign-off.
+- The hold margins of 0.05 ns at the tree stage and global route lie
+  under the margin table's measured 0.11 and 0.13 ns, which endpoints far
+  above the margin set. No endpoint that met them failed at sign-off, and
+  the routed block's repair round, at 0.05 ns against a measured 0.046 ns
+  from its extraction to sign-off, is the last guard.
 - scan_en's hold at the SCE pins is left to sign-off, and is held by two
   kept delay cells at the root of its tree (runs/power_gating.rst).
 - SRAM timing, power and IR figures rest on the kit's typical-only views
