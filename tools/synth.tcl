@@ -55,6 +55,18 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
+# Spare groups and the revision number keep every cell by name, although
+# nothing reads their outputs and their inputs are constant, and the
+# revision bits keep their nets up to the read multiplexer.
+set spare_cells   [get_cells -hierarchical g_spare*]
+set revision_ties [get_cells -hierarchical u_regs.u_revision.*]
+set revision_nets [get_nets u_regs.revision*]
+if {[llength $spare_cells] == 0 || [llength $revision_ties] == 0 || [llength $revision_nets] != 16} {
+    error "spare cells, revision ties or revision nets not found"
+}
+set_dont_touch [concat $spare_cells $revision_ties]
+set_dont_touch $revision_nets
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
