@@ -81,6 +81,7 @@ Address Name       Bits   Reset     Function
 0x003   SHIFT      [3:0]  4         baseline tracker shift, 0 to 15
 0x004   STATUS     [1:0]  0         read only: [0] aligned, [1] internal run enable
 0x005   PARAMS     [1:0]  TAIL      read only: TAIL_STAGES
+0x006   REVISION   [15:0] 0x0102    read only: [15:8] major and [7:0] minor release number
 0x008   ZERO0      [9:0]  0         tail stage 0 zero coefficient, 1/1024 units
 0x009   POLE0      [9:0]  0         tail stage 0 pole coefficient, 1/1024 units
 0x00A   ZERO1      [9:0]  0         tail stage 1 zero coefficient

@@ -1156,7 +1156,11 @@ Check                 Measures
 floorplan check       Routing layers, utilization and aspect as set and as built,
                       macro columns and orientation, halos and side channels,
                       address drivers within 30 um, region densities, pin edges,
-                      supply pins on met5, scan chains.
+                      supply pins on met5, scan chains; spare groups and revision
+                      ties by name, spare reach, and on the routed block the
+                      reserved access over free spare outputs (Section 19).
+layer comparison      A revision's GDS against its base outside the revision
+                      layers (Section 19.5).
 scan shift simulation A pattern shifted through every chain.
 four-state reset run  No control output unknown after reset.
 reset crossing check  No core_clk register but the link reset synchronizer and the
@@ -1176,4 +1180,133 @@ stage margins         Slack movement from each stage to sign-off, the margin per
 Every check fails when it cannot read or measure its input, and each is
 seen to fail once on a bad input. The block is one level, so flat timing
 across a hierarchy does not apply.
+
+19 Spare Cells and Metal Revisions
+==================================
+
+The base layers hold spare cells and a revision number that a change of
+the upper layers alone can use, so that a late logic fix or a new revision
+number needs no new base masks.
+
+19.1 Revision number
+--------------------
+
+REVISION (address 0x006, Interface Specification, Section 2.2) reads the
+major release number in bits [15:8] and the minor one in bits [7:0]. It
+reads 0x0102 from release 1.2 on. Each bit comes from a tie cell of its
+own (sky130_fd_sc_hd__conb_1, wrapper ``zsu_revision``), whose HI or LO
+output is wired to exactly one gate of the register read multiplexer. The
+tie stands within 20 um of that gate. A metal revision sets a bit by
+moving that wire to the tie's other output.
+
+19.2 Spare groups
+-----------------
+
+The block holds 48 spare groups (wrapper ``zsu_spare_group``) of the 14
+kit cells listed below, 672 cells or 1.9% of the block's cells.
+
+=================== ============================ ===== =========================
+Cell                Kit cell                     Count Inputs
+=================== ============================ ===== =========================
+tie                 sky130_fd_sc_hd__conb_1      1     none
+clock gate          sky130_fd_sc_hd__sdlclkp_2   1     CLK core_clk, GATE low,
+                                                       SCE scan_en
+flip-flop, reset    sky130_fd_sc_hd__dfrtp_1     2     clock from the gate, D low,
+                                                       RESET_B high
+NAND2               sky130_fd_sc_hd__nand2_1     2     high
+NOR2                sky130_fd_sc_hd__nor2_1      2     low
+inverter            sky130_fd_sc_hd__inv_2       2     low
+MUX2                sky130_fd_sc_hd__mux2_1      1     low
+AND-OR-invert       sky130_fd_sc_hd__a21oi_1     1     low
+XNOR2               sky130_fd_sc_hd__xnor2_1     1     low
+buffer              sky130_fd_sc_hd__buf_4       1     low
+=================== ============================ ===== =========================
+
+Every input is held by the group's tie cell. The layout swaps the
+flip-flops for their scan twins (sky130_fd_sc_hd__sdfrtp_1) and stitches
+them into the scan chains by placement. In functional mode the gate stays
+closed, so an unused spare flip-flop holds and draws no clock power below
+its gate. In scan shift the gate opens and the flip-flops shift with the
+chain. The gate is a sink of the core_clk tree from the base layers on. A
+change that uses a spare flip-flop moves the gate's enable, and if needed
+its reset, from the tie to a logic net in metal, and leaves the tree as
+it is.
+
+Planned at 36 groups, the count was raised to 48 because the standard
+cells include two strips of about 30 um beside the macro columns along the
+west and east sides, 1.4 and 1.8 mm long, and the gaps between the
+macros. With 36 groups the nearest group of some cells stood 176 um away
+or more in every placement that was tried, over the reach in Section 19.4.
+
+19.3 Kept cells
+---------------
+
+Every spare cell, every revision tie and every net from a tie to the
+spare inputs or to the read multiplexer is kept by name, at its size,
+from synthesis through every layout step (dont_touch). Dead-logic removal,
+tie repair, buffer removal, resizing and the repair rounds pass them by.
+The scan swap, which makes each flip-flop anew, the stitch and the clock
+tree builder cannot change a kept instance, so the spare flip-flops and
+gates, with the tie nets, are released for those steps and kept again
+right after them. The floorplan check counts every group's cells by name
+and kit cell, and the revision ties with their nets, on the placed and on
+the routed layout.
+
+19.4 Placement
+--------------
+
+After global placement the groups are placed by the density of the
+standard cells: a weighted k-means over 10 um bins of cell area, started
+from a farthest-point spread. Reach is then judged over every 10 um of the
+placement rows, so that cells that repair adds later in a sparse strip are
+covered too. While a point of the rows lies farther than 115 um from the
+nearest group, the group whose move brings that point nearest is moved
+there, and every group is drawn to the centre of the smallest circle round
+its rows. The spread is started from four bins (the heaviest and three
+corners), and the best is kept. Groups stand on bins that hold cells,
+outside the side channels and the other soft blockages, and at least
+20 um from the SRAM address and mask pins, whose drivers take the pockets
+there. Each group's cells are placed at its centre and legalized round it.
+
+The reach target is every standard cell within 150 um of the centre of
+the nearest group, both at the maximum and at the 95th percentile,
+measured by the floorplan check on the placed and on the routed layout.
+
+19.5 Revision layers
+--------------------
+
+A metal revision may change mcon, met1, via, met2, via2, met3, via3 and
+met4. li1 and every layer below it, via4 and the met5 grid stay as they
+are, and so do the cells and their places. The layer comparison check
+compares a revision's GDS with its base's on every other layer.
+
+The output pins of the kit's cells lie on li1, and an unused output has
+no contact. Over every unused spare output and over the free output of
+each revision tie, met1 and met2 are kept from the router by a routing
+blockage that leaves no shape in the GDS. A revision places the mcon
+contact and its wire there without moving another net.
+
+19.6 Unused spares in the checks
+--------------------------------
+
+The table below gives what each check sees of an unused spare.
+
+======================= ==========================================================
+Check                   Unused spare
+======================= ==========================================================
+structure               Kit cells with constant inputs and unread outputs, which
+                        are neither latches, loops nor undriven nets.
+equivalence, RTL        The spare cells stand in the RTL and the netlist alike, and
+                        the flip-flops are compared as registers that never load.
+gate simulation, bench  The flip-flops start at a random or unknown value and keep
+                        it, since they have no reset and their gate stays closed.
+                        No output reads them.
+scan shift              The flip-flops are links of the chains and shift.
+four-state reset        The flip-flops stay unknown after reset. They reach no
+                        control output.
+crossings               Registers of core_clk whose data is constant.
+timing                  The flip-flops are timed at their scan input in the test
+                        modes. The gate is timed as a clock gate.
+power                   Leakage, and the gates' clock pins on their tree leaves.
+======================= ==========================================================
 
