@@ -5,6 +5,8 @@
     "rtl/zsu_sync_free.v",
     "rtl/zsu_reset_sync.v",
     "rtl/zsu_clock_gate.v",
+    "rtl/zsu_revision.v",
+    "rtl/zsu_spare_group.v",
     "rtl/zsu_sram_512x32.v",
     "rtl/zsu_sram_256x32.v",
     "rtl/zsu_cfg_receiver.v",

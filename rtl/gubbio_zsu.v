@@ -57,6 +57,9 @@ module gubbio_zsu #(
   // scan chains are stitched in the layout
   assign scan_out = 16'b0;
 
+  // groups of spare cells for metal-only changes
+  localparam SPARE_GROUPS = 48;
+
   // ---------------------------------------------------------------------------
   // Register bus and active settings
   // ---------------------------------------------------------------------------
@@ -447,6 +450,21 @@ module gubbio_zsu #(
     .out_valid     (out_valid),
     .out_ready     (out_ready)
   );
+
+  // ---------------------------------------------------------------------------
+  // Spare cells
+  // ---------------------------------------------------------------------------
+
+  genvar group;
+
+  generate
+    for (group = 0; group < SPARE_GROUPS; group = group + 1) begin : g_spare
+      zsu_spare_group u_group (
+        .clk     (core_clk),
+        .scan_en (scan_en)
+      );
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------------
   // Raw bus

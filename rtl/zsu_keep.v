@@ -330,7 +330,7 @@ module zsu_keep (
     if (!rst_n)
       stored_keep <= 32'd0;
     else
-      stored_keep[4*read_group +: 4] <= next_keep;
+      stored_keep <= (stored_keep & ~(32'hF << 4*read_group)) | ({28'd0, next_keep} << 4*read_group);
   end
 
   // Each read must be as usable as predicted at the group's read eight

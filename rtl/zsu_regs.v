@@ -34,6 +34,7 @@ module zsu_regs #(
   localparam [11:0] ADDR_SHIFT     = 12'h003;
   localparam [11:0] ADDR_STATUS    = 12'h004;
   localparam [11:0] ADDR_PARAMS    = 12'h005;
+  localparam [11:0] ADDR_REVISION  = 12'h006;
   localparam [11:0] ADDR_ZERO0     = 12'h008;
   localparam [11:0] ADDR_POLE0     = 12'h009;
   localparam [11:0] ADDR_ZERO1     = 12'h00A;
@@ -46,6 +47,7 @@ module zsu_regs #(
   localparam [11:0] ADDR_BADOP     = 12'h013;
 
   localparam [15:0] PARAMS_VALUE   = TAIL_STAGES;
+  localparam [15:0] REVISION_VALUE = 16'h0102;
 
   reg         ctrl_run;
   reg         run_enable;
@@ -227,6 +229,14 @@ module zsu_regs #(
   // Read data
   // ---------------------------------------------------------------------------
 
+  wire [15:0] revision;
+
+  zsu_revision #(
+    .VALUE (REVISION_VALUE)
+  ) u_revision (
+    .revision (revision)
+  );
+
   reg [15:0] read_value;
 
   always @(*) begin
@@ -237,6 +247,7 @@ module zsu_regs #(
       ADDR_SHIFT:     read_value = {12'd0, shift};
       ADDR_STATUS:    read_value = {14'd0, run_enable, aligned};
       ADDR_PARAMS:    read_value = PARAMS_VALUE;
+      ADDR_REVISION:  read_value = revision;
       ADDR_ZERO0:     read_value = {6'd0, zero_bits[9:0]};
       ADDR_POLE0:     read_value = {6'd0, pole_bits[9:0]};
       ADDR_ZERO1:     read_value = {6'd0, zero_bits[19:10]};
