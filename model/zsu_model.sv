@@ -24,6 +24,7 @@ package zsu_model_pkg;
   localparam int ADDR_SHIFT     = 12'h003;
   localparam int ADDR_STATUS    = 12'h004;
   localparam int ADDR_PARAMS    = 12'h005;
+  localparam int ADDR_REVISION  = 12'h006;
   localparam int ADDR_ZERO0     = 12'h008;
   localparam int ADDR_DROPPED   = 12'h010;
   localparam int ADDR_TRUNCATED = 12'h011;
@@ -32,6 +33,8 @@ package zsu_model_pkg;
   localparam int ADDR_PED       = 12'h100;
   localparam int ADDR_THR       = 12'h140;
   localparam int ADDR_MASK      = 12'h180;
+
+  localparam int REVISION       = 16'h0102;
 
   // -------------------------------------------------------------------------
   // One burst as the packer sends it
@@ -368,6 +371,7 @@ package zsu_model_pkg;
         ADDR_SHIFT:     return 16'(shift_register);
         ADDR_STATUS:    return {14'd0, run_internal, aligned};
         ADDR_PARAMS:    return 16'(tail_stages);
+        ADDR_REVISION:  return 16'(REVISION);
         ADDR_DROPPED:   return 16'(saturate_count(dropped_count));
         ADDR_TRUNCATED: return 16'(saturate_count(truncated_count));
         ADDR_FRAMING:   return 16'(saturate_count(framing_count));
@@ -590,6 +594,17 @@ package zsu_model_pkg;
         next_keep_uncertain[c] = 0;
         previous_keep[c]       = 0;
       end
+    endfunction
+
+    // Framing errors that the stream gave while the model was held, with run
+    // enable off and no valid row in the ring. The stream is aligned again, and
+    // the next step is the given number of slots after the last alignment.
+    function void pass_framing(int errors, longint steps);
+      framing_count += errors;
+      aligned        = 1;
+      next_group     = 0;
+      next_bin       = 0;
+      pass_empty(steps);
     endfunction
 
     function int ring_delay();

@@ -187,10 +187,19 @@ module gubbio_zsu_tb;
   int  measure_from = -1;
   int  measure_to = -1;
   bit  measure_now;
+  // framing errors still to give, one every ten slots from error_step
+  int  error_count = 0;
+  longint error_step = -1;
 
   always @(negedge core_clk) begin
     bit valid;
     int slot;
+    if (error_count > 0 && adc_step == error_step) begin
+      adc_skip      = 1'b1;
+      adc_skip_step = adc_step + 9;
+      error_step    = adc_step + 10;
+      error_count--;
+    end
     if (adc_skip || adc_step == adc_skip_step) begin
       adc_skip  = 1'b0;
       adc_group = 0;
@@ -2655,6 +2664,75 @@ module gubbio_zsu_tb;
                                                       response_record[1], response_record[2]) : "?");
   endtask
 
+  // Misplaced adc_first with adc_valid in every tenth slot, each followed by a
+  // new alignment on the ninth slot after it, so the stream ends aligned. The
+  // model is held through the errors and then told of them, which needs run
+  // enable off and every ring row empty.
+  task automatic framing_errors(int count);
+    model_held = 1'b1;
+    resume(adc_bin + 1);
+    wait_adc_bin(adc_resume_bin);
+    @(posedge core_clk);
+    error_step  = adc_step + ((adc_group == 0) ? 1 : 0);
+    error_count = count;
+    wait (error_count == 0);
+    wait_cycles(12);
+    stop_stream();
+    @(posedge core_clk);
+    #1;
+    model.pass_framing(count, adc_step - adc_skip_step);
+    model_held = 1'b0;
+    if (adc_group != model.next_group)
+      fail("the bench and the model disagree on the group after the framing errors");
+  endtask
+
+  // FRAMING counts to 0xFFFF, holds there and is cleared by a write
+  task automatic saturate_framing();
+    int     expected [5] = '{16'hFFFE, 16'hFFFF, 16'hFFFF, 16'h0000, 16'h0001};
+    longint first;
+
+    // run enable off, every ring row written empty, a scene without gaps
+    go_quiet();
+    cfg_write(ADDR_CTRL, 0);
+    cfg_write(ADDR_FRAMING, 0);
+    cfg_fence();
+    scene_noise(0, SCENE_BINS);
+    wait_bins(RING_BINS);
+    watchdog_ns += 11.0 * core_period * 16'hFFFF;
+    response_record.delete();
+    first = cycle;
+
+    // below, at and past saturation, then a clear
+    framing_errors(16'hFFFE);
+    cfg_read(ADDR_FRAMING);
+    wait_responses();
+    framing_errors(1);
+    cfg_read(ADDR_FRAMING);
+    wait_responses();
+    framing_errors(3);
+    cfg_read(ADDR_FRAMING);
+    cfg_write(ADDR_FRAMING, 16'h5A5A);
+    cfg_read(ADDR_FRAMING);
+    wait_responses();
+    framing_errors(1);
+    cfg_read(ADDR_FRAMING);
+    wait_responses();
+
+    if (response_record.size() != 5)
+      fail($sformatf("%0d responses to the five FRAMING reads", response_record.size()));
+    else
+      foreach (expected[i])
+        if (response_record[i] != expected[i])
+          fail($sformatf("FRAMING read %04h at read %0d of the saturation, expected %04h",
+                         response_record[i], i, expected[i]));
+    $display("framing: FRAMING read %0s after 65534 errors, one more, three more, a write and one more, in %0d cycles",
+             (response_record.size() == 5) ? $sformatf("%04h, %04h, %04h, %04h and %04h",
+                                                      response_record[0], response_record[1],
+                                                      response_record[2], response_record[3],
+                                                      response_record[4]) : "?",
+             cycle - first);
+  endtask
+
   // The stream stays aligned and empty until shortly before bin 2^17, then
   // clusters cross the wrap, start right after it and split at 96 across it.
   // The bin number counts from the alignment, so the task follows the long
@@ -2846,7 +2924,7 @@ module gubbio_zsu_tb;
 
   task automatic run_config();
     int base;
-    int unmapped [12] = '{12'h006, 12'h007, 12'h00E, 12'h00F, 12'h014, 12'h020, 12'h0FF,
+    int unmapped [12] = '{12'h007, 12'h00E, 12'h00F, 12'h014, 12'h015, 12'h020, 12'h0FF,
                           12'h120, 12'h1A0, 12'h1C0, 12'h7FF, 12'hFFF};
 
     ready_mode = 2;
@@ -2874,6 +2952,23 @@ module gubbio_zsu_tb;
         cfg_read(unmapped[i]);
       wait_responses();
     end
+
+    // REVISION reads 0x0102 and ignores writes
+    response_record.delete();
+    cfg_read(ADDR_REVISION);
+    cfg_write(ADDR_REVISION, 16'hFEFD);
+    cfg_read(ADDR_REVISION);
+    cfg_write(ADDR_REVISION, 16'h0000);
+    cfg_read(ADDR_REVISION);
+    wait_responses();
+    if (response_record.size() != 3)
+      fail($sformatf("%0d responses to the three REVISION reads", response_record.size()));
+    else if (response_record[0] != 16'h0102 || response_record[1] != 16'h0102 ||
+             response_record[2] != 16'h0102)
+      fail($sformatf("REVISION read %04h, then %04h and %04h after writes of FEFD and 0000, expected 0102",
+                     response_record[0], response_record[1], response_record[2]));
+    else
+      $display("config: REVISION read 0102, and 0102 again after writes of FEFD and 0000");
 
     // bad opcodes are counted, and a write clears the count
     cfg_gap_max = 0;
@@ -3380,6 +3475,8 @@ module gubbio_zsu_tb;
       cfg_read(ADDR_FRAMING, 0);
     end
     wait_responses();
+
+    saturate_framing();
 
     // stale rows after realignment
     stale_realign();
