@@ -12,6 +12,16 @@ set_clock_uncertainty -setup 0.40 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # ---------------------------------------------------------------------------
+# Spare clock gates
+# ---------------------------------------------------------------------------
+
+# The enable of each spare group's clock gate is tied low, and the timer
+# then stops the clock at the gate although SCE opens it in the test modes.
+# The tied value is taken as unknown, so that the clock reaches the spare
+# flip-flops and the scan path through them is timed in every mode.
+set_logic_dc [get_pins {g_spare*.u_group.u_gate.u_gate/GATE}]
+
+# ---------------------------------------------------------------------------
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 

@@ -76,6 +76,12 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/macro_drivers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 
+# Groups of spare cells that the RTL instantiates, spread over the cells.
+# Placement moves groups until every cell lies within SPARE_REACH of one,
+# 35 um inside the specification's 150 um for legalization and repair.
+export SPARE_GROUPS           = 48
+export SPARE_REACH            = 115
+
 export SCAN_CHAINS            = 16
 export SCAN_CHAIN_CFG         = 15
 export MACRO_PIN_DRIVER       = sky130_fd_sc_hd__buf_16
@@ -98,13 +104,18 @@ export HOLD_FIX_CELLS         = $(KIT_HOLD_CELLS)
 # stand from the mean arrival
 export CTS_SKEW_LIMIT         = 0.25
 
-# Hold margin of the tree and global-route repairs. On release 1.0 the hold
-# slack of endpoints within 0.25 ns of sign-off moved by at most 0.046 ns
-# from the tree stage and 0.068 ns from global route to sign-off (fast
-# corner), and the repair round on the routed block takes the rest with
-# its own margin (ECO_HOLD_SLACK_MARGIN).
 export SETUP_SLACK_MARGIN     = 0.15
-export HOLD_SLACK_MARGIN      = 0.05
+
+# The hold margins of the tree, global-route and routed-block repairs are
+# read from the margin table, which make closure-margin-table writes from
+# the measured slack movement to sign-off. A missing row stops the flow.
+HOLD_MARGINS := $(FLOW_DIR)/hold_margins.tsv
+HOLD_MARGIN_ROWS := $(shell awk -F '\t' '$$1 ~ /^(cts|grt|route)$$/ {print $$1 "=" $$NF}' $(HOLD_MARGINS))
+ifneq ($(words $(HOLD_MARGIN_ROWS)),3)
+$(error cts, grt and route rows expected in $(HOLD_MARGINS), found: $(HOLD_MARGIN_ROWS))
+endif
+
+export HOLD_SLACK_MARGIN     := $(patsubst cts=%,%,$(filter cts=%,$(HOLD_MARGIN_ROWS)))
 
 # Slow-corner slew, on placement estimates, above which cts_repair.tcl gives
 # a clock leaf the next larger buffer. Sign-off allows 150 ps at a register
@@ -131,6 +142,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export ANTENNA_RATIO_MARGIN  = 30
+
+export GRT_HOLD_SLACK_MARGIN := $(patsubst grt=%,%,$(filter grt=%,$(HOLD_MARGIN_ROWS)))
 
 # -----------------------------------------------------------------------------
 # Detailed route and fill
@@ -161,9 +174,9 @@ export ECO_CLOCK_SLEW      = 0.145
 # Percent of each slew limit that the round's design repair keeps in hand
 export ECO_SLEW_MARGIN     = 5
 
-# Hold margin of the round. On release 1.0 hold slack moved by at most
-# 0.046 ns from this extraction to sign-off's, on endpoints within 0.25 ns.
-export ECO_HOLD_SLACK_MARGIN = 0.05
+# Hold margin of the round, over the movement from the routed block's
+# extraction to sign-off's
+export ECO_HOLD_SLACK_MARGIN := $(patsubst route=%,%,$(filter route=%,$(HOLD_MARGIN_ROWS)))
 
 # -----------------------------------------------------------------------------
 # Final report

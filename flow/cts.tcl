@@ -4,6 +4,10 @@
 
 set block [ord::get_db_block]
 
+# The tree builder cannot take the clock pin of a kept instance
+source [file dirname [file normalize [info script]]]/spares.tcl
+release_spares {__(sdf|sdlclkp)} 1
+
 # Each clock's tree starts at the net of its source port
 proc clock_net {clock} {
   set source [lindex [get_property [get_clocks $clock] sources] 0]

@@ -60,6 +60,14 @@ foreach entry $::sram_clock_pins {
 }
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# The spare flip-flops and gates are sinks of the tree now, and kept again
+source $flow_dir/spares.tcl
+keep_spares
+
+# =============================================================================
 # Clock leaf drivers
 # =============================================================================
 
@@ -76,6 +84,7 @@ proc slow_clock_leaves {limit size_lists} {
     if {[get_property $pin slew_max] <= $limit} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
+    if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} continue
     foreach sizes $size_lists {
       set index [lsearch -exact $sizes [get_property $cell ref_name]]
       if {$index > 0} {

@@ -77,6 +77,10 @@ if {[dict size $leaves] || !$setup_ok || !$hold_ok || $electrical} {
   dict for {cell pin} $leaves {
     set master [get_property [get_cells $cell] ref_name]
     set larger ""
+    if {[[[ord::get_db_block] findInst $cell] isDoNotTouch]} {
+      puts "eco: $cell drives $pin and is a kept spare"
+      continue
+    }
     foreach sizes $clock_sizes {
       set index [lsearch -exact $sizes $master]
       if {$index > 0} {

@@ -15,9 +15,13 @@ global_route -end_incremental
 # Setup, then hold with the kit's hold cells
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_hold $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(GRT_HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 source $flow_dir/antennas.tcl
+
+# Spare outputs keep met1 and met2 free for a metal revision
+source $flow_dir/spares.tcl
+reserve_spare_access

@@ -35,7 +35,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               LAYOUT_SDC=$(LAYOUT_SDC)
 
 .PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-report layout-pictures layout-check layout-clean views
+        layout-report layout-pictures layout-check layout-check-final layout-clean views
 
 layout-floorplan: $(LAYOUT_DIR)/gubbio_zsu_floorplan.def
 layout-place:     $(LAYOUT_DIR)/gubbio_zsu_placed.def
@@ -94,6 +94,7 @@ $(LAYOUT_STAMPS)/floorplan.hash: STAMP_NOTE = floorplan $(LAYOUT_NOTE) $(LAYOUT_
 $(LAYOUT_STAMPS)/floorplan.hash: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
 $(LAYOUT_STAMPS)/floorplan.hash: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_CONSTRAINTS) \
     $(LAYOUT_ROOT)/flow/outline.tcl $(LAYOUT_ROOT)/flow/floorplan.tcl $(LAYOUT_ROOT)/flow/scan_swap.tcl \
+    $(LAYOUT_ROOT)/flow/spares.tcl \
     $(FLOW_SCRIPTS)/floorplan.tcl FORCE
 	$(layout_stamp)
 
@@ -135,7 +136,7 @@ $(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_STAMPS)/place_io.hash
 
 $(LAYOUT_STAMPS)/place_global.hash: STAMP_NOTE = place_global $(LAYOUT_NOTE)
 $(LAYOUT_STAMPS)/place_global.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
-$(LAYOUT_STAMPS)/place_global.hash: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/scan_stitch.tcl \
+$(LAYOUT_STAMPS)/place_global.hash: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/scan_stitch.tcl $(LAYOUT_ROOT)/flow/spares.tcl \
     $(FLOW_SCRIPTS)/global_place.tcl FORCE
 	$(layout_stamp)
 
@@ -169,6 +170,7 @@ $(LAYOUT_STAMPS)/cts.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repai
 $(LAYOUT_STAMPS)/cts.hash: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONSTRAINTS) \
     $(LAYOUT_KIT)/clock_tree.txt $(LAYOUT_KIT)/hold_fix.txt \
     $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/cts_repair.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
+    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/hold_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
     $(FLOW_SCRIPTS)/cts.tcl FORCE
 	$(layout_stamp)
 
@@ -179,11 +181,12 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.hash
 # Global route
 # =============================================================================
 
-# Global route repairs timing with the margins of the tree stage
+# Global route repairs timing with its own hold margin from the margin table
 $(LAYOUT_STAMPS)/grt.hash: STAMP_NOTE = grt $(LAYOUT_NOTE)
 $(LAYOUT_STAMPS)/grt.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair|Global route
 $(LAYOUT_STAMPS)/grt.hash: $(LAYOUT_RESULTS)/4_cts.odb \
-    $(LAYOUT_ROOT)/flow/global_route.tcl $(LAYOUT_ROOT)/flow/antennas.tcl \
+    $(LAYOUT_ROOT)/flow/global_route.tcl $(LAYOUT_ROOT)/flow/global_route_repair.tcl $(LAYOUT_ROOT)/flow/antennas.tcl \
+    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/hold_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
     $(LAYOUT_ROOT)/flow/timing_report.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
     $(FLOW_SCRIPTS)/global_route.tcl FORCE
 	$(layout_stamp)
@@ -219,7 +222,8 @@ ECO_PARASITICS := $(LAYOUT_RESULTS)/parasitics
 $(LAYOUT_STAMPS)/eco.hash: STAMP_NOTE = eco $(LAYOUT_ROUTER_VERSION) threads $(ROUTE_CORES)
 $(LAYOUT_STAMPS)/eco.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair|Detailed route and fill|Extraction and repair
 $(LAYOUT_STAMPS)/eco.hash: $(LAYOUT_RESULTS)/5_route.odb \
-    $(LAYOUT_ROOT)/flow/extract.tcl $(LAYOUT_ROOT)/flow/eco.tcl $(LAYOUT_ROOT)/flow/timing_report.tcl FORCE
+    $(LAYOUT_ROOT)/flow/extract.tcl $(LAYOUT_ROOT)/flow/eco.tcl $(LAYOUT_ROOT)/flow/timing_report.tcl \
+    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/hold_margins.tsv FORCE
 	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_STAMPS)/eco.hash
@@ -338,10 +342,38 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def $(LAYOUT_ROOT)/flow/picture.tcl
 	  PICTURE_PIXELS=$(PICTURE_PIXELS) \
 	  $(LAYOUT_VIEWER) -no_splash -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
-layout-check: $(LAYOUT_DIR)/gubbio_zsu_placed.def
-	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$< CHECK_CONFIG=$(LAYOUT_CHECKED) \
-	  CHECK_SYNTH_REPORT=$(basename $(LAYOUT_NETLIST)).cells.rpt \
+# LAYOUT_CHECK_CASE names an edit from tests/cases that the check makes to
+# the design it read, to show that it fails on it
+LAYOUT_CHECK_CASE ?=
+
+layout_check = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(LAYOUT_CHECKED) \
+	  CHECK_SYNTH_REPORT=$(basename $(LAYOUT_NETLIST)).cells.rpt CHECK_STAGE=$(2) \
+	  CHECK_CASE=$(if $(LAYOUT_CHECK_CASE),$(abspath $(LAYOUT_CHECK_CASE))) \
 	  $(LAYOUT_VIEWER) -no_splash -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+layout-check: $(LAYOUT_DIR)/gubbio_zsu_placed.def
+	$(call layout_check,$<,placed)
+
+# The routed block, where the spare cells are counted and measured again,
+# and the GDS is searched for metal over their free outputs.
+# LAYOUT_ACCESS_CASE names a case from tests/cases that edits a copy of
+# the GDS first, to show that the access check fails on it.
+LAYOUT_ACCESS_CASE ?=
+LAYOUT_ACCESS_PINS  = $(LAYOUT_DIR)/reports/spare_outputs.txt
+LAYOUT_ACCESS_GDS   = $(if $(LAYOUT_ACCESS_CASE),$(LAYOUT_DIR)/reports/spare_access_case.gds,$(LAYOUT_FINAL)/gubbio_zsu.gds)
+LAYOUT_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+
+layout-check-final: $(LAYOUT_FINAL)/gubbio_zsu.def $(LAYOUT_FINAL)/gubbio_zsu.gds
+	mkdir -p $(dir $(LAYOUT_ACCESS_PINS))
+	rm -f $(LAYOUT_ACCESS_PINS)
+	status=0; CHECK_ACCESS_PINS=$(LAYOUT_ACCESS_PINS) $(call layout_check,$<,final) || status=1; \
+	if [ -n "$(LAYOUT_ACCESS_CASE)" ]; then \
+	  $(LAYOUT_PYTHON) $(abspath $(LAYOUT_ACCESS_CASE)) $(LAYOUT_FINAL)/gubbio_zsu.gds \
+	    $(LAYOUT_ACCESS_PINS) gubbio_zsu $(LAYOUT_ACCESS_GDS) || status=1; \
+	fi; \
+	$(LAYOUT_PYTHON) $(LAYOUT_ROOT)/scripts/spare_access/spare_access.py $(LAYOUT_ACCESS_GDS) \
+	  $(LAYOUT_ACCESS_PINS) gubbio_zsu || status=1; \
+	exit $$status
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects

@@ -108,3 +108,12 @@ puts "outline: core width computed    [format %10.2f $computed_width] um"
 puts "outline: core                   [format %10.2f $core_width] x [format %.2f $core_height] um"
 puts "outline: starting utilization   [format %10.1f [expr {100.0 * $cell_area / $free_area}]] %"
 puts "outline: die                    [format %10.2f $die_width] x [format %.2f $die_height] um"
+
+# =============================================================================
+# Spare cells and revision ties
+# =============================================================================
+
+# Kept ahead of the stock dead-logic removal and tie repair, which would
+# take the unloaded spares and give each tied pin a tie cell of its own
+source [file dirname [file normalize [info script]]]/spares.tcl
+keep_spares

@@ -5,6 +5,11 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The spare groups take their places first, so that their flip-flops are
+# stitched where they stand.
+source [file dirname [file normalize [info script]]]/spares.tcl
+place_spares
+
 # -----------------------------------------------------------------------------
 # Scan flops by clock domain
 # -----------------------------------------------------------------------------
@@ -280,6 +285,7 @@ foreach cell $kept {
   $cell setDoNotTouch 1
 }
 [[[lindex $kept 0] findITerm X] getNet] setDoNotTouch 1
+keep_spares
 
 # -----------------------------------------------------------------------------
 # Report

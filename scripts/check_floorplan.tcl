@@ -80,6 +80,208 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Spare groups, revision ties and spare reach, on the placed and on the
+# routed layout, and on the routed layout the access reserved over free
+# spare outputs
+proc spare_checks {block} {
+  # ===========================================================================
+  # Spare cells and revision ties
+  # ===========================================================================
+
+  # Each group holds these cells by name, at these sizes; the flip-flops are
+  # the scan twins that the layout swaps in.
+  set group_cells {
+    u_tie         sky130_fd_sc_hd__conb_1
+    u_gate.u_gate sky130_fd_sc_hd__sdlclkp_2
+    u_flop_0      sky130_fd_sc_hd__sdfrtp_1
+    u_flop_1      sky130_fd_sc_hd__sdfrtp_1
+    u_nand2_0     sky130_fd_sc_hd__nand2_1
+    u_nand2_1     sky130_fd_sc_hd__nand2_1
+    u_nor2_0      sky130_fd_sc_hd__nor2_1
+    u_nor2_1      sky130_fd_sc_hd__nor2_1
+    u_inv_0       sky130_fd_sc_hd__inv_2
+    u_inv_1       sky130_fd_sc_hd__inv_2
+    u_mux2        sky130_fd_sc_hd__mux2_1
+    u_a21oi       sky130_fd_sc_hd__a21oi_1
+    u_xnor2       sky130_fd_sc_hd__xnor2_1
+    u_buf         sky130_fd_sc_hd__buf_4
+  }
+  set spare_groups [setting SPARE_GROUPS]
+  set problems {}
+  set centres {}
+  for {set group 0} {$group < $spare_groups} {incr group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set found 0
+    foreach {cell master} $group_cells {
+      set name "g_spare\\\[$group\\\].u_group.$cell"
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend problems "$name missing"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend problems "$name is [[$inst getMaster] getName]"
+      }
+      if {![$inst isPlaced]} {
+        lappend problems "$name not placed"
+        continue
+      }
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr found
+    }
+    if {$found} {
+      lappend centres [list [expr {$sum_x / $found}] [expr {$sum_y / $found}]]
+    }
+
+    # flip-flops on their own gate, which holds in functional mode
+    set gate [$block findInst "g_spare\\\[$group\\\].u_group.u_gate.u_gate"]
+    set tie  [$block findInst "g_spare\\\[$group\\\].u_group.u_tie"]
+    if {$gate eq "NULL" || $tie eq "NULL"} continue
+    if {[[$gate findITerm GATE] getNet] ne [[$tie findITerm LO] getNet]} {
+      lappend problems "group $group: gate enable not on its tie's LO"
+    }
+    if {[clock_port [$gate findITerm CLK]] ne "core_clk"} {
+      lappend problems "group $group: gate not clocked from core_clk"
+    }
+    foreach flop {u_flop_0 u_flop_1} {
+      set inst [$block findInst "g_spare\\\[$group\\\].u_group.$flop"]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm CLK] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+      }
+      if {$driver eq "NULL" || [$driver getInst] ne $gate} {
+        lappend problems "group $group: $flop not clocked by its gate"
+      }
+      if {[[$inst findITerm RESET_B] getNet] ne [[$tie findITerm HI] getNet]} {
+        lappend problems "group $group: $flop reset not on its tie's HI"
+      }
+    }
+  }
+  check "spare groups" [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$spare_groups groups of [expr {[llength $group_cells] / 2}] cells by name, flip-flops behind their gates"}]
+
+  # Revision ties beside the gate that reads their bit
+  set problems {}
+  set farthest 0.0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set tie [$block findInst "u_regs.u_revision.g_bit\\\[$bit\\\].u_tie"]
+    set net [$block findNet "u_regs.revision\\\[$bit\\\]"]
+    if {$tie eq "NULL" || $net eq "NULL"} {
+      lappend problems "bit $bit: tie or net missing"
+      continue
+    }
+    set readers {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven [expr {[$iterm getInst] eq $tie}]
+      } else {
+        lappend readers [$iterm getInst]
+      }
+    }
+    if {!$driven || [llength $readers] != 1 || [is_buffer [lindex $readers 0]]} {
+      lappend problems "bit $bit: net not from its tie to one gate"
+      continue
+    }
+    lassign [$tie getLocation] x y
+    lassign [[lindex $readers 0] getLocation] reader_x reader_y
+    set farthest [expr {max($farthest, [um [expr {abs($x - $reader_x) + abs($y - $reader_y)}]])}]
+  }
+  set tie_limit 20.0
+  if {$farthest > $tie_limit} {
+    lappend problems [format "a tie %.1f um from its reader, over %.0f" $farthest $tie_limit]
+  }
+  check "revision ties" [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : [format "16 ties, each wired to one gate within %.1f um" $farthest]}]
+
+  # Distance from each standard cell to the centre of its nearest group
+  set distances {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {[string match "g_spare*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e30
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    lappend distances [um $nearest]
+    if {![info exists farthest_cell] || [um $nearest] > [lindex $farthest_cell 0]} {
+      set farthest_cell [list [um $nearest] [$inst getName] [um $x] [um $y]]
+    }
+  }
+  if {[llength $distances] == 0 || [llength $centres] == 0} {
+    error "no standard cells or no spare groups to measure"
+  }
+  set distances [lsort -real $distances]
+  set worst [lindex $distances end]
+  set p95 [lindex $distances [expr {int(ceil(0.95 * [llength $distances])) - 1}]]
+  set spare_limit 150.0
+  check "spare distance" [expr {$worst <= $spare_limit && $p95 <= $spare_limit}] \
+    [format "%d cells, nearest group at most %.1f um (%s at %.0f, %.0f), 95th percentile %.1f um (at most %.0f)" \
+      [llength $distances] $worst [lindex $farthest_cell 1] [lindex $farthest_cell 2] [lindex $farthest_cell 3] $p95 $spare_limit]
+
+  # On the routed block, every free output of a spare or revision tie is
+  # listed with its largest li1 shape, for the access check on the GDS
+  if {$::env(CHECK_STAGE) eq "final"} {
+    set li1 [[[ord::get_db] getTech] findLayer li1]
+    set channel [open $::env(CHECK_ACCESS_PINS) w]
+    set outputs 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match "g_spare*" $name] && ![string match "u_regs.u_revision.*" $name]} continue
+      set master [$inst getMaster]
+      set box    [$inst getBBox]
+      set orient [$inst getOrient]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        set largest {}
+        set largest_area 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $li1} continue
+            set area [expr {[$shape getDX] * [$shape getDY]}]
+            if {$area > $largest_area} {
+              set largest_area $area
+              set largest [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+          }
+        }
+        if {$largest eq ""} {
+          error "$name/[[$iterm getMTerm] getName] has no li1 shape"
+        }
+        # placed cells are R0, MX, MY or R180, counted from the placed box
+        lassign $largest x1 y1 x2 y2
+        if {$orient in {MY R180}} {
+          lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+        }
+        puts $channel [format "%s/%s %.3f %.3f %.3f %.3f" $name [[$iterm getMTerm] getName] \
+          [um [expr {[$box xMin] + $x1}]] [um [expr {[$box yMin] + $y1}]] \
+          [um [expr {[$box xMin] + $x2}]] [um [expr {[$box yMin] + $y2}]]]
+        incr outputs
+      }
+    }
+    close $channel
+    set expected [expr {10 * [setting SPARE_GROUPS] + 16}]
+    check "spare outputs" [expr {$outputs == $expected}] \
+      "$outputs free outputs listed for the access check, $expected expected"
+  }
+}
+
 proc run_checks {} {
   global settings
 
@@ -101,6 +303,19 @@ proc run_checks {} {
   }
   read_def $::env(CHECK_DEF)
   set block [ord::get_db_block]
+
+  # A case from tests/cases edits the design that was read, to show that
+  # the check fails on it
+  if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+  }
+
+  # The routed block is held to the spare targets alone; the floorplan
+  # targets are judged on the placed design
+  if {$::env(CHECK_STAGE) eq "final"} {
+    spare_checks $block
+    return
+  }
   set core  [$block getCoreArea]
   set die   [$block getDieArea]
 
@@ -371,6 +586,8 @@ proc run_checks {} {
   check "pin edges" [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? [join [lrange $wrong 0 5] "; "] : "[llength [$block getBTerms]] ports on their edges, signals on met4 or below"}]
   check "supply pins" [expr {[dict keys $layers] eq "met5"}] "supply pins on [dict keys $layers]"
+
+  spare_checks $block
 
   # ===========================================================================
   # Scan chains

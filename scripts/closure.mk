@@ -35,7 +35,7 @@ closure_run = env $(4) $(1) -exit -no_init -threads $(CLOSURE_THREADS) $(2) > $(
 	|| { tail -n 20 $(3); echo "closure: $(notdir $(2)) failed, see $(3)"; exit 1; }
 
 .PHONY: closure closure-extract closure-rc-inputs closure-rc closure-stages closure-reference closure-margins \
-        closure-clocks-inputs closure-clocks
+        closure-margin-check closure-margin-table closure-clocks-inputs closure-clocks
 
 closure: closure-rc closure-margins closure-clocks
 
@@ -113,11 +113,14 @@ CLOSURE_STAGES ?= place 3_place.odb  placement       0 \
                   grt   5_1_grt.odb  global_routing  1 \
                   route 5_route.odb  extract         1
 CLOSURE_MODES  ?= func capture shift
-CLOSURE_TIMING := $(CLOSURE_DIR)/timing
+CLOSURE_TIMING ?= $(CLOSURE_DIR)/timing
 
-# The flow's repair margins, which no endpoint that fails at sign-off may meet
-CLOSURE_FLOW_MARGINS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN, \
-                         $(shell sed -n 's/^export $(name) *= *//p' $(CLOSURE_ROOT)/flow/config.mk))
+# The flow's repair margins, which no endpoint that fails at sign-off may
+# meet. The hold margins stand in a table that the flow reads, and make
+# closure-margin-table writes it from the measurement.
+CLOSURE_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $(CLOSURE_ROOT)/flow/config.mk)
+CLOSURE_HOLD_MARGINS ?= $(CLOSURE_ROOT)/flow/hold_margins.tsv
+CLOSURE_BUILD        ?= $(shell git -C $(CLOSURE_ROOT) describe --tags --always --dirty 2>/dev/null)
 
 # Sign-off's own endpoint slacks where a whole run has left them, else the
 # final layout timed here in the same way, with the extracted parasitics
@@ -167,11 +170,26 @@ closure-reference: $(if $(filter own,$(CLOSURE_REFERENCE)),closure-extract)
 	      CLOSURE_OUT=$(CLOSURE_TIMING)/reference/$${mode}_$(corner).slack);) \
 	done
 
-closure-margins: closure-stages $(if $(filter own,$(CLOSURE_REFERENCE)),closure-reference)
+# $(call closure_margins_run,WRITE), WRITE 1 to write the hold margin table
+closure_margins_run = mkdir -p $(CLOSURE_DIR) && \
 	CLOSURE_TIMING=$(CLOSURE_TIMING) CLOSURE_STAGES="$(CLOSURE_STAGES)" CLOSURE_MODES="$(CLOSURE_MODES)" \
 	  CLOSURE_REFERENCE=$(CLOSURE_REFERENCE) CLOSURE_SIGNOFF=$(CLOSURE_SIGNOFF) \
-	  CLOSURE_SIGNOFF_CORNERS="$(CLOSURE_SIGNOFF_CORNERS)" CLOSURE_FLOW_MARGINS="$(CLOSURE_FLOW_MARGINS)" \
+	  CLOSURE_SIGNOFF_CORNERS="$(CLOSURE_SIGNOFF_CORNERS)" CLOSURE_SETUP_MARGIN="$(CLOSURE_SETUP_MARGIN)" \
+	  CLOSURE_HOLD_MARGINS=$(abspath $(CLOSURE_HOLD_MARGINS)) CLOSURE_HOLD_MARGINS_WRITE=$(1) \
+	  CLOSURE_COMMAND="make closure-margin-table" CLOSURE_BUILD="$(CLOSURE_BUILD)" \
 	  CLOSURE_MARGINS_REPORT=$(CLOSURE_DIR)/margins.rpt tclsh $(CLOSURE_SCRIPTS)/margins.tcl
+
+closure-margins: closure-stages $(if $(filter own,$(CLOSURE_REFERENCE)),closure-reference)
+	$(call closure_margins_run,0)
+
+# Both read the stage timing that closure-margins left, without timing
+# again. CLOSURE_HOLD_MARGINS may name another table, such as
+# tests/cases/hold_margins_under.tsv, which the check must refuse.
+closure-margin-check:
+	$(call closure_margins_run,0)
+
+closure-margin-table:
+	$(call closure_margins_run,1)
 
 # =============================================================================
 # Clock figures
