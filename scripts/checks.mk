@@ -259,3 +259,40 @@ flat-select-case:
 	grep -q '^BENCH PASS' $(FLAT_CASE_DIR)/flat/flat_select_tb.log \
 	  && echo "flat select case: the flattened reading matches, so zsu_keep needs no [[mutants.keep]] entry"; \
 	exit $$status
+
+# =============================================================================
+# Base layers of a metal revision
+# =============================================================================
+
+# Only mcon, met1 to met4 and their vias may differ between LAYER_BASE and
+# LAYER_REVISION. The library cells and their places in the top must be the
+# same. LAYER_CASE names an edit from tests/cases, such as
+# layer_li1_added.py, that is applied to a copy of the base, which then
+# stands as the revision.
+LAYER_BASE       ?= $(CHECKS_ROOT)/build/layout/final/gubbio_zsu.gds
+LAYER_REVISION   ?=
+LAYER_CASE       ?=
+LAYER_TOP        ?= gubbio_zsu
+LAYER_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+LAYER_PROPERTIES ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+LAYER_DIR         = $(CHECKS_DIR)/layers$(if $(LAYER_CASE),_$(basename $(notdir $(LAYER_CASE))))
+
+.PHONY: layer-check
+
+layer-check:
+	rm -rf $(LAYER_DIR)
+	mkdir -p $(LAYER_DIR)
+	@revision=$(abspath $(LAYER_REVISION)); \
+	if [ -n "$(LAYER_CASE)" ]; then \
+	  revision=$(LAYER_DIR)/revision.gds; \
+	  $(LAYER_PYTHON) $(abspath $(LAYER_CASE)) $(abspath $(LAYER_BASE)) $(LAYER_TOP) $$revision \
+	    || { echo "layer check: the case $(LAYER_CASE) did not run"; exit 1; }; \
+	fi; \
+	test -n "$$revision" || { echo "layer check: neither LAYER_REVISION nor LAYER_CASE is given"; exit 1; }; \
+	status=0; \
+	$(LAYER_PYTHON) $(CHECKS_ROOT)/scripts/layers/layer_check.py --properties $(LAYER_PROPERTIES) \
+	  --threads $(CHECKS_THREADS) $(abspath $(LAYER_BASE)) $$revision $(LAYER_TOP) \
+	  > $(LAYER_DIR)/layer_check.log 2>&1 || status=$$?; \
+	cat $(LAYER_DIR)/layer_check.log; \
+	grep -q '^layer check PASSED' $(LAYER_DIR)/layer_check.log || status=1; \
+	exit $$status

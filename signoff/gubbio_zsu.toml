@@ -110,12 +110,16 @@ names  = ["config_data[12]", "config_data[13]"]
 reason = "reserved bits of a packet's first word; the parser decodes only the opcode and the 12-bit address"
 
 # ---------------------------------------------------------------------------
-# Mutants
+# Coverage
 # ---------------------------------------------------------------------------
 
-[[mutants.keep]]
-module = "zsu_keep"
-reason = "tool: in the flattened Verilog of the mutant runs, the store stored_keep[4*read_group +: 4] becomes a part-select read at a negative offset, which the command's simulator takes from offset zero, so the keep flags of groups 1 to 7 are lost and every run fails with no mutant on; tests/cases/flat_select.v shows it (make flat-select-case), and make keep-mutants stands in with one-line edits of the unit"
+[[coverage.exclude]]
+module = "zsu_spare_group"
+reason = "spare cells for metal revisions: every input is held by the group's tie cell, so nothing in the group can toggle until a revision wires a spare in"
+
+[[coverage.exclude]]
+module = "zsu_revision"
+reason = "revision number: tie cell outputs, constant by design"
 
 # ---------------------------------------------------------------------------
 # Committed hand-off views, equal to the ones just built
