@@ -35,7 +35,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               LAYOUT_SDC=$(LAYOUT_SDC)
 
 .PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-report layout-pictures layout-check layout-check-final layout-clean views
+        layout-report layout-pictures layout-spare-map layout-check layout-check-final layout-clean views
 
 layout-floorplan: $(LAYOUT_DIR)/gubbio_zsu_floorplan.def
 layout-place:     $(LAYOUT_DIR)/gubbio_zsu_placed.def
@@ -336,6 +336,13 @@ layout-report: $(LAYOUT_DIR)/gubbio_zsu_placed.def
 
 layout-pictures: $(LAYOUT_DIR)/gubbio_zsu_floorplan.png $(LAYOUT_DIR)/gubbio_zsu_placed.png \
                  $(LAYOUT_DIR)/gubbio_zsu_routed.png
+
+# The spare groups and revision ties over the routed block
+layout-spare-map: $(LAYOUT_DIR)/gubbio_zsu_spares.png
+
+$(LAYOUT_DIR)/gubbio_zsu_spares.png: $(LAYOUT_FINAL)/gubbio_zsu.def $(LAYOUT_ROOT)/flow/spare_map.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_PIXELS=800 $(LAYOUT_VIEWER) -no_splash -exit $(LAYOUT_ROOT)/flow/spare_map.tcl
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def $(LAYOUT_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
