@@ -114,10 +114,6 @@ reason = "reserved bits of a packet's first word; the parser decodes only the op
 # ---------------------------------------------------------------------------
 
 [[coverage.exclude]]
-module = "zsu_spare_group"
-reason = "spare cells for metal revisions: every input is held by the group's tie cell, so nothing in the group can toggle until a revision wires a spare in"
-
-[[coverage.exclude]]
 module = "zsu_revision"
 reason = "revision number: tie cell outputs, constant by design"
 
