@@ -21,6 +21,7 @@ signoff:
 	  "sign-off=signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)" \
 	  "keep unit mutants=$(MAKE) --no-print-directory keep-mutants" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
+	  "spare cells, final=$(MAKE) --no-print-directory layout-check-final" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \
 	  "reset crossing, final=$(MAKE) --no-print-directory reset-crossing-check RESET_CROSSING_NETLIST=$(LAYOUT_RESULTS)/6_final.v" \
