@@ -18,12 +18,3 @@ gate_simulation = cd $(1) && status=0 && \
 	    $(addprefix -v ,$(4)) $(3) $(5) > $(2).log 2>&1 || status=$$?; } && \
 	grep -v -e ' Reading ' -e ' Writing ' -e 'warning: ' $(2).log; \
 	exit $$status
-
-# The testbench on RTL, one run into LOG. Exit status 124 is a run that
-# hung past CHECKS_RUN_SECONDS. Assertions are off, as in the mutant
-# reading of the sign-off command, so that only the bench judges.
-# $(call bench_simulation,LOG,SOURCES,LIBRARIES,PLUSARGS)
-CHECKS_RUN_SECONDS ?= 120
-bench_simulation = timeout $(CHECKS_RUN_SECONDS) $(POPPY) sim --top gubbio_zsu_tb --threads 1 --build-threads 1 \
-	--no-assert -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
-	$(addprefix -v ,$(3)) $(2) $(4) > $(1) 2>&1
