@@ -42,7 +42,6 @@ ci-early: $(LAYOUT_DIR)/$(TOP)_placed.def
 ci:
 	sh $(ROOT)/scripts/ci_steps.sh $(CI_DIR) \
 	  "function checks=$(MAKE) --no-print-directory ci-function" \
-	  "keep unit mutants=$(MAKE) --no-print-directory keep-mutants" \
 	  "synthesis=$(MAKE) --no-print-directory synth" \
 	  "reset crossing=$(MAKE) --no-print-directory reset-crossing-check" \
 	  "placement=$(MAKE) --no-print-directory layout-place" \

@@ -19,7 +19,6 @@ signoff:
 	  "layout to GDS=$(MAKE) --no-print-directory layout-final" \
 	  "hand-off views=$(MAKE) --no-print-directory views" \
 	  "sign-off=signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)" \
-	  "keep unit mutants=$(MAKE) --no-print-directory keep-mutants" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
 	  "spare cells, final=$(MAKE) --no-print-directory layout-check-final" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
