@@ -2268,6 +2268,7 @@ module gubbio_zsu_tb;
     int base;
     int bursts;
     int released;
+    int pulse_first;
 
     go_quiet();
     drain();
@@ -2337,6 +2338,41 @@ module gubbio_zsu_tb;
     cfg_write(ADDR_THR + 7, 16'h0123);
     read_all_registers();
 
+    // hits in the keep pipeline through a pulse between two edges
+    go_quiet();
+    for (int c = 0; c < CHANNELS; c++)
+      cfg_write(ADDR_THR + c, 150);
+    start_run(0, 0, 4, base);
+    for (int c = 0; c < CHANNELS; c++)
+      scene_pulse(c, base + 4, base + 9, 400, 600);
+    resume(base);
+    wait_adc_bin(base + 8);
+    @(posedge core_clk);
+    #3;
+    stop_stream();
+    core_rst_n = 1'b0;
+    #(core_period / 2.0);
+    core_rst_n = 1'b1;
+
+    // Every pad is below threshold from here on, so a run at POST 31 keeps
+    // nothing. A hit left over from before the pulse would keep the halo of
+    // pads 0 to 3 for 31 bins.
+    bursts = headers_seen;
+    cfg_write(ADDR_POST, 31);
+    for (int c = 0; c < 5; c++)
+      cfg_write(ADDR_THR + c, 150);
+    cfg_write(ADDR_CTRL, 1);
+    cfg_wait();
+    wait_cycles(12);
+    pulse_first = adc_bin + 1;
+    scene_noise(pulse_first, pulse_first + 50);
+    resume(pulse_first);
+    wait_adc_bin(pulse_first + 40);
+    drain();
+    if (headers_seen != bursts)
+      fail($sformatf("%0d bursts after a core reset pulse that cut hits on every channel in test_mode",
+                     headers_seen - bursts));
+
     // test_mode is static while the core runs, so it is left under a core reset
     go_quiet();
     wait_responses();
@@ -2349,8 +2385,8 @@ module gubbio_zsu_tb;
     #2;
     core_rst_n = 1'b1;
     scene_noise(0, SCENE_BINS);
-    $display("latency: test_mode with scan_en low; a core reset released just before the edge carrying adc_first aligned there, then %0d bursts as the model; a core reset pulse between two edges left no slot of a saturated, masked stream, and the run at PRE and POST 31 after it kept nothing; registers read their reset values, and a configuration reset left them",
-             released);
+    $display("latency: test_mode with scan_en low; a core reset released just before the edge carrying adc_first aligned there, then %0d bursts as the model; a core reset pulse between two edges left no slot of a saturated, masked stream, and the run at PRE and POST 31 after it kept nothing; registers read their reset values, and a configuration reset left them; a pulse that cut hits on every channel left no hit, and the run at POST 31 aligned %0d bins after it kept nothing",
+             released, pulse_first - base - 8);
   endtask
 
   // Case (d) with the output stalled on channel 28's header, so the packer reads
