@@ -16,10 +16,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ---------------------------------------------------------------------------
 
 # The enable of each spare group's clock gate is tied low, and the timer
-# then stops the clock at the gate although SCE opens it in the test modes.
-# The tied value is taken as unknown, so that the clock reaches the spare
-# flip-flops and the scan path through them is timed in every mode.
-set_logic_dc [get_pins {g_spare*.u_group.u_gate.u_gate/GATE}]
+# then stops the clock at the gate although SCE opens it in the test modes,
+# which leaves the scan path through the spare flip-flops untimed. The
+# gates are taken as open in every mode: this adds the spare flip-flops'
+# paths in functional mode, where they hold, and hides none.
+set_case_analysis 1 [get_pins {g_spare*.u_group.u_gate.u_gate/GATE}]
 
 # ---------------------------------------------------------------------------
 # Port drivers and loads

@@ -245,10 +245,21 @@ proc enable_level {loads size cell prefix} {
   return $drivers
 }
 
+# A spare group's clock gate takes its SCE from the leaf beside its first
+# flip-flop, since on the port's own net the 48 gates across the die
+# slowed the whole enable.
 set enables {}
 dict for {chain flops} $chains {
   foreach inst $flops {
     lappend enables [$inst findITerm SCE]
+    if {[regexp {^(g_spare\\?\[[0-9]+\\?\]\.u_group)\.u_flop_0$} [$inst getName] -> group]} {
+      set gate [$block findInst $group.u_gate.u_gate]
+      if {$gate eq "NULL"} {
+        error "scan_stitch: no clock gate in spare group $group"
+      }
+      [$gate findITerm SCE] disconnect
+      lappend enables [$gate findITerm SCE]
+    }
   }
 }
 set leaves   [enable_level $enables 48 sky130_fd_sc_hd__buf_8 scan_enable_leaf]

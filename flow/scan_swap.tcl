@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 source [file dirname [file normalize [info script]]]/spares.tcl
-release_spares {__df}
+release_spares {__(df|sdlclkp)}
 
 # sky130's scan twin of each flop carries an s in front (dfrtp to sdfrtp,
 # edfxtp to sedfxtp), with the same pins plus SCD and SCE. The twin has
