@@ -1224,7 +1224,8 @@ buffer              sky130_fd_sc_hd__buf_4       1     low
 
 Every input is held by the group's tie cell. The layout swaps the
 flip-flops for their scan twins (sky130_fd_sc_hd__sdfrtp_1) and stitches
-them into the scan chains by placement. In functional mode the gate stays
+them into the scan chains by placement, and the gate takes scan_en from
+the scan-enable leaf beside the group's first flip-flop. In functional mode the gate stays
 closed, so an unused spare flip-flop holds and draws no clock power below
 its gate. In scan shift the gate opens and the flip-flops shift with the
 chain. The gate is a sink of the core_clk tree from the base layers on. A
@@ -1248,7 +1249,8 @@ tie repair, buffer removal, resizing and the repair rounds pass them by.
 The scan swap, which makes each flip-flop anew, the stitch and the clock
 tree builder cannot change a kept instance, so the spare flip-flops and
 gates, with the tie nets, are released for those steps and kept again
-right after them. The floorplan check counts every group's cells by name
+right after them. The tree builder resizes clock gates, so each spare
+gate is given back its size when it is kept again. The floorplan check counts every group's cells by name
 and kit cell, and the revision ties with their nets, on the placed and on
 the routed layout.
 
@@ -1305,8 +1307,12 @@ scan shift              The flip-flops are links of the chains and shift.
 four-state reset        The flip-flops stay unknown after reset. They reach no
                         control output.
 crossings               Registers of core_clk whose data is constant.
-timing                  The flip-flops are timed at their scan input in the test
-                        modes. The gate is timed as a clock gate.
+timing                  A tied enable stops the clock at the gate in the timer,
+                        although SCE opens it in the test modes. The constraints
+                        take GATE as 1 by case analysis in every mode, so the
+                        spare flip-flops and the scan paths through them are
+                        timed. In functional mode this adds paths that cannot
+                        toggle and hides none.
 power                   Leakage, and the gates' clock pins on their tree leaves.
 ======================= ==========================================================
 
