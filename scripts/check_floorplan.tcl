@@ -462,8 +462,11 @@ proc run_checks {} {
   }
   check "macro halo" [expr {$inside == 0}] "$inside cells within $halo um of a macro"
 
+  # Spare groups stand in the pockets of the side channels on purpose, so
+  # that the cells there are within reach of one; they are counted apart.
   set soft 0
   set soft_cells 0
+  set soft_spares 0
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
     incr soft
@@ -471,12 +474,16 @@ proc run_checks {} {
     foreach inst $cells {
       lassign [$inst getLocation] x y
       if {$x > [$keep xMin] && $x < [$keep xMax] && $y > [$keep yMin] && $y < [$keep yMax]} {
-        incr soft_cells
+        if {[string match "g_spare*" [$inst getName]]} {
+          incr soft_spares
+        } else {
+          incr soft_cells
+        }
       }
     }
   }
   check "side channels" [expr {$soft > 0 && $soft_cells <= 0.01 * [llength $cells]}] \
-    "$soft soft blockages, $soft_cells netlist cells inside them"
+    "$soft soft blockages, $soft_cells netlist cells inside them and $soft_spares spare cells"
 
   # Address and mask drivers in their pockets
   set far {}

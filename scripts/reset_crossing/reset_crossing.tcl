@@ -59,9 +59,12 @@ foreach pin [all_registers -async_pins] {
 foreach pin [all_registers -data_pins] {
   dict set data_pins [get_full_name $pin] 1
 }
+# The spare flip-flops get no clock, since their gates' enables are tied
+# low, and have no domain.
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name [get_cells -of_objects $pin]]
-  dict set domains $name [lsort -unique [get_name [get_property $pin clocks]]]
+  set pin_clocks [get_property $pin clocks]
+  dict set domains $name [expr {[llength $pin_clocks] ? [lsort -unique [get_name $pin_clocks]] : {}}]
 }
 
 # Clock gates and SRAM macros sample their inputs on a clock as well, but
