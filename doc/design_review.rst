@@ -296,3 +296,97 @@ u_ring0 write select stuck active  Survives. The extra writes hit address 0 insi
 
 The keep unit is left out of the sign-off command's draw (CR-2), and its
 own mutant check catches the share given in runs/mutants_keep.rst.
+
+6 Release Reviews
+=================
+
+Release 1.1 was read against the requirements after it was signed off,
+and the plan for releases 1.2 and 1.3 (spare cells and a revision number
+in new base layers, then a change in metal only) was read once against
+the requirements and the design before work began. Neither reading ran a
+flow. Their findings are listed below with the run of release 1.2 that
+covers each. Results are those of the clean build in runs/release_1_2.rst.
+
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                         | Fix                                | Covered by                         |
++======+==========+======================================+====================================+====================================+
+| RR-5 | low      | The layout holds no spare cells, so  | 48 spare groups and a REVISION     | Floorplan check on the placed and  |
+|      |          | a late logic change needs every      | register of tie cells in new base  | routed block (groups and ties by   |
+|      |          | layer.                               | layers (Design Specification 19);  | name, reach, access); test=config  |
+|      |          |                                      | a metal-only change follows in     | reads REVISION at RTL and gate     |
+|      |          |                                      | release 1.3.                       | level.                             |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| RR-6 | medium   | Tree-stage and global-route hold     | The margin table flow/hold_margins | make closure-margins on the 1.2    |
+|      |          | margins of 0.05 ns lie under the     | .tsv states its population (hold   | build (each margin against the     |
+|      |          | measured movement to sign-off.       | endpoints with sign-off slack      | movement measured there, and no    |
+|      |          |                                      | under 0.25 ns, every mode, both    | endpoint that met its margin       |
+|      |          |                                      | corners); the flow reads 0.11,     | failing); bad table                |
+|      |          |                                      | 0.13 and 0.07 ns from it.          | tests/cases/hold_margins_under.tsv |
+|      |          |                                      |                                    | fails.                             |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| RR-7 | low      | 90 um clock leaves raised core_clk   | Kept, read with RR-6.              | Clock figures and hold slack of    |
+|      |          | skew and cut hold at ff to 0.047 ns. |                                    | the 1.2 sign-off.                  |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| LR-2 | medium   | The sign-off command draws no mutant | The keep unit stores each group's  | Sign-off mutants check: mutants    |
+|      |          | inside zsu_keep (tool reading of a   | flags by mask and shift; the       | drawn inside zsu_keep; the own     |
+|      |          | part-select store).                  | 'tool:' entry and its stand-in go. | stand-in and its case removed.     |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ER-1 | high     | Synthesis keeps only the clock gates | Every spare cell, revision tie and | Floorplan check, placed and routed |
+|      |          | by name; tie repair and buffer       | tie net kept dont_touch from       | (spare groups, revision ties).     |
+|      |          | removal take the spares and ties.    | synthesis on; spares placed after  |                                    |
+|      |          |                                      | the scan swap.                     |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ER-2 | high     | A spare flip-flop with a tied clock  | Each group's flip-flops behind a   | Scan shift check on the routed     |
+|      |          | stops scan stitching or leaves an    | zsu_clock_gate with its enable     | block; sign-off constrained and    |
+|      |          | unconstrained endpoint.              | tied low and scan_en on SCE, on    | slack checks; the [frozen]         |
+|      |          |                                      | the chains.                        | clock_tree item of release 1.3.    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ER-3 | high     | The routed block's repair round      | A separate ECO stage after the     | [frozen] figures of release 1.3.   |
+|      |          | would remove fill, resize and add    | final fill, for release 1.3.       |                                    |
+|      |          | cells in a metal-only change.        |                                    |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ER-4 | medium   | Tie and spare outputs lie on li1 and | Revision layers named in Design    | Floorplan check lists the free     |
+|      |          | have no contact; base_layers         | Specification 19.5; met1 and met2  | outputs and the GDS access check   |
+|      |          | compares cells and fill only.        | kept clear over every free output; | finds them clear (bad case fails); |
+|      |          |                                      | own layer comparison.              | make layer-check (bad cases fail). |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ER-5 | medium   | Power and area bars leave no room    | Spare flip-flops gated; each share | Power and area shares in           |
+|      |          | for free-running spare flip-flops,   | of area stated apart.              | runs/release_1_2.rst.              |
+|      |          | RR-6's hold cells or the decode.     |                                    |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+The outcome of each covering run on the release 1.2 build is listed below.
+
+====== ======== ==============================================================
+ID     State    Outcome
+====== ======== ==============================================================
+RR-5   closed   48 groups of 14 cells and 16 revision ties counted by name on
+                the placed and routed block; every cell within 139.7 um of a
+                group; REVISION reads 0x0102 in test=config at RTL and gate
+                level. The metal-only change itself is release 1.3's.
+RR-6   closed   The margin table gives 0.11, 0.13 and 0.07 ns from release
+                1.1's movement over its stated population; on the 1.2 build
+                the movement was 0.085, 0.071 and 0.038 ns, and no endpoint
+                that met its margin failed. The review's 0.046 and 0.068 ns
+                were release 1.0's figures.
+RR-7   closed   Hold at ff +0.097 ns, core_clk skew 0.508 ns, port skew
+                0.309 ns (bar 0.5 ns); nothing fails.
+LR-2   closed   The sign-off command draws mutants inside zsu_keep; the one
+                survivor there (read_hit without its reset) is caught by a
+                new case of test=latency. The 'tool:' entry, make
+                keep-mutants and the flattened-store case are gone.
+ER-1   closed   No spare cell, tie or tie net lost or resized through any
+                step (floorplan check on the placed and routed block).
+ER-2   closed   Scan shift passes through the 96 spare flip-flops; sign-off
+                constrained and slack pass with the spare gates taken as open
+                by case analysis. The [frozen] clock_tree item is release
+                1.3's.
+ER-3   open     For release 1.3.
+ER-4   closed   Revision layers named; met1 and met2 clear over all 496 free
+                outputs in the GDS (bad case fails); make layer-check passes
+                on unchanged and metal-only edits and fails on li1, placement
+                and cell edits.
+ER-5   open     Power 52.33 mW, within 53.0 mW (spares 0.10 mW). Cell area
+                676,822 um² against 675,000 um², missed by 1,822 um², shares
+                in runs/release_1_2.rst.
+====== ======== ==============================================================

@@ -66,20 +66,21 @@ block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
 which the timing models carry. The insertion delays from each clock pin
 to the registers are listed below, from the routed block's own report
-(flow extraction) of the release 1.1 build.
+(flow extraction) of the release 1.2 build.
 
 ======== ======= ====== ========= ========= ========= =============
 Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
 ======== ======= ====== ========= ========= ========= =============
-core_clk slow    13,611 3.526     3.845     4.138     0.183
-core_clk fast    13,611 1.422     1.519     1.656     0.089
-cfg_clk  slow    158    1.886     1.935     1.986     0.051
-cfg_clk  fast    158    0.735     0.762     0.794     0.033
+core_clk slow    13,707 3.771     4.066     4.265     0.295
+core_clk fast    13,707 1.528     1.621     1.692     0.079
+cfg_clk  slow    158    1.274     1.296     1.315     0.019
+cfg_clk  fast    158    0.510     0.518     0.527     0.009
 ======== ======= ====== ========= ========= ========= =============
 
-Release 1.0 had 4.270 ns (slow) and 1.684 ns (fast) of mean core_clk
-insertion. Release 1.1's tree is shallower, because its leaves hold more
-registers, so a chip balanced to 1.0's views must be balanced again.
+Release 1.1 had 3.845 ns (slow) and 1.519 ns (fast) of mean core_clk
+insertion, and release 1.0 4.270 ns and 1.684 ns. Each release's layout
+builds its own tree, so a chip balanced to one release's views must be
+balanced again to the next one's.
 
 To balance a chip register that talks to a port register, its clock
 should arrive at the block's mean insertion delay of its corner.
@@ -159,30 +160,30 @@ chip's met5 grid. The pitch is the one parameter that ties the two grids
 together, and the block's grid is rebuilt if the chip's pitch changes.
 
 The block's power at the bench's workload (80 MHz, func mode, typical
-corner) is listed below, from the sign-off command's report of the release
-1.1 build. The command counts each SRAM twice over: at its typical
+corner) is listed below, from the sign-off command's report of each
+release's build. The command counts each SRAM twice over: at its typical
 Liberty power, and at the 5 mW that the specification takes for each SRAM
 in the drop analysis, which it adds to every instance. The standard cells'
 figure is the command's power_mw less its macro_power_mw, and leakage
 (0.12 mW) is inside the rows.
 
-============================================ ========== ==========
-Part                                         1.0 (mW)   1.1 (mW)
-============================================ ========== ==========
-Registers                                    36.18      24.21
-Clock tree and clock gates                   21.11      15.74
-Combinational cells                          12.90      12.53
-Standard cells                               70.18      52.48
-SRAMs, typical Liberty power                 29.70      29.70
-SRAMs, 5 mW each for the drop analysis       35.00      35.00
-Total (power_mw)                             134.88     117.18
-============================================ ========== ==========
+============================================ ========== ========== ==========
+Part                                         1.0 (mW)   1.1 (mW)   1.2 (mW)
+============================================ ========== ========== ==========
+Registers                                    36.18      24.21      24.13
+Clock tree and clock gates                   21.11      15.74      15.79
+Combinational cells                          12.90      12.53      12.41
+Standard cells                               70.18      52.48      52.33
+SRAMs, typical Liberty power                 29.70      29.70      29.72
+SRAMs, 5 mW each for the drop analysis       35.00      35.00      35.00
+Total (power_mw)                             134.88     117.18     117.05
+============================================ ========== ========== ==========
 
 The static drop limit of 2% per rail is the block's own, counted from its
 met5 straps to the cells, with the power taken at the typical corner. The
 drop is computed at the command's total, so each SRAM draws its Liberty
 power plus 5 mW there, 64.7 mW for the seven, which covers the
-specification's 5 mW each with room. The release 1.1 build's drop was
+specification's 5 mW each with room. The release 1.2 build's drop was
 0.19% (3.4 mV). The drop in the chip's grid from the pads to those straps
 adds to it, so the chip's own grid may take only what remains of the
 chip's limit after the block's 2%. For the chip's own power budget, the
@@ -197,7 +198,7 @@ placement order. The chains are listed below.
 ======= ======== =============== =============================
 Chains  Clock    Flip-flops      Ports
 ======= ======== =============== =============================
-0 to 14 core_clk 884 or 885 each scan_in[14:0], scan_out[14:0]
+0 to 14 core_clk 913 or 914 each scan_in[14:0], scan_out[14:0]
 15      cfg_clk  160             scan_in[15], scan_out[15]
 ======= ======== =============== =============================
 
@@ -313,3 +314,29 @@ capture and shift modes         not modelled             the test-mode budgets o
 set_timing_derate, 5%           in the check arcs, not   the chip must derate the models'
                                 in clock-to-output       clock-to-output arcs by its own 5%
 =============================== ======================== =====================================
+
+9 Spare Cells and Revision Number
+=================================
+
+The block carries spare cells and a revision number for changes in the
+upper layers alone (Design Specification, Section 19). REVISION (address
+0x006) reads 0x0102 at release 1.2, the major release number in bits
+[15:8] and the minor one in bits [7:0]. Software can read it to tell the
+metal revisions of one base apart.
+
+The 48 spare groups are spread over the standard-cell area as the picture
+below shows: the spare cells in the first highlight colour, the revision
+ties, beside the register read multiplexer, in the second. Every
+standard cell of the release 1.2 layout lies within 150 um of the centre
+of a group.
+
+.. image:: spare_map.png
+   :width: 600
+
+The spare flip-flops are links of the scan chains and add 96 flip-flops
+to the chain lengths of Section 7. Their gates hold them in functional
+mode, so they draw no clock power below the gates. A metal revision may
+change mcon, met1 to met4 and the vias between them; the cells, li1 and
+below, via4 and the met5 grid stay, so the abstract's pins, obstructions
+and supply straps are kept by such a revision, while the timing models
+are written again.

@@ -1,15 +1,85 @@
 .. ===========================================================================
-.. release_notes.rst : Gubbio-ZSU releases 1.1 and 1.0
+.. release_notes.rst : Gubbio-ZSU releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =========================
 Gubbio-ZSU Release Notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 of ``gubbio_zsu`` is commit 210894d. It keeps the function,
+the clock, the port budgets and the frozen 1,632.76 x 1,956.64 um die of
+release 1.1, and lays new base layers that carry 48 spare groups and a
+REVISION register for later changes in metal only. The block holds
+35,796 synthesized cells, 332 of them clock gates and 672 of them spare
+cells, and seven SRAM macros.
+
+1.2 Verdicts
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
+build folder closed with ``SIGNOFF PASS gubbio_zsu: 30 passed``, and
+ten of the project's eleven own checks passed, the RC correlation target
+being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that build
+closed with ``«RELEASELINE»``.
+
+1.3 Changes
+-----------
+
+The changes and their effect on the sign-off command's figures are listed
+below. Power is at the bench's workload and the typical corner.
+
+=============================== ============ ============
+Figure                          Release 1.1  Release 1.2
+=============================== ============ ============
+Standard-cell power             52.48 mW     52.33 mW
+Cell area                       665,145 um²  676,822 um²
+Synthesized cells               35,244       35,796
+Clock gates                     284          332
+Hold cells                      378          1,079
+Setup slack, ss                 +0.889 ns    +0.318 ns
+Hold slack, ff                  +0.047 ns    +0.097 ns
+Mean core_clk insertion, ss     3.845 ns     4.066 ns
+Port skew                       0.274 ns     0.309 ns
+=============================== ============ ============
+
+* REVISION (0x006) reads 0x0102. Each bit comes from a tie cell of its
+  own beside the register read multiplexer (Interface Specification,
+  Section 2.2; Design Specification, Section 19.1).
+* 48 spare groups of 14 kit cells (two flip-flops with reset behind a
+  gate of their own on the scan chains, NAND2, NOR2, inverters, MUX2,
+  AND-OR-invert, XNOR2, a buffer and a tie cell) lie within 150 um of
+  every cell, with met1 and met2 kept clear over their free outputs. The
+  scan chains grow by 96 flip-flops (integration notes, Section 9).
+* The hold margins of the tree, global-route and routed-block repairs
+  are read from a margin table, at 0.11, 0.13 and 0.07 ns.
+* The keep unit writes its flags by mask and shift, and the sign-off
+  command's mutants now reach it.
+* The mean insertion delay of core_clk rose, so a chip balanced to the
+  1.1 views must be balanced again to the 1.2 views (integration notes,
+  Section 3).
+
+1.4 Known Limitations
+---------------------
+
+* Cell area is 676,822 um² against the release's target of at most
+  675,000 um².
+* The RC correlation target of the global route's estimate is missed, so
+  the block is not signed off against it.
+* The twelve bench runs take 92 s together in the sign-off command's
+  simulator on a shared machine, against the plan's 40 s.
+* No metal revision has been made on these base layers yet.
+* The other limitations of releases 1.1 and 1.0 below still hold.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 of ``gubbio_zsu`` is commit f6a5baf. It keeps the function,
@@ -18,7 +88,7 @@ the locked testbench, the clock, the port budgets and the frozen
 standard-cell power in 7% less cell area. The block holds 35,244
 synthesized cells, 284 of them clock gates, and seven SRAM macros.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -27,7 +97,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that
 build closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-1.3 Changes
+2.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -63,7 +133,7 @@ Port skew                       0.215 ns     0.274 ns
 * The integration notes give the power by part and state how the SRAMs
   are counted.
 
-1.4 Known Limitations
+2.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed, so
@@ -76,10 +146,10 @@ Port skew                       0.215 ns     0.274 ns
   its own there.
 * The other limitations of release 1.0 below still hold.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``gubbio_zsu`` is commit 91dc8e2. It holds the full-size
@@ -89,7 +159,7 @@ its RTL, testbench, constraints, layout scripts, sign-off configuration
 and hand-off views. The deliverables and their make targets are listed
 in the Gubbio-ZSU Hand-off List.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -98,7 +168,7 @@ of the project's eleven own checks passed. ``signoff run
 signoff/gubbio_zsu.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-2.3 Changes Since the Last Sign-off
+3.3 Changes Since the Last Sign-off
 -----------------------------------
 
 * The configuration port keeps running through a core reset. config_ready
@@ -111,7 +181,7 @@ signoff/gubbio_zsu.toml --release`` on that build closed with
 * The hand-off abstract and timing models are committed in views/ and
   checked in a small top and against the block's own timing.
 
-2.4 Known Limitations
+3.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed

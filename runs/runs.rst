@@ -39,6 +39,8 @@ release_1_0              release bars, same build +0.648   0.000    +0.098    0 
 power_breakdown          power report, 1.0 build
 power_gating             routed, sign-off timing  +0.889   0.000    +0.047    0            665,145
 release_1_1              clean build, sign-off    +0.889   0.000    +0.047    0        0   665,145
+spare_cells              placement, routed, GDS   +0.318   0.000    +0.097    0        0   676,822
+release_1_2              clean build, sign-off    +0.318   0.000    +0.097    0        0   676,822
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,

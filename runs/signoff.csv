@@ -2,16 +2,16 @@ name,figure,value
 gubbio_zsu,bench_header_latency_cycles,31
 gubbio_zsu,bench_lost_samples,0
 gubbio_zsu,bench_occupancy_pct,70.59
-gubbio_zsu,cell_area_um2,665145
+gubbio_zsu,cell_area_um2,676822
 gubbio_zsu,core_area_um2,3.11806e+06
 gubbio_zsu,die_area_um2,3.19472e+06
 gubbio_zsu,excepted_endpoints,300
-gubbio_zsu,exceptions,15
-gubbio_zsu,hold_slack_ns,0.046572
+gubbio_zsu,exceptions,16
+gubbio_zsu,hold_slack_ns,0.097086
 gubbio_zsu,max_delays_ns,22.5
 gubbio_zsu,period_ns,12.5
-gubbio_zsu,power_mw,117.176
-gubbio_zsu,setup_slack_ns,0.889131
-gubbio_zsu,synth_cells,35244
-gubbio_zsu,timed_endpoints,109795
-gubbio_zsu,wire_length_um,2.55389e+06
+gubbio_zsu,power_mw,117.049
+gubbio_zsu,setup_slack_ns,0.318197
+gubbio_zsu,synth_cells,35796
+gubbio_zsu,timed_endpoints,110227
+gubbio_zsu,wire_length_um,2.53315e+06
