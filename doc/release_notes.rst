@@ -26,7 +26,7 @@ cells, and seven SRAM macros.
 build folder closed with ``SIGNOFF PASS gubbio_zsu: 30 passed``, and
 ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that build
-closed with ``«RELEASELINE»``.
+closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
 1.3 Changes
 -----------

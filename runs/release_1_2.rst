@@ -25,7 +25,7 @@ correlation target of the closure step, as in releases 1.0 and 1.1.
 build/signoff_release`` then ran on the same build, with the release bars
 applied. It printed::
 
-    «RELEASELINE»
+    SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults
 
 An earlier whole run on commit 2b85f81, before the spare gates took SCE
 from the enable tree, failed the constrained check alone: with the tied
@@ -88,6 +88,43 @@ The own checks of the same run printed::
     PASS  views in a top                  25 s
     PASS  timing models                  149 s
     10 passed, 1 failed
+
+The release run, with the release bars, printed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  antenna      1 of 1 items passed, 174 s
+    PASS  placement    4 of 4 items passed, 196 s
+    PASS  crossings    8 of 8 items passed, 553 s
+    PASS  equiv        6 of 6 items passed, 1138 s
+    PASS  parasitics   3 of 3 items passed, 1326 s
+    PASS  electrical   28 of 28 items passed, 1327 s
+    PASS  corners      15 of 15 items passed, 1331 s
+    PASS  slack        72 of 72 items passed, 1332 s
+    PASS  routing      6 of 6 items passed, 1516 s
+    PASS  grid         7 of 7 items passed, 1533 s
+    PASS  bench        16 of 16 items passed, 1577 s
+    PASS  lvs          11 of 11 items passed, 1643 s
+    PASS  macros       11 of 11 items passed, 1756 s
+    PASS  coverage     4 of 4 items passed, 1759 s
+    PASS  exceptions   3 of 3 items passed, 1887 s
+    PASS  constrained  26 of 26 items passed, 1888 s
+    PASS  clocks       24 of 24 items passed, 1888 s
+    PASS  sdc          30 of 30 items passed, 1889 s
+    PASS  rtl          7 of 7 items passed, 2040 s
+    PASS  mutants      2 of 2 items passed, 2278 s
+    PASS  drc          3 of 3 items passed, 2428 s
+    PASS  gatesim      24 of 24 items passed, 2482 s
+    PASS  power        4 of 4 items passed, 2954 s
+    PASS  ir           2 of 2 items passed, 2998 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
 
 3 Against Release 1.1
 =====================

@@ -136,7 +136,7 @@ outputs in new base layers, and takes its hold margins from the margin
 table. On a clean clone with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record` closed with `SIGNOFF PASS gubbio_zsu: 30 passed`,
 and `signoff run signoff/gubbio_zsu.toml --release` on that build closed
-with «RELEASE». Both verdicts and a table against release 1.1 are in
+with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`. Both verdicts and a table against release 1.1 are in
 [runs/release_1_2.rst](runs/release_1_2.rst), and the release note is
 [doc/release_notes.rst](doc/release_notes.rst).
 
