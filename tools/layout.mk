@@ -16,5 +16,10 @@ export CTS_SKEW_OPTION = -max_skew
 # unless told to mend only those that miss it.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
 
+# A metal revision routes its changed nets with antenna repair by layer
+# change alone: laypnr's detailed router then mends an antenna with a
+# metal bridge and adds no cell.
+export ECO_ROUTE_OPTIONS = -bridge_antennas
+
 # Version line, which the layout stage stamps hold
 LAYOUT_ROUTER_VERSION := $(shell $(LAYOUT_ROUTER) -version 2>/dev/null | head -n 1)
