@@ -113,3 +113,4 @@ include scripts/closure.mk
 include flow/ci.mk
 include scripts/integration.mk
 include flow/signoff.mk
+include flow/metal.mk
