@@ -9,12 +9,15 @@ Gubbio-ZSU Hand-off List
 1 Deliverables
 ==============
 
-The block is handed over as this repository at release 1.2. Every
-deliverable is either committed or rebuilt by a make target from a clean
-checkout, and ``make signoff`` runs every target named below. The
-deliverables are listed with their files, the target that makes or checks
-each, and the run that last made it. The run named release_1_2 is the whole
-sign-off of Section 2, on commit 210894d.
+The block is handed over as this repository at release 1.3, a metal
+revision of release 1.2 (Section 3). Every deliverable is either
+committed or rebuilt by a make target from a clean checkout, and ``make
+signoff`` runs every target named below. The deliverables are listed with
+their files, the target that makes or checks each, and the run that last
+made it. The run named release_1_3 is the whole sign-off of Section 2;
+release_1_2 is that of release 1.2, on commit 210894d. The first table
+gives release 1.2's base layers and everything that a metal revision
+keeps; the second gives what release 1.3 changes.
 
 ========================= ==================================== ============================ ============================
 Deliverable               File                                 Target                       Made or checked by
@@ -49,6 +52,31 @@ specifications            doc/specification.rst,
                           doc/interface.rst
 ========================= ==================================== ============================ ============================
 
+The deliverables of release 1.3 are listed below.
+
+========================= ==================================== ============================ ============================
+Deliverable               File                                 Target                       Made or checked by
+========================= ==================================== ============================ ============================
+function change           eco/release_1_3.patch (committed),   ``make eco-source``          release_1_3; applied exactly
+                          patched copy in build/eco/source
+layout change             eco/release_1_3.tcl (committed)      ``make eco-final``           release_1_3; [frozen] table,
+                                                                                            layer check
+abstract                  views/release_1_3/gubbio_zsu.lef     ``make eco-views``,          release_1_3; sign-off rebuilt
+                          (committed), build/eco/views/        ``make eco-integration-      check; integration check
+                                                               check``
+timing models             views/release_1_3/gubbio_zsu_slow    ``make eco-views``,          release_1_3; sign-off rebuilt
+                          .lib and gubbio_zsu_fast.lib         ``make eco-model-check``     check; model check
+                          (committed), build/eco/views/
+GDS                       build/eco/views/gubbio_zsu.gds       ``make eco-views``           release_1_3; the file that
+                                                                                            sign-off judged
+gate-level netlist        build/eco/views/gubbio_zsu.v         ``make eco-views``           release_1_3; eco-equiv
+parasitics                build/eco/views/parasitics/          ``make eco-views``           release_1_3
+new-path slacks           build/eco/layout/reports/sky130hd/   ``make eco-timing``          release_1_3
+                          gubbio_zsu/base/6_metal_paths.rpt
+spare cells used          build/eco/layout/metal/spares.rpt    ``make eco-final``           release_1_3
+specifications            build/eco/source/doc/                ``make eco-source``
+========================= ==================================== ============================ ============================
+
 2 Sign-off Run
 ==============
 
@@ -63,11 +91,91 @@ are doc/release_notes.rst.
 3 Metal Revisions
 =================
 
+3.1 Base layers
+---------------
+
 The base layers of release 1.2 carry 48 spare groups and a REVISION
 register of tie cells for changes in the upper layers alone (Design
 Specification, Section 19). A revision may change mcon, met1 to met4 and
 the vias between them, and must leave the cells, their places, li1 and
 below, via4 and the met5 grid as they are. ``make layer-check
 LAYER_BASE=... LAYER_REVISION=...`` compares a revision's GDS with its
-base's on every other layer. No metal revision of release 1.2 has been
-made yet.
+base's on every other layer. Release 1.3 is the first metal revision of
+release 1.2 (Section 3.3).
+
+3.2 Making a metal revision
+---------------------------
+
+A metal revision leaves the base release's RTL, scripts and constraints
+as they are, so that make still rebuilds the base's database, and adds
+three files of its own:
+
+1. **The function.** eco/NAME.patch changes the RTL, the bench, the model
+   and the rows of the specifications that state the new behaviour.
+   ``make eco-source`` applies it to a copy of rtl/, tb/, model/ and doc/
+   in build/eco/source, exactly (no fuzz, no rejects), and writes a design
+   description that names the copy; ``make eco-synth`` synthesizes the
+   copy into build/eco/synth. The synthesized netlist guides the mapping
+   and is the reference of the sign-off command's equiv check.
+2. **The mapping.** eco/NAME.tcl lists the new connections, one
+   ``eco_connect INSTANCE PIN NET`` a line, in the names of the base's
+   netlist: a net is named, given as INSTANCE/PIN for the net on that
+   pin, or made anew under a name that starts with ``eco_``. The change
+   uses spare cells (doc/spare_map.png gives the groups), the tie cell of
+   each group for constant inputs, and the revision ties, whose two
+   outputs swap to flip a REVISION bit. Each new wire must meet the
+   constraints' 0.5 ns slew limit at ss. In the trial layouts of release
+   1.3 (flow extraction, ss), a NAND2 driving one pin over 140 um of wire
+   reached 0.47 ns, a MUX2 0.52 ns over 160 um, an inverter of drive 2
+   0.42 ns over 250 um and the buffer of drive 4 0.43 ns over 460 um; a
+   NOR2 driving three pins over 100 um reached 0.85 ns. The release 1.3
+   mapping gives a write decode that already drives a full net one more
+   branch at most.
+3. **The sign-off configuration.** signoff/gubbio_zsu_eco.toml includes the
+   locked limits, names the patched copy, the revision's netlist, DEF and
+   GDS, and holds a ``[frozen]`` table against the base's DEF.
+
+``make eco-final`` then runs the stage on the base's final routed and
+filled database (flow/metal.mk):
+
+1. flow/metal_eco.tcl makes the connections and stops unless no cell was
+   added, removed, moved or resized, each changed net has one driver and
+   a load, and no spare input is left open. It opens the kept access over
+   each spare or tie output that the change takes, removes the changed
+   nets' wires and writes the changed design, the list of changed nets
+   and the spare cells used with their places.
+2. flow/metal_route.tcl routes the changed nets alone, in a session in
+   which every other wire is held fixed, on met1 to met4, with antenna
+   repair by layer change only. It stops on a router violation, an
+   antenna violation, an unrouted net or a cell added.
+3. flow/metal_splice.tcl copies the new routes into the changed design,
+   and stops if the two designs differ in vias or in a net's connections.
+4. flow/metal_database.tcl writes the revision's database, which keeps the
+   spare cells as the base did, and the flow's final report, DEF and GDS
+   follow.
+
+No filler is removed, no fill is laid and no repair runs. ``make
+eco-check`` then times every changed net at the three corners with
+extracted parasitics and stops on a setup miss, a hold slack under the
+routed stage's margin, any slew, capacitance, fanout or antenna miss, or
+a failing endpoint elsewhere (build/eco/layout/reports/.../
+6_metal_paths.rpt lists the worst slack through each changed net). It
+compares the revision's layers with the base's and proves its netlist
+equal to the patched RTL. A miss is mended in the mapping, with other or
+more spare cells, and the stage is run again; it reruns when the base's
+database, the mapping or a script changes in content. ``make
+eco-cases`` shows the change step and the splice stopping on bad inputs.
+``make eco-views`` writes the revision's views, which are committed in
+views/release_1_3/, and ``make signoff`` runs all of the above after the
+base's sign-off.
+
+3.3 Release 1.3
+---------------
+
+Release 1.3 counts the events of a clearing write's cycle in DROPPED,
+TRUNCATED, FRAMING and BADOP, and REVISION reads 0x0103
+(eco/release_1_3.patch). Its specification is the patched copy of
+doc/ in build/eco/source: the Interface Specification, Sections 2.2 and
+4, and the Design Specification, Section 19.1. The mapping
+(eco/release_1_3.tcl), the spare cells it uses and the slack of each new
+path are recorded in runs/release_1_3.rst.
