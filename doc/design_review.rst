@@ -304,8 +304,9 @@ Release 1.1 was read against the requirements after it was signed off,
 and the plan for releases 1.2 and 1.3 (spare cells and a revision number
 in new base layers, then a change in metal only) was read once against
 the requirements and the design before work began. Neither reading ran a
-flow. Their findings are listed below with the run of release 1.2 that
-covers each. Results are those of the clean build in runs/release_1_2.rst.
+flow. Their findings are listed below with the run of release 1.2 or 1.3
+that covers each. Results are those of the clean builds in
+runs/release_1_2.rst and runs/release_1_3.rst.
 
 +------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | ID   | Severity | Failing case                         | Fix                                | Covered by                         |
@@ -341,9 +342,9 @@ covers each. Results are those of the clean build in runs/release_1_2.rst.
 |      |          | unconstrained endpoint.              | tied low and scan_en on SCE, on    | slack checks; the [frozen]         |
 |      |          |                                      | the chains.                        | clock_tree item of release 1.3.    |
 +------+----------+--------------------------------------+------------------------------------+------------------------------------+
-| ER-3 | high     | The routed block's repair round      | A separate ECO stage after the     | [frozen] figures of release 1.3.   |
-|      |          | would remove fill, resize and add    | final fill, for release 1.3.       |                                    |
-|      |          | cells in a metal-only change.        |                                    |                                    |
+| ER-3 | high     | The routed block's repair round      | A separate ECO stage after the     | [frozen] figures of release 1.3;   |
+|      |          | would remove fill, resize and add    | final fill, for release 1.3        | the stage's own checks (make       |
+|      |          | cells in a metal-only change.        | (flow/metal.mk).                   | eco-final, eco-check, eco-cases).  |
 +------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | ER-4 | medium   | Tie and spare outputs lie on li1 and | Revision layers named in Design    | Floorplan check lists the free     |
 |      |          | have no contact; base_layers         | Specification 19.5; met1 and met2  | outputs and the GDS access check   |
@@ -355,7 +356,8 @@ covers each. Results are those of the clean build in runs/release_1_2.rst.
 |      |          | RR-6's hold cells or the decode.     |                                    |                                    |
 +------+----------+--------------------------------------+------------------------------------+------------------------------------+
 
-The outcome of each covering run on the release 1.2 build is listed below.
+The outcome of each covering run on the release 1.2 build, and on the
+release 1.3 build where the row names it, is listed below.
 
 ====== ======== ==============================================================
 ID     State    Outcome
@@ -363,7 +365,8 @@ ID     State    Outcome
 RR-5   closed   48 groups of 14 cells and 16 revision ties counted by name on
                 the placed and routed block; every cell within 139.7 um of a
                 group; REVISION reads 0x0102 in test=config at RTL and gate
-                level. The metal-only change itself is release 1.3's.
+                level. Release 1.3 used 38 spare cells and one revision tie
+                in metal alone, and reads 0x0103.
 RR-6   closed   The margin table gives 0.11, 0.13 and 0.07 ns from release
                 1.1's movement over its stated population; on the 1.2 build
                 the movement was 0.085, 0.071 and 0.038 ns, and no endpoint
@@ -379,13 +382,21 @@ ER-1   closed   No spare cell, tie or tie net lost or resized through any
                 step (floorplan check on the placed and routed block).
 ER-2   closed   Scan shift passes through the 96 spare flip-flops; sign-off
                 constrained and slack pass with the spare gates taken as open
-                by case analysis. The [frozen] clock_tree item is release
-                1.3's.
-ER-3   open     For release 1.3.
+                by case analysis. Release 1.3's [frozen] clock_tree item:
+                0 changes.
+ER-3   closed   Release 1.3 made by its own stage on 1.2's final database:
+                no filler removed, no fill laid, no repair run; [frozen]
+                cells_added, cells_removed, cells_moved and cells_resized 0,
+                nets_rerouted 67; the stage stops on a cell added, a
+                net with two drivers or none, an open spare input, a router
+                or antenna violation, or a slew, setup or hold miss on the
+                changed nets (eco-cases shows two of these stops).
 ER-4   closed   Revision layers named; met1 and met2 clear over all 496 free
                 outputs in the GDS (bad case fails); make layer-check passes
                 on unchanged and metal-only edits and fails on li1, placement
-                and cell edits.
+                and cell edits. On release 1.3 the layer check passes
+                against 1.2's GDS: the new contacts reach the li1 outputs
+                through the kept access, li1's merged geometry unchanged.
 ER-5   open     Power 52.33 mW, within 53.0 mW (spares 0.10 mW). Cell area
                 676,822 um² against 675,000 um², missed by 1,822 um², shares
                 in runs/release_1_2.rst.

@@ -80,13 +80,15 @@ specifications            build/eco/source/doc/                ``make eco-source
 2 Sign-off Run
 ==============
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 210894d
-built every deliverable above and closed with ``SIGNOFF PASS gubbio_zsu:
-30 passed``. Of the project's own checks, all but the RC correlation
-target passed (signoff/pending). The run and the release run on the same
-build are recorded in runs/release_1_2.rst, and those of releases 1.1 and
-1.0 in runs/release_1_1.rst and runs/release_1_0.rst. The release notes
-are doc/release_notes.rst.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 288f7b0
+built every deliverable above, those of release 1.2 and then those of
+release 1.3, and closed with ``SIGNOFF PASS gubbio_zsu: 30 passed`` and
+``SIGNOFF PASS gubbio_zsu_eco: 31 passed``. Of the project's own checks,
+all but the RC correlation target passed (signoff/pending). The run and
+the release run on the same build are recorded in runs/release_1_3.rst;
+release 1.2's own runs on commit 210894d in runs/release_1_2.rst, and
+those of releases 1.1 and 1.0 in runs/release_1_1.rst and
+runs/release_1_0.rst. The release notes are doc/release_notes.rst.
 
 3 Metal Revisions
 =================

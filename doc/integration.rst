@@ -320,9 +320,9 @@ set_timing_derate, 5%           in the check arcs, not   the chip must derate th
 
 The block carries spare cells and a revision number for changes in the
 upper layers alone (Design Specification, Section 19). REVISION (address
-0x006) reads 0x0102 at release 1.2, the major release number in bits
-[15:8] and the minor one in bits [7:0]. Software can read it to tell the
-metal revisions of one base apart.
+0x006) reads 0x0102 at release 1.2 and 0x0103 at release 1.3, the
+major release number in bits [15:8] and the minor one in bits [7:0].
+Software can read it to tell the metal revisions of one base apart.
 
 The 48 spare groups are spread over the standard-cell area as the picture
 below shows: the spare cells in the first highlight colour, the revision
@@ -339,4 +339,8 @@ mode, so they draw no clock power below the gates. A metal revision may
 change mcon, met1 to met4 and the vias between them; the cells, li1 and
 below, via4 and the met5 grid stay, so the abstract's pins, obstructions
 and supply straps are kept by such a revision, while the timing models
-are written again.
+are written again. Release 1.3 is such a revision: its abstract is
+release 1.2's file unchanged, and its timing models are in
+views/release_1_3/. It uses 38 spare cells of groups 6, 11, 23, 41 and
+47 (runs/release_1_3.rst); a chip that counts on later revisions near
+the register block should note that group 11 beside it is used up.

@@ -62,3 +62,9 @@ standard cells     38,963    38,935
 flip-flops         13,432    13,756
 cells with scan    562,611   570,913 um²
 ================== ========= =========
+
+Release 1.3 changes zsu_regs for its counter outcome (a clearing write
+counts the events of its own cycle) and the REVISION value. The change
+stands in eco/release_1_3.patch, which make applies to a copy; rtl/
+keeps the RTL of release 1.2, from which make rebuilds the base layers
+that the metal revision starts from.

@@ -41,6 +41,8 @@ power_gating             routed, sign-off timing  +0.889   0.000    +0.047    0 
 release_1_1              clean build, sign-off    +0.889   0.000    +0.047    0        0   665,145
 spare_cells              placement, routed, GDS   +0.318   0.000    +0.097    0        0   676,822
 release_1_2              clean build, sign-off    +0.318   0.000    +0.097    0        0   676,822
+metal_revision           metal revision trials                                                 676,822
+release_1_3              clean build, sign-off    +0.317   0.000    +0.097    0        0   676,822
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,
