@@ -18,6 +18,7 @@
 #                     patched RTL
 #   make eco-cases    the change step and the splice, each on a bad input
 #   make eco-views    hand-off views of the revision
+#   make eco-picture  picture of the changed nets
 #   make eco-scan-check, eco-reset-check, eco-reset-crossing-check,
 #   eco-integration-check, eco-model-check
 #                     the project's own checks of the base, on the revision
@@ -53,7 +54,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco-source eco-synth eco-final eco-check eco-timing eco-layers eco-equiv eco-views \
         eco-scan-check eco-reset-check eco-reset-crossing-check eco-integration-check eco-model-check \
-        eco-cases
+        eco-cases eco-picture
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-final:  eco-synth $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
@@ -189,6 +190,17 @@ eco-cases: $(ECO_RESULTS)/6_1_fill.odb
 	if [ $$status = 0 ]; then echo "metal revision cases PASSED: both steps stopped"; \
 	else echo "metal revision cases FAILED, see $(ECO_CASES_DIR)"; fi; \
 	exit $$status
+
+# The changed nets over the cells, around the register block and the
+# spare groups that the change uses
+ECO_PICTURE_AREA ?= 240 200 900 820
+
+eco-picture: $(ECO_LAYOUT_DIR)/gubbio_zsu_metal.png
+
+$(ECO_LAYOUT_DIR)/gubbio_zsu_metal.png: $(ECO_FINAL)/$(TOP).def $(ROOT)/flow/metal_map.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_NETS=$(ECO_WORK)/nets.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PNG=$@ \
+	  PICTURE_PIXELS=900 $(LAYOUT_VIEWER) -no_splash -exit $(ROOT)/flow/metal_map.tcl
 
 # =============================================================================
 # Hand-off views of the revision

@@ -80,6 +80,18 @@ The sign-off command's electrical check passed on the v21 trial at every
 mode and corner (``--only electrical,frozen``), and the equivalence check
 proved its netlist equal to the patched RTL.
 
+The picture below shows the committed mapping's changed nets in green
+over the cells, from x 240 to 900 um and y 200 to 820 um, with the SRAM
+macro above the register block in black. It was drawn by ``make
+eco-picture`` (flow/metal_map.tcl) from the release 1.3 DEF, which the
+clean run of runs/release_1_3.rst reproduced byte for byte, and is
+committed as runs/metal_revision.png. The 8 changed nets whose names hold
+brackets are not drawn: the low tie nets of the five spare groups, and
+the bit-0 nets of FRAMING, BADOP and REVISION.
+
+.. image:: metal_revision.png
+   :width: 600
+
 4 Weaknesses
 ============
 
