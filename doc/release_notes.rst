@@ -1,15 +1,79 @@
 .. ===========================================================================
-.. release_notes.rst : Gubbio-ZSU releases 1.2, 1.1 and 1.0
+.. release_notes.rst : Gubbio-ZSU releases 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =========================
 Gubbio-ZSU Release Notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 of ``gubbio_zsu`` is commit 288f7b0, a metal revision of
+release 1.2. A write to DROPPED, TRUNCATED, FRAMING or BADOP now clears
+the counter and counts the events of its own cycle, so that after the
+write the counter reads the number of those events (Interface
+Specification of release 1.3, Sections 2.2 and 4), and REVISION reads
+0x0103. The change is made in mcon, met1 to met4 and their vias alone,
+on 38 spare cells of release 1.2's base layers and one revision tie; the
+cells, their places, the clock tree, the pins, li1 and below, via4 and
+the met5 grid are release 1.2's.
+
+1.2 Verdicts
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
+build folder built and signed off release 1.2 (``SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record``) and then
+release 1.3 on its database (``SIGNOFF PASS gubbio_zsu_eco: 31 passed; not applicable: levels, faults, record``). ``signoff run
+signoff/gubbio_zsu_eco.toml --release`` on that build closed with
+``SIGNOFF PASS gubbio_zsu_eco: 32 passed; not applicable: levels, faults``. Of the project's own checks, all passed but the RC correlation target of the closure step, as in releases 1.0 to 1.2 (22 of 23 steps of make signoff).
+
+1.3 Changes
+-----------
+
+The figures of the sign-off command are listed below against release
+1.2. Power is at the bench's workload and the typical corner.
+
+=============================== ============ ============
+Figure                          Release 1.2  Release 1.3
+=============================== ============ ============
+Standard-cell power             52.33 mW     52.34 mW
+Cell area                       676,822 um²  676,822 um²
+Setup slack, ss                 +0.318 ns    +0.317 ns
+Hold slack, ff                  +0.097 ns    +0.097 ns
+Wire length                     2,533,155 um 2,539,417 um
+Cells added, removed, moved,    -            0, 0, 0, 0
+resized
+Nets rerouted                   -            67
+=============================== ============ ============
+
+* DROPPED and TRUNCATED read the number of drops or truncations of the
+  write's cycle after a clearing write, up to four; FRAMING reads 1 after
+  a write that meets a framing error. BADOP makes the same change, but a
+  bad opcode cannot arrive in the cycle of a write to BADOP.
+* REVISION reads 0x0103.
+* The timing models of release 1.3 (views/release_1_3/) differ from
+  release 1.2's in the register paths that the revision changed; the
+  abstract is the same.
+
+1.4 Known Limitations
+---------------------
+
+* The limitations of release 1.2 below still hold: the cell area of the
+  base layers, the RC correlation target and the bench's run time.
+* The bench cannot show BADOP's new outcome, as the case cannot arise at
+  the ports.
+* The new wires of release 1.3 meet the slew limit with thin margins, and
+  few spare cells are left near the register block for a later revision
+  (runs/metal_revision.rst).
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 of ``gubbio_zsu`` is commit 210894d. It keeps the function,
@@ -19,7 +83,7 @@ REVISION register for later changes in metal only. The block holds
 35,796 synthesized cells, 332 of them clock gates and 672 of them spare
 cells, and seven SRAM macros.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -28,7 +92,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that build
 closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-1.3 Changes
+2.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -64,7 +128,7 @@ Port skew                       0.274 ns     0.309 ns
   1.1 views must be balanced again to the 1.2 views (integration notes,
   Section 3).
 
-1.4 Known Limitations
+2.4 Known Limitations
 ---------------------
 
 * Cell area is 676,822 um² against the release's target of at most
@@ -73,13 +137,14 @@ Port skew                       0.274 ns     0.309 ns
   the block is not signed off against it.
 * The twelve bench runs take 92 s together in the sign-off command's
   simulator on a shared machine, against the plan's 40 s.
-* No metal revision has been made on these base layers yet.
+* No metal revision had been made on these base layers at release 1.2;
+  release 1.3 is the first.
 * The other limitations of releases 1.1 and 1.0 below still hold.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of ``gubbio_zsu`` is commit f6a5baf. It keeps the function,
@@ -88,7 +153,7 @@ the locked testbench, the clock, the port budgets and the frozen
 standard-cell power in 7% less cell area. The block holds 35,244
 synthesized cells, 284 of them clock gates, and seven SRAM macros.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -97,7 +162,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that
 build closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-2.3 Changes
+3.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -133,7 +198,7 @@ Port skew                       0.215 ns     0.274 ns
 * The integration notes give the power by part and state how the SRAMs
   are counted.
 
-2.4 Known Limitations
+3.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed, so
@@ -146,10 +211,10 @@ Port skew                       0.215 ns     0.274 ns
   its own there.
 * The other limitations of release 1.0 below still hold.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``gubbio_zsu`` is commit 91dc8e2. It holds the full-size
@@ -159,7 +224,7 @@ its RTL, testbench, constraints, layout scripts, sign-off configuration
 and hand-off views. The deliverables and their make targets are listed
 in the Gubbio-ZSU Hand-off List.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -168,7 +233,7 @@ of the project's eleven own checks passed. ``signoff run
 signoff/gubbio_zsu.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-3.3 Changes Since the Last Sign-off
+4.3 Changes Since the Last Sign-off
 -----------------------------------
 
 * The configuration port keeps running through a core reset. config_ready
@@ -181,7 +246,7 @@ signoff/gubbio_zsu.toml --release`` on that build closed with
 * The hand-off abstract and timing models are committed in views/ and
   checked in a small top and against the block's own timing.
 
-3.4 Known Limitations
+4.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed
