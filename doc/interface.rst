@@ -81,7 +81,7 @@ Address Name       Bits   Reset     Function
 0x003   SHIFT      [3:0]  4         baseline tracker shift, 0 to 15
 0x004   STATUS     [1:0]  0         read only: [0] aligned, [1] internal run enable
 0x005   PARAMS     [1:0]  TAIL      read only: TAIL_STAGES
-0x006   REVISION   [15:0] 0x0102    read only: [15:8] major and [7:0] minor release number
+0x006   REVISION   [15:0] 0x0200    read only: [15:8] major and [7:0] minor release number
 0x008   ZERO0      [9:0]  0         tail stage 0 zero coefficient, 1/1024 units
 0x009   POLE0      [9:0]  0         tail stage 0 pole coefficient, 1/1024 units
 0x00A   ZERO1      [9:0]  0         tail stage 1 zero coefficient
@@ -99,9 +99,12 @@ writes. PRE, POST, SHIFT and the coefficients act through their active
 copies, which load when the internal run enable rises (Section 10.4 of the
 Design Specification). STATUS[1] reads the internal run enable. It falls
 in the cycle after CTRL[0] is cleared, and rises in the cycle after CTRL[0]
-is set, but not earlier than 32 core_clk cycles after its last fall. A counter event in the
-same cycle as a write to that counter is lost, and the counter reads zero
-after the write.
+is set, but not earlier than 32 core_clk cycles after its last fall. A write to a counter
+clears it and counts the events of the write's own cycle: after the write
+the counter reads the number of those events, one for a single event and
+zero for none. A bad opcode and a write to BADOP are words of the
+configuration stream, which are taken one a cycle, so they never meet in
+one cycle and BADOP reads zero after a write.
 
 2.3 Per-channel registers
 -------------------------
@@ -160,7 +163,9 @@ register write, datapath read  A per-channel register (PED, THR, MASK) acts from
 setting write, run enable      A setting written in the cycle in which the internal run
 rise                           enable rises after its drain is not loaded. The active
                                copy keeps the old value until the next rise.
-counter event, counter write   The write wins. The event of that cycle is lost.
+counter event, counter write   The write clears the counter and the events of that
+                               cycle are counted: the counter then reads their number.
+                               For BADOP the case cannot arise (Section 2.2).
 write, then read, same         Packets are executed in order, so the read returns the
 register                       written value.
 read response, burst           Responses enter between bursts, never inside one. Their

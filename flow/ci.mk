@@ -43,7 +43,6 @@ ci:
 	sh $(ROOT)/scripts/ci_steps.sh $(CI_DIR) \
 	  "function checks=$(MAKE) --no-print-directory ci-function" \
 	  "synthesis=$(MAKE) --no-print-directory synth" \
-	  "release 1.3 patch and synthesis=$(MAKE) --no-print-directory eco-synth" \
 	  "reset crossing=$(MAKE) --no-print-directory reset-crossing-check" \
 	  "placement=$(MAKE) --no-print-directory layout-place" \
 	  "placement checks=$(MAKE) --no-print-directory ci-place-check" \

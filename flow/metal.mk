@@ -23,10 +23,13 @@
 #   eco-integration-check, eco-model-check
 #                     the project's own checks of the base, on the revision
 
-ECO_NAME       ?= release_1_3
+# No revision is made on this base yet: without ECO_NAME, the stage runs
+# the trial change list of tests/cases, which only rewires two spare
+# inverters, so that eco-cases can show its steps on the current base.
+ECO_NAME       ?=
 ECO_DIR        ?= $(BUILD)/eco
-ECO_PATCH      := $(ROOT)/eco/$(ECO_NAME).patch
-ECO_CHANGES    := $(ROOT)/eco/$(ECO_NAME).tcl
+ECO_PATCH      := $(ROOT)/eco/$(if $(ECO_NAME),$(ECO_NAME),NO_REVISION).patch
+ECO_CHANGES    := $(if $(ECO_NAME),$(ROOT)/eco/$(ECO_NAME).tcl,$(ROOT)/tests/cases/metal_trial.tcl)
 ECO_SOURCE     := $(ECO_DIR)/source
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -70,6 +73,10 @@ ECO_BASE_SOURCES := $(sort $(wildcard $(ROOT)/rtl/*.v $(ROOT)/tb/* $(ROOT)/model
 $(ECO_DIR)/source.hash: STAMP_NOTE = metal revision source $(ECO_NAME)
 $(ECO_DIR)/source.hash: $(ECO_PATCH) $(ECO_BASE_SOURCES) FORCE
 	$(content_stamp)
+
+$(ROOT)/eco/NO_REVISION.patch:
+	@echo "metal revision: ECO_NAME names no revision (eco/NAME.patch and eco/NAME.tcl)"
+	@exit 1
 
 # The patch must apply exactly: no offset guesses, no fuzz, no rejects
 $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.hash

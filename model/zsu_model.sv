@@ -17,6 +17,7 @@ package zsu_model_pkg;
   localparam int RUN_BLOCKED   = 1000;
   localparam int RUN_HOLD      = 32;
   localparam int ACCESS_SPREAD = 2;
+  localparam int FRAMING_EDGES = 2;
 
   localparam int ADDR_CTRL      = 12'h000;
   localparam int ADDR_PRE       = 12'h001;
@@ -34,7 +35,7 @@ package zsu_model_pkg;
   localparam int ADDR_THR       = 12'h140;
   localparam int ADDR_MASK      = 12'h180;
 
-  localparam int REVISION       = 16'h0102;
+  localparam int REVISION       = 16'h0200;
 
   // -------------------------------------------------------------------------
   // One burst as the packer sends it
@@ -141,6 +142,15 @@ package zsu_model_pkg;
     int        framing_count;
     int        badop_count;
     longint    now;
+
+    // per counter from DROPPED on, the landing edge of its last timed clear
+    // and the events at that edge
+    longint    counter_clear[4];
+    int        counter_tie[4];
+
+    // recent counter events and the edges at which they reach their counters
+    int        event_address[$];
+    longint    event_arrival[$];
 
     // per-channel writes waiting for the channel's slot that takes them
     int        deferred_address[$];
@@ -259,6 +269,12 @@ package zsu_model_pkg;
       truncated_count = 0;
       framing_count   = 0;
       badop_count     = 0;
+      for (int k = 0; k < 4; k++) begin
+        counter_clear[k] = -1;
+        counter_tie[k]   = 0;
+      end
+      event_address.delete();
+      event_arrival.delete();
       deferred_address.delete();
       deferred_value.delete();
       deferred_skip.delete();
@@ -417,9 +433,9 @@ package zsu_model_pkg;
         ADDR_PRE:       pre_register    = value;
         ADDR_POST:      post_register   = value;
         ADDR_SHIFT:     shift_register  = value;
-        ADDR_DROPPED:   dropped_count   = 0;
-        ADDR_TRUNCATED: truncated_count = 0;
-        ADDR_FRAMING:   framing_count   = 0;
+        ADDR_DROPPED:   dropped_count   = clear_counter(address);
+        ADDR_TRUNCATED: truncated_count = clear_counter(address);
+        ADDR_FRAMING:   framing_count   = clear_counter(address);
         ADDR_BADOP:     badop_count     = 0;
         default: ;
       endcase
@@ -435,6 +451,65 @@ package zsu_model_pkg;
         threshold[address - ADDR_THR] = value;
       if (address >= ADDR_MASK && address < ADDR_MASK + CHANNELS)
         mask[address - ADDR_MASK] = value[0];
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Status counters
+    // -----------------------------------------------------------------------
+
+    // A framing error reaches FRAMING two edges after its capture, and a drop
+    // or a truncation reaches its counter this many edges after the capture
+    // of the slot that reads the sample.
+    function int close_edges();
+      return 9 + 5 * tail_stages;
+    endfunction
+
+    // An event that reaches its counter before the landing edge of a timed
+    // clearing write is cleared. One at that edge or later is counted.
+    function void count_event(int address, longint arrival);
+      int index;
+      index = address - ADDR_DROPPED;
+      if (arrival < counter_clear[index])
+        return;
+      if (arrival == counter_clear[index])
+        counter_tie[index]++;
+      while (event_arrival.size() > 0 && event_arrival[0] < now) begin
+        void'(event_address.pop_front());
+        void'(event_arrival.pop_front());
+      end
+      event_address.push_back(address);
+      event_arrival.push_back(arrival);
+      case (address)
+        ADDR_DROPPED:   dropped_count++;
+        ADDR_TRUNCATED: truncated_count++;
+        default:        framing_count++;
+      endcase
+    endfunction
+
+    function int tie_events(int address);
+      return counter_tie[address - ADDR_DROPPED];
+    endfunction
+
+    // The count that a write leaves. With its landing edge known, the events
+    // of that edge and later ones already seen stay counted, otherwise the
+    // count restarts from zero. BADOP needs no landing edge, because a bad
+    // opcode and a write are separate words on the register bus.
+    function int clear_counter(int address);
+      int index;
+      int count;
+      index = address - ADDR_DROPPED;
+      if (link_landing <= now)
+        return 0;
+      counter_clear[index] = link_landing;
+      counter_tie[index]   = 0;
+      count                = 0;
+      for (int i = 0; i < event_arrival.size(); i++)
+        if (event_address[i] == address && event_arrival[i] >= link_landing) begin
+          count++;
+          if (event_arrival[i] == link_landing)
+            counter_tie[index]++;
+        end
+      return count;
     endfunction
 
     // A per-channel write whose datapath effect starts at the channel's next valid
@@ -717,7 +792,7 @@ package zsu_model_pkg;
       open[channel]     = 0;
       current[channel]  = null;
       if (truncated)
-        truncated_count++;
+        count_event(ADDR_TRUNCATED, cycle + close_edges());
       bursts.push_back(burst);
       channel_bursts[channel].push_back(burst);
 
@@ -752,7 +827,7 @@ package zsu_model_pkg;
           open[channel]               = 1;
           bursts_opened++;
         end else begin
-          dropped_count++;
+          count_event(ADDR_DROPPED, cycle + close_edges());
           blocked[channel] = 1;
         end
       end
@@ -911,7 +986,7 @@ package zsu_model_pkg;
       end else if (adc_valid && adc_first && group != 0) begin
         aligned = 0;
         framing = 1;
-        framing_count++;
+        count_event(ADDR_FRAMING, cycle + FRAMING_EDGES);
       end
 
       // internal run enable at the capture

@@ -47,7 +47,7 @@ module zsu_regs #(
   localparam [11:0] ADDR_BADOP     = 12'h013;
 
   localparam [15:0] PARAMS_VALUE   = TAIL_STAGES;
-  localparam [15:0] REVISION_VALUE = 16'h0102;
+  localparam [15:0] REVISION_VALUE = 16'h0200;
 
   reg         ctrl_run;
   reg         run_enable;
@@ -195,7 +195,7 @@ module zsu_regs #(
   wire [16:0] framing_sum   = {1'b0, framing} + {16'd0, framing_evt};
   wire [16:0] badop_sum     = {1'b0, badop} + {16'd0, badop_evt};
 
-  // a write clears a counter and loses an event of the same cycle
+  // a write clears a counter and counts the events of its own cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped   <= 16'd0;
@@ -204,22 +204,22 @@ module zsu_regs #(
       badop     <= 16'd0;
     end else begin
       if (reg_wr && reg_addr == ADDR_DROPPED)
-        dropped <= 16'd0;
+        dropped <= {13'd0, drop_count};
       else
         dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
 
       if (reg_wr && reg_addr == ADDR_TRUNCATED)
-        truncated <= 16'd0;
+        truncated <= {13'd0, trunc_count};
       else
         truncated <= truncated_sum[16] ? 16'hFFFF : truncated_sum[15:0];
 
       if (reg_wr && reg_addr == ADDR_FRAMING)
-        framing <= 16'd0;
+        framing <= {15'd0, framing_evt};
       else
         framing <= framing_sum[16] ? 16'hFFFF : framing_sum[15:0];
 
       if (reg_wr && reg_addr == ADDR_BADOP)
-        badop <= 16'd0;
+        badop <= {15'd0, badop_evt};
       else
         badop <= badop_sum[16] ? 16'hFFFF : badop_sum[15:0];
     end

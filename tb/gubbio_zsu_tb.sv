@@ -395,7 +395,6 @@ module gubbio_zsu_tb;
   int  request_data [$];
   int  request_other [$];
   bit  cfg_busy;
-  int  cfg_writes;
   bit  ready_fell;
 
   always @(posedge cfg_clk)
@@ -471,7 +470,6 @@ module gubbio_zsu_tb;
   function automatic void link_apply(link_packet packet);
     case (packet.opcode)
       2'b01: begin
-        cfg_writes++;
         model.link_landing = packet.landing;
         if (model_alt != null)
           model_alt.link_landing = packet.landing;
@@ -1142,7 +1140,7 @@ module gubbio_zsu_tb;
   endfunction
 
   // A write packet offered at cfg_clk falling edges that the bench chooses, with
-  // the link idle. The data word goes out at the first falling edge, two or
+  // the link idle. The data word goes out at the first falling edge, least or
   // more ahead, at which the first slot that reads the new value is captured
   // after the model's next step and in the given group. The two clocks drift
   // by a core_clk cycle in 125 cfg_clk cycles, so every group comes within
@@ -1150,12 +1148,12 @@ module gubbio_zsu_tb;
   // time at which neither clock has an edge, so that the last falling edge
   // and the last core_clk edge are both settled.
   task automatic timed_plan(int address, int group, output int ahead, output longint landing,
-                            output longint first);
+                            output longint first, input int least = 2);
     cfg_wait();
     wait_responses();
     @(negedge cfg_clk);
     #0.01;
-    ahead = 1;
+    ahead = least - 1;
     do begin
       ahead++;
       landing = landing_edge(cfg_fall_time + (ahead + 1.5) * cfg_period);
@@ -2591,13 +2589,30 @@ module gubbio_zsu_tb;
           scene_gap[b % SCENE_BINS][g] = 1'b1;
   endfunction
 
+  // A timed write that clears a counter at the edge at which the slot of a sample
+  // in the given group drops or closes a burst. It is planned far enough ahead
+  // that the scene can still be rewritten from the bin before that sample's bin.
+  task automatic counter_tie_plan(int address, int group, output int ahead, output longint landing,
+                                  output int bin);
+    longint first;
+    longint capture;
+    timed_plan(address, (group + model.close_edges() + 1) % 8, ahead, landing, first, 30);
+    capture = landing - model.close_edges() - 8 * model.ring_delay();
+    bin     = slot_bin(capture);
+    if (slot_group(capture) != group || capture - 8 - group <= cycle)
+      fail($sformatf("write to %03h planned too late for the sample of its landing edge", address));
+  endtask
+
   // Channels 0 to 29 fill their regions with two bursts of 96 behind a stalled
   // output, then are kept every other bin, so each kept bin drops a burst. The
   // packer reads ahead of the stalled header, so channels 30 and 31 queue enough
   // words in front of the others.
-  task automatic dropped_stretch(int periods);
-    int base;
-    int first;
+  task automatic dropped_stretch(int periods, bit tie = 1'b0);
+    int     base;
+    int     first;
+    int     ahead;
+    longint landing;
+    int     bin;
     start_run(0, 0, 4, base);
     scene_noise(0, SCENE_BINS);
     scene_pulse(31, base + 2, base + 41, 400, 700);
@@ -2614,6 +2629,16 @@ module gubbio_zsu_tb;
     wait_adc_bin(first + 194);
     scene_noise(base, first + 192);
     scene_alternate(base + SCENE_BINS, first + 192 + SCENE_BINS, 0, 28, -1, 1'b0);
+
+    // DROPPED cleared in the cycle in which channels 12 to 15 drop, the last drops
+    if (tie) begin
+      counter_tie_plan(ADDR_DROPPED, 3, ahead, landing, bin);
+      scene_noise(bin - 1, bin + 2);
+      scene_pulse(13, bin, bin, 400, 700);
+      scene_pulse(14, bin, bin, 400, 700);
+      adc_stop_bin = bin + 2;
+      timed_send(ADDR_DROPPED, 0, ahead, landing);
+    end
     wait_adc_bin(adc_stop_bin + 2);
     go_quiet();
     ready_mode = 0;
@@ -2632,13 +2657,18 @@ module gubbio_zsu_tb;
     drain();
   endtask
 
-  // DROPPED and TRUNCATED count to 0xFFFF, hold there and are cleared by a write
+  // DROPPED and TRUNCATED count to 0xFFFF, hold there and are cleared by a write.
+  // A clearing write counts the drops or truncations of its own cycle.
   task automatic saturate_counters();
-    int base;
-    int dropped;
-    int dropped_over;
-    int truncated;
-    int over;
+    int     base;
+    int     dropped;
+    int     dropped_over;
+    int     truncated;
+    int     over;
+    int     ahead;
+    longint landing;
+    int     bin;
+    int     tie_reads [2];
 
     watchdog_ns += 3_000_000;
     ready_mode = 0;
@@ -2658,6 +2688,18 @@ module gubbio_zsu_tb;
     if (dropped >= 16'hFFFF || dropped_over <= 16'hFFFF)
       fail($sformatf("the DROPPED stretches gave %0d and %0d bursts, not below and above 65535",
                      dropped, dropped_over));
+
+    dropped_stretch(8, 1'b1);
+    response_record.delete();
+    cfg_read(ADDR_DROPPED);
+    wait_responses();
+    tie_reads[0] = (response_record.size() == 1) ? response_record[0] : -1;
+    if (model.tie_events(ADDR_DROPPED) != 4 || model.dropped_count != 4)
+      fail($sformatf("the model has %0d drops at the landing edge of the DROPPED write and %0d from it on, not 4",
+                     model.tie_events(ADDR_DROPPED), model.dropped_count));
+    if (tie_reads[0] != 4)
+      fail($sformatf("DROPPED read %04h after a clearing write that landed with 4 drops in its cycle, expected 0004",
+                     tie_reads[0]));
 
     start_run(0, 1, 4, base);
     cfg_write(ADDR_TRUNCATED, 0);
@@ -2679,9 +2721,37 @@ module gubbio_zsu_tb;
     if (truncated >= 16'hFFFF || over <= 16'hFFFF)
       fail($sformatf("the TRUNCATED stretches gave %0d and %0d bursts, not below and above 65535",
                      truncated, over));
+
+    // TRUNCATED cleared in the cycle in which channels 0 to 3 close, the last closes
+    resume(adc_bin + 2 + (adc_bin - base) % 2);
+    adc_stop_bin = adc_resume_bin + 40;
+    wait_adc_bin(adc_resume_bin + 4);
+    counter_tie_plan(ADDR_TRUNCATED, 0, ahead, landing, bin);
+    scene_noise(bin - 1, bin + 3);
+    scene_pulse(1, bin, bin, 400, 700);
+    scene_pulse(2, bin, bin, 400, 700);
+    scene_gap[(bin + 1) % SCENE_BINS][0] = 1'b1;
+    adc_stop_bin = bin + 3;
+    timed_send(ADDR_TRUNCATED, 0, ahead, landing);
+    wait_adc_bin(adc_stop_bin + 2);
+    go_quiet();
+    drain();
+    response_record.delete();
+    cfg_read(ADDR_TRUNCATED);
+    wait_responses();
+    tie_reads[1] = (response_record.size() == 1) ? response_record[0] : -1;
+    if (model.tie_events(ADDR_TRUNCATED) != 4 || model.truncated_count != 4)
+      fail($sformatf("the model has %0d truncations at the landing edge of the TRUNCATED write and %0d from it on, not 4",
+                     model.tie_events(ADDR_TRUNCATED), model.truncated_count));
+    if (tie_reads[1] != 4)
+      fail($sformatf("TRUNCATED read %04h after a clearing write that landed with 4 truncations in its cycle, expected 0004",
+                     tie_reads[1]));
+
     scene_noise(0, SCENE_BINS);
     $display("backpressure: DROPPED read %0d after as many dropped bursts and FFFF after %0d; TRUNCATED read %0d after as many truncated bursts and FFFF after %0d; a write cleared each to 0",
              dropped, dropped_over, truncated, over);
+    $display("backpressure: clearing writes that landed with 4 drops and with 4 truncations in their cycle left DROPPED at %0d and TRUNCATED at %0d",
+             tie_reads[0], tie_reads[1]);
   endtask
 
   // BADOP counts to 0xFFFF, holds there and is cleared by a write
@@ -2989,7 +3059,7 @@ module gubbio_zsu_tb;
       wait_responses();
     end
 
-    // REVISION reads 0x0102 and ignores writes
+    // REVISION reads 0x0200 and ignores writes
     response_record.delete();
     cfg_read(ADDR_REVISION);
     cfg_write(ADDR_REVISION, 16'hFEFD);
@@ -2999,12 +3069,12 @@ module gubbio_zsu_tb;
     wait_responses();
     if (response_record.size() != 3)
       fail($sformatf("%0d responses to the three REVISION reads", response_record.size()));
-    else if (response_record[0] != 16'h0102 || response_record[1] != 16'h0102 ||
-             response_record[2] != 16'h0102)
-      fail($sformatf("REVISION read %04h, then %04h and %04h after writes of FEFD and 0000, expected 0102",
+    else if (response_record[0] != 16'h0200 || response_record[1] != 16'h0200 ||
+             response_record[2] != 16'h0200)
+      fail($sformatf("REVISION read %04h, then %04h and %04h after writes of FEFD and 0000, expected 0200",
                      response_record[0], response_record[1], response_record[2]));
     else
-      $display("config: REVISION read 0102, and 0102 again after writes of FEFD and 0000");
+      $display("config: REVISION read 0200, and 0200 again after writes of FEFD and 0000");
 
     // bad opcodes are counted, and a write clears the count
     cfg_gap_max = 0;
@@ -3487,10 +3557,16 @@ module gubbio_zsu_tb;
     wait_adc_bin(base + 50);
     drain();
 
-    // An error in each cycle after the write that clears the count. The write wins a
-    // tie, so the count reads zero or one and never the old count plus one.
-    for (int offset = 0; offset < 16; offset++) begin
-      int writes;
+    // An error in each cycle around a timed write that clears the count, offset
+    // being the edge at which the error reaches FRAMING less the write's landing
+    // edge. The write counts the error of its own edge, so the count reads one
+    // from offset 0 on, zero before, and never the old count plus one.
+    response_record.delete();
+    for (int offset = -6; offset < 10; offset++) begin
+      int     group;
+      int     ahead;
+      longint landing;
+      longint first;
       for (int k = 0; k < 2; k++) begin
         wait_bins(3);
         while (adc_group == 0)
@@ -3498,19 +3574,38 @@ module gubbio_zsu_tb;
         adc_skip = 1'b1;
       end
       wait_bins(3);
-      writes = cfg_writes;
-      cfg_write(ADDR_FRAMING, 0);
-      while (cfg_writes == writes)
-        @(negedge core_clk);
-      repeat (offset)
-        @(negedge core_clk);
-      while (adc_group == 0)
-        @(negedge core_clk);
-      adc_skip = 1'b1;
+
+      // error in group 2 or 3, so that every plan asks for an odd landing group
+      group = 2 + (offset + 8) % 2;
+      timed_plan(ADDR_FRAMING, (group + 3 - offset + 16) % 8, ahead, landing, first);
+      error_step = landing + offset - FRAMING_EDGES - 1;
+      if (error_step <= adc_step)
+        fail($sformatf("no time to place an error at offset %0d of the FRAMING write", offset));
+      else
+        error_count = 1;
+      timed_send(ADDR_FRAMING, 0, ahead, landing);
       wait_bins(3);
-      cfg_read(ADDR_FRAMING, 0);
+      if (offset == 0 && model.tie_events(ADDR_FRAMING) != 1)
+        fail("the model has no framing error at the landing edge of the FRAMING write");
+      cfg_read(ADDR_FRAMING);
     end
     wait_responses();
+    if (response_record.size() != 16)
+      fail($sformatf("%0d responses to the 16 FRAMING reads around a clearing write",
+                     response_record.size()));
+    else
+      foreach (response_record[i])
+        if (response_record[i] != ((i >= 6) ? 1 : 0))
+          fail($sformatf("FRAMING read %04h for an error at offset %0d from the landing edge of the clearing write, expected %04h",
+                         response_record[i], i - 6, (i >= 6) ? 1 : 0));
+    begin
+      string reads;
+      reads = "";
+      foreach (response_record[i])
+        reads = {reads, $sformatf("%0d", response_record[i])};
+      $display("framing: FRAMING read %s after timed clearing writes, for an error at offsets -6 to 9 from the landing edge",
+               reads);
+    end
 
     saturate_framing();
 

@@ -3,7 +3,6 @@
 # =============================================================================
 
 # A metal revision change list (flow/metal_eco.tcl reads it) in which a
-# spare inverter's output joins the DROPPED write net, which its own
-# inverter already drives. The change step must stop on it.
-eco_connect {g_spare[11].u_group.u_inv_0} A {g_spare[11].u_group.u_tie/HI}
-eco_connect {g_spare[11].u_group.u_inv_0} Y _05185_
+# spare inverter's output joins its group's tie-high net, which the tie
+# already drives. The change step must stop on it.
+eco_connect {g_spare[0].u_group.u_inv_0} Y {g_spare[0].u_group.u_tie/HI}
