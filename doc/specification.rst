@@ -1193,8 +1193,11 @@ number needs no new base masks.
 
 REVISION (address 0x006, Interface Specification, Section 2.2) reads the
 major release number in bits [15:8] and the minor one in bits [7:0]. It
-reads 0x0102 from release 1.2 on. Each bit comes from a tie cell of its
-own (sky130_fd_sc_hd__conb_1, wrapper ``zsu_revision``), whose HI or LO
+reads 0x0102 at release 1.2, 0x0103 at release 1.3 (a metal revision of
+1.2) and 0x0200 from release 2.0 on, whose base layers hold the
+function of release 1.3. Each bit
+comes from a tie cell of its own (sky130_fd_sc_hd__conb_1, wrapper
+``zsu_revision``), whose HI or LO
 output is wired to exactly one gate of the register read multiplexer. The
 tie stands within 20 um of that gate. A metal revision sets a bit by
 moving that wire to the tie's other output.
@@ -1202,8 +1205,10 @@ moving that wire to the tie's other output.
 19.2 Spare groups
 -----------------
 
-The block holds 48 spare groups (wrapper ``zsu_spare_group``) of the 14
-kit cells listed below, 672 cells or 1.9% of the block's cells.
+The block holds 49 spare groups (wrapper ``zsu_spare_group``) of the 14
+kit cells listed below, 686 cells or 1.9% of the block's cells. Groups 0
+to 47 are spread over the standard cells, and group 48 stands beside the
+register block (Section 19.4).
 
 =================== ============================ ===== =========================
 Cell                Kit cell                     Count Inputs
@@ -1238,6 +1243,9 @@ cells include two strips of about 30 um beside the macro columns along the
 west and east sides, 1.4 and 1.8 mm long, and the gaps between the
 macros. With 36 groups the nearest group of some cells stood 176 um away
 or more in every placement that was tried, over the reach in Section 19.4.
+The 49th group was added at release 2.0. Release 1.3 used up the one
+group within 150 um of the counters and the read multiplexer, where a
+register change is most likely to land.
 
 19.3 Kept cells
 ---------------
@@ -1257,9 +1265,16 @@ the routed layout.
 19.4 Placement
 --------------
 
-After global placement the groups are placed by the density of the
-standard cells: a weighted k-means over 10 um bins of cell area, started
-from a farthest-point spread. Reach is then judged over every 10 um of the
+After global placement the spread groups are placed at the centres listed
+in the table flow/spare_sites.tsv, and group 48 at the centre of the
+register block's cells (every cell of ``u_regs`` but the revision ties),
+moved to the nearest 10 um bin that holds cells. The table is written by
+a search that ``make spare-sites`` runs on a globally placed database,
+once for a base release, so that placement runs no search.
+
+The search places the groups by the density of the standard cells: a
+weighted k-means over 10 um bins of cell area, started from a
+farthest-point spread. Reach is then judged over every 10 um of the
 placement rows, so that cells that repair adds later in a sparse strip are
 covered too. While a point of the rows lies farther than 115 um from the
 nearest group, the group whose move brings that point nearest is moved
@@ -1272,7 +1287,9 @@ there. Each group's cells are placed at its centre and legalized round it.
 
 The reach target is every standard cell within 150 um of the centre of
 the nearest group, both at the maximum and at the 95th percentile,
-measured by the floorplan check on the placed and on the routed layout.
+measured by the floorplan check on the placed and on the routed layout. At
+least two groups stand within 150 um of the centre of the register
+block's cells, measured by the same check.
 
 19.5 Revision layers
 --------------------

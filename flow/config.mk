@@ -76,14 +76,22 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/macro_drivers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 
-# Groups of spare cells that the RTL instantiates, spread over the cells.
-# Placement moves groups until every cell lies within SPARE_REACH of one,
-# 35 um inside the specification's 150 um for legalization and repair.
-export SPARE_GROUPS           = 48
+# Groups of spare cells that the RTL instantiates. All but the last are
+# spread over the cells at the places of flow/spare_sites.tsv, which
+# `make spare-sites` writes from a search that moves groups until every
+# cell lies within SPARE_REACH of one, 35 um inside the specification's
+# 150 um for legalization and repair. The last group stands at the centre
+# of the register block's cells (SPARE_REGISTER_BLOCK), so that a change of
+# the counters or the read multiplexer finds two groups near them.
+export SPARE_GROUPS           = 49
 export SPARE_REACH            = 115
+export SPARE_SITES            = $(FLOW_DIR)/spare_sites.tsv
+export SPARE_REGISTER_BLOCK   = u_regs.
+export SPARE_REGISTER_GROUPS  = 2
 
 export SCAN_CHAINS            = 16
 export SCAN_CHAIN_CFG         = 15
+export SCAN_GATE_WINDOW       = 128
 export MACRO_PIN_DRIVER       = sky130_fd_sc_hd__buf_16
 
 # -----------------------------------------------------------------------------
@@ -105,6 +113,13 @@ export HOLD_FIX_CELLS         = $(KIT_HOLD_CELLS)
 export CTS_SKEW_LIMIT         = 0.25
 
 export SETUP_SLACK_MARGIN     = 0.15
+
+# Setup slack that hold repair leaves on every path. With the flow's
+# 0.15 ns, a delay cell for the out_valid hold path went onto the out_ready
+# input net, ahead of all 32 out_data paths, and cost them 1.2 ns at
+# release 1.2 (runs/setup_slack.rst). 0.80 ns lies under the setup slack
+# that the block holds at global route without such cells.
+export HOLD_REPAIR_SETUP_MARGIN = 0.80
 
 # The hold margins of the tree, global-route and routed-block repairs are
 # read from the margin table, which make closure-margin-table writes from

@@ -17,9 +17,12 @@ proc repair_hold {margin} {
 
   set_dont_use $barred
   set flow_margin $::env(HOLD_SLACK_MARGIN)
+  set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $margin
+  set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_REPAIR_SETUP_MARGIN)
   repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
   set ::env(HOLD_SLACK_MARGIN) $flow_margin
+  set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
   unset_dont_use $barred
   set_dont_use $::env(DONT_USE_CELLS)
 }

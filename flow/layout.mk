@@ -35,7 +35,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               LAYOUT_SDC=$(LAYOUT_SDC)
 
 .PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-report layout-pictures layout-spare-map layout-check layout-check-final layout-clean views
+        layout-report layout-pictures layout-spare-map layout-check layout-check-final layout-clean views \
+        spare-sites
 
 layout-floorplan: $(LAYOUT_DIR)/gubbio_zsu_floorplan.def
 layout-place:     $(LAYOUT_DIR)/gubbio_zsu_placed.def
@@ -137,7 +138,7 @@ $(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_STAMPS)/place_io.hash
 $(LAYOUT_STAMPS)/place_global.hash: STAMP_NOTE = place_global $(LAYOUT_NOTE)
 $(LAYOUT_STAMPS)/place_global.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
 $(LAYOUT_STAMPS)/place_global.hash: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/scan_stitch.tcl $(LAYOUT_ROOT)/flow/spares.tcl \
-    $(FLOW_SCRIPTS)/global_place.tcl FORCE
+    $(LAYOUT_ROOT)/flow/spare_sites.tsv $(FLOW_SCRIPTS)/global_place.tcl FORCE
 	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_STAMPS)/place_global.hash
@@ -386,3 +387,21 @@ layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
 	rm -rf $(LAYOUT_STAMPS)
 	rm -f $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.png
+
+# =============================================================================
+# Places of the spare groups
+# =============================================================================
+
+# The table flow/spare_sites.tsv that the placement step reads, written
+# anew by the search on a globally placed database (by default this
+# build's). Run it after a change that moves the cells, and commit the
+# table; the spare distance of layout-check and layout-check-final judges
+# the places on every build.
+SPARE_PLACED_ODB ?= $(LAYOUT_RESULTS)/3_3_place_gp.odb
+SPARE_SITES_NOTE ?= the global placement $(SPARE_PLACED_ODB)
+
+spare-sites:
+	test -f $(SPARE_PLACED_ODB)
+	SPARE_PLACED_ODB=$(SPARE_PLACED_ODB) SPARE_SITES_OUT=$(LAYOUT_ROOT)/flow/spare_sites.tsv \
+	  SPARE_SITES_NOTE="$(SPARE_SITES_NOTE)" \
+	  $(LAYOUT_FLOW) RUN_LOG_NAME_STEM=3_spare_search run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/spare_search.tcl

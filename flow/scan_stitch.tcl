@@ -107,6 +107,75 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set start $end
 }
 
+# The clock gate that drives a flop, or "free" on the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {[$source findITerm GATE] ne "NULL"} {
+      return [$source getName]
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return free
+}
+
+# A shift path between flops of different clock gates crosses two
+# branches of the tree, whose arrivals the tree builder balances only
+# coarsely, and most such links needed a hold cell (2,156 of 8,024 on the
+# first release 2.0 layout, against 56 of 5,820 links inside one gate).
+# Each run of SCAN_GATE_WINDOW flops of a chain is therefore taken gate by
+# gate, in the order in which the gates first appear along the curve, and
+# inside each gate along the curve and back by turns, which shortens the
+# jumps between gates.
+set window $::env(SCAN_GATE_WINDOW)
+set crossings_before 0
+set crossings_after 0
+dict for {chain flops} $chains {
+  if {$chain == $cfg_chain} continue
+  set ordered {}
+  for {set first 0} {$first < [llength $flops]} {incr first $window} {
+    set gates {}
+    array unset members
+    foreach inst [lrange $flops $first [expr {$first + $window - 1}]] {
+      set gate [clock_gate $inst]
+      if {![info exists members($gate)]} {
+        lappend gates $gate
+      }
+      lappend members($gate) $inst
+    }
+    set forward 1
+    foreach gate $gates {
+      if {$forward} {
+        lappend ordered {*}$members($gate)
+      } else {
+        lappend ordered {*}[lreverse $members($gate)]
+      }
+      set forward [expr {!$forward}]
+    }
+  }
+  set last_before ""
+  set last_after ""
+  foreach before $flops after $ordered {
+    set gate_before [clock_gate $before]
+    set gate_after  [clock_gate $after]
+    if {$last_before ne "" && $gate_before ne $last_before} {
+      incr crossings_before
+    }
+    if {$last_after ne "" && $gate_after ne $last_after} {
+      incr crossings_after
+    }
+    set last_before $gate_before
+    set last_after  $gate_after
+  }
+  dict set chains $chain $ordered
+}
+puts "scan_stitch: links between clock gates $crossings_before along the curve, $crossings_after taken gate by gate in runs of $window"
+
 # A chain must not end on a synchronizer's first stage, whose capture
 # the crossing check would then see at the scan output.
 proc first_stage {inst} {

@@ -57,8 +57,9 @@ module gubbio_zsu #(
   // scan chains are stitched in the layout
   assign scan_out = 16'b0;
 
-  // groups of spare cells for metal-only changes
-  localparam SPARE_GROUPS = 48;
+  // groups of spare cells for metal-only changes; the layout places the
+  // last one beside the register block (Design Specification, Section 19.2)
+  localparam SPARE_GROUPS = 49;
 
   // ---------------------------------------------------------------------------
   // Register bus and active settings

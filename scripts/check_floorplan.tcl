@@ -230,6 +230,40 @@ proc spare_checks {block} {
     [format "%d cells, nearest group at most %.1f um (%s at %.0f, %.0f), 95th percentile %.1f um (at most %.0f)" \
       [llength $distances] $worst [lindex $farthest_cell 1] [lindex $farthest_cell 2] [lindex $farthest_cell 3] $p95 $spare_limit]
 
+  # Groups beside the register block, the centre of its cells
+  set prefix [setting SPARE_REGISTER_BLOCK]
+  set wanted [setting SPARE_REGISTER_GROUPS]
+  set sum_x 0.0
+  set sum_y 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $prefix $name] != 0 || [string match "*.u_revision.*" $name]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr cells
+  }
+  if {$cells == 0} {
+    error "no cell of the register block $prefix"
+  }
+  set register_x [expr {$sum_x / $cells}]
+  set register_y [expr {$sum_y / $cells}]
+  set near {}
+  set index 0
+  foreach centre $centres {
+    lassign $centre cx cy
+    set distance [um [expr {hypot($cx - $register_x, $cy - $register_y)}]]
+    if {$distance <= $spare_limit} {
+      lappend near [format "%d at %.1f um" $index $distance]
+    }
+    incr index
+  }
+  check "register block groups" [expr {[llength $near] >= $wanted}] \
+    [format "%d groups within %.0f um of the register block's centre (%.0f, %.0f) over %d cells, at least %d: %s" \
+      [llength $near] $spare_limit [um $register_x] [um $register_y] $cells $wanted [join $near ", "]]
+
   # On the routed block, every free output of a spare or revision tie is
   # listed with its largest li1 shape, for the access check on the GDS
   if {$::env(CHECK_STAGE) eq "final"} {
