@@ -2,7 +2,9 @@
 # gubbio_zsu_common.sdc : constraints shared by every mode
 # ===========================================================================
 
-# Sourced by each mode file after its clocks and case analysis.
+# Sourced by each mode file after its clocks and case analysis. The
+# crossing bounds follow core_period, the functional core_clk period, in
+# every mode.
 
 # ---------------------------------------------------------------------------
 # Clock uncertainty
@@ -67,21 +69,23 @@ set link_up_flag    [get_cells u_config.core_link_up*]
 
 # Gray pointers into two-flop synchronizers. The bound keeps the spread
 # between pointer bits under the source period, so a synchronizer never
-# sees two of them change in one capture window. The read pointer can step
+# sees two of them change in one capture window. The write pointer's bound
+# of one core period also lets it miss at most one core_clk edge, which the
+# stated latency of a register write allows for. The read pointer can step
 # every core period, so its bound leaves 2.5 ns between steps. Hold does
 # not apply to an unrelated clock.
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_write_gray -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_write_gray -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_write_gray -to [get_clocks core_clk]
-set_max_delay 10.0 -ignore_clock_latency -from $fifo_read_gray -to [get_clocks cfg_clk]
+set_max_delay [expr {$core_period - 2.5}] -ignore_clock_latency -from $fifo_read_gray -to [get_clocks cfg_clk]
 set_false_path -hold -from $fifo_read_gray -to [get_clocks cfg_clk]
 
 # FIFO words are read on core_clk only behind the synchronized write
 # pointer, two core cycles or more after they were written. One core period
 # keeps every word settled before the pointer that qualifies it arrives.
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
 # The core link-up flag enters a two-flop synchronizer on cfg_clk, bounded
 # like the pointers.
-set_max_delay 12.5 -ignore_clock_latency -from $link_up_flag -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from $link_up_flag -to [get_clocks cfg_clk]
 set_false_path -hold -from $link_up_flag -to [get_clocks cfg_clk]

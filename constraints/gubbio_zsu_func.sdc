@@ -13,8 +13,14 @@ if {![file exists $constraints_dir/gubbio_zsu_common.sdc]} {
 # Clocks
 # ---------------------------------------------------------------------------
 
-set core_period 12.5
-set cfg_period  25.0
+# A core_period set beforehand is kept, so that the same constraints can
+# be timed for another speed grade. The port budgets below stay in
+# nanoseconds, since the ADC array and the link block do not scale with
+# core_clk.
+if {![info exists core_period]} {
+    set core_period 12.5
+}
+set cfg_period 25.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk  -period $cfg_period  [get_ports cfg_clk]
@@ -111,5 +117,5 @@ set_input_delay {*}$cfg_edge  0.00 [get_ports cfg_rst_n]
 # Both resets are asserted asynchronously and released through
 # zsu_reset_sync. Assertion must reach every reset synchronizer within one
 # core period, and the release is retimed there, so hold does not apply.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -11,6 +11,12 @@
 # The tester drives both clocks at 25 MHz, taken to be in phase.
 set test_period 40.0
 
+# The crossing bounds of the common file stay those of the functional
+# core_clk period, which a grade may set beforehand as in functional mode.
+if {![info exists core_period]} {
+    set core_period 12.5
+}
+
 create_clock -name core_clk -period $test_period [get_ports core_clk]
 create_clock -name cfg_clk  -period $test_period [get_ports cfg_clk]
 

@@ -728,7 +728,10 @@ response taken               synchronizer zsu_sync_free, core side to link side
 
 Every flip-flop is a scan flip-flop, in sixteen chains. Chain 15 holds the
 cfg_clk domain and chains 0 to 14 hold core_clk, balanced within 5% and
-stitched by placement. No chain ends on a synchronizer's first stage. Shift
+stitched by placement along a Hilbert curve. Each run of 128 flip-flops of
+a core chain is taken clock gate by clock gate, because a shift link
+between the branches of two gates needs a hold cell far more often than
+one inside a gate. No chain ends on a synchronizer's first stage. Shift
 runs at 25 MHz. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the
 wrapper ``zsu_clock_gate``, with scan_en on SCE. test_mode bypasses every
 reset synchronizer, and scan_en holds every SRAM chip select inactive. The
