@@ -36,7 +36,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
         layout-report layout-pictures layout-spare-map layout-check layout-check-final layout-clean views \
-        spare-sites
+        spare-sites pictures-commit
 
 layout-floorplan: $(LAYOUT_DIR)/gubbio_zsu_floorplan.def
 layout-place:     $(LAYOUT_DIR)/gubbio_zsu_placed.def
@@ -337,6 +337,12 @@ layout-report: $(LAYOUT_DIR)/gubbio_zsu_placed.def
 
 layout-pictures: $(LAYOUT_DIR)/gubbio_zsu_floorplan.png $(LAYOUT_DIR)/gubbio_zsu_placed.png \
                  $(LAYOUT_DIR)/gubbio_zsu_routed.png
+
+# The pictures that the README and the specification show, from the
+# routed block of this build: the layout scaled down, and the spare map
+pictures-commit: $(LAYOUT_DIR)/gubbio_zsu_routed.png $(LAYOUT_DIR)/gubbio_zsu_spares.png
+	convert $(LAYOUT_DIR)/gubbio_zsu_routed.png -resize 440x520 -colors 256 PNG8:$(LAYOUT_ROOT)/runs/route_final.png
+	cp $(LAYOUT_DIR)/gubbio_zsu_spares.png $(LAYOUT_ROOT)/doc/spare_map.png
 
 # The spare groups and revision ties over the routed block
 layout-spare-map: $(LAYOUT_DIR)/gubbio_zsu_spares.png
