@@ -177,19 +177,21 @@ dict for {chain flops} $chains {
 puts "scan_stitch: links between clock gates $crossings_before along the curve, $crossings_after taken gate by gate in runs of $window"
 
 # A chain must not end on a synchronizer's first stage, whose capture
-# the crossing check would then see at the scan output.
-proc first_stage {inst} {
-  return [regexp {[./]stage1(\[[0-9]+\])?(\$|$)} [$inst getName]]
+# the crossing check would then see at the scan output, nor on a spare
+# flip-flop, whose kept output net repair cannot buffer out to the pin.
+proc barred_end {inst} {
+  return [expr {[regexp {[./]stage1(\[[0-9]+\])?(\$|$)} [$inst getName]]
+                || [spare_group_of [$inst getName]] ne ""}]
 }
 
 dict for {chain flops} $chains {
   set last [expr {[llength $flops] - 1}]
   set swap $last
-  while {$swap >= 0 && [first_stage [lindex $flops $swap]]} {
+  while {$swap >= 0 && [barred_end [lindex $flops $swap]]} {
     incr swap -1
   }
   if {$swap < 0} {
-    error "scan_stitch: chain $chain holds only synchronizer first stages"
+    error "scan_stitch: chain $chain holds only synchronizer first stages and spares"
   }
   if {$swap != $last} {
     set moved [lindex $flops $swap]
