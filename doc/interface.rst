@@ -99,10 +99,11 @@ writes. PRE, POST, SHIFT and the coefficients act through their active
 copies, which load when the internal run enable rises (Section 10.4 of the
 Design Specification). STATUS[1] reads the internal run enable. It falls
 in the cycle after CTRL[0] is cleared, and rises in the cycle after CTRL[0]
-is set, but not earlier than 32 core_clk cycles after its last fall. A write to a counter
-clears it and counts the events of the write's own cycle: after the write
-the counter reads the number of those events, one for a single event and
-zero for none. A bad opcode and a write to BADOP are words of the
+is set, but not earlier than 32 core_clk cycles after its last fall. A
+write to a counter clears it and counts the events of the write's own
+cycle: after the write the counter reads the number of those events, one
+for a single event and zero for none. The Design Specification, Section
+20, gives the edge at which each event reaches its counter. A bad opcode and a write to BADOP are words of the
 configuration stream, which are taken one a cycle, so they never meet in
 one cycle and BADOP reads zero after a write.
 

@@ -1336,3 +1336,195 @@ timing                  A tied enable stops the clock at the gate in the timer,
 power                   Leakage, and the gates' clock pins on their tree leaves.
 ======================= ==========================================================
 
+
+20 Latencies
+============
+
+Every latency that the testbench holds to an exact number of core_clk
+edges is listed below. Edge n is the rising core_clk edge at which the
+block samples a port or a register takes a value, and T is TAIL_STAGES.
+A slot is captured at the edge that samples its four samples. The
+figures were measured on the RTL at T = 1, 2 and 3.
+
+=== ========================================= ======================================= ===================
+Row From                                      To                                      Edges
+=== ========================================= ======================================= ===================
+1   raw_in_data and raw_in_valid sampled at   the same word on raw_out_data and       n + 2 (driven from
+    edge n                                    raw_out_valid, sampled by the link      n + 1)
+                                              block
+2   rise of core_rst_n                        first edge that takes adc_* and raw_in  the third edge (the
+                                                                                      first in test_mode)
+3   configuration word taken at cfg_clk edge  the register takes the write            5 core_clk edges
+    A, link idle                                                                      after the first one
+                                                                                      that follows cfg_clk
+                                                                                      edge A + 1
+4   CTRL write taken at edge L, link idle     first slot with the new internal run    the slot captured at
+                                              enable                                  L + 1
+5   fall of the internal run enable           its earliest rise                       32
+6   capture of a slot at edge c               the slot reads PED                      c + 2
+7   capture of a slot at edge c               the slot reads THR and MASK             c + 3 + 5T
+8   framing error: adc_first out of place,    FRAMING counts it                       c + 2
+    captured at edge c
+9   capture at edge c of the slot whose ring  DROPPED or TRUNCATED counts it          c + 9 + 5T
+    read reads the dropped or closing sample
+    (PRE + 2 bins after its own capture)
+10  framing error at slot s                   adc_first is refused for slots s + 1    the ninth slot
+                                              to s + 8; one in group position aligns
+11  core reset released, FIFO empty           first configuration word taken          the first cfg_clk
+                                                                                      edge after the
+                                                                                      release
+=== ========================================= ======================================= ===================
+
+A register write of row 3 at the bench's clock periods (12.5 and
+25.1 ns) thus lands at the ninth core_clk edge after cfg_clk edge A, or
+the tenth where a core_clk edge follows A within 0.1 ns. A per-channel
+write that lands at edge L is first seen by the slot captured at
+L + 1 - 2 for PED and L + 1 - (3 + 5T) for THR and MASK. With row 9, a
+sample captured at edge k reaches DROPPED or TRUNCATED at
+k + 8 (PRE + 2) + 9 + 5T.
+
+config_ready changes only at cfg_clk edges, and falls with cfg_rst_n
+asynchronously. out_valid and out_data hold at the edge after a cycle in
+which out_ready is low. Where a counter event and a write of that counter
+meet, or a setting write meets the rise of the run enable, the outcome is
+given by the Interface Specification, Section 4.
+
+The testbench bounds, but does not hold exactly, the latency from a
+burst's last sample to its header at the output (measured at
+21 + 5T edges after the capture of that sample, less 8 (PRE + 2), with the
+output idle), from a read to its response (6 edges after the read lands,
+with the output idle), from a configuration release to config_ready
+(6 cfg_clk edges), and the reading of STATUS[1] around a change of the
+run enable.
+
+21 Speed Grade of 100 MHz
+=========================
+
+Release 2.0 adds a speed grade with core_clk at 100 MHz (10.0 ns) at the
+same ss 1.60 V 100 C corner. The outline, the seven SRAMs, the scan
+chains, the clock gates and the margins of Section 16.1 are those of the
+80 MHz grade, and hold is also timed at ff. The delays of the ADC array
+and the link block do not scale with core_clk, so every port budget stays
+in nanoseconds. cfg_clk stays at 40 MHz and the test clock at 25 MHz.
+
+21.1 Clocks
+-----------
+
+The clocks of the grade in each mode are listed below.
+
+======= ========= ======== ======= =========
+Mode    core_clk  cfg_clk  scan_en test_mode
+======= ========= ======== ======= =========
+func    10 ns     25 ns    0       0
+capture 40 ns     40 ns    timed   1
+shift   40 ns     40 ns    1       1
+======= ========= ======== ======= =========
+
+21.2 Constraints
+----------------
+
+The constraints of both grades are one set. The functional constraints
+take the core_clk period from the Tcl variable core_period, which is
+12.5 ns unless it is set before they are read, and the test-mode
+constraints take the crossing bounds from the same variable. A grade's
+build and sign-off set it to 10.0. The values that follow the period and
+those that stay are listed below.
+
+================================== ============= =========== ===========
+Constraint                         Rule          80 MHz (ns) 100 MHz (ns)
+================================== ============= =========== ===========
+core_clk period                    core_period   12.5        10.0
+reset assertion to synchronizers   one period    12.5        10.0
+FIFO write pointer, FIFO words     one period    12.5        10.0
+core link-up flag                  one period    12.5        10.0
+FIFO read pointer                  period - 2.5  10.0        7.5
+scan ports in func, each way       period / 4    3.125       2.5
+adc_* input                        fixed         5.0         5.0
+raw_in_* input, raw_out_* output   fixed         6.25        6.25
+out_ready input, out_* output      fixed         5.6         5.6
+config_* each way (cfg_clk)        fixed         10          10
+every port, capture and shift      fixed         10          10
+================================== ============= =========== ===========
+
+The sign-off limits of the grade carry a core_clk period of 10 ns in
+func, and the scan ports' func budget of 2.5 ns, a quarter of the period
+as at 80 MHz.
+
+The layout constraints leave scan_en and test_mode free and time them
+against the functional clocks. At 12.5 ns a launch on one clock meets the
+next edge of the other 12.5 ns later. At 10 ns the closest edges of
+core_clk and cfg_clk are 5 ns apart, which the quarter-period budgets
+outside leave no room for, and the reset bound of one period also
+reaches every clock gate and synchronizer through the bypass. No
+sign-off mode has these paths. The layout constraints of the grade
+therefore time test_mode's cfg_clk leg into cfg_clk flip-flops only and
+the core_clk legs of scan_en and test_mode into core_clk flip-flops only,
+and end the reset bound at the reset synchronizers, each exception with
+its reason.
+
+21.3 Budgets
+------------
+
+The budgets at 10.0 ns are listed below, with the slack of the trial
+build of the release 2.0 base at global route in func mode, at the slow
+corner.
+
+================================ ============================== ============ ====================================
+Path                             Available (ns)                 At global    Plan
+                                                                route
+================================ ============================== ============ ====================================
+ADC pins to first register       10 - 5.0 - 0.4 = 4.6           +2.15 ns     capture registers at the south pins
+raw pins to stage 1              10 - 6.25 - 0.4 = 3.35         +0.25 ns     valid enables stage 2 only
+raw stage 1 to stage 2           10 - 0.4 = 9.6                 +4.03 ns     side channels
+raw stage 2 to pins              10 - 6.25 - 0.4 = 3.35         +0.45 ns     port registers at the mean arrival
+SRAM read to capture             10 - 0.4 - 0.45 - 5.58 = 3.57  +2.11 ns     capture registers at the pins
+                                                                (estimate)
+registers to out_data, out_valid 10 - 5.6 - 0.4 = 4.0           +2.13 ns     output registers at the north edge
+out_ready to output registers    10 - 5.6 - 0.4 = 4.0           +0.62 ns     out_ready only enables
+configuration in and out         25 - 10 - 0.4 = 14.6           +12.37 ns    receiver at the west pins
+tail multiply                    two stages of 9.6              +0.41 ns     carry-save product
+descriptor write                 10 - 0.4 = 9.6                 +0.05 ns     head mask register
+================================ ============================== ============ ====================================
+
+The SRAM read data leaves the macro at 5.0 + 1.10 x 0.529 = 5.58 ns at
+the latest. After routing and the repair round the trial build met 10.0 ns
+in func mode with no slack to spare, and hold at ff by 0.078 ns. Its
+record is the run record Speed Grade Trial at 100 MHz.
+
+21.4 Planned changes
+--------------------
+
+Three paths of the trial leave less than the margin that the stages need,
+and each has a change that keeps the cycle of every port and register of
+the Interface Specification.
+
+======================== ==================================================
+Path                     Change
+======================== ==================================================
+descriptor write         A register holds the lane mask of the close-order
+                         entry at the head, loaded when the head advances
+                         or a push meets an empty queue, and the lane entry
+                         is selected by the one-hot lowest lane. The word
+                         still reaches u_desc in the same cycle.
+raw bus stage 1          The data flip-flops of stage 1 load in every cycle
+                         and stage 2 takes the registered valid as its
+                         enable, so raw_in_valid reaches one flip-flop.
+                         raw_out_data still repeats the input of two cycles
+                         before and holds while raw_out_valid is low.
+tail multiply            The product halves stay in carry-save form through
+                         cycles 1 to 3, with one carry-propagate adder in
+                         cycle 3, and the state is written at the end of
+                         cycle 4 as before.
+======================== ==================================================
+
+The clock tree brings the raw bus flip-flops in the side channels to the
+mean arrival of core_clk, and u_write_gate's branch to the arrival of the
+close-order registers.
+
+21.5 Power
+----------
+
+Standard-cell power on the workload run is estimated at 66.7 mW at the
+typical corner at 100 MHz, against 52.3 mW at 80 MHz, from the activity of
+the 80 MHz grade scaled by 1.25 on core_clk. The static drop limit of
+Section 15.3 is checked again for the grade.
