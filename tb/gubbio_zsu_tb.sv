@@ -3764,26 +3764,149 @@ module gubbio_zsu_tb;
   // Main sequence
   // -------------------------------------------------------------------------
 
-  initial begin
-    #1;
+  // One initial block per run. Each run's sequence then compiles on its own:
+  // a single block calling every run made the simulator build all of them into
+  // one coroutine, and the bench's compile took about twenty minutes.
+  task automatic announce();
     $display("run %s, seed %0d, core_clk %0.2f ns, cfg_clk %0.2f ns", test_name, seed,
              core_period, cfg_period);
-    start_bench();
-    case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "config":       run_config();
-      "core_reset":   run_core_reset();
-      "cfg_reset":    run_cfg_reset();
-      "overflow":     run_overflow();
-      "windows":      run_windows();
-      "framing":      run_framing();
-      "latency":      run_latency();
-      "filter":       run_filter();
-      "random":       run_random();
-      default:        fail($sformatf("unknown run %s", test_name));
+  endtask
+
+  function automatic bit known_run(string name);
+    case (name)
+      "workload",
+      "backpressure",
+      "config",
+      "core_reset",
+      "cfg_reset",
+      "overflow",
+      "windows",
+      "framing",
+      "latency",
+      "filter",
+      "random": return 1'b1;
+      default: return 1'b0;
     endcase
-    finish_run();
+  endfunction
+
+  initial begin
+    #1;
+    if (!known_run(test_name)) begin
+      announce();
+      start_bench();
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      announce();
+      start_bench();
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "backpressure") begin
+      announce();
+      start_bench();
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "config") begin
+      announce();
+      start_bench();
+      run_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "core_reset") begin
+      announce();
+      start_bench();
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "cfg_reset") begin
+      announce();
+      start_bench();
+      run_cfg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "overflow") begin
+      announce();
+      start_bench();
+      run_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "windows") begin
+      announce();
+      start_bench();
+      run_windows();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "framing") begin
+      announce();
+      start_bench();
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "latency") begin
+      announce();
+      start_bench();
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "filter") begin
+      announce();
+      start_bench();
+      run_filter();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "random") begin
+      announce();
+      start_bench();
+      run_random();
+      finish_run();
+    end
   end
 
 endmodule
