@@ -1454,9 +1454,14 @@ The layout constraints leave scan_en and test_mode free and time them
 against the functional clocks. At 12.5 ns a launch on one clock meets the
 next edge of the other 12.5 ns later. At 10 ns the closest edges of
 core_clk and cfg_clk are 5 ns apart, which the quarter-period budgets
-outside leave no room for, and the reset bound of one period also
-reaches every clock gate and synchronizer through the bypass. No
-sign-off mode has these paths. The layout constraints of the grade
+outside leave no room for, and test_mode also reaches every reset pin and
+clock gate enable through the bypass. No sign-off mode has these paths,
+but where one of them reaches a functional endpoint it is that endpoint's
+worst path in the layout constraints, from which the repairs work. The
+reset bound of one period also reaches every reset pin through
+the bypass, and it counts from the port's input delay, which is set
+against the clock arrival at the reference register, so less than the
+period is left for the reset tree. The layout constraints of the grade
 therefore time test_mode's cfg_clk leg into cfg_clk flip-flops only and
 the core_clk legs of scan_en and test_mode into core_clk flip-flops only,
 and end the reset bound at the reset synchronizers, each exception with
@@ -1465,47 +1470,54 @@ its reason.
 21.3 Budgets
 ------------
 
-The budgets at 10.0 ns are listed below, with the slack of the trial
-build of the release 2.0 base at global route in func mode, at the slow
-corner.
+The budgets at 10.0 ns are listed below, with the slack in func mode at
+the slow corner of the trial build of commit 40d38da at global route.
 
 ================================ ============================== ============ ====================================
 Path                             Available (ns)                 At global    Plan
                                                                 route
 ================================ ============================== ============ ====================================
-ADC pins to first register       10 - 5.0 - 0.4 = 4.6           +2.15 ns     capture registers at the south pins
-raw pins to stage 1              10 - 6.25 - 0.4 = 3.35         +0.25 ns     valid enables stage 2 only
-raw stage 1 to stage 2           10 - 0.4 = 9.6                 +4.03 ns     side channels
-raw stage 2 to pins              10 - 6.25 - 0.4 = 3.35         +0.45 ns     port registers at the mean arrival
-SRAM read to capture             10 - 0.4 - 0.45 - 5.58 = 3.57  +2.11 ns     capture registers at the pins
+ADC pins to first register       10 - 5.0 - 0.4 = 4.6           +2.22 ns     capture registers at the south pins
+raw pins to stage 1              10 - 6.25 - 0.4 = 3.35         +0.30 ns     valid enables stage 2 only
+raw stage 1 to stage 2           10 - 0.4 = 9.6                 +3.20 ns     side channels
+raw stage 2 to pins              10 - 6.25 - 0.4 = 3.35         +0.81 ns     port registers at the mean arrival
+SRAM read to capture             10 - 0.4 - 0.45 - 5.58 = 3.57  +2.25 ns     capture registers at the pins
                                                                 (estimate)
-registers to out_data, out_valid 10 - 5.6 - 0.4 = 4.0           +2.13 ns     output registers at the north edge
-out_ready to output registers    10 - 5.6 - 0.4 = 4.0           +0.62 ns     out_ready only enables
-configuration in and out         25 - 10 - 0.4 = 14.6           +12.37 ns    receiver at the west pins
-tail multiply                    two stages of 9.6              +0.41 ns     carry-save product
-descriptor write                 10 - 0.4 = 9.6                 +0.05 ns     head mask register
+registers to out_data, out_valid 10 - 5.6 - 0.4 = 4.0           +2.26 ns     output registers at the north edge
+out_ready to output registers    10 - 5.6 - 0.4 = 4.0           +0.40 ns     out_ready in the last gate
+configuration in and out         25 - 10 - 0.4 = 14.6           +12.33 ns    receiver at the west pins
+tail multiply                    two stages of 9.6              +0.35 ns     carry-save product
+descriptor write                 10 - 0.4 = 9.6                 +0.78 ns     head mask register in reserve
+channel gate enables             10 - 0.4, less the gate's      -0.01 ns     gates open on registers alone
+                                 setup and earlier clock
 ================================ ============================== ============ ====================================
 
 The SRAM read data leaves the macro at 5.0 + 1.10 x 0.529 = 5.58 ns at
-the latest. After routing and the repair round the trial build met 10.0 ns
-in func mode with no slack to spare, and hold at ff by 0.078 ns. Its
-record is the run record Speed Grade Trial at 100 MHz.
+the latest. A clock gate's clock pin lies one level up the tree from the
+registers that it drives, and in that build 0.68 ns before the register
+that launches the channel gate enables. In func mode the build missed
+10.0 ns by 0.009 ns at global route and by 0.151 ns after routing and the
+repair round, at two channel gate enables of the packer whose worst path
+in the layout constraints is a test-mode leg, and it met hold at ff by
+0.130 ns. Its record is the run record Speed Grade Trial at
+100 MHz.
 
 21.4 Planned changes
 --------------------
 
-Three paths of the trial leave less than the margin that the stages need,
-and each has a change that keeps the cycle of every port and register of
-the Interface Specification.
+Four paths of the trial failed or came within 0.5 ns of the period at
+global route, and each has a change that keeps the cycle of every port and
+register of the Interface Specification.
 
 ======================== ==================================================
 Path                     Change
 ======================== ==================================================
-descriptor write         A register holds the lane mask of the close-order
-                         entry at the head, loaded when the head advances
-                         or a push meets an empty queue, and the lane entry
-                         is selected by the one-hot lowest lane. The word
-                         still reaches u_desc in the same cycle.
+channel gate enables     Each channel gate of the packer opens on
+                         burst_active and the match of burst_channel, both
+                         registers, and data_issue selects between load
+                         and hold at the data inputs of the channel's seven
+                         pointer flip-flops. Each pointer still loads
+                         exactly when data_issue and the match hold.
 raw bus stage 1          The data flip-flops of stage 1 load in every cycle
                          and stage 2 takes the registered valid as its
                          enable, so raw_in_valid reaches one flip-flop.
@@ -1515,16 +1527,30 @@ tail multiply            The product halves stay in carry-save form through
                          cycles 1 to 3, with one carry-propagate adder in
                          cycle 3, and the state is written at the end of
                          cycle 4 as before.
+output registers         The head entry of the output FIFO is selected by
+                         fifo_head alone, and out_ready, with out_valid and
+                         the non-empty test, chooses between it and the
+                         held word in the last gate before the output
+                         registers, which load in the same cycles.
 ======================== ==================================================
 
-The clock tree brings the raw bus flip-flops in the side channels to the
-mean arrival of core_clk, and u_write_gate's branch to the arrival of the
-close-order registers.
+The descriptor write is held in reserve. A register that holds the lane
+mask of the close-order entry at the head, loaded when the head advances or
+a push meets an empty queue, and a lane entry selected by the one-hot
+lowest lane take the 64-way multiplexer and the lane encoding off its path,
+and the word still reaches u_desc in the same cycle. The trial build meets
+it by 0.78 ns, a slack that rests on the repair.
+
+In the trial build the clock tree already brings the port registers within
+0.20 ns of the mean arrival of core_clk, and u_write_gate's branch to the
+arrival of the close-order registers. What the port paths lose to the
+clock, about 0.4 ns, is the OCV over the tree's 4.05 ns insertion delay.
 
 21.5 Power
 ----------
 
-Standard-cell power on the workload run is estimated at 66.7 mW at the
-typical corner at 100 MHz, against 52.3 mW at 80 MHz, from the activity of
-the 80 MHz grade scaled by 1.25 on core_clk. The static drop limit of
-Section 15.3 is checked again for the grade.
+Standard-cell power on the workload run is estimated at 67.0 mW at the
+typical corner at 100 MHz, against 54.4 mW at 80 MHz from sign-off of the
+same commit, from the activity of the 80 MHz grade scaled by 1.25 on
+core_clk. The static drop limit of Section 15.3 is checked again for the
+grade.
