@@ -43,8 +43,14 @@ spare_cells              placement, routed, GDS   +0.318   0.000    +0.097    0 
 release_1_2              clean build, sign-off    +0.318   0.000    +0.097    0        0   676,822
 metal_revision           metal revision trials                                                 676,822
 release_1_3              clean build, sign-off    +0.317   0.000    +0.097    0        0   676,822
+setup_slack              hold repair, sign-off    +0.729   0.000    +0.100
+speed_grade_trial        100 MHz, routed          -0.151   -0.28    +0.130    8        0
+power_area_base          clock tree trials        +0.314   0.000    +0.103                 686,476
+release_2_0_base         clean build, sign-off    +0.900   0.000    +0.075    0        0   683,531
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,
 with wires estimated by fan-out and before any repair. An empty cell was
-not measured in that run.
+not measured in that run. The row of speed_grade_trial is timed at a 10.0
+ns core_clk period in func mode, and that of power_area_base gives its
+trial with the clock gates moved to their registers.

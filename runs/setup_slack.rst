@@ -195,7 +195,7 @@ cell on out_valid's hold path    at D          on out_ready  at D, and
 The trial's worst path is again in the tail filter, 0.160 ns under
 release 1.1, and the out_data paths stand at +0.845 ns and above.
 
-The change to make is:
+The change, which the flow now holds, is:
 
 * flow/config.mk, Clock tree and repair, after SETUP_SLACK_MARGIN::
 
@@ -209,7 +209,32 @@ The change to make is:
       repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
       set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 
-5 Not Checked
+5 Release 2.0 Base
+==================
+
+The base of release 2.0 carries the fix, with the other flow changes of
+its commit (49 spare groups from a table, gate-aware scan order). Its
+clean sign-off run (commit 40d38da, and the same layout at the commit
+that the README names) reads the worst paths below at the slow corner in
+func mode.
+
+=================================== ========= ========= =========
+Path                                Release   Release   2.0 base
+                                    1.1       1.2
+=================================== ========= ========= =========
+worst setup endpoint (slack, ns)    +0.889    +0.318    +0.900
+                                    tail[0]   out_data  tail[1]
+                                    lane 1    [12]      lane 1
+worst out_data from out_ready (ns)  +1.203    +0.318    +1.552
+hold slack at ff (ns)               +0.047    +0.097    +0.075
+=================================== ========= ========= =========
+
+Setup slack is back at release 1.1's figure, with the tail filter's
+multiply (pole_high_2 to pole_product_3) as the worst path again. No
+hold cell lies on out_ready, and the out_data paths stand 0.35 ns above
+their release 1.1 figure.
+
+6 Not Checked
 =============
 
 Only the variant with the setup margin was routed and timed at sign-off,
