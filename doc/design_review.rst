@@ -401,3 +401,68 @@ ER-5   open     Power 52.33 mW, within 53.0 mW (spares 0.10 mW). Cell area
                 676,822 um² against 675,000 um², missed by 1,822 um², shares
                 in runs/release_1_2.rst.
 ====== ======== ==============================================================
+
+7 Findings of Releases 1.2 and 1.3
+==================================
+
+Releases 1.2 and 1.3 were read against their records before the base
+layers of release 2.0 were laid out. The findings below are covered by
+runs on the release 2.0 base, which holds release 1.3's function in the
+RTL and reads REVISION 0x0200. Results are those of the clean build in
+runs/release_2_0_base.rst.
+
++-------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ID    | Severity | Failing case                         | Fix                                | Covered by                         |
++=======+==========+======================================+====================================+====================================+
+| RR-8  | medium   | Setup slack at sign-off fell from    | Cause: a hold cell on the out_ready| Sign-off slack check of the base;  |
+|       |          | +0.889 ns (1.1) to +0.318 ns (1.2),  | input net, ahead of all 32 out_data| runs/setup_slack.rst (paths of 1.1 |
+|       |          | worst paths at the packer's output   | paths. Hold repair now keeps       | and 1.2, trials at global route).  |
+|       |          | register; cause not isolated.        | 0.80 ns of setup slack.            |                                    |
++-------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| RR-9  | medium   | The bench and model rely on          | Design Specification Section 20    | The bench runs that hold each row  |
+|       |          | latencies that the specification     | states every latency that the bench| exactly (Section 20 names them by  |
+|       |          | does not state.                      | holds exactly.                     | row; measured at TAIL_STAGES 1-3). |
++-------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| RR-10 | low      | CI takes 50 minutes against 20; the  | The bench has one initial block a  | CI on a clean clone, empty HOME,   |
+|       |          | bench 111 s against 40 s; placement  | run, so that the simulator compiles| and the bench check's times        |
+|       |          | spends 13 minutes on the spare       | each run's sequence on its own;    | (runs/release_2_0_base.rst); each  |
+|       |          | groups' search.                      | placement reads the spare places   | run timed alone and profiled.      |
+|       |          |                                      | from a table (make spare-sites).   |                                    |
++-------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| RR-11 | low      | Only one spare group within 150 um   | A 49th group at the centre of the  | Floorplan check, placed and routed |
+|       |          | of the register block, used up by    | register block's cells.            | (register block groups); bad case  |
+|       |          | release 1.3.                         |                                    | tests/cases/spares_register_far    |
+|       |          |                                      |                                    | .tcl fails.                        |
++-------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| RR-12 | low      | The README shows release 1.1's       | make pictures-commit draws the     | runs/route_final.png and           |
+|       |          | routed block.                        | base's routed block and spare map. | doc/spare_map.png of the base.     |
++-------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+The outcome of each covering run on the base of release 2.0 is listed
+below.
+
+====== ======== ==============================================================
+ID     State    Outcome
+====== ======== ==============================================================
+RR-8   closed   Setup slack at sign-off +0.900 ns (func, ss), with the tail
+                filter's multiply as the worst path again; out_data from
+                out_ready +1.552 ns, with no hold cell on out_ready. Hold
+                at ff +0.075 ns.
+RR-9   closed   Design Specification, Section 20, states the latencies of
+                the raw bus, the descriptors, the output stream and the
+                counters (9 + 5 x TAIL_STAGES from a slot's capture to
+                DROPPED and TRUNCATED), each with the bench run that holds
+                it; the bench passes at RTL and on both netlists.
+RR-10  open     CI passed in 12 minutes against 50 (function checks 498 s
+                against 1,593 s, placement 50 s against 805 s). The
+                sign-off command's bench check took 293 s with its compile
+                (about 21 minutes at release 1.3). The twelve runs still
+                take 78 to 110 s against 40 s: backpressure and framing
+                hold 89% of the cycles, and the model takes 0.2% of the
+                framing run, so the bench's run time stays open.
+RR-11  closed   49 groups; two within 150 um of the register block's
+                centre on the routed block (4.3 and 6.9 um), every cell
+                within 138.8 um of a group; the bad case fails.
+RR-12  closed   runs/route_final.png and doc/spare_map.png show the base's
+                routed block.
+====== ======== ==============================================================

@@ -9,86 +9,65 @@ Gubbio-ZSU Hand-off List
 1 Deliverables
 ==============
 
-The block is handed over as this repository at release 1.3, a metal
-revision of release 1.2 (Section 3). Every deliverable is either
-committed or rebuilt by a make target from a clean checkout, and ``make
-signoff`` runs every target named below. The deliverables are listed with
-their files, the target that makes or checks each, and the run that last
-made it. The run named release_1_3 is the whole sign-off of Section 2;
-release_1_2 is that of release 1.2, on commit 210894d. The first table
-gives release 1.2's base layers and everything that a metal revision
-keeps; the second gives what release 1.3 changes.
+The block is handed over as this repository at the base of release 2.0:
+new base layers that hold release 1.3's function in the RTL and read
+REVISION 0x0200, signed off at the specification's 80 MHz. Release 2.0
+itself, a faster speed grade of the same function, is released after the
+speed work that the Design Specification, Section 21, plans. Every
+deliverable is either committed or rebuilt by a make target from a clean
+checkout, and ``make signoff`` runs every target named below. The
+deliverables are listed with their files, the target that makes or checks
+each, and the run that last made it. The run named release_2_0 is the
+whole sign-off of Section 2.
 
 ========================= ==================================== ============================ ============================
 Deliverable               File                                 Target                       Made or checked by
 ========================= ==================================== ============================ ============================
-abstract                  views/gubbio_zsu.lef (committed),    ``make views``,              release_1_2; sign-off rebuilt
+abstract                  views/gubbio_zsu.lef (committed),    ``make views``,              release_2_0; sign-off rebuilt
                           build/views/gubbio_zsu.lef           ``make integration-check``   check; integration check
-timing models             views/gubbio_zsu_slow.lib and        ``make views``,              release_1_2; sign-off rebuilt
+timing models             views/gubbio_zsu_slow.lib and        ``make views``,              release_2_0; sign-off rebuilt
                           views/gubbio_zsu_fast.lib            ``make model-check``         check; model check
                           (committed), also in build/views/
-GDS                       build/views/gubbio_zsu.gds           ``make views``               release_1_2; the file that
+GDS                       build/views/gubbio_zsu.gds           ``make views``               release_2_0; the file that
                                                                                             sign-off judged
-gate-level netlist        build/views/gubbio_zsu.v             ``make views``               release_1_2
-parasitics                build/views/parasitics/              ``make views``               release_1_2
+gate-level netlist        build/views/gubbio_zsu.v             ``make views``               release_2_0
+parasitics                build/views/parasitics/              ``make views``               release_2_0
                           (slow, typical, fast)
-constraints               constraints/gubbio_zsu_*.sdc, as     ``make views``               release_1_2; sign-off sdc,
+constraints               constraints/gubbio_zsu_*.sdc, as     ``make views``               release_2_0; sign-off sdc,
                           handed over in build/views/sdc/                                   constrained, exceptions
-kit set-up script         flow/kit/kit_setup.tcl               ``make kit``                 release_1_2
+kit set-up script         flow/kit/kit_setup.tcl               ``make kit``                 release_2_0
 don't-use list            flow/kit/dont_use.list               ``make kit``                 reason on every line
 clock-tree cell list      flow/kit/clock_tree.list             ``make kit``                 reason on every line
 hold-fix cell list        flow/kit/hold_fix.list               ``make kit``                 reason on every line
-RC correlation table      build/closure/rc/ report,            ``make closure-rc``          release_1_2; target missed, in
+RC correlation table      build/closure/rc/ report,            ``make closure-rc``          release_2_0; target missed, in
                           runs/rc_correlation_split.rst                                     signoff/pending
-per-stage margin table    build/closure/margins.rpt            ``make closure-margins``     release_1_2
-hold margin table         flow/hold_margins.tsv (committed,    make closure-margin-table,   release_1_2; margin check in
+per-stage margin table    build/closure/margins.rpt            ``make closure-margins``     release_2_0
+hold margin table         flow/hold_margins.tsv (committed,    make closure-margin-table,   release_2_0; margin check in
                           from release 1.1's measurement)      make closure-margin-check    the closure step
-spare map                 doc/spare_map.png (committed)        ``make layout-spare-map``    release_1_2
-spare cells and access    build/layout/reports/                ``make layout-check-final``  release_1_2
+spare places              flow/spare_sites.tsv (committed,     ``make spare-sites``         written once from the base's
+                          generated)                                                        global placement
+spare map                 doc/spare_map.png (committed)        ``make layout-spare-map``,   release_2_0
+                                                               ``make pictures-commit``
+layout picture            runs/route_final.png (committed)     ``make pictures-commit``     release_2_0
+spare cells and access    build/layout/reports/                ``make layout-check-final``  release_2_0
                           spare_outputs.txt
-clock figures             build/closure/clocks/                ``make closure-clocks``      release_1_2
+clock figures             build/closure/clocks/                ``make closure-clocks``      release_2_0
 integration notes         doc/integration.rst                                               Section 8 checks
 specifications            doc/specification.rst,
                           doc/interface.rst
 ========================= ==================================== ============================ ============================
 
-The deliverables of release 1.3 are listed below.
-
-========================= ==================================== ============================ ============================
-Deliverable               File                                 Target                       Made or checked by
-========================= ==================================== ============================ ============================
-function change           eco/release_1_3.patch (committed),   ``make eco-source``          release_1_3; applied exactly
-                          patched copy in build/eco/source
-layout change             eco/release_1_3.tcl (committed)      ``make eco-final``           release_1_3; [frozen] table,
-                                                                                            layer check
-abstract                  views/release_1_3/gubbio_zsu.lef     ``make eco-views``,          release_1_3; sign-off rebuilt
-                          (committed), build/eco/views/        ``make eco-integration-      check; integration check
-                                                               check``
-timing models             views/release_1_3/gubbio_zsu_slow    ``make eco-views``,          release_1_3; sign-off rebuilt
-                          .lib and gubbio_zsu_fast.lib         ``make eco-model-check``     check; model check
-                          (committed), build/eco/views/
-GDS                       build/eco/views/gubbio_zsu.gds       ``make eco-views``           release_1_3; the file that
-                                                                                            sign-off judged
-gate-level netlist        build/eco/views/gubbio_zsu.v         ``make eco-views``           release_1_3; eco-equiv
-parasitics                build/eco/views/parasitics/          ``make eco-views``           release_1_3
-new-path slacks           build/eco/layout/reports/sky130hd/   ``make eco-timing``          release_1_3
-                          gubbio_zsu/base/6_metal_paths.rpt
-spare cells used          build/eco/layout/metal/spares.rpt    ``make eco-final``           release_1_3
-specifications            build/eco/source/doc/                ``make eco-source``
-========================= ==================================== ============================ ============================
-
 2 Sign-off Run
 ==============
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 288f7b0
-built every deliverable above, those of release 1.2 and then those of
-release 1.3, and closed with ``SIGNOFF PASS gubbio_zsu: 30 passed`` and
-``SIGNOFF PASS gubbio_zsu_eco: 31 passed``. Of the project's own checks,
-all but the RC correlation target passed (signoff/pending). The run and
-the release run on the same build are recorded in runs/release_1_3.rst;
-release 1.2's own runs on commit 210894d in runs/release_1_2.rst, and
-those of releases 1.1 and 1.0 in runs/release_1_1.rst and
-runs/release_1_0.rst. The release notes are doc/release_notes.rst.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 2a18be7
+built every deliverable above and closed with ``SIGNOFF PASS gubbio_zsu:
+30 passed``. Of the project's own checks, all but the RC correlation
+target passed (signoff/pending). The run is recorded in
+runs/release_2_0_base.rst with a table against release 1.2. Releases 1.0
+to 1.3 build from their own commits (91dc8e2, f6a5baf, 210894d and
+288f7b0), and their runs are recorded in runs/release_1_0.rst to
+runs/release_1_3.rst. The release notes are doc/release_notes.rst.
 
 3 Metal Revisions
 =================
@@ -96,14 +75,19 @@ runs/release_1_0.rst. The release notes are doc/release_notes.rst.
 3.1 Base layers
 ---------------
 
-The base layers of release 1.2 carry 48 spare groups and a REVISION
+The base layers of release 2.0 carry 49 spare groups and a REVISION
 register of tie cells for changes in the upper layers alone (Design
-Specification, Section 19). A revision may change mcon, met1 to met4 and
-the vias between them, and must leave the cells, their places, li1 and
-below, via4 and the met5 grid as they are. ``make layer-check
-LAYER_BASE=... LAYER_REVISION=...`` compares a revision's GDS with its
-base's on every other layer. Release 1.3 is the first metal revision of
-release 1.2 (Section 3.3).
+Specification, Section 19). Forty-eight groups stand at the places of
+flow/spare_sites.tsv, so that every cell lies within 150 um of one, and
+the 49th at the centre of the register block's cells, so that the
+counters and the read multiplexer find two groups within 150 um. A
+revision may change mcon, met1 to met4 and the vias between them, and
+must leave the cells, their places, li1 and below, via4 and the met5
+grid as they are. ``make layer-check LAYER_BASE=... LAYER_REVISION=...``
+compares a revision's GDS with its base's on every other layer. No metal
+revision of these base layers has been made; release 1.3 was the first
+metal revision of release 1.2 and builds from its own commit (Section
+3.3).
 
 3.2 Making a metal revision
 ---------------------------
@@ -135,10 +119,11 @@ three files of its own:
    branch at most.
 3. **The sign-off configuration.** signoff/gubbio_zsu_eco.toml includes the
    locked limits, names the patched copy, the revision's netlist, DEF and
-   GDS, and holds a ``[frozen]`` table against the base's DEF.
+   GDS, and holds a ``[frozen]`` table against the base's DEF. Release
+   1.3's configuration (commit 288f7b0) is the pattern for it.
 
-``make eco-final`` then runs the stage on the base's final routed and
-filled database (flow/metal.mk):
+``make eco-final ECO_NAME=NAME`` then runs the stage on the base's final
+routed and filled database (flow/metal.mk):
 
 1. flow/metal_eco.tcl makes the connections and stops unless no cell was
    added, removed, moved or resized, each changed net has one driver and
@@ -167,17 +152,25 @@ equal to the patched RTL. A miss is mended in the mapping, with other or
 more spare cells, and the stage is run again; it reruns when the base's
 database, the mapping or a script changes in content. ``make
 eco-cases`` shows the change step and the splice stopping on bad inputs.
-``make eco-views`` writes the revision's views, which are committed in
-views/release_1_3/, and ``make signoff`` runs all of the above after the
-base's sign-off.
+``make eco-views`` writes the revision's views, to be committed in
+views/NAME/, and the revision's make signoff adds its steps after the
+base's sign-off, as release 1.3's did.
+
+Without ECO_NAME, the stage takes the trial change list
+tests/cases/metal_trial.tcl, which only rewires the inverters of spare
+group 0 onto each other, and a make target that needs eco/NAME.patch
+stops with a message that no revision is named. ``make signoff`` runs
+``make eco-cases`` on the base just built, so that the change step and
+the splice are seen to stop on their bad inputs with each base.
 
 3.3 Release 1.3
 ---------------
 
-Release 1.3 counts the events of a clearing write's cycle in DROPPED,
-TRUNCATED, FRAMING and BADOP, and REVISION reads 0x0103
-(eco/release_1_3.patch). Its specification is the patched copy of
-doc/ in build/eco/source: the Interface Specification, Sections 2.2 and
-4, and the Design Specification, Section 19.1. The mapping
-(eco/release_1_3.tcl), the spare cells it uses and the slack of each new
-path are recorded in runs/release_1_3.rst.
+Release 1.3 (commit 288f7b0, tag release-1.3) is the metal revision of
+release 1.2 that counts the events of a clearing write's cycle in
+DROPPED, TRUNCATED, FRAMING and BADOP, and reads REVISION 0x0103. Its
+patch, mapping, sign-off configuration and views stand at that commit,
+and a clean checkout of it builds release 1.2 and then release 1.3 on
+its database. The mapping, the spare cells it used and the slack of each
+new path are recorded in runs/release_1_3.rst. The base of release 2.0
+holds the same function in its RTL, and its spare cells are all free.

@@ -66,19 +66,20 @@ block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
 which the timing models carry. The insertion delays from each clock pin
 to the registers are listed below, from the routed block's own report
-(flow extraction) of the release 1.2 build.
+(flow extraction) of the base of release 2.0.
 
 ======== ======= ====== ========= ========= ========= =============
 Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
 ======== ======= ====== ========= ========= ========= =============
-core_clk slow    13,707 3.771     4.066     4.265     0.295
-core_clk fast    13,707 1.528     1.621     1.692     0.079
-cfg_clk  slow    158    1.274     1.296     1.315     0.019
-cfg_clk  fast    158    0.510     0.518     0.527     0.009
+core_clk slow    13,702 3.996     4.203     4.457     0.119
+core_clk fast    13,702 1.451     1.528     1.616     0.054
+cfg_clk  slow    158    1.277     1.300     1.337     0.029
+cfg_clk  fast    158    0.475     0.485     0.498     0.011
 ======== ======= ====== ========= ========= ========= =============
 
-Release 1.1 had 3.845 ns (slow) and 1.519 ns (fast) of mean core_clk
-insertion, and release 1.0 4.270 ns and 1.684 ns. Each release's layout
+Release 1.2 had 4.066 ns (slow) and 1.621 ns (fast) of mean core_clk
+insertion, release 1.1 3.845 ns and 1.519 ns, and release 1.0 4.270 ns
+and 1.684 ns. Each release's layout
 builds its own tree, so a chip balanced to one release's views must be
 balanced again to the next one's.
 
@@ -167,24 +168,24 @@ in the drop analysis, which it adds to every instance. The standard cells'
 figure is the command's power_mw less its macro_power_mw, and leakage
 (0.12 mW) is inside the rows.
 
-============================================ ========== ========== ==========
-Part                                         1.0 (mW)   1.1 (mW)   1.2 (mW)
-============================================ ========== ========== ==========
-Registers                                    36.18      24.21      24.13
-Clock tree and clock gates                   21.11      15.74      15.79
-Combinational cells                          12.90      12.53      12.41
-Standard cells                               70.18      52.48      52.33
-SRAMs, typical Liberty power                 29.70      29.70      29.72
-SRAMs, 5 mW each for the drop analysis       35.00      35.00      35.00
-Total (power_mw)                             134.88     117.18     117.05
-============================================ ========== ========== ==========
+============================================ ========== ========== ========== =============
+Part                                         1.0 (mW)   1.1 (mW)   1.2 (mW)   2.0 base (mW)
+============================================ ========== ========== ========== =============
+Registers                                    36.18      24.21      24.13      24.21
+Clock tree and clock gates                   21.11      15.74      15.79      17.18
+Combinational cells                          12.90      12.53      12.41      12.99
+Standard cells                               70.18      52.48      52.33      54.38
+SRAMs, typical Liberty power                 29.70      29.70      29.72      29.72
+SRAMs, 5 mW each for the drop analysis       35.00      35.00      35.00      35.00
+Total (power_mw)                             134.88     117.18     117.05     119.09
+============================================ ========== ========== ========== =============
 
 The static drop limit of 2% per rail is the block's own, counted from its
 met5 straps to the cells, with the power taken at the typical corner. The
 drop is computed at the command's total, so each SRAM draws its Liberty
 power plus 5 mW there, 64.7 mW for the seven, which covers the
-specification's 5 mW each with room. The release 1.2 build's drop was
-0.19% (3.4 mV). The drop in the chip's grid from the pads to those straps
+specification's 5 mW each with room. The base's drop was 0.19%
+(3.4 mV). The drop in the chip's grid from the pads to those straps
 adds to it, so the chip's own grid may take only what remains of the
 chip's limit after the block's 2%. For the chip's own power budget, the
 block's SRAMs should be counted once, at their own figure.
@@ -193,13 +194,14 @@ block's SRAMs should be counted once, at their own figure.
 ======
 
 Every flip-flop is a scan flip-flop, in sixteen chains stitched in
-placement order. The chains are listed below.
+placement order, each run of 128 flip-flops along a chain taken clock
+gate by clock gate. The chains are listed below.
 
 ======= ======== =============== =============================
 Chains  Clock    Flip-flops      Ports
 ======= ======== =============== =============================
 0 to 14 core_clk 913 or 914 each scan_in[14:0], scan_out[14:0]
-15      cfg_clk  160             scan_in[15], scan_out[15]
+15      cfg_clk  158             scan_in[15], scan_out[15]
 ======= ======== =============== =============================
 
 The chain order changes with every placement, so test patterns must be
@@ -320,27 +322,25 @@ set_timing_derate, 5%           in the check arcs, not   the chip must derate th
 
 The block carries spare cells and a revision number for changes in the
 upper layers alone (Design Specification, Section 19). REVISION (address
-0x006) reads 0x0102 at release 1.2 and 0x0103 at release 1.3, the
-major release number in bits [15:8] and the minor one in bits [7:0].
-Software can read it to tell the metal revisions of one base apart.
+0x006) reads 0x0200 at the base of release 2.0, the major release number
+in bits [15:8] and the minor one in bits [7:0]; releases 1.2 and 1.3 read
+0x0102 and 0x0103. Software can read it to tell the metal revisions of
+one base apart.
 
-The 48 spare groups are spread over the standard-cell area as the picture
+The 49 spare groups are spread over the standard-cell area as the picture
 below shows: the spare cells in the first highlight colour, the revision
 ties, beside the register read multiplexer, in the second. Every
-standard cell of the release 1.2 layout lies within 150 um of the centre
-of a group.
+standard cell of the layout lies within 150 um of the centre of a group,
+and two groups lie within 150 um of the register block's cells, one of
+them at their centre.
 
 .. image:: spare_map.png
    :width: 600
 
-The spare flip-flops are links of the scan chains and add 96 flip-flops
+The spare flip-flops are links of the scan chains and add 98 flip-flops
 to the chain lengths of Section 7. Their gates hold them in functional
 mode, so they draw no clock power below the gates. A metal revision may
 change mcon, met1 to met4 and the vias between them; the cells, li1 and
 below, via4 and the met5 grid stay, so the abstract's pins, obstructions
 and supply straps are kept by such a revision, while the timing models
-are written again. Release 1.3 is such a revision: its abstract is
-release 1.2's file unchanged, and its timing models are in
-views/release_1_3/. It uses 38 spare cells of groups 6, 11, 23, 41 and
-47 (runs/release_1_3.rst); a chip that counts on later revisions near
-the register block should note that group 11 beside it is used up.
+are written again. All spare cells of these base layers are free.
