@@ -86,12 +86,13 @@ while events arrive. The 49th spare group, at the register block, takes
 3 Attempts
 ==========
 
-Three layouts were made toward the power target, each from the base's
-placed database with the clock tree stage changed, and timed and measured
-by the sign-off command (``signoff run --only power`` and ``--only
-power,slack``). The earlier layouts of the base (runs/setup_slack.rst and
-the gate-aware scan order of flow/scan_stitch.tcl) aimed at setup slack
-and hold cells. Their figures are listed below with the power classes of
+Three layouts were made toward the power and area targets. The first two
+start from the base's placed database with the clock tree stage changed,
+and were timed and measured by the sign-off command (``signoff run --only
+power`` and ``--only power,slack``); the third changes the floorplan. The
+earlier layouts of the base (runs/setup_slack.rst and the gate-aware scan
+order of flow/scan_stitch.tcl) aimed at setup slack and hold cells. The
+figures of the first two are listed below with the power classes of
 sign-off's per-instance table, in mW.
 
 ================================ ======== ======== =========== ===========
@@ -131,9 +132,24 @@ own clock pins now sat far from the tree's trunk, and its area grew by
 to pole_product_3), whose registers lie behind moved gates. That path was
 not traced further.
 
-Neither trial meets the power target, both miss the area target by more
-than the base and both lose setup slack, so the flow stays as it was. The
-trial changes are not kept.
+Assembler registers in the centre channel. The floorplan stage put the
+1,768 registers and gates of the eight assembler groups into a group with
+an inclusive region over the centre channel, from the bottom of u_bank2
+to the top of the macro columns, where release 1.2's placement had them.
+The placer took the region's box out of the area of all other cells (81%
+utilization against 61%) and still spread the group's registers from
+x = 10 to 1,612 um. The tree took 2,577 buffers, but the global route
+ended with congestion (10.3% of the die over what detailed routing can
+fill, 4.87 m of wire against 2.73 m) and the flow stopped there, so no
+power or area was measured.
+
+Before the third layout, timing-driven global placement was run without
+its register spreading, to see whether that step had moved the
+assembler registers; the placement came out the same, byte for byte.
+
+None of the trials meets the power target, the first two miss the area
+target by more than the base and lose setup slack, and the third does not
+route, so the flow stays as it was. The trial changes are not kept.
 
 4 Result
 ========
@@ -142,16 +158,19 @@ The power and area targets stay missed, at 54.38 mW (+3.9%) and
 683,531 um² (+1.0%), the best figures of the base that meets its setup
 target. The cause is the global placement of the assembler group
 registers, which is not steered, and the deeper tree and larger repair
-that follow from it. A fix would steer those registers, for instance by
-a placement region for each assembler group or by a plan for the row
-strips beside the SRAM pins, and would have to be judged on timing as
-well. It was not tried.
+that follow from it. A region for them was tried and did not hold them
+(Section 3). A fix that the placer follows, such as placement blockages
+over the row strips beside the SRAM pins or fixed places for the group
+registers, was not tried, and would have to be judged on timing and
+routing as well. Even a tree like release 1.2's would leave the base
+about 0.4 mW over its target, in the repairs' buffers and hold cells.
 
 5 Not Checked
 =============
 
-The two trials were measured only for power, and the gate trial for setup
-and hold slack; no other sign-off check ran on them. Their builds are not
+The first two trials were measured only for power, and the gate trial
+for setup and hold slack; no other sign-off check ran on them. The region
+trial stopped at global route. Their builds are not
 kept. Cell positions and trees were read on the final databases with the
 router's database commands, in sessions whose scripts are not part of
 the project.

@@ -137,11 +137,12 @@ Open, with reasons:
   The global placement put 20 accumulator registers of each of the eight
   assembler groups beside an SRAM's data pins, far from the rest of their
   group, so that the tree grew from 2,432 to 2,942 buffers and 8 to 10
-  levels to 9 to 13. Three layouts toward the targets (a 120 um leaf span,
-  clock gates moved to their registers, and the earlier hold-margin and
-  scan-order layouts) each missed them, and two lost setup slack
-  ([runs/power_area_base.rst](runs/power_area_base.rst)). A placement plan
-  for the assembler registers was not tried.
+  levels to 9 to 13. Three layouts toward the targets each missed them: a
+  120 um leaf span (53.68 mW, 691,523 um²) and clock gates moved to their
+  registers (54.02 mW, 686,476 um²) lost setup slack, and a placement
+  region for the assembler registers did not hold them and failed global
+  route ([runs/power_area_base.rst](runs/power_area_base.rst)). Even a
+  tree like release 1.2's would leave about 0.4 mW over the target.
 - RC correlation: the global route's capacitance estimate lies 8.0%
   (median) and 20.4% (90th percentile) from OpenRCX on this build, against
   5% and 15%, after the four attempts of release 1.0. The larger part is
