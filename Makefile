@@ -7,9 +7,15 @@ ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
 KIT_DIR   := $(BUILD)/kit
 RTL_DIR   := $(ROOT)/rtl
-FUNC_SDC  := $(ROOT)/constraints/$(TOP)_func.sdc
+FUNC_SDC  := $(ROOT)/constraints/$(TOP)_build.sdc
 THREADS   := 4
 PDK_ROOT  ?= /opt/pdk
+
+# core_clk period of the build, in ns. Synthesis and every layout stage
+# read it through the build constraints, and both grades sign off the one
+# layout built at the faster grade's period.
+CORE_PERIOD ?= 10.0
+export CORE_PERIOD
 
 SYNTH_DIR        ?= $(BUILD)/synth
 SYNTH_PARAMETERS ?=
@@ -63,6 +69,7 @@ include $(ROOT)/tools/tools.mk
 
 SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*.v)) \
                  $(FUNC_SDC) \
+                 $(ROOT)/constraints/$(TOP)_func.sdc \
                  $(ROOT)/constraints/$(TOP)_common.sdc \
                  /opt/signoff/sdc.tcl \
                  $(ROOT)/tools/synth.tcl \
@@ -70,7 +77,7 @@ SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*.v)) \
                  $(KIT_DIR)/dont_use_synthesis.txt \
                  $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS)
 
-$(SYNTH_DIR)/synth.hash: STAMP_NOTE = $(SYNTH_TOOL_VERSION) threads $(THREADS) parameters $(SYNTH_PARAMETERS)
+$(SYNTH_DIR)/synth.hash: STAMP_NOTE = $(SYNTH_TOOL_VERSION) threads $(THREADS) parameters $(SYNTH_PARAMETERS) core_period $(CORE_PERIOD)
 $(SYNTH_DIR)/synth.hash: $(SYNTH_SOURCES) FORCE
 	$(content_stamp)
 

@@ -54,7 +54,7 @@ layout-final:     $(LAYOUT_FINAL)/gubbio_zsu.def $(LAYOUT_FINAL)/gubbio_zsu.gds
 # scripts and the stock step script, and the settings under the titles of
 # config.mk that the stage reads, so that an edit elsewhere in config.mk or
 # in a comment leaves it standing.
-LAYOUT_NOTE     = $(LAYOUT_ROUTER_VERSION) threads $(LAYOUT_CORES)
+LAYOUT_NOTE     = $(LAYOUT_ROUTER_VERSION) threads $(LAYOUT_CORES) core_period $(CORE_PERIOD)
 FLOW_SCRIPTS   := $(FLOW_HOME)/scripts
 LAYOUT_SETTINGS = awk -v titles='$(STAGE_SETTINGS)' -f $(LAYOUT_ROOT)/flow/settings.awk $(LAYOUT_CONFIG)
 
@@ -303,7 +303,7 @@ $(VIEWS_DIR)/gubbio_zsu.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL)/gubbi
 # with the driving cell taken out
 $(VIEWS_DIR)/sdc/gubbio_zsu_func.sdc: $(LAYOUT_CONSTRAINTS)
 	mkdir -p $(@D) $(VIEWS_DIR)/model_sdc
-	cp $(filter %.sdc,$(filter-out $(LAYOUT_SDC),$^)) $(@D)/
+	cp $(filter %.sdc,$(filter-out $(LAYOUT_SDC) %_build.sdc,$^)) $(@D)/
 	for sdc in $(@D)/*.sdc; do sed '/set_driving_cell/d' $$sdc > $(VIEWS_DIR)/model_sdc/$$(basename $$sdc); done
 	! grep -l set_driving_cell $(VIEWS_DIR)/model_sdc/*.sdc
 

@@ -45,6 +45,11 @@ switch -- $kind {
   }
 }
 
+# The grade's period, as sign-off sets it in every mode
+if {[info exists ::env(CLOSURE_CORE_PERIOD)] && $::env(CLOSURE_CORE_PERIOD) ne ""} {
+  set ::core_period $::env(CLOSURE_CORE_PERIOD)
+}
+
 set ::clock_tree_built $::env(CLOSURE_TREE)
 cd $::env(CLOSURE_ROOT)
 read_sdc $::env(CLOSURE_SDC)
