@@ -112,8 +112,6 @@ export HOLD_FIX_CELLS         = $(KIT_HOLD_CELLS)
 # stand from the mean arrival
 export CTS_SKEW_LIMIT         = 0.25
 
-export SETUP_SLACK_MARGIN     = 0.15
-
 # Setup slack that hold repair leaves on every path. With the flow's
 # 0.15 ns, a delay cell for the out_valid hold path went onto the out_ready
 # input net, ahead of all 32 out_data paths, and cost them 1.2 ns at
@@ -121,16 +119,19 @@ export SETUP_SLACK_MARGIN     = 0.15
 # that the block holds at global route without such cells.
 export HOLD_REPAIR_SETUP_MARGIN = 0.80
 
-# The hold margins of the tree, global-route and routed-block repairs are
-# read from the margin table, which make closure-margin-table writes from
-# the measured slack movement to sign-off. A missing row stops the flow.
-HOLD_MARGINS := $(FLOW_DIR)/hold_margins.tsv
-HOLD_MARGIN_ROWS := $(shell awk -F '\t' '$$1 ~ /^(cts|grt|route)$$/ {print $$1 "=" $$NF}' $(HOLD_MARGINS))
-ifneq ($(words $(HOLD_MARGIN_ROWS)),3)
-$(error cts, grt and route rows expected in $(HOLD_MARGINS), found: $(HOLD_MARGIN_ROWS))
+# The setup and hold margins of the tree, global-route and routed-block
+# repairs are read from the margin table, which make closure-margin-table
+# writes from the measured slack movement to sign-off. A missing row stops
+# the flow.
+STAGE_MARGINS := $(FLOW_DIR)/stage_margins.tsv
+STAGE_MARGIN_ROWS := $(shell awk -F '\t' '$$1 ~ /^(cts|grt|route)$$/ && $$2 ~ /^(setup|hold)$$/ {print $$1 "-" $$2 "=" $$NF}' $(STAGE_MARGINS))
+ifneq ($(words $(STAGE_MARGIN_ROWS)),6)
+$(error setup and hold rows of cts, grt and route expected in $(STAGE_MARGINS), found: $(STAGE_MARGIN_ROWS))
 endif
+stage_margin = $(patsubst $(1)=%,%,$(filter $(1)=%,$(STAGE_MARGIN_ROWS)))
 
-export HOLD_SLACK_MARGIN     := $(patsubst cts=%,%,$(filter cts=%,$(HOLD_MARGIN_ROWS)))
+export SETUP_SLACK_MARGIN    := $(call stage_margin,cts-setup)
+export HOLD_SLACK_MARGIN     := $(call stage_margin,cts-hold)
 
 # Slow-corner slew, on placement estimates, above which cts_repair.tcl gives
 # a clock leaf the next larger buffer. Sign-off allows 150 ps at a register
@@ -158,7 +159,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export ANTENNA_RATIO_MARGIN  = 30
 
-export GRT_HOLD_SLACK_MARGIN := $(patsubst grt=%,%,$(filter grt=%,$(HOLD_MARGIN_ROWS)))
+export GRT_SETUP_SLACK_MARGIN := $(call stage_margin,grt-setup)
+export GRT_HOLD_SLACK_MARGIN  := $(call stage_margin,grt-hold)
 
 # -----------------------------------------------------------------------------
 # Detailed route and fill
@@ -189,9 +191,10 @@ export ECO_CLOCK_SLEW      = 0.145
 # Percent of each slew limit that the round's design repair keeps in hand
 export ECO_SLEW_MARGIN     = 5
 
-# Hold margin of the round, over the movement from the routed block's
+# Margins of the round, over the movement from the routed block's
 # extraction to sign-off's
-export ECO_HOLD_SLACK_MARGIN := $(patsubst route=%,%,$(filter route=%,$(HOLD_MARGIN_ROWS)))
+export ECO_SETUP_SLACK_MARGIN := $(call stage_margin,route-setup)
+export ECO_HOLD_SLACK_MARGIN  := $(call stage_margin,route-hold)
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -126,9 +126,8 @@ estimate_parasitics -placement
 # Setup and hold repair, slow and fast corners
 # =============================================================================
 
-repair_timing_helper -setup
-
 source $flow_dir/hold_repair.tcl
+repair_setup $::env(SETUP_SLACK_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

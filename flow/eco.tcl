@@ -94,14 +94,12 @@ if {[dict size $leaves] || !$setup_ok || !$hold_ok || $electrical} {
     }
   }
 
-  # The extracted parasitics stand for sign-off's, so the round repairs
-  # setup with no margin. Hold keeps ECO_HOLD_SLACK_MARGIN, the largest
+  # Setup and hold keep the margins of the table's route rows, the largest
   # movement from this extraction to sign-off's. Slew keeps a small one,
   # because the nets that it buffers are estimated until they are routed
   # again.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  set ::env(SETUP_SLACK_MARGIN) 0
-  repair_timing_helper -setup
+  repair_setup $::env(ECO_SETUP_SLACK_MARGIN)
   repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
 
   # Only new and resized cells move: the rest are locked while the rows are

@@ -14,7 +14,7 @@ global_route -end_incremental
 
 # Setup, then hold with the kit's hold cells
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_setup $::env(GRT_SETUP_SLACK_MARGIN)
 repair_hold $::env(GRT_HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -1,5 +1,5 @@
 # =============================================================================
-# hold_repair.tcl : hold repair with the kit's hold cells
+# hold_repair.tcl : setup and hold repair with a setup guard
 # =============================================================================
 
 # Every other buffer and delay cell is barred for the call and freed after
@@ -25,4 +25,19 @@ proc repair_hold {margin} {
   set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
   unset_dont_use $barred
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# A setup repair that moves the clock tree mends hold again inside the
+# same call, with the call's own setup margin as its only guard, and at the
+# routed block that margin is small. That hold step is given a margin far
+# below zero, so that it pads nothing, and repair_hold, which keeps
+# HOLD_REPAIR_SETUP_MARGIN, does the hold work of every stage.
+proc repair_setup {margin} {
+  set flow_margin $::env(SETUP_SLACK_MARGIN)
+  set flow_hold_margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $margin
+  set ::env(HOLD_SLACK_MARGIN) -10.0
+  repair_timing_helper -setup
+  set ::env(SETUP_SLACK_MARGIN) $flow_margin
+  set ::env(HOLD_SLACK_MARGIN) $flow_hold_margin
 }

@@ -171,7 +171,7 @@ $(LAYOUT_STAMPS)/cts.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repai
 $(LAYOUT_STAMPS)/cts.hash: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONSTRAINTS) \
     $(LAYOUT_KIT)/clock_tree.txt $(LAYOUT_KIT)/hold_fix.txt \
     $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/cts_repair.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
-    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/hold_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
+    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/stage_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
     $(FLOW_SCRIPTS)/cts.tcl FORCE
 	$(layout_stamp)
 
@@ -187,7 +187,7 @@ $(LAYOUT_STAMPS)/grt.hash: STAMP_NOTE = grt $(LAYOUT_NOTE)
 $(LAYOUT_STAMPS)/grt.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair|Global route
 $(LAYOUT_STAMPS)/grt.hash: $(LAYOUT_RESULTS)/4_cts.odb \
     $(LAYOUT_ROOT)/flow/global_route.tcl $(LAYOUT_ROOT)/flow/global_route_repair.tcl $(LAYOUT_ROOT)/flow/antennas.tcl \
-    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/hold_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
+    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/stage_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
     $(LAYOUT_ROOT)/flow/timing_report.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
     $(FLOW_SCRIPTS)/global_route.tcl FORCE
 	$(layout_stamp)
@@ -224,7 +224,7 @@ $(LAYOUT_STAMPS)/eco.hash: STAMP_NOTE = eco $(LAYOUT_ROUTER_VERSION) threads $(R
 $(LAYOUT_STAMPS)/eco.hash: STAGE_SETTINGS = Netlist and kit|Clock tree and repair|Detailed route and fill|Extraction and repair
 $(LAYOUT_STAMPS)/eco.hash: $(LAYOUT_RESULTS)/5_route.odb \
     $(LAYOUT_ROOT)/flow/extract.tcl $(LAYOUT_ROOT)/flow/eco.tcl $(LAYOUT_ROOT)/flow/timing_report.tcl \
-    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/hold_margins.tsv FORCE
+    $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/stage_margins.tsv FORCE
 	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_STAMPS)/eco.hash

@@ -9,7 +9,7 @@ PDK_ROOT         ?= /opt/pdk
 CLOSURE_DIR      ?= $(CLOSURE_ROOT)/build/closure
 CLOSURE_KIT      ?= $(CLOSURE_ROOT)/build/kit
 CLOSURE_RESULTS  ?= $(CLOSURE_ROOT)/build/layout/results/sky130hd/gubbio_zsu/base
-CLOSURE_SIGNOFF  ?= $(CLOSURE_ROOT)/build/signoff/gubbio_zsu
+CLOSURE_SIGNOFF  ?= $(CLOSURE_ROOT)/build/signoff/gubbio_zsu_100
 CLOSURE_THREADS  ?= 4
 CLOSURE_OPENROAD ?= openroad
 CLOSURE_SCRIPTS  := $(CLOSURE_ROOT)/scripts/closure
@@ -35,9 +35,9 @@ closure_run = env $(4) $(1) -exit -no_init -threads $(CLOSURE_THREADS) $(2) > $(
 	|| { tail -n 20 $(3); echo "closure: $(notdir $(2)) failed, see $(3)"; exit 1; }
 
 .PHONY: closure closure-extract closure-rc-inputs closure-rc closure-stages closure-reference closure-margins \
-        closure-margin-check closure-margin-table closure-clocks-inputs closure-clocks
+        closure-margin-check closure-margin-table closure-clocks-inputs closure-clocks closure-ports
 
-closure: closure-rc closure-margins closure-clocks
+closure: closure-rc closure-margins closure-clocks closure-ports
 
 # =============================================================================
 # Extraction of the routed block
@@ -116,10 +116,11 @@ CLOSURE_MODES  ?= func capture shift
 CLOSURE_TIMING ?= $(CLOSURE_DIR)/timing
 
 # The flow's repair margins, which no endpoint that fails at sign-off may
-# meet. The hold margins stand in a table that the flow reads, and make
-# closure-margin-table writes it from the measurement.
-CLOSURE_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $(CLOSURE_ROOT)/flow/config.mk)
-CLOSURE_HOLD_MARGINS ?= $(CLOSURE_ROOT)/flow/hold_margins.tsv
+# meet, stand in a table that the flow reads, and make closure-margin-table
+# writes it from the measurement. The stages are timed at the build's
+# period against the sign-off run of the grade that it was built for.
+CLOSURE_MARGINS     ?= $(CLOSURE_ROOT)/flow/stage_margins.tsv
+CLOSURE_CORE_PERIOD ?= $(CORE_PERIOD)
 CLOSURE_BUILD        ?= $(shell git -C $(CLOSURE_ROOT) describe --tags --always --dirty 2>/dev/null)
 
 # Sign-off's own endpoint slacks where a whole run has left them, else the
@@ -149,6 +150,7 @@ closure-stages:
 	        CLOSURE_DB=$$database CLOSURE_LIBS="$(call closure_corner_libs,$(corner))" \
 	        CLOSURE_PARASITICS="$$source" CLOSURE_LAYER_RC=$(CLOSURE_LAYER_RC) CLOSURE_TREE=$$tree \
 	        CLOSURE_ROOT=$(CLOSURE_ROOT) CLOSURE_SDC=$(CLOSURE_ROOT)/constraints/gubbio_zsu_$$mode.sdc \
+	        CLOSURE_CORE_PERIOD=$(CLOSURE_CORE_PERIOD) \
 	        CLOSURE_OUT=$(CLOSURE_TIMING)/$$stage/$${mode}_$(corner).slack);) \
 	  done; \
 	done
@@ -167,15 +169,16 @@ closure-reference: $(if $(filter own,$(CLOSURE_REFERENCE)),closure-extract)
 	      CLOSURE_PARASITICS="spef $(CLOSURE_EXTRACT)/$(call closure_corner_rc,$(corner)).spef" \
 	      CLOSURE_TREE=1 CLOSURE_ROOT=$(CLOSURE_ROOT) \
 	      CLOSURE_SDC=$(CLOSURE_ROOT)/constraints/gubbio_zsu_$$mode.sdc \
+	      CLOSURE_CORE_PERIOD=$(CLOSURE_CORE_PERIOD) \
 	      CLOSURE_OUT=$(CLOSURE_TIMING)/reference/$${mode}_$(corner).slack);) \
 	done
 
-# $(call closure_margins_run,WRITE), WRITE 1 to write the hold margin table
+# $(call closure_margins_run,WRITE), WRITE 1 to write the margin table
 closure_margins_run = mkdir -p $(CLOSURE_DIR) && \
 	CLOSURE_TIMING=$(CLOSURE_TIMING) CLOSURE_STAGES="$(CLOSURE_STAGES)" CLOSURE_MODES="$(CLOSURE_MODES)" \
 	  CLOSURE_REFERENCE=$(CLOSURE_REFERENCE) CLOSURE_SIGNOFF=$(CLOSURE_SIGNOFF) \
-	  CLOSURE_SIGNOFF_CORNERS="$(CLOSURE_SIGNOFF_CORNERS)" CLOSURE_SETUP_MARGIN="$(CLOSURE_SETUP_MARGIN)" \
-	  CLOSURE_HOLD_MARGINS=$(abspath $(CLOSURE_HOLD_MARGINS)) CLOSURE_HOLD_MARGINS_WRITE=$(1) \
+	  CLOSURE_SIGNOFF_CORNERS="$(CLOSURE_SIGNOFF_CORNERS)" \
+	  CLOSURE_MARGINS=$(abspath $(CLOSURE_MARGINS)) CLOSURE_MARGINS_WRITE=$(1) \
 	  CLOSURE_COMMAND="make closure-margin-table" CLOSURE_BUILD="$(CLOSURE_BUILD)" \
 	  CLOSURE_MARGINS_REPORT=$(CLOSURE_DIR)/margins.rpt tclsh $(CLOSURE_SCRIPTS)/margins.tcl
 
@@ -183,8 +186,8 @@ closure-margins: closure-stages $(if $(filter own,$(CLOSURE_REFERENCE)),closure-
 	$(call closure_margins_run,0)
 
 # Both read the stage timing that closure-margins left, without timing
-# again. CLOSURE_HOLD_MARGINS may name another table, such as
-# tests/cases/hold_margins_under.tsv, which the check must refuse.
+# again. CLOSURE_MARGINS may name another table, such as
+# tests/cases/stage_margins_under.tsv, which the check must refuse.
 closure-margin-check:
 	$(call closure_margins_run,0)
 
@@ -211,11 +214,33 @@ closure-clocks: closure-clocks-inputs closure-extract
 	    CLOSURE_DB=$(abspath $(CLOSURE_CTS_DB)) CLOSURE_LIBS="$(call closure_corner_libs,$(corner))" \
 	    CLOSURE_PARASITICS=placement CLOSURE_LAYER_RC=$(CLOSURE_LAYER_RC) CLOSURE_TREE=1 \
 	    CLOSURE_ROOT=$(CLOSURE_ROOT) CLOSURE_SDC=$(CLOSURE_ROOT)/constraints/gubbio_zsu_func.sdc \
-	    CLOSURE_OUT=$(CLOSURE_CLOCKS)/cts_$(corner).clocks); \
+	    CLOSURE_CORE_PERIOD=$(CLOSURE_CORE_PERIOD) CLOSURE_OUT=$(CLOSURE_CLOCKS)/cts_$(corner).clocks); \
 	  $(call closure_run,$(CLOSURE_OPENROAD),$(CLOSURE_SCRIPTS)/clock_figures.tcl,$(CLOSURE_CLOCKS)/final_$(corner).log, \
 	    CLOSURE_LEFS="$(CLOSURE_LEFS)" CLOSURE_DEF=$(abspath $(CLOSURE_ROUTED_DEF)) \
 	    CLOSURE_LIBS="$(call closure_corner_libs,$(corner))" \
 	    CLOSURE_PARASITICS="spef $(CLOSURE_EXTRACT)/$(call closure_corner_rc,$(corner)).spef" CLOSURE_TREE=1 \
 	    CLOSURE_ROOT=$(CLOSURE_ROOT) CLOSURE_SDC=$(CLOSURE_ROOT)/constraints/gubbio_zsu_func.sdc \
-	    CLOSURE_OUT=$(CLOSURE_CLOCKS)/final_$(corner).clocks);)
+	    CLOSURE_CORE_PERIOD=$(CLOSURE_CORE_PERIOD) CLOSURE_OUT=$(CLOSURE_CLOCKS)/final_$(corner).clocks);)
 	CLOSURE_CLOCKS_DIR=$(CLOSURE_CLOCKS) CLOSURE_CLOCK_LAYOUTS="cts final" tclsh $(CLOSURE_SCRIPTS)/clocks_report.tcl
+
+# =============================================================================
+# Port paths
+# =============================================================================
+
+# Setup and hold slack of each port path in func on the final layout, with
+# the hold cells on the worst paths, at the build's period
+CLOSURE_PORTS      := $(CLOSURE_DIR)/ports
+CLOSURE_HOLD_CELLS  = $(shell cat $(CLOSURE_KIT)/hold_fix.txt)
+
+closure-ports: closure-extract
+	rm -rf $(CLOSURE_PORTS)
+	mkdir -p $(CLOSURE_PORTS)
+	@set -e; $(foreach corner,slow fast, \
+	  $(call closure_run,$(CLOSURE_OPENROAD),$(CLOSURE_SCRIPTS)/port_paths.tcl,$(CLOSURE_PORTS)/ports_$(corner).log, \
+	    CLOSURE_LEFS="$(CLOSURE_LEFS)" CLOSURE_DEF=$(abspath $(CLOSURE_ROUTED_DEF)) \
+	    CLOSURE_LIBS="$(call closure_corner_libs,$(corner))" \
+	    CLOSURE_PARASITICS="spef $(CLOSURE_EXTRACT)/$(call closure_corner_rc,$(corner)).spef" CLOSURE_TREE=1 \
+	    CLOSURE_ROOT=$(CLOSURE_ROOT) CLOSURE_SDC=$(CLOSURE_ROOT)/constraints/gubbio_zsu_func.sdc \
+	    CLOSURE_CORE_PERIOD=$(CLOSURE_CORE_PERIOD) CLOSURE_HOLD_CELLS="$(CLOSURE_HOLD_CELLS)" \
+	    CLOSURE_OUT=$(CLOSURE_PORTS)/ports_$(corner).csv);)
+	CLOSURE_PORTS_DIR=$(CLOSURE_PORTS) CLOSURE_CORE_PERIOD=$(CLOSURE_CORE_PERIOD) tclsh $(CLOSURE_SCRIPTS)/port_paths_report.tcl

@@ -6,7 +6,6 @@ set timing_dir $::env(CLOSURE_TIMING)
 set stages     $::env(CLOSURE_STAGES)
 set modes      $::env(CLOSURE_MODES)
 set reference  $::env(CLOSURE_REFERENCE)
-set flow_setup_margin $::env(CLOSURE_SETUP_MARGIN)
 
 # A margin is the largest loss of slack, from the stage to sign-off, over
 # the endpoints that end within the window at sign-off. Any window of zero
@@ -20,17 +19,20 @@ set windows {
 set margin_step   0.01
 set grt_wns_limit 0.25
 
-# Hold repairs of the flow and the stage whose movement each one covers.
-# The table never goes under 0.05 ns, the margin of releases 1.0 and 1.1,
+# Repairs of the flow and the stage whose movement each one covers. The
+# table never goes under 0.05 ns, the hold margin of releases 1.0 and 1.1,
 # so that a quiet build cannot take the guard band away.
-#                  stage  variable of flow/config.mk
-set hold_repairs {
-                   cts    HOLD_SLACK_MARGIN
-                   grt    GRT_HOLD_SLACK_MARGIN
-                   route  ECO_HOLD_SLACK_MARGIN
+#             stage  check  variable of flow/config.mk
+set repairs {
+              cts    setup  SETUP_SLACK_MARGIN
+              grt    setup  GRT_SETUP_SLACK_MARGIN
+              route  setup  ECO_SETUP_SLACK_MARGIN
+              cts    hold   HOLD_SLACK_MARGIN
+              grt    hold   GRT_HOLD_SLACK_MARGIN
+              route  hold   ECO_HOLD_SLACK_MARGIN
 }
-set hold_margin_floor 0.05
-set hold_table_columns {stage variable window endpoints movement movement_all margin}
+set margin_floor 0.05
+set table_columns {stage check variable window endpoints movement movement_all margin}
 
 # =============================================================================
 # Slack files
@@ -157,6 +159,7 @@ foreach mode $modes {
 
 set wns_lines {}
 set movement_lines {}
+set movement {}
 set margin_lines {}
 set margins {}
 foreach {stage database parasitics tree} $stages {
@@ -216,11 +219,10 @@ foreach {stage database parasitics tree} $stages {
     }
 
     set near_losses [lmap record $near {lindex $record 0}]
-    if {$side eq "min"} {
-      dict set hold_movement $stage [dict create compared $compared endpoints [llength $near] \
+    dict set movement [expr {$side eq "max" ? "setup" : "hold"}] $stage \
+      [dict create compared $compared endpoints [llength $near] \
         movement [expr {[llength $near] ? [tcl::mathfunc::max {*}$near_losses] : 0.0}] \
         movement_all [tcl::mathfunc::max {*}$losses]]
-    }
     lappend movement_lines [format "%-6s %-5s %8d %8d %8d %8.3f %8.3f %8.3f %8.3f %10s" \
       $stage [expr {$side eq "max" ? "setup" : "hold"}] $compared $unmatched [llength $near] \
       [percentile $losses 0.5] \
@@ -237,56 +239,57 @@ foreach {stage database parasitics tree} $stages {
 }
 
 # =============================================================================
-# Hold margin table
+# Margin table
 # =============================================================================
 
-# The table that the flow reads its hold margins from. It is written from
+# The table that the flow reads its repair margins from. It is written from
 # this measurement only when asked, and then read back like any other.
-set table_path $::env(CLOSURE_HOLD_MARGINS)
-set table_written [expr {[info exists ::env(CLOSURE_HOLD_MARGINS_WRITE)] && $::env(CLOSURE_HOLD_MARGINS_WRITE)}]
+set table_path $::env(CLOSURE_MARGINS)
+set table_written [expr {[info exists ::env(CLOSURE_MARGINS_WRITE)] && $::env(CLOSURE_MARGINS_WRITE)}]
 
-proc hold_margin {movement} {
-  global margin_step hold_margin_floor
-  return [expr {max($hold_margin_floor, $margin_step * ceil($movement / $margin_step - 1e-9))}]
+proc repair_margin {moved} {
+  global margin_step margin_floor
+  return [expr {max($margin_floor, $margin_step * ceil($moved / $margin_step - 1e-9))}]
 }
 
 if {$table_written} {
-  foreach {stage variable} $hold_repairs {
-    if {![dict exists $hold_movement $stage]} {
-      error "no hold movement of the $stage stage to write"
+  foreach {stage check variable} $repairs {
+    if {![dict exists $movement $check $stage]} {
+      error "no $check movement of the $stage stage to write"
     }
   }
   set channel [open $table_path w]
   puts $channel "# [string repeat = 77]"
-  puts $channel "# [file tail $table_path] : hold margins of the repairs, from slack movement"
+  puts $channel "# [file tail $table_path] : repair margins of the stages, from slack movement"
   puts $channel "# [string repeat = 77]"
   puts $channel ""
   puts $channel "# Written by $::env(CLOSURE_COMMAND) from the stage timing and sign-off slacks of build $::env(CLOSURE_BUILD)"
   puts $channel ""
-  puts $channel "# The population of a stage is every hold endpoint, once in each mode at"
-  puts $channel "# the slow and at the fast corner, whose hold slack at sign-off is under"
-  puts $channel "# the window. Movement is the largest loss of hold slack from the stage to"
-  puts $channel "# sign-off over that population, movement_all the same over every"
+  puts $channel "# The population of a row is every endpoint of its check, once in each"
+  puts $channel "# mode at the slow and at the fast corner, whose slack at sign-off is"
+  puts $channel "# under the window. Movement is the largest loss of slack from the stage"
+  puts $channel "# to sign-off over that population, movement_all the same over every"
   puts $channel "# endpoint, for information. The margin is the movement rounded up to"
-  puts $channel [format "# %.2f ns and never under %.2f ns. Times are in ns." $margin_step $hold_margin_floor]
+  puts $channel [format "# %.2f ns and never under %.2f ns. Times are in ns." $margin_step $margin_floor]
   puts $channel ""
-  puts $channel [join $hold_table_columns \t]
-  foreach {stage variable} $hold_repairs {
-    set measured [dict get $hold_movement $stage]
-    puts $channel [join [list $stage $variable [format %.2f [dict get $windows min]] \
+  puts $channel [join $table_columns \t]
+  foreach {stage check variable} $repairs {
+    set measured [dict get $movement $check $stage]
+    puts $channel [join [list $stage $check $variable \
+      [format %.2f [dict get $windows [expr {$check eq "setup" ? "max" : "min"}]]] \
       [dict get $measured endpoints] [format %.4f [dict get $measured movement]] \
       [format %.4f [dict get $measured movement_all]] \
-      [format %.2f [hold_margin [dict get $measured movement]]]] \t]
+      [format %.2f [repair_margin [dict get $measured movement]]]] \t]
   }
   close $channel
 }
 
-# Returns {stage {column value}}. A line that is not a comment, the column
-# line or a full row of numbers stops the check.
-proc read_hold_table {path} {
-  global hold_table_columns
+# Returns {check {stage {column value}}}. A line that is not a comment, the
+# column line or a full row of numbers stops the check.
+proc read_margin_table {path} {
+  global table_columns
   if {![file exists $path]} {
-    error "no hold margin table $path"
+    error "no margin table $path"
   }
   set channel [open $path r]
   set rows {}
@@ -296,16 +299,16 @@ proc read_hold_table {path} {
     incr number
     if {[regexp {^\s*(#|$)} $line]} continue
     set fields [split $line \t]
-    if {$fields eq $hold_table_columns} {
+    if {$fields eq $table_columns} {
       set columns_seen 1
       continue
     }
-    if {!$columns_seen || [llength $fields] != [llength $hold_table_columns]} {
+    if {!$columns_seen || [llength $fields] != [llength $table_columns]} {
       close $channel
       error "$path:$number: unparsed line"
     }
     set row {}
-    foreach column $hold_table_columns value $fields {
+    foreach column $table_columns value $fields {
       dict set row $column $value
     }
     foreach column {window endpoints movement movement_all margin} {
@@ -315,21 +318,26 @@ proc read_hold_table {path} {
       }
     }
     set stage [dict get $row stage]
-    if {[dict exists $rows $stage]} {
+    set check [dict get $row check]
+    if {$check ni {setup hold}} {
       close $channel
-      error "$path:$number: a second row for the $stage stage"
+      error "$path:$number: check is neither setup nor hold"
     }
-    dict set rows $stage $row
+    if {[dict exists $rows $check $stage]} {
+      close $channel
+      error "$path:$number: a second $check row for the $stage stage"
+    }
+    dict set rows $check $stage $row
   }
   close $channel
   return $rows
 }
 
-set hold_table {}
-if {[catch {read_hold_table $table_path} message]} {
+set margin_table {}
+if {[catch {read_margin_table $table_path} message]} {
   lappend failures $message
 } else {
-  set hold_table $message
+  set margin_table $message
 }
 
 # =============================================================================
@@ -399,21 +407,22 @@ foreach {stage database parasitics tree} $stages {
   puts $report [format "%-6s %8.2f %8.2f" $stage [dict get $margins $stage max] [dict get $margins $stage min]]
 }
 
-section "Hold margins of the repairs (ns)"
-puts $report [format "The flow reads its hold margins from %s%s." $table_path \
+section "Margins of the repairs (ns)"
+puts $report [format "The flow reads its repair margins from %s%s." $table_path \
   [expr {$table_written ? ", written from this measurement" : ""}]]
-puts $report [format "Measured over the endpoints whose hold slack at sign-off is under %.2f ns;" [dict get $windows min]]
+puts $report [format "Measured over the endpoints whose slack at sign-off is under %.2f ns (setup) or %.2f ns (hold);" \
+  [dict get $windows max] [dict get $windows min]]
 puts $report "all is the largest movement over every endpoint."
 puts $report ""
-puts $report [format "%-6s %-22s %9s %9s %9s %9s %13s" \
-  stage variable endpoints movement all "margin" "table margin"]
-foreach {stage variable} $hold_repairs {
-  if {![dict exists $hold_movement $stage]} continue
-  set measured [dict get $hold_movement $stage]
-  puts $report [format "%-6s %-22s %9d %9.4f %9.4f %9.2f %13s" $stage $variable \
+puts $report [format "%-6s %-5s %-22s %9s %9s %9s %9s %13s" \
+  stage check variable endpoints movement all "margin" "table margin"]
+foreach {stage check variable} $repairs {
+  if {![dict exists $movement $check $stage]} continue
+  set measured [dict get $movement $check $stage]
+  puts $report [format "%-6s %-5s %-22s %9d %9.4f %9.4f %9.2f %13s" $stage $check $variable \
     [dict get $measured endpoints] [dict get $measured movement] [dict get $measured movement_all] \
-    [hold_margin [dict get $measured movement]] \
-    [expr {[dict exists $hold_table $stage] ? [dict get $hold_table $stage margin] : "none"}]]
+    [repair_margin [dict get $measured movement]] \
+    [expr {[dict exists $margin_table $check $stage] ? [dict get $margin_table $check $stage margin] : "none"}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -440,83 +449,61 @@ foreach corner {slow fast} {
   }
 }
 
-# The flow repairs setup after the tree and after global routing, and hold
-# there and on the routed block, each with a margin of its own. No
-# endpoint that meets a margin may fail at sign-off. A setup margin under
-# the measured one is noted, because it holds by luck. A hold margin must
+# The flow repairs setup and hold after the tree, after global routing
+# and on the routed block, each with a margin of its own from the table.
+# No endpoint that meets a margin may fail at sign-off, and a margin must
 # cover the movement over the table's population.
-foreach {stage variable} $hold_repairs {
-  foreach side [expr {$stage eq "route" ? "min" : "max min"}] {
-    if {![dict exists $margins $stage $side]} {
-      if {$side eq "min"} {
-        lappend failures "no hold timing of the $stage stage to hold $variable to"
-      }
-      continue
+foreach {stage check variable} $repairs {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  if {![dict exists $margins $stage $side] || ![dict exists $movement $check $stage]} {
+    lappend failures "no $check timing of the $stage stage to hold $variable to"
+    continue
+  }
+  if {![dict exists $margin_table $check $stage]} {
+    lappend failures "the margin table holds no $check row for the $stage stage"
+    continue
+  }
+  set row [dict get $margin_table $check $stage]
+  set flow_margin [dict get $row margin]
+  set escapes 0
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      incr escapes [escapes [dict get [read_slacks $timing_dir/$stage/${mode}_$corner.slack] $side] \
+        [dict get $references $mode $corner $side] $flow_margin]
     }
-    set name [expr {$side eq "max" ? "setup" : "hold"}]
-    if {$side eq "max"} {
-      set flow_margin $flow_setup_margin
-    } elseif {[dict exists $hold_table $stage]} {
-      set flow_margin [dict get $hold_table $stage margin]
-    } else {
-      lappend failures "the hold margin table holds no $stage row"
-      continue
-    }
-    if {$flow_margin eq ""} {
-      lappend failures "the flow sets no $name margin"
-      continue
-    }
-    set escapes 0
-    foreach mode $modes {
-      foreach corner {slow fast} {
-        incr escapes [escapes [dict get [read_slacks $timing_dir/$stage/${mode}_$corner.slack] $side] \
-          [dict get $references $mode $corner $side] $flow_margin]
-      }
-    }
-    lappend checks [format "%-4s %-5s %-5s margin of the flow %.2f ns: %d endpoints meet it and fail at sign-off" \
-      [expr {$escapes ? "FAIL" : "PASS"}] $stage $name $flow_margin $escapes]
-    if {$escapes} {
-      lappend failures "$escapes endpoints meet the flow's $name margin at $stage and fail at sign-off"
-    }
+  }
+  lappend checks [format "%-4s %-5s %-5s margin of the flow %.2f ns: %d endpoints meet it and fail at sign-off" \
+    [expr {$escapes ? "FAIL" : "PASS"}] $stage $check $flow_margin $escapes]
+  if {$escapes} {
+    lappend failures "$escapes endpoints meet the flow's $check margin at $stage and fail at sign-off"
+  }
 
-    if {$side eq "max"} {
-      set needed [dict get $margins $stage $side]
-      if {!$escapes && $flow_margin < $needed - 1e-9} {
-        lappend checks [format "NOTE %-5s %-5s margin of the flow %.2f ns is under the measured %.2f ns" \
-          $stage $name $flow_margin $needed]
-      }
-      continue
-    }
-
-    # Hold margin against the movement over the table's population
-    set row      [dict get $hold_table $stage]
-    set measured [dict get $hold_movement $stage]
-    set window   [dict get $windows min]
-    if {[dict get $row variable] ne $variable || abs([dict get $row window] - $window) > 1e-9} {
-      lappend failures [format "the table's %s row (%s, under %s ns) is not the %s margin over endpoints under %.2f ns" \
-        $stage [dict get $row variable] [dict get $row window] $variable $window]
-      continue
-    }
-    set movement [dict get $measured movement]
-    set needed   [expr {max($movement, $hold_margin_floor)}]
-    set covered  [expr {$flow_margin >= $needed - 1e-9}]
-    if {$covered} {
-      set verdict "PASS"
-      set relation "covers"
-    } elseif {$flow_margin < $movement - 1e-9} {
-      set verdict "FAIL"
-      set relation "is under"
-    } else {
-      set verdict "FAIL"
-      set relation [format "is under the %.2f ns floor, with" $hold_margin_floor]
-    }
-    lappend checks [format "%-4s %-5s %-5s margin of the flow %.2f ns %s the movement of %.4f ns over %d endpoints within %.2f ns of sign-off (%.4f ns over all %d)" \
-      $verdict $stage $name $flow_margin $relation \
-      $movement [dict get $measured endpoints] $window [dict get $measured movement_all] [dict get $measured compared]]
-    if {!$covered} {
-      lappend failures [format "the %s hold margin %.2f ns (%s) is under the %.4f ns that it must cover" \
-        $stage $flow_margin $variable $needed]
-    }
+  set measured [dict get $movement $check $stage]
+  set window   [dict get $windows $side]
+  if {[dict get $row variable] ne $variable || abs([dict get $row window] - $window) > 1e-9} {
+    lappend failures [format "the table's %s %s row (%s, under %s ns) is not the %s margin over endpoints under %.2f ns" \
+      $stage $check [dict get $row variable] [dict get $row window] $variable $window]
+    continue
+  }
+  set moved   [dict get $measured movement]
+  set needed  [expr {max($moved, $margin_floor)}]
+  set covered [expr {$flow_margin >= $needed - 1e-9}]
+  if {$covered} {
+    set verdict "PASS"
+    set relation "covers"
+  } elseif {$flow_margin < $moved - 1e-9} {
+    set verdict "FAIL"
+    set relation "is under"
+  } else {
+    set verdict "FAIL"
+    set relation [format "is under the %.2f ns floor, with" $margin_floor]
+  }
+  lappend checks [format "%-4s %-5s %-5s margin of the flow %.2f ns %s the movement of %.4f ns over %d endpoints within %.2f ns of sign-off (%.4f ns over all %d)" \
+    $verdict $stage $check $flow_margin $relation \
+    $moved [dict get $measured endpoints] $window [dict get $measured movement_all] [dict get $measured compared]]
+  if {!$covered} {
+    lappend failures [format "the %s %s margin %.2f ns (%s) is under the %.4f ns that it must cover" \
+      $stage $check $flow_margin $variable $needed]
   }
 }
 foreach line $checks {
