@@ -87,16 +87,26 @@ module zsu_desc_arbiter (
   reg  [6:0]   order_tail;
   reg  [6:0]   order_head;
   reg  [3:0]   served;
+  reg  [3:0]   head_mask;
 
+  wire         push        = (push_valid != 4'd0);
   wire         order_empty = (order_tail == order_head);
-  wire [3:0]   remaining   = order_mask[4*order_head[5:0] +: 4] & ~served;
+  wire [6:0]   next_head   = order_head + 7'd1;
+  wire [3:0]   next_mask   = order_mask[4*next_head[5:0] +: 4];
+
+  wire [3:0]   remaining   = head_mask & ~served;
   wire [3:0]   lowest      = remaining & ~(remaining - 4'd1);
   wire         last        = ((remaining & ~lowest) == 4'd0);
   wire         pop         = ~order_empty;
   wire [1:0]   pop_lane    = lowest[1] ? 2'd1 :
                              lowest[2] ? 2'd2 :
                              lowest[3] ? 2'd3 : 2'd0;
-  wire [27:0]  pop_entry   = lane_entry[28*pop_lane +: 28];
+
+  // Lane entry by the one-hot lowest lane
+  wire [27:0]  pop_entry   = ({28{lowest[0]}} & lane_entry[27:0])
+                           | ({28{lowest[1]}} & lane_entry[55:28])
+                           | ({28{lowest[2]}} & lane_entry[83:56])
+                           | ({28{lowest[3]}} & lane_entry[111:84]);
 
   assign lane_pop = pop ? lowest : 4'd0;
 
@@ -109,7 +119,7 @@ module zsu_desc_arbiter (
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  ((push_valid != 4'd0) & (order_tail[5:0] == k)),
+        .enable  (push & (order_tail[5:0] == k)),
         .scan_en (scan_en),
         .gclk    (order_clock)
       );
@@ -128,15 +138,29 @@ module zsu_desc_arbiter (
       order_head <= 7'd0;
       served     <= 4'd0;
     end else begin
-      if (push_valid != 4'd0) begin
+      if (push) begin
         order_tail <= order_tail + 7'd1;
       end
       if (pop & last) begin
-        order_head <= order_head + 7'd1;
+        order_head <= next_head;
         served     <= 4'd0;
       end else if (pop) begin
         served     <= served | lowest;
       end
+    end
+  end
+
+  // Head mask
+  // An advance onto the tail entry takes push_valid, because that entry's
+  // own mask register is written at the same edge and still holds an old
+  // value. With no push the queue is then empty and the mask clears.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_mask <= 4'd0;
+    end else if (pop & last) begin
+      head_mask <= (next_head == order_tail) ? push_valid : next_mask;
+    end else if (order_empty & push) begin
+      head_mask <= push_valid;
     end
   end
 
