@@ -179,9 +179,11 @@ module zsu_packer (
       wire      pointer_clock;
       reg [6:0] value;
 
+      // The gate opens on registers alone, so that the output FIFO credit
+      // does not reach its enable. data_issue then chooses load or hold.
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  ((data_issue & (burst_channel == c)) | ~rst_n),
+        .enable  ((burst_active & (burst_channel == c)) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (pointer_clock)
       );
@@ -189,7 +191,7 @@ module zsu_packer (
       always @(posedge pointer_clock or negedge rst_n) begin
         if (!rst_n) begin
           value <= 7'd0;
-        end else begin
+        end else if (data_issue) begin
           value <= burst_pointer + 7'd1;
         end
       end
