@@ -309,10 +309,21 @@ module zsu_packer (
   wire [255:0] fifo_entry;
   reg  [3:0]   fifo_head;
   reg  [3:0]   fifo_tail;
-  wire [31:0]  fifo_word = ready_direct ? ready_word : bank_capture[32*ready_bank +: 32];
-  wire         fifo_take = ~out_valid | out_ready;
+  wire [31:0]  fifo_word   = ready_direct ? ready_word : bank_capture[32*ready_bank +: 32];
+  wire [31:0]  fifo_first  = fifo_entry[32*fifo_head[2:0] +: 32];
+  wire         fifo_filled = (fifo_count != 4'd0);
+  wire         fifo_take   = ~out_valid | out_ready;
 
   assign fifo_count = fifo_tail - fifo_head;
+
+  // Port values for either level of out_ready, which picks one of them in
+  // the last gate. The nets are kept, or synthesis folds out_ready into a
+  // load enable ahead of the eight-way head selection.
+  (* keep *)
+  wire [31:0]  data_on_ready  = fifo_filled ? fifo_first : out_data;
+  (* keep *)
+  wire [31:0]  data_on_stall  = (fifo_filled & ~out_valid) ? fifo_first : out_data;
+  wire         valid_on_stall = out_valid | fifo_filled;
 
   generate
     for (c = 0; c < 8; c = c + 1) begin : fifo
@@ -344,13 +355,11 @@ module zsu_packer (
       if (ready_valid) begin
         fifo_tail <= fifo_tail + 4'd1;
       end
-      if (fifo_take) begin
-        out_valid <= (fifo_count != 4'd0);
-      end
-      if (fifo_take & (fifo_count != 4'd0)) begin
+      if (fifo_take & fifo_filled) begin
         fifo_head <= fifo_head + 4'd1;
-        out_data  <= fifo_entry[32*fifo_head[2:0] +: 32];
       end
+      out_valid <= out_ready ? fifo_filled : valid_on_stall;
+      out_data  <= out_ready ? data_on_ready : data_on_stall;
     end
   end
 
