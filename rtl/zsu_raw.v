@@ -15,7 +15,11 @@ module zsu_raw (
   wire        middle_valid;
 
   // south edge
-  zsu_raw_stage u_south (
+  // Stage 1 loads in every cycle and stage 2 holds the last word.
+  // raw_in_valid then drives one flip-flop in place of 64 data enables.
+  zsu_raw_stage #(
+    .HOLD (0)
+  ) u_south (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_data   (raw_in_data),
@@ -25,7 +29,9 @@ module zsu_raw (
   );
 
   // north edge
-  zsu_raw_stage u_north (
+  zsu_raw_stage #(
+    .HOLD (1)
+  ) u_north (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_data   (middle_data),

@@ -2,7 +2,9 @@
 // zsu_raw_stage.v : one register stage of the raw bus
 // ===========================================================================
 
-module zsu_raw_stage (
+module zsu_raw_stage #(
+  parameter HOLD = 1               // 1: data loads only with a word
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire [63:0] in_data,
@@ -18,10 +20,17 @@ module zsu_raw_stage (
       out_valid <= in_valid;
   end
 
-  // data loads only with a word, to save power
-  always @(posedge clk) begin
-    if (in_valid)
-      out_data <= in_data;
-  end
+  generate
+    if (HOLD) begin : hold
+      always @(posedge clk) begin
+        if (in_valid)
+          out_data <= in_data;
+      end
+    end else begin : load
+      always @(posedge clk) begin
+        out_data <= in_data;
+      end
+    end
+  endgenerate
 
 endmodule
