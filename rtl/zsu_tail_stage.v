@@ -20,12 +20,13 @@ module zsu_tail_stage (
 
   // Pipeline, in cycles after the slot arrives at the inputs
   //
-  //   cycle  work                                    registers
-  //   0      select u' and y' of the group           previous_*
-  //   1      u' and y' times coefficient halves      *_high, *_low
-  //   2      join the halves                         *_product
-  //   3      a*y' - z*u' + 1024*u + 512              sum
-  //   4      saturate, write u' and y', output       state, out_*
+  //   cycle  work                                       registers
+  //   0      select u' and y' of the group              previous_*
+  //   1      a*y' and z*u' in carry-save form           *_sum_2, *_carry_2
+  //   2      a*y' - z*u' + 1024*u + 512 in carry-save,  total_*_3, low_carry_3
+  //          carry of its bits 9:0
+  //   3      carry-propagate add of bits 27:10          sum_4
+  //   4      saturate, write u' and y', output          state, out_*
   //
   // A group's state is read in cycle 0 and written at the end of cycle 4,
   // so the same group is read again (cycle 8) with the new values.
@@ -180,46 +181,137 @@ module zsu_tail_stage (
     end
   end
 
-  wire signed [5:0] pole_high = $signed({1'b0, pole_local[9:5]});
-  wire signed [5:0] pole_low  = $signed({1'b0, pole_local[4:0]});
-  wire signed [5:0] zero_high = $signed({1'b0, zero_local[9:5]});
-  wire signed [5:0] zero_low  = $signed({1'b0, zero_local[4:0]});
+  // ---------------------------------------------------------------------------
+  // Carry-save arithmetic
+  // ---------------------------------------------------------------------------
+
+  // 3:2 compressor, carry vector in [55:28] and sum vector in [27:0]
+  function [55:0] carry_save;
+    input [27:0] a;
+    input [27:0] b;
+    input [27:0] c;
+    begin
+      carry_save[27:0]  = a ^ b ^ c;
+      carry_save[55:28] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+  endfunction
+
+  // partial product row of a 15-bit signed value and one coefficient bit
+  function [27:0] product_row;
+    input [14:0] value;
+    input        coefficient_bit;
+    input [2:0]  shift;
+    begin
+      product_row = {13'd0, ~(coefficient_bit & value[14]),
+                     {14{coefficient_bit}} & value[13:0]} << shift;
+    end
+  endfunction
+
+  // A 15-bit signed value times a 5-bit coefficient half, as sum [18:0]
+  // and carry [46:32]. Each row has its sign bit inverted, which adds 2^14
+  // and keeps the row unsigned, so the pair adds up to value * half +
+  // 31 * 2^14 and needs no sign extension.
+  function [55:0] half_product;
+    input [14:0] value;
+    input [4:0]  half;
+    reg   [55:0] level_1;
+    reg   [55:0] level_2;
+    begin
+      level_1      = carry_save(product_row(value, half[0], 3'd0),
+                                product_row(value, half[1], 3'd1),
+                                product_row(value, half[2], 3'd2));
+      level_2      = carry_save(level_1[27:0], level_1[55:28],
+                                product_row(value, half[3], 3'd3));
+      half_product = carry_save(level_2[27:0], level_2[55:28],
+                                product_row(value, half[4], 3'd4));
+    end
+  endfunction
+
+  // The value times a 10-bit coefficient, as sum [23:0] and carry [52:34].
+  // The pair adds up to value * coefficient + 33 * 31 * 2^14, which lies
+  // in 0 to 2^25 - 1.
+  function [55:0] product;
+    input [14:0] value;
+    input [9:0]  coefficient;
+    reg   [55:0] high;
+    reg   [55:0] low;
+    reg   [55:0] level_1;
+    begin
+      high    = half_product(value, coefficient[9:5]);
+      low     = half_product(value, coefficient[4:0]);
+      level_1 = carry_save(high[27:0] << 5, low[27:0], low[55:28]);
+      product = carry_save(level_1[27:0], level_1[55:28], high[55:28] << 5);
+    end
+  endfunction
+
+  // Constant of the total, modulo 2^28: the rounding 512, 2^k - 2^(n+k)
+  // for each zero vector of n bits at bit k that is complemented in place
+  // of negated, and -2^24 for the inverted sign of u. The offsets of the
+  // two products cancel. The constant lies in bits that the input row
+  // leaves free, so it joins that row.
+  localparam [27:0] OFFSET = 28'd512
+                           + 28'd1  - 28'h100_0000
+                           + 28'd64 - 28'h200_0000
+                           - 28'h100_0000;
+
+  initial begin
+    assert ((OFFSET & 28'h1FF_FC00) == 28'd0);
+  end
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : lane
-      wire signed [14:0] previous_output = previous_output_1[15*j +: 15];
-      wire signed [14:0] previous_input  = previous_input_1[15*j +: 15];
-
-      // coefficient halves
-      reg signed [19:0] pole_high_2;
-      reg signed [19:0] pole_low_2;
-      reg signed [19:0] zero_high_2;
-      reg signed [19:0] zero_low_2;
-
-      always @(posedge clk) begin
-        pole_high_2 <= previous_output * pole_high;
-        pole_low_2  <= previous_output * pole_low;
-        zero_high_2 <= previous_input * zero_high;
-        zero_low_2  <= previous_input * zero_low;
-      end
+      wire [14:0] previous_output = previous_output_1[15*j +: 15];
+      wire [14:0] previous_input  = previous_input_1[15*j +: 15];
 
       // products
-      reg signed [24:0] pole_product_3;
-      reg signed [24:0] zero_product_3;
+      wire [55:0] pole_product = product(previous_output, pole_local);
+      wire [55:0] zero_product = product(previous_input, zero_local);
+
+      reg [23:0] pole_sum_2;
+      reg [24:6] pole_carry_2;
+      reg [23:0] zero_sum_2;
+      reg [24:6] zero_carry_2;
 
       always @(posedge clk) begin
-        pole_product_3 <= $signed({pole_high_2, 5'd0}) + pole_low_2;
-        zero_product_3 <= $signed({zero_high_2, 5'd0}) + zero_low_2;
+        pole_sum_2   <= pole_product[23:0];
+        pole_carry_2 <= pole_product[52:34];
+        zero_sum_2   <= zero_product[23:0];
+        zero_carry_2 <= zero_product[52:34];
       end
 
-      // input and rounding join the sum because u + floor(acc / 1024)
-      // equals floor((acc + 1024 u) / 1024)
-      wire signed [24:0] input_term = $signed({input_3[15*j +: 15], 10'd512});
+      // rows of the total, the zero vectors complemented
+      wire [27:0] pole_sum   = {4'd0, pole_sum_2};
+      wire [27:0] pole_carry = {3'd0, pole_carry_2, 6'd0};
+      wire [27:0] zero_sum   = {4'd0, ~zero_sum_2};
+      wire [27:0] zero_carry = {3'd0, ~zero_carry_2, 6'd0};
+      wire [27:0] input_row  = {3'd0, ~input_2[15*j+14], input_2[15*j +: 14], 10'd0} | OFFSET;
 
-      reg signed [27:0] sum_4;
+      // input and rounding join the total because u + floor(acc / 1024)
+      // equals floor((acc + 1024 u) / 1024)
+      wire [55:0] level_1 = carry_save(pole_sum, pole_carry, zero_sum);
+      wire [55:0] level_2 = carry_save(level_1[27:0], level_1[55:28], zero_carry);
+      wire [55:0] total   = carry_save(level_2[27:0], level_2[55:28], input_row);
+
+      // The shift drops bits 9:0 of the total, so only their carry is kept.
+      // It is formed here, where the cycle has room, to shorten the adder
+      // of cycle 3.
+      wire [10:0] low_sum = {1'b0, total[9:0]} + {1'b0, total[37:29], 1'b0};
+
+      reg [27:10] total_sum_3;
+      reg [27:10] total_carry_3;
+      reg         low_carry_3;
 
       always @(posedge clk) begin
-        sum_4 <= pole_product_3 - zero_product_3 + input_term;
+        total_sum_3   <= total[27:10];
+        total_carry_3 <= total[55:38];
+        low_carry_3   <= low_sum[10];
+      end
+
+      // carry-propagate add, exact because the total fits in 28 bits
+      reg [27:10] sum_4;
+
+      always @(posedge clk) begin
+        sum_4 <= total_sum_3 + total_carry_3 + low_carry_3;
       end
 
       // saturate to 15 bits
