@@ -18,3 +18,13 @@ gate_simulation = cd $(1) && status=0 && \
 	    $(addprefix -v ,$(4)) $(3) $(5) > $(2).log 2>&1 || status=$$?; } && \
 	grep -v -e ' Reading ' -e ' Writing ' -e 'warning: ' $(2).log; \
 	exit $$status
+
+# RTL runs keep the kit's cell models for the cells that the wrappers
+# instantiate, without their timing checks.
+# $(call rtl_simulation,WORK_DIR,TOP,SOURCES,LIBRARIES,PLUSARGS)
+rtl_simulation = cd $(1) && status=0 && \
+	{ $(POPPY) sim --top $(2) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	    -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
+	    $(addprefix -v ,$(4)) $(3) $(5) > $(2).log 2>&1 || status=$$?; } && \
+	grep -v -e 'warning: ' $(2).log; \
+	exit $$status
