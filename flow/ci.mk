@@ -44,6 +44,7 @@ ci:
 	  "function checks=$(MAKE) --no-print-directory ci-function" \
 	  "synthesis=$(MAKE) --no-print-directory synth" \
 	  "reset crossing=$(MAKE) --no-print-directory reset-crossing-check" \
+	  "tail stage=$(MAKE) --no-print-directory tail-check" \
 	  "placement=$(MAKE) --no-print-directory layout-place" \
 	  "placement checks=$(MAKE) --no-print-directory ci-place-check" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \

@@ -102,6 +102,36 @@ reset-check-placed: $(abspath $(RESET_DEF))
 reset-check: reset-check-synth reset-check-placed
 
 # =============================================================================
+# Tail stage
+# =============================================================================
+
+# The stage runs alone against the filter equation on random samples and
+# coefficients. TAIL_CASE names a sed edit from tests/cases, such as
+# tail_carry_dropped.sed, applied to a copy of the stage.
+TAIL_RTL    ?= $(CHECKS_ROOT)/rtl/zsu_tail_stage.v
+TAIL_CASE   ?=
+TAIL_CYCLES ?= 2000000
+TAIL_DIR     = $(CHECKS_DIR)/tail$(if $(TAIL_CASE),_$(basename $(notdir $(TAIL_CASE))))
+
+.PHONY: tail-check
+
+tail-check:
+	rm -rf $(TAIL_DIR)
+	mkdir -p $(TAIL_DIR)
+	@stage=$(abspath $(TAIL_RTL)); \
+	if [ -n "$(TAIL_CASE)" ]; then \
+	  stage=$(TAIL_DIR)/zsu_tail_stage.v; \
+	  sed -f $(abspath $(TAIL_CASE)) $(abspath $(TAIL_RTL)) > $$stage || exit 1; \
+	  if cmp -s $$stage $(abspath $(TAIL_RTL)); then echo "tail check: the case $(TAIL_CASE) changed nothing"; exit 1; fi; \
+	fi; \
+	status=0; \
+	( $(call rtl_simulation,$(TAIL_DIR),tail_stage_tb,$$stage $(CHECKS_ROOT)/rtl/zsu_clock_gate.v \
+	    $(CHECKS_ROOT)/scripts/tail_stage/tail_stage_tb.sv,$(CHECKS_MODELS),+cycles=$(TAIL_CYCLES)) ) || status=1; \
+	grep -q '^tail stage check PASSED' $(TAIL_DIR)/tail_stage_tb.log 2>/dev/null || status=1; \
+	if [ $$status -ne 0 ]; then echo "tail stage check FAILED, see $(TAIL_DIR)"; fi; \
+	exit $$status
+
+# =============================================================================
 # Reset crossing
 # =============================================================================
 
