@@ -67,8 +67,11 @@ unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # capture and shift time the ports through it to every reset pin at 40 ns
 # with 10 ns outside, so the paths cut here stay timed there. Removal
 # through the bypass is still repaired, but only into the port's own
-# clock, because at 10 ns a removal check across the clocks asked for
-# nanoseconds of delay cells on cfg_rst_n.
+# clock. The one removal check across the clocks that the test modes have,
+# cfg_rst_n into the core clock's link synchronizer, took four delay cells
+# on the port's trunk, where they lengthened the functional bound to the
+# bypass beyond 10 ns. The flow puts its delay cells on that branch alone
+# (flow/link_reset_delay.tcl).
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
 set reset_synchronizers 0
 set behind_synchronizers {}

@@ -108,6 +108,13 @@ export CLOCK_GATE_SIZES       = sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlc
                                 sky130_fd_sc_hd__sdlclkp_1
 export HOLD_FIX_CELLS         = $(KIT_HOLD_CELLS)
 
+# Delay cells before each reset pin of the link synchronizer, whose removal
+# from cfg_rst_n the test modes time with both clocks in phase: two cells
+# give 1.9 ns at ss and 0.7 ns at ff against the 0.57 and 0.24 ns that the
+# first layout at 10 ns missed by (flow/link_reset_delay.tcl)
+export LINK_RESET_DELAY_CELL  = sky130_fd_sc_hd__dlygate4sd3_1
+export LINK_RESET_DELAY_CELLS = 2
+
 # Skew bound of each tree, well inside the 500 ps that port registers may
 # stand from the mean arrival
 export CTS_SKEW_LIMIT         = 0.25

@@ -126,6 +126,8 @@ estimate_parasitics -placement
 # Setup and hold repair, slow and fast corners
 # =============================================================================
 
+source $flow_dir/link_reset_delay.tcl
+
 source $flow_dir/hold_repair.tcl
 repair_setup $::env(SETUP_SLACK_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)

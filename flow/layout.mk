@@ -172,7 +172,7 @@ $(LAYOUT_STAMPS)/cts.hash: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONSTRAINTS) \
     $(LAYOUT_KIT)/clock_tree.txt $(LAYOUT_KIT)/hold_fix.txt \
     $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/cts_repair.tcl $(LAYOUT_ROOT)/flow/clock_report.tcl \
     $(LAYOUT_ROOT)/flow/hold_repair.tcl $(LAYOUT_ROOT)/flow/stage_margins.tsv $(LAYOUT_ROOT)/flow/spares.tcl \
-    $(FLOW_SCRIPTS)/cts.tcl FORCE
+    $(LAYOUT_ROOT)/flow/link_reset_delay.tcl $(FLOW_SCRIPTS)/cts.tcl FORCE
 	$(layout_stamp)
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.hash
