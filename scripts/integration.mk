@@ -14,6 +14,9 @@ INTEGRATION_STA    ?= sta
 INTEGRATION_THREADS ?= 4
 INTEGRATION_SCRIPTS := $(INTEGRATION_ROOT)/scripts/integration
 
+# core_clk periods of the two grades, each timed on the one set of views
+INTEGRATION_PERIODS ?= 12.5 10.0
+
 # INTEGRATION_CASE names an edit from tests/cases that is run on a copy of
 # the abstract, such as integration_pin_inside.tcl
 INTEGRATION_CASE ?=
@@ -66,16 +69,19 @@ integration-check:
 	  $(LAYOUT_ROUTER) -exit -no_init -no_splash -threads $(INTEGRATION_THREADS) $(INTEGRATION_SCRIPTS)/place_route.tcl \
 	  > $(INTEGRATION_DIR)/place_route.log 2>&1 || status=1; \
 	  grep -e '^integration' -e 'Error' $(INTEGRATION_DIR)/place_route.log; }; \
+	for period in $(INTEGRATION_PERIODS); do \
 	for corner in slow fast; do \
 	  [ $$status = 0 ] || break; \
 	  lib=$$( [ $$corner = slow ] && echo sky130_fd_sc_hd__ss_100C_1v60 || echo sky130_fd_sc_hd__ff_n40C_1v95 ); \
 	  INTEGRATION_DIR=$(INTEGRATION_DIR) INTEGRATION_DOC=$(INTEGRATION_DOC) INTEGRATION_CORNER=$$corner \
+	  INTEGRATION_CORE_PERIOD=$$period \
 	  INTEGRATION_CELL_LIBS=$(CELL_LIB_DIR)/$$lib.lib INTEGRATION_MODEL=$(INTEGRATION_VIEWS)/gubbio_zsu_$$corner.lib \
 	    $(INTEGRATION_STA) -no_init -exit -threads $(INTEGRATION_THREADS) $(INTEGRATION_SCRIPTS)/timing.tcl \
-	    > $(INTEGRATION_DIR)/timing_$$corner.log 2>&1 || status=1; \
-	  grep -e '^integration' -e '^  ' -e 'Error' $(INTEGRATION_DIR)/timing_$$corner.log; \
+	    > $(INTEGRATION_DIR)/timing_$${corner}_$$period.log 2>&1 || status=1; \
+	  grep -e '^integration' -e '^  ' -e 'Error' $(INTEGRATION_DIR)/timing_$${corner}_$$period.log; \
 	done; \
-	if [ $$status = 0 ]; then echo "integration check PASSED at slow and fast"; \
+	done; \
+	if [ $$status = 0 ]; then echo "integration check PASSED at slow and fast, core_clk $(INTEGRATION_PERIODS) ns"; \
 	else echo "integration check FAILED, see $(INTEGRATION_DIR)"; fi; \
 	exit $$status
 
@@ -111,6 +117,7 @@ model-check:
 	tclsh $(INTEGRATION_SCRIPTS)/netlists.tcl $(INTEGRATION_VIEWS)/gubbio_zsu.lef \
 	  $(MODEL_CHECK_DIR)/gubbio_zsu_slow.lib $(MODEL_CHECK_DIR)
 	@status=0; \
+	for period in $(INTEGRATION_PERIODS); do \
 	for corner in slow fast; do \
 	  lib=$$( [ $$corner = slow ] && echo sky130_fd_sc_hd__ss_100C_1v60 || echo sky130_fd_sc_hd__ff_n40C_1v95 ); \
 	  for side in block model; do \
@@ -118,14 +125,16 @@ model-check:
 	                                 || echo "$(MODEL_CHECK_DIR)/gubbio_zsu_$$corner.lib" ); \
 	    MODEL_CHECK_CORNER=$$corner MODEL_CHECK_SIDE=$$side MODEL_CHECK_VIEWS=$(INTEGRATION_VIEWS) \
 	    MODEL_CHECK_LIBS="$$libs" MODEL_CHECK_WRAPPER=$(MODEL_CHECK_DIR)/gubbio_zsu_wrap.v \
-	    MODEL_CHECK_OUT=$(MODEL_CHECK_DIR)/$${side}_$$corner.csv \
+	    MODEL_CHECK_PERIOD=$$period MODEL_CHECK_OUT=$(MODEL_CHECK_DIR)/$${side}_$${corner}_$$period.csv \
 	      $(INTEGRATION_STA) -no_init -exit -threads $(INTEGRATION_THREADS) $(MODEL_CHECK_SCRIPTS)/port_timing.tcl \
-	      > $(MODEL_CHECK_DIR)/$${side}_$$corner.log 2>&1 \
-	      || { status=1; tail -n 5 $(MODEL_CHECK_DIR)/$${side}_$$corner.log; }; \
+	      > $(MODEL_CHECK_DIR)/$${side}_$${corner}_$$period.log 2>&1 \
+	      || { status=1; tail -n 5 $(MODEL_CHECK_DIR)/$${side}_$${corner}_$$period.log; }; \
 	  done; \
 	done; \
+	done; \
 	[ $$status = 0 ] && tclsh $(MODEL_CHECK_SCRIPTS)/compare.tcl $(MODEL_CHECK_SHARE_PCT) $(MODEL_CHECK_FLOOR_PS) \
-	  $(foreach corner,slow fast,$(corner) $(MODEL_CHECK_DIR)/block_$(corner).csv $(MODEL_CHECK_DIR)/model_$(corner).csv) \
+	  $(foreach period,$(INTEGRATION_PERIODS),$(foreach corner,slow fast,$(corner)@$(period) \
+	    $(MODEL_CHECK_DIR)/block_$(corner)_$(period).csv $(MODEL_CHECK_DIR)/model_$(corner)_$(period).csv)) \
 	  | tee $(MODEL_CHECK_DIR)/compare.txt || status=1; \
 	grep -q '^model check PASSED' $(MODEL_CHECK_DIR)/compare.txt 2>/dev/null || status=1; \
 	exit $$status

@@ -6,7 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
+# core_clk runs at the period of the grade being timed
+create_clock -name core_clk -period $::env(INTEGRATION_CORE_PERIOD) [get_ports core_clk]
 create_clock -name cfg_clk  -period 25.0 [get_ports cfg_clk]
 
 set setup_uncertainty 0.40
@@ -44,7 +45,7 @@ set_timing_derate -late  1.05 -net_delay
 # clock's synchronizers inside the block, which bounds them by one core
 # period without hold. The models turn that bound into setup arcs that
 # gain up to 2.3 ns at slow (Gubbio-ZSU Integration Notes, Section 8.4),
-# so the top keeps 10.2 ns.
+# so the top keeps the period less 2.3 ns (10.2 ns at 80 MHz).
 set reset_flops [get_cells {drive_core_rst_n drive_cfg_rst_n}]
-set_max_delay 10.2 -ignore_clock_latency -from $reset_flops
+set_max_delay [expr {$::env(INTEGRATION_CORE_PERIOD) - 2.3}] -ignore_clock_latency -from $reset_flops
 set_false_path -hold -from $reset_flops

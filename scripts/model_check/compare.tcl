@@ -73,12 +73,12 @@ foreach {corner block_csv model_csv} $pairs {
     }
   }
 
-  puts [format "  %-5s %-14s %-20s %-9s %-17s %9s %9s %8s %8s" corner pins figure clock "worst pin" "block ns" "model ns" "diff ps" "tol ps"]
+  puts [format "  %-9s %-14s %-20s %-9s %-17s %9s %9s %8s %8s" corner pins figure clock "worst pin" "block ns" "model ns" "diff ps" "tol ps"]
   foreach class [lsort [dict keys $classes]] {
     lassign $class group figure clock
     lassign [dict get $classes $class] used difference tolerance port block_value model_value
     set note [expr {$group in $excepted ? "  excepted" : ""}]
-    puts [format "  %-5s %-14s %-20s %-9s %-17s %9.4f %9.4f %8.1f %8.1f%s" $corner $group $figure $clock $port \
+    puts [format "  %-9s %-14s %-20s %-9s %-17s %9.4f %9.4f %8.1f %8.1f%s" $corner $group $figure $clock $port \
       $block_value $model_value [expr {1000 * $difference}] [expr {1000 * $tolerance}] $note]
   }
 }

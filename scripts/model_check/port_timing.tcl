@@ -19,6 +19,7 @@ if {$::env(MODEL_CHECK_SIDE) eq "block"} {
   link_design gubbio_zsu_wrap
 }
 set ::clock_tree_built 1
+set ::core_period $::env(MODEL_CHECK_PERIOD)
 source $views/model_sdc/gubbio_zsu_func.sdc
 
 # =============================================================================
