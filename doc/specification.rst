@@ -220,6 +220,14 @@ while that reset is asserted. The registers then see clock edges during
 reset, which a two-state simulator needs to apply a reset that was
 asserted from time zero, and the gate costs no power for it.
 
+The packer's read pointers are the one group whose gate is wider than its
+load condition. Each channel's gate opens while a burst of that channel
+is active (burst_active and the match of burst_channel, both registers),
+and the issue of a data word selects load or hold at the pointers' data
+inputs, so each pointer still loads exactly when a word of its channel is
+issued. The output FIFO's credit, which is computed in the cycle of use,
+then reaches no gate enable (Section 21.4).
+
 ========================================= ===== ===== ============================================
 Group                                     Gates Flops Load condition
 ========================================= ===== ===== ============================================
@@ -234,7 +242,7 @@ Descriptor lane entries, per entry        64    1,792 push into the lane at that
 Close-order entries, per entry            64    256   push at that entry
 Descriptor write register                 1     40    descriptor pop
 Pending counts, per group of 4 channels   8     64    close or descriptor write of the group
-Packer read pointers, per channel         32    224   data word issued for the channel
+Packer read pointers, per channel         32    224   burst of the channel (see below)
 Descriptor queue, per entry               4     120   descriptor fetched into the entry
 Output FIFO, per entry                    8     256   word written into the entry
 SRAM read captures, per bank              4     128   read data of the bank arriving
@@ -330,16 +338,28 @@ at zero, so each run period starts its filters from rest. The reset value
 of every coefficient is 0, which makes a stage pass its input unchanged.
 
 The output of the last stage is the filtered sample s (15 bits signed).
-The two multiplies of a stage take two cycles. The recursion closes within
-the eight cycles of the bin.
+The two multiplies of a stage and their sum take three cycles. The
+recursion closes within the eight cycles of the bin.
 
 4.3 Cycle budget
 ----------------
 
-At the slow corner a full adder takes about 1.2 ns, so a 15 by 10-bit
-product is split over two register stages. Each stage of the filter is
-read, multiplied, summed and written back in at most seven cycles, inside
-the eight-cycle recursion.
+At the slow corner a full adder takes about 1.2 ns, so no carry-propagate
+adder may stand in front of a multiply in the same cycle. The stage keeps
+the products in carry-save form and propagates carries once, as listed
+below. A group's state is read in cycle 0 and written at the end of
+cycle 4, inside the eight-cycle recursion.
+
+===== ================================================================
+Cycle Work
+===== ================================================================
+0     select u' and y' of the group
+1     a*y' and z*u' as sum and carry vectors (3:2 compressors)
+2     a*y' - z*u' + 1024*u + 512 in carry-save form, and the carry out
+      of bits 9 to 0
+3     one carry-propagate add of bits 27 to 10
+4     saturate, write u' and y', output the sample
+===== ================================================================
 
 5 Ring Buffer
 =============
@@ -1176,8 +1196,13 @@ clock figures         Port-register skew and insertion delay after the tree and
                       on the final layout.
 RC correlation        Global-route capacitance estimate against OpenRCX on nets
                       over 100 um, with fitted per-layer values.
-stage margins         Slack movement from each stage to sign-off, the margin per
-                      stage, and global-route WNS against sign-off.
+stage margins         Slack movement from each stage to sign-off, the setup and
+                      hold margin of each repair against the margin table, and
+                      global-route WNS against sign-off.
+port paths            Setup and hold slack of every port bit in func on the final
+                      layout, with the hold cells on the worst paths (a report).
+tail stage check      zsu_tail_stage alone against the filter equation of Section
+                      4.2, 2 million random slots, in CI.
 ===================== ===========================================================
 
 Every check fails when it cannot read or measure its input, and each is

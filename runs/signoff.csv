@@ -15,19 +15,3 @@ gubbio_zsu,setup_slack_ns,0.899546
 gubbio_zsu,synth_cells,36033
 gubbio_zsu,timed_endpoints,110236
 gubbio_zsu,wire_length_um,2.73222e+06
-gubbio_zsu_eco,bench_header_latency_cycles,31
-gubbio_zsu_eco,bench_lost_samples,0
-gubbio_zsu_eco,bench_occupancy_pct,70.59
-gubbio_zsu_eco,cell_area_um2,676822
-gubbio_zsu_eco,core_area_um2,3.11806e+06
-gubbio_zsu_eco,die_area_um2,3.19472e+06
-gubbio_zsu_eco,excepted_endpoints,300
-gubbio_zsu_eco,exceptions,16
-gubbio_zsu_eco,hold_slack_ns,0.097198
-gubbio_zsu_eco,max_delays_ns,22.5
-gubbio_zsu_eco,period_ns,12.5
-gubbio_zsu_eco,power_mw,117.059
-gubbio_zsu_eco,setup_slack_ns,0.316692
-gubbio_zsu_eco,synth_cells,35681
-gubbio_zsu_eco,timed_endpoints,110227
-gubbio_zsu_eco,wire_length_um,2.53942e+06
