@@ -207,3 +207,30 @@ layer-check:
 	cat $(LAYER_DIR)/layer_check.log; \
 	grep -q '^layer check PASSED' $(LAYER_DIR)/layer_check.log || status=1; \
 	exit $$status
+
+# =============================================================================
+# Descriptor arbiter
+# =============================================================================
+
+# ARBITER_RTL names another folder that holds zsu_desc_arbiter.v and
+# zsu_clock_gate.v, such as a copy with a changed head mask.
+ARBITER_RTL  ?= $(CHECKS_ROOT)/rtl
+ARBITER_SEED ?= 1
+ARBITER_DIR   = $(CHECKS_DIR)/arbiter
+
+ARBITER_SOURCES = $(abspath $(ARBITER_RTL))/zsu_clock_gate.v \
+                  $(abspath $(ARBITER_RTL))/zsu_desc_arbiter.v \
+                  $(CHECKS_ROOT)/tb/zsu_desc_arbiter_check.sv \
+                  $(CHECKS_ROOT)/tb/zsu_desc_arbiter_tb.sv
+
+.PHONY: arbiter-check
+
+arbiter-check: $(ARBITER_SOURCES)
+	rm -rf $(ARBITER_DIR)
+	mkdir -p $(ARBITER_DIR)
+	@status=0; \
+	( $(call gate_simulation,$(ARBITER_DIR),zsu_desc_arbiter_tb,$(ARBITER_SOURCES),$(CHECKS_MODELS),+seed=$(ARBITER_SEED)) ) \
+	  || status=1; \
+	grep -q '^desc arbiter check PASSED' $(ARBITER_DIR)/zsu_desc_arbiter_tb.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "arbiter check FAILED, see $(ARBITER_DIR)"; fi; \
+	exit $$status
