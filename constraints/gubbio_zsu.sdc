@@ -66,11 +66,11 @@ unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # the reset tree less than the period. Func holds the bypass closed, and
 # capture and shift time the ports through it to every reset pin at 40 ns
 # with 10 ns outside, so the paths cut here stay timed there. Removal
-# through the bypass is still repaired, but only into the port's own
-# clock. The one removal check across the clocks that the test modes have,
-# cfg_rst_n into the core clock's link synchronizer, took four delay cells
-# on the port's trunk, where they lengthened the functional bound to the
-# bypass beyond 10 ns. The flow puts its delay cells on that branch alone
+# through the bypass is still repaired into both clocks, whose edges meet
+# at 0 ns as they do in phase in the test modes. The removal into the core
+# clock's link synchronizer took four delay cells on cfg_rst_n's trunk,
+# where they lengthened the functional bound to the bypass beyond 10 ns,
+# so the flow puts delay cells on that branch alone beforehand
 # (flow/link_reset_delay.tcl).
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
 set reset_synchronizers 0
@@ -94,8 +94,6 @@ if {$reset_synchronizers != 6} {
 unset_path_exceptions -setup -from $reset_ports
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to [get_pins {u_core_reset.stage*/RESET_B u_cfg_reset.stage*/RESET_B u_config.u_core_link_reset.stage*/RESET_B}]
 set_false_path -setup -from $reset_ports -to $behind_synchronizers
-set_false_path -hold -from [get_clocks cfg_clk] -through [get_ports cfg_rst_n] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks cfg_clk]
 
 # With test_mode free, cfg_rst_n reaches the FIFO words through the
 # synchronizer bypass, which sign-off times only in the test modes, at

@@ -7,7 +7,7 @@ CI_CONFIG    := signoff/$(TOP).toml
 CI_FUNCTIONS ?= lock,design,bench,mutants,coverage
 PLACED_V     := $(LAYOUT_DIR)/$(TOP)_placed.v
 
-.PHONY: ci ci-function ci-place-check ci-equiv ci-early
+.PHONY: ci ci-function ci-grade ci-place-check ci-equiv ci-early
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -15,6 +15,10 @@ PLACED_V     := $(LAYOUT_DIR)/$(TOP)_placed.v
 
 ci-function:
 	signoff run $(CI_CONFIG) --only $(CI_FUNCTIONS) --out $(CI_DIR)/function
+
+# The 100 MHz grade's configuration and design file, read by the command
+ci-grade: grade-design
+	signoff run signoff/$(TOP)_100.toml --only lock,design --out $(CI_DIR)/grade
 
 # Constraints, macros and supplies of the placed database; constraints
 # that match nothing leave STA warnings in the log, which fail the step.
@@ -45,6 +49,8 @@ ci:
 	  "synthesis=$(MAKE) --no-print-directory synth" \
 	  "reset crossing=$(MAKE) --no-print-directory reset-crossing-check" \
 	  "tail stage=$(MAKE) --no-print-directory tail-check" \
+	  "head mask=$(MAKE) --no-print-directory arbiter-check" \
+	  "grade configuration=$(MAKE) --no-print-directory ci-grade" \
 	  "placement=$(MAKE) --no-print-directory layout-place" \
 	  "placement checks=$(MAKE) --no-print-directory ci-place-check" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \

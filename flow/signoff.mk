@@ -34,11 +34,13 @@ signoff:
 	  "grade design file=$(MAKE) --no-print-directory grade-design" \
 	  "sign-off at 100 MHz=signoff run signoff/$(TOP)_100.toml $(SIGNOFF_FLAGS) --out $(GRADE_DIR)" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory layout-check" \
+	  "tail stage=$(MAKE) --no-print-directory tail-check" \
+	  "head mask=$(MAKE) --no-print-directory arbiter-check" \
 	  "spare cells, final=$(MAKE) --no-print-directory layout-check-final" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \
 	  "reset crossing, final=$(MAKE) --no-print-directory reset-crossing-check RESET_CROSSING_NETLIST=$(LAYOUT_RESULTS)/6_final.v" \
-	  "closure targets=$(MAKE) -k --no-print-directory closure CLOSURE_SIGNOFF=$(SIGNOFF_DIR)" \
+	  "closure targets=$(MAKE) -k --no-print-directory closure CLOSURE_SIGNOFF=$(GRADE_DIR)" \
 	  "views in a top=$(MAKE) --no-print-directory integration-check" \
 	  "timing models=$(MAKE) --no-print-directory model-check" \
 	  "metal revision stage=$(MAKE) --no-print-directory eco-cases"
