@@ -25,8 +25,23 @@ def file_hash(path):
     return digest.hexdigest()
 
 
-with open(config, "rb") as stream:
-    signed_off = os.path.join(root, tomllib.load(stream)["files"]["gds"])
+def files_table(path):
+    with open(path, "rb") as stream:
+        settings = tomllib.load(stream)
+    if "files" in settings:
+        return settings["files"]
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found = files_table(os.path.join(root, name))
+        if found is not None:
+            return found
+    return None
+
+
+files = files_table(config)
+if files is None or "gds" not in files:
+    raise SystemExit(f"gds_outline: no [files] gds in {config} or its includes")
+signed_off = os.path.join(root, files["gds"])
 
 handoff_hash = file_hash(gds)
 signed_off_hash = file_hash(signed_off)
