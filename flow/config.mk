@@ -72,6 +72,7 @@ export PLACE_DENSITY          = 0.60
 # twenty configuration pins filled 26 um of the west edge, and the vertical
 # wires that fan out from them overflowed the global route beside it.
 export PLACE_PINS_ARGS        = -min_distance 4 -min_distance_in_tracks
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/group_weights.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/macro_drivers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
@@ -88,6 +89,10 @@ export SPARE_REACH            = 115
 export SPARE_SITES            = $(FLOW_DIR)/spare_sites.tsv
 export SPARE_REGISTER_BLOCK   = u_regs.
 export SPARE_REGISTER_GROUPS  = 2
+
+# Weight of each gated clock net in global placement (group_weights.tcl).
+# At 10 an assembler group stays about 200 um wide, as at release 1.2.
+export GATED_CLOCK_WEIGHT     = 10
 
 export SCAN_CHAINS            = 16
 export SCAN_CHAIN_CFG         = 15

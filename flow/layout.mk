@@ -137,7 +137,8 @@ $(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_STAMPS)/place_io.hash
 
 $(LAYOUT_STAMPS)/place_global.hash: STAMP_NOTE = place_global $(LAYOUT_NOTE)
 $(LAYOUT_STAMPS)/place_global.hash: STAGE_SETTINGS = $(PLACE_SETTINGS)
-$(LAYOUT_STAMPS)/place_global.hash: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/scan_stitch.tcl $(LAYOUT_ROOT)/flow/spares.tcl \
+$(LAYOUT_STAMPS)/place_global.hash: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_ROOT)/flow/group_weights.tcl \
+    $(LAYOUT_ROOT)/flow/scan_stitch.tcl $(LAYOUT_ROOT)/flow/spares.tcl \
     $(LAYOUT_ROOT)/flow/spare_sites.tsv $(FLOW_SCRIPTS)/global_place.tcl FORCE
 	$(layout_stamp)
 
