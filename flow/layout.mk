@@ -91,11 +91,13 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.hash
 
 FLOORPLAN_SETTINGS := Netlist and kit|Floorplan
 
+# The stage's timing repair reads the tree stage's setup margin from the
+# margin table, so the table is one of its inputs.
 $(LAYOUT_STAMPS)/floorplan.hash: STAMP_NOTE = floorplan $(LAYOUT_NOTE) $(LAYOUT_SDC)
 $(LAYOUT_STAMPS)/floorplan.hash: STAGE_SETTINGS = $(FLOORPLAN_SETTINGS)
 $(LAYOUT_STAMPS)/floorplan.hash: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_CONSTRAINTS) \
     $(LAYOUT_ROOT)/flow/outline.tcl $(LAYOUT_ROOT)/flow/floorplan.tcl $(LAYOUT_ROOT)/flow/scan_swap.tcl \
-    $(LAYOUT_ROOT)/flow/spares.tcl \
+    $(LAYOUT_ROOT)/flow/spares.tcl $(LAYOUT_ROOT)/flow/stage_margins.tsv \
     $(FLOW_SCRIPTS)/floorplan.tcl FORCE
 	$(layout_stamp)
 
