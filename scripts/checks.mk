@@ -234,3 +234,29 @@ arbiter-check: $(ARBITER_SOURCES)
 	grep -q '^desc arbiter check PASSED' $(ARBITER_DIR)/zsu_desc_arbiter_tb.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "arbiter check FAILED, see $(ARBITER_DIR)"; fi; \
 	exit $$status
+
+# =============================================================================
+# Keep unit baseline
+# =============================================================================
+
+# KEEP_RTL names another folder that holds zsu_keep.v and zsu_clock_gate.v,
+# such as a copy with a changed group write enable.
+KEEP_RTL  ?= $(CHECKS_ROOT)/rtl
+KEEP_SEED ?= 1
+KEEP_DIR   = $(CHECKS_DIR)/keep
+
+KEEP_SOURCES = $(abspath $(KEEP_RTL))/zsu_clock_gate.v \
+               $(abspath $(KEEP_RTL))/zsu_keep.v \
+               $(CHECKS_ROOT)/tb/zsu_keep_baseline_tb.sv
+
+.PHONY: keep-check
+
+keep-check: $(KEEP_SOURCES)
+	rm -rf $(KEEP_DIR)
+	mkdir -p $(KEEP_DIR)
+	@status=0; \
+	( $(call rtl_simulation,$(KEEP_DIR),zsu_keep_baseline_tb,$(KEEP_SOURCES),$(CHECKS_MODELS),+seed=$(KEEP_SEED)) ) \
+	  || status=1; \
+	grep -q '^keep baseline check PASSED' $(KEEP_DIR)/zsu_keep_baseline_tb.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "keep check FAILED, see $(KEEP_DIR)"; fi; \
+	exit $$status
