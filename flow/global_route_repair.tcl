@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/hold_repair.tcl
+source $flow_dir/spares.tcl
 
 # Design repair
 estimate_parasitics -global_routing
@@ -17,11 +18,11 @@ estimate_parasitics -global_routing
 repair_setup $::env(GRT_SETUP_SLACK_MARGIN)
 repair_hold $::env(GRT_HOLD_SLACK_MARGIN)
 global_route -start_incremental
+puts "global_route_repair: [place_revision_ties] revision ties beside their readers again"
 detailed_placement
 global_route -end_incremental
 
 source $flow_dir/antennas.tcl
 
 # Spare outputs keep met1 and met2 free for a metal revision
-source $flow_dir/spares.tcl
 reserve_spare_access

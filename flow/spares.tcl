@@ -497,6 +497,34 @@ proc register_site {sites} {
 # Every group but the last at its place in the table (SPARE_SITES), the
 # last beside the register block. The search is not run here: a missing or
 # short table stops the step, and make spare-sites writes a new one.
+# Each revision tie beside the gate that reads its bit. The repairs move
+# and resize the readers, so the global-route stage places the ties again.
+proc place_revision_ties {} {
+  set block [ord::get_db_block]
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![is_revision_tie [$inst getName]]} continue
+    set reader ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![is_revision_net [$net getName]]} continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set reader [$load getInst]
+        }
+      }
+    }
+    if {$reader eq ""} {
+      error "spares: revision tie [$inst getName] reads into nothing"
+    }
+    set box [$reader getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr ties
+  }
+  return $ties
+}
+
 proc place_spares {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -533,28 +561,7 @@ proc place_spares {} {
     incr index
   }
 
-  # each revision tie beside the gate that reads its bit
-  set ties 0
-  foreach inst [$block getInsts] {
-    if {![is_revision_tie [$inst getName]]} continue
-    set reader ""
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![is_revision_net [$net getName]]} continue
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          set reader [$load getInst]
-        }
-      }
-    }
-    if {$reader eq ""} {
-      error "spares: revision tie [$inst getName] reads into nothing"
-    }
-    set box [$reader getBBox]
-    $inst setLocation [$box xMax] [$box yMin]
-    $inst setPlacementStatus PLACED
-    incr ties
-  }
+  set ties [place_revision_ties]
   puts "spares: $count groups placed, $ties revision ties beside their readers"
 }
 
