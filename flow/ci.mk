@@ -50,6 +50,7 @@ ci:
 	  "reset crossing=$(MAKE) --no-print-directory reset-crossing-check" \
 	  "tail stage=$(MAKE) --no-print-directory tail-check" \
 	  "head mask=$(MAKE) --no-print-directory arbiter-check" \
+	  "keep unit=$(MAKE) --no-print-directory keep-check" \
 	  "grade configuration=$(MAKE) --no-print-directory ci-grade" \
 	  "placement=$(MAKE) --no-print-directory layout-place" \
 	  "placement checks=$(MAKE) --no-print-directory ci-place-check" \
