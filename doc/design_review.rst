@@ -466,3 +466,89 @@ RR-11  closed   49 groups; two within 150 um of the register block's
 RR-12  closed   runs/route_final.png and doc/spare_map.png show the base's
                 routed block.
 ====== ======== ==============================================================
+
+8 Findings of the 100 MHz Grade's Plan
+======================================
+
+The plan of the 100 MHz grade (Design Specification, Section 21) was read
+once against the requirements and the design before its RTL and layout
+changes were made. The findings below are covered by the runs named in
+the last column.
+
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                         | Fix                                | Covered by                         |
++======+==========+======================================+====================================+====================================+
+| SR-1 | high     | The planned channel gate enable of   | Each gate of zsu_packer opens on   | The sign-off command's gatesim on  |
+|      |          | zsu_packer drops the reset term:     | (burst_active and the match of     | the synthesized and the final      |
+|      |          | from all ones with reset held from   | burst_channel) or ~rst_n, as every | netlist, from three random starts  |
+|      |          | time zero the pointers keep 0x7F and | gate keeps.                        | and from all ones.                 |
+|      |          | the first burst reads word 63 of     |                                    |                                    |
+|      |          | bank 0.                              |                                    |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-2 | medium   | A configuration that sets            | signoff/gubbio_zsu_100.toml sets   | The sdc, constrained and goals     |
+|      |          | core_period in func alone times      | core_period 10.0 in every mode and | checks of both configurations on   |
+|      |          | capture and shift's crossing bounds  | gives the scan ports the 2.5 ns    | one build; CI reads the grade's    |
+|      |          | at 12.5 ns, and a scan-port budget   | that the constraints set at that   | configuration (lock, design).      |
+|      |          | that differs from the SDC's fails    | period.                            |                                    |
+|      |          | sdc.                                 |                                    |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-3 | high     | The head mask must load the push's   | head_mask loads push_valid when    | make arbiter-check: the assertion  |
+|      |          | mask when the head advances onto the | the next head is the entry that    | (tb/zsu_desc_arbiter_check.sv) in a|
+|      |          | entry that a push writes at the same | the push writes.                   | unit test that reaches the hazard  |
+|      |          | edge.                                |                                    | about 490 times a seed; it fails on|
+|      |          |                                      |                                    | a copy without the fix.            |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-4 | medium   | The 0.25 ns target between global    | The margin table holds a setup row | Sign-off slack check on the first  |
+|      |          | route and sign-off is an accuracy    | for each repair, written from the  | layouts at 10 ns; the stage margin |
+|      |          | target; the trial's 0.142 ns         | measured movement to sign-off like | check of make signoff on the       |
+|      |          | movement came from the flow's own    | the hold rows.                     | release build.                     |
+|      |          | extraction.                          |                                    |                                    |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| SR-5 | medium   | Hold repair eats the port budgets,   | Every hold step keeps              | The port path table (make          |
+|      |          | and the routed round repaired hold   | HOLD_REPAIR_SETUP_MARGIN of setup  | closure-ports) of the release      |
+|      |          | inside its setup step with no setup  | slack, and the hold step inside a  | build, with the hold cells and the |
+|      |          | guard.                               | setup repair pads nothing.         | slacks of each port path.          |
++------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+The lesser findings were taken as follows. The pole and zero products of
+the tail stage are joined in carry-save form in cycle 1, so cycle 3 holds
+one carry-propagate adder and no more. Section 21.3 of the Design
+Specification states what the port paths lose to the tree's on-chip
+variation. The grade's clock pin slew is the sign-off clocks check of
+signoff/gubbio_zsu_100.toml on the grade's own tree.
+
+The outcome of each covering run on release 2.0 (runs/release_2_0.rst)
+is listed below.
+
+====== ======== ==============================================================
+ID     State    Outcome
+====== ======== ==============================================================
+SR-1   closed   The sign-off command's gatesim passed every run on the
+                synthesized and the final netlist, from three random starts
+                and from all ones, in both configurations.
+SR-2   closed   sdc, constrained and goals passed in both configurations on
+                the one build, period_ns 10 at the grade; CI reads the
+                grade's configuration and design file.
+SR-3   closed,  The assertion could not stand among design.json's bench
+       moved    files: the sign-off command's design check refuses a bench
+                that reaches inside the design (bench/inside), and a bind
+                into zsu_desc_arbiter does. It runs in make arbiter-check, in
+                CI and make signoff, which reaches the hazard 495 times with
+                seed 1 and fails on a copy whose head mask ignores it. On the
+                real design every locked bench run reaches the hazard, 1 to
+                16 times (counted in a build that was not kept).
+SR-4   open     The slack check ran on the first layouts at 10 ns (setup
+                +0.350 ns and a removal miss of 0.570 ns, then +0.300 and
+                +0.049 ns with the link synchronizer's delay cells). The
+                margin table takes its setup rows from the measured movement.
+                On the release build five rows cover their movement; the
+                tree's hold row, 0.11 ns, is under the 0.213 ns that an ADC
+                port register moves (signoff/pending). Global route reads
+                0.156 ns (ss) and 0.248 ns (ff) from sign-off at 100 MHz.
+SR-5   closed   Every hold step keeps 0.80 ns of setup slack, and the
+                router's hold step inside a setup repair pads nothing. The
+                port path table of the release build gives raw_in_data
+                +0.884 ns of setup at 10 ns with 66 hold cells on 58 bits,
+                out_ready +0.958 ns with one, raw_in_valid +1.339 ns with one
+                (runs/release_2_0.rst).
+====== ======== ==============================================================

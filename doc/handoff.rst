@@ -9,16 +9,15 @@ Gubbio-ZSU Hand-off List
 1 Deliverables
 ==============
 
-The block is handed over as this repository at the base of release 2.0:
-new base layers that hold release 1.3's function in the RTL and read
-REVISION 0x0200, signed off at the specification's 80 MHz. Release 2.0
-itself, a faster speed grade of the same function, is released after the
-speed work that the Design Specification, Section 21, plans. Every
-deliverable is either committed or rebuilt by a make target from a clean
-checkout, and ``make signoff`` runs every target named below. The
-deliverables are listed with their files, the target that makes or checks
-each, and the run that last made it. The run named release_2_0 is the
-whole sign-off of Section 2.
+The block is handed over as this repository at release 2.0: one layout,
+built at core_clk 10.0 ns, that holds release 1.3's function, reads
+REVISION 0x0200 and is signed off at the 100 MHz grade
+(signoff/gubbio_zsu_100.toml) and at the specification's 80 MHz
+(signoff/gubbio_zsu.toml). Every deliverable is either committed or
+rebuilt by a make target from a clean checkout, and ``make signoff``
+runs every target named below. The deliverables are listed with their
+files, the target that makes or checks each, and the run that last made
+it. The run named release_2_0 is the whole sign-off of Section 2.
 
 ========================= ==================================== ============================ ============================
 Deliverable               File                                 Target                       Made or checked by
@@ -42,8 +41,9 @@ hold-fix cell list        flow/kit/hold_fix.list               ``make kit``     
 RC correlation table      build/closure/rc/ report,            ``make closure-rc``          release_2_0; target missed, in
                           runs/rc_correlation_split.rst                                     signoff/pending
 per-stage margin table    build/closure/margins.rpt            ``make closure-margins``     release_2_0
-hold margin table         flow/hold_margins.tsv (committed,    make closure-margin-table,   release_2_0; margin check in
-                          from release 1.1's measurement)      make closure-margin-check    the closure step
+margin table              flow/stage_margins.tsv (committed,   make closure-margin-table,   release_2_0; margin check in
+                          measured at 10 ns)                   make closure-margin-check    the closure step, one row in
+                                                                                            signoff/pending
 spare places              flow/spare_sites.tsv (committed,     ``make spare-sites``         written once from the base's
                           generated)                                                        global placement
 spare map                 doc/spare_map.png (committed)        ``make layout-spare-map``,   release_2_0
@@ -52,6 +52,8 @@ layout picture            runs/route_final.png (committed)     ``make pictures-c
 spare cells and access    build/layout/reports/                ``make layout-check-final``  release_2_0
                           spare_outputs.txt
 clock figures             build/closure/clocks/                ``make closure-clocks``      release_2_0
+port path table           build/closure/ports/port_paths.rpt   ``make closure-ports``       release_2_0
+grade design file         build/grade/gubbio_zsu_100.json      ``make grade-design``        release_2_0; CI reads it
 integration notes         doc/integration.rst                                               Section 8 checks
 specifications            doc/specification.rst,
                           doc/interface.rst

@@ -51,12 +51,16 @@ east end, so the link block's raw bus enters and leaves in two halves
 
 The clocks are listed below.
 
-======== ===== ================ ===== ================
-Clock    Pin   Functional       Test  Source
-======== ===== ================ ===== ================
-core_clk south 12.5 ns (80 MHz) 40 ns chip clock
-cfg_clk  west  25 ns (40 MHz)   40 ns downlink decoder
-======== ===== ================ ===== ================
+======== ===== ======================== ===== ================
+Clock    Pin   Functional               Test  Source
+======== ===== ======================== ===== ================
+core_clk south 12.5 ns (80 MHz) or      40 ns chip clock
+               10.0 ns (100 MHz grade)
+cfg_clk  west  25 ns (40 MHz)           40 ns downlink decoder
+======== ===== ======================== ===== ================
+
+One layout serves both grades. It is built at 10.0 ns and signed off at
+both periods, and its views are the same for both.
 
 The two clocks are asynchronous in functional operation, and the block
 needs no phase relation between them. Its only crossing is the
@@ -65,20 +69,21 @@ both clocks at 25 MHz in phase. The clock trees are built inside the
 block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
 which the timing models carry. The insertion delays from each clock pin
-to the registers are listed below, from the routed block's own report
-(flow extraction) of the base of release 2.0.
+to the registers are listed below, from the project's clock figures on
+the routed block of release 2.0, with OpenRCX and the kit's rules (make
+closure-clocks).
 
 ======== ======= ====== ========= ========= ========= =============
 Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
 ======== ======= ====== ========= ========= ========= =============
-core_clk slow    13,702 3.996     4.203     4.457     0.119
-core_clk fast    13,702 1.451     1.528     1.616     0.054
-cfg_clk  slow    158    1.277     1.300     1.337     0.029
-cfg_clk  fast    158    0.475     0.485     0.498     0.011
+core_clk slow    13,650 4.191     4.379     4.585     0.188
+core_clk fast    13,650 1.540     1.604     1.677     0.073
+cfg_clk  slow    158    1.242     1.260     1.285     0.014
+cfg_clk  fast    158    0.461     0.468     0.478     0.006
 ======== ======= ====== ========= ========= ========= =============
 
-Release 1.2 had 4.066 ns (slow) and 1.621 ns (fast) of mean core_clk
-insertion, release 1.1 3.845 ns and 1.519 ns, and release 1.0 4.270 ns
+The base of release 2.0 had 4.203 ns (slow) and 1.528 ns (fast) of mean
+core_clk insertion, release 1.2 had 4.066 ns (slow) and 1.621 ns (fast), release 1.1 3.845 ns and 1.519 ns, and release 1.0 4.270 ns
 and 1.684 ns. Each release's layout
 builds its own tree, so a chip balanced to one release's views must be
 balanced again to the next one's.
@@ -136,6 +141,29 @@ scan_in, scan_out, functional mode      both     25% of period 25% of period
 every port, capture and shift           both     10 ns of 40   10 ns of 40
 scan_en, capture                        core_clk 10 ns of 40
 ======================================= ======== ============= =============
+
+The budgets are the same at both grades. The slack that the release
+layout leaves on each port path in func at 10.0 ns, at ss for setup and
+ff for hold, from the sign-off command, is listed below. At 12.5 ns each
+setup slack is 2.5 ns larger and hold is the same.
+
+================= ============= ============
+Ports             Setup (ns)    Hold (ns)
+================= ============= ============
+adc_data          +1.843        +0.116
+adc_valid         +2.523        +0.161
+adc_first         +1.915        +0.334
+raw_in_data       +0.735        +0.105
+raw_in_valid      +1.325        +0.120
+out_ready         +0.956        +0.149
+out_data          +2.137        +0.353
+out_valid         +2.179        +0.493
+raw_out_data      +1.167        +0.377
+raw_out_valid     +2.170        +0.298
+config_data       +12.531       +0.156
+config_valid      +13.065       +0.235
+config_ready      +12.167       +0.676
+================= ============= ============
 
 scan_en is timed in capture mode only, for setup and hold at every scan
 flip-flop, clock gate and SRAM chip select. It reaches both domains, and
@@ -261,7 +289,7 @@ of Section 2, an abstract whose size is not the GDS's, a hand-off GDS
 that is not the signed-off file, a pin without access or a routing
 violation. The routed top is extracted and timed at slow and fast with
 each corner's model, ideal clocks and the chip's derates and
-uncertainty. With ideal clocks the timer takes the block's own tree out
+uncertainty, at core_clk 12.5 ns and again at 10.0 ns. With ideal clocks the timer takes the block's own tree out
 of the model, so the top's flops and the block's port registers share
 one edge, from which the budgets of Section 5 count. Every pin with a
 budget must keep within it, and every path of the top must meet setup and
@@ -272,7 +300,8 @@ hold. The test modes are not timed here.
 
 ``make model-check`` times every port of the routed block, from its
 netlist and SPEF, and of each model, in a wrapper with the same ports,
-against the same functional constraints at each corner. Each figure is
+against the same functional constraints at each corner and at both
+grades' core_clk periods. Each figure is
 counted from the clock edge at the clock port, as the model's arcs are,
 so that the input delays drop out: the setup and hold time of an input
 for each capture clock, and the late and early clock-to-output of an
@@ -299,11 +328,12 @@ the models do not carry as the block does are listed below.
 =============================== ======================== =====================================
 Constraint                      In the models            Effect at the chip
 =============================== ======================== =====================================
-set_max_delay 12.5              setup arcs against both  with the same 12.5 ns bound, the
--ignore_clock_latency from      clocks, less each        models accept a reset up to 2.3 ns
-core_rst_n and cfg_rst_n        clock's insertion        (slow) and 0.8 ns (fast) later than
-                                                         the block does, so the chip bounds
-                                                         it by 10.2 ns
+set_max_delay of one period     setup arcs against both  with the same bound, the models
+(12.5 or 10.0 ns)               clocks, less each        accept a reset up to 2.3 ns (slow)
+-ignore_clock_latency from      clock's insertion        and 0.8 ns (fast) later than the
+core_rst_n and cfg_rst_n                                 block does, so the chip bounds it
+                                                         by the period less 2.3 ns (10.2 ns
+                                                         or 7.7 ns)
 set_false_path -hold from the   kept: no hold arc        none
 resets
 set_max_delay and hold false    left out (-to clocks)    none at the ports: the paths lie

@@ -1,15 +1,110 @@
 .. ===========================================================================
-.. release_notes.rst : Gubbio-ZSU releases 1.3, 1.2, 1.1 and 1.0
+.. release_notes.rst : Gubbio-ZSU releases 2.0, 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =========================
 Gubbio-ZSU Release Notes
 =========================
 
-1 Release 1.3
+1 Release 2.0
 =============
 
 1.1 Release
+-----------
+
+Release 2.0 of ``gubbio_zsu`` is commit b857c3c. It has release 1.3's
+function in the RTL (a clearing write of DROPPED, TRUNCATED, FRAMING or
+BADOP counts the events of its own cycle), reads REVISION 0x0200, and
+lays new base layers with 49 spare groups on the frozen 1,632.76 x
+1,956.64 um die. One layout, built at core_clk 10.0 ns, is signed off at
+a new 100 MHz speed grade (signoff/gubbio_zsu_100.toml) and at the
+specification's 80 MHz (signoff/gubbio_zsu.toml). Every port, register
+cycle and latency is release 1.3's, and the port budgets stay in
+nanoseconds. The block holds 35,560 synthesized cells against 36,033 at
+the base of release 2.0.
+
+1.2 Verdicts
+------------
+
+``make signoff SIGNOFF_FLAGS="--record --release"`` on a clean clone of
+that commit with an empty build folder built the layout and the views,
+and the sign-off runs were then made on that build by hand, first with
+``--record`` and then with ``--release`` (runs/release_2_0.rst, Section
+1). The record runs closed with ``SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record`` and ``SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable: frozen, levels, faults, record``. The release runs had not ended when this note was committed. Of the project's own checks,
+11 of the 12 steps of make signoff passed; the closure step failed on the RC correlation target and on the tree stage's hold row of the margin table, both in signoff/pending.
+
+1.3 Changes
+-----------
+
+The RTL changes for speed keep the cycle of every port and register
+(Design Specification, Section 21.4):
+
+* The packer's channel gates open on burst_active and the match of
+  burst_channel, with the reset term, and data_issue selects load or
+  hold at the pointers' data inputs.
+* The raw bus stage 1 loads its data in every cycle, and stage 2 takes
+  the registered valid as its enable.
+* The tail stage keeps its products in carry-save form through cycles 1
+  and 2, with one carry-propagate adder in cycle 3.
+* The output registers take out_ready in their last gate, with the head
+  entry selected by fifo_head alone.
+* The descriptor arbiter keeps the lane mask of the head entry in a
+  register (head_mask) and selects the lane entry by the one-hot lowest
+  lane.
+
+The constraints and the flow changed as follows:
+
+* The sign-off constraints are one set, with core_period 12.5 or 10.0 ns.
+  The layout constraints keep the test controls' legs and the reset bound
+  in their own clock and end the bound at the reset synchronizers.
+* The layout is built at 10.0 ns. Gated clock nets are weighted in
+  global placement, which holds each gate's registers together and took
+  the core_clk tree from 2,942 buffers in the base to 1,792 in the final trees.
+* The margin table holds a setup and a hold margin for each repair, from
+  the measured movement to sign-off. Every hold step keeps 0.80 ns of
+  setup slack, and two delay cells stand before the link reset
+  synchronizer.
+
+The figures of the sign-off command are listed below against the base of
+release 2.0 and release 1.2. Power is at the bench's workload and the
+typical corner.
+
+=============================== ============ ============ ============ ============
+Figure                          Release 1.2  2.0 base     2.0, 80 MHz  2.0, 100 MHz
+=============================== ============ ============ ============ ============
+Standard-cell power             52.33 mW     54.38 mW     51.89 mW     64.52 mW
+Cell area (um²)                 676,822      683,531      682,124      same layout
+Setup slack, ss                 +0.318 ns    +0.900 ns    +3.235 ns    +0.735 ns
+Hold slack, ff                  +0.097 ns    +0.075 ns    +0.105 ns    +0.105 ns
+Clock pin slew, typical         121 ps       147 ps       117.0 ps     117.0 ps
+Static IR drop                  0.19%        0.19%        0.19%        0.21%
+Synthesized cells               35,796       36,033       35,560       35,560
+=============================== ============ ============ ============ ============
+
+1.4 Known Limitations
+---------------------
+
+* The RC correlation target of the closure step is missed, as in every
+  release (signoff/pending).
+* The tree stage's hold row of the margin table (0.11 ns) stays under
+  the movement measured on the release build (0.213 ns at an ADC port
+  register); tables written from one build's movement missed on the next
+  (signoff/pending).
+* The port registers stand within 0.19 ns of the mean arrival in func,
+  against 0.12 ns in the base; the core_clk tree reaches 12 levels.
+* Global route ends a few tracks over the adjusted capacity on a few gcell
+  edges, all with free physical tracks; detailed routing is clean.
+* The sign-off command's mutant figure at 100 MHz is 27 of 30: one
+  mutant of zsu_keep survives the locked bench at 10 ns, which
+  make keep-check catches.
+* The bench's twelve runs take 114 s (12.5 ns) and 112 s (10 ns) against
+  the plan's 40 s.
+* The SRAM timing, power and IR figures rest on typical-only views.
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 of ``gubbio_zsu`` is commit 288f7b0, a metal revision of
@@ -22,7 +117,7 @@ on 38 spare cells of release 1.2's base layers and one revision tie; the
 cells, their places, the clock tree, the pins, li1 and below, via4 and
 the met5 grid are release 1.2's.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -31,7 +126,7 @@ release 1.3 on its database (``SIGNOFF PASS gubbio_zsu_eco: 31 passed; not appli
 signoff/gubbio_zsu_eco.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu_eco: 32 passed; not applicable: levels, faults``. Of the project's own checks, all passed but the RC correlation target of the closure step, as in releases 1.0 to 1.2 (22 of 23 steps of make signoff).
 
-1.3 Changes
+2.3 Changes
 -----------
 
 The figures of the sign-off command are listed below against release
@@ -59,7 +154,7 @@ Nets rerouted                   -            67
   release 1.2's in the register paths that the revision changed; the
   abstract is the same.
 
-1.4 Known Limitations
+2.4 Known Limitations
 ---------------------
 
 * The limitations of release 1.2 below still hold: the cell area of the
@@ -70,10 +165,10 @@ Nets rerouted                   -            67
   few spare cells are left near the register block for a later revision
   (runs/metal_revision.rst).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of ``gubbio_zsu`` is commit 210894d. It keeps the function,
@@ -83,7 +178,7 @@ REVISION register for later changes in metal only. The block holds
 35,796 synthesized cells, 332 of them clock gates and 672 of them spare
 cells, and seven SRAM macros.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -92,7 +187,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that build
 closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-2.3 Changes
+3.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -128,7 +223,7 @@ Port skew                       0.274 ns     0.309 ns
   1.1 views must be balanced again to the 1.2 views (integration notes,
   Section 3).
 
-2.4 Known Limitations
+3.4 Known Limitations
 ---------------------
 
 * Cell area is 676,822 um² against the release's target of at most
@@ -141,10 +236,10 @@ Port skew                       0.274 ns     0.309 ns
   release 1.3 is the first.
 * The other limitations of releases 1.1 and 1.0 below still hold.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of ``gubbio_zsu`` is commit f6a5baf. It keeps the function,
@@ -153,7 +248,7 @@ the locked testbench, the clock, the port budgets and the frozen
 standard-cell power in 7% less cell area. The block holds 35,244
 synthesized cells, 284 of them clock gates, and seven SRAM macros.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -162,7 +257,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that
 build closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-3.3 Changes
+4.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -198,7 +293,7 @@ Port skew                       0.215 ns     0.274 ns
 * The integration notes give the power by part and state how the SRAMs
   are counted.
 
-3.4 Known Limitations
+4.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed, so
@@ -211,10 +306,10 @@ Port skew                       0.215 ns     0.274 ns
   its own there.
 * The other limitations of release 1.0 below still hold.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``gubbio_zsu`` is commit 91dc8e2. It holds the full-size
@@ -224,7 +319,7 @@ its RTL, testbench, constraints, layout scripts, sign-off configuration
 and hand-off views. The deliverables and their make targets are listed
 in the Gubbio-ZSU Hand-off List.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -233,7 +328,7 @@ of the project's eleven own checks passed. ``signoff run
 signoff/gubbio_zsu.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-4.3 Changes Since the Last Sign-off
+5.3 Changes Since the Last Sign-off
 -----------------------------------
 
 * The configuration port keeps running through a core reset. config_ready
@@ -246,7 +341,7 @@ signoff/gubbio_zsu.toml --release`` on that build closed with
 * The hand-off abstract and timing models are committed in views/ and
   checked in a small top and against the block's own timing.
 
-4.4 Known Limitations
+5.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed

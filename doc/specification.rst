@@ -1426,11 +1426,14 @@ run enable.
 =========================
 
 Release 2.0 adds a speed grade with core_clk at 100 MHz (10.0 ns) at the
-same ss 1.60 V 100 C corner. The outline, the seven SRAMs, the scan
-chains, the clock gates and the margins of Section 16.1 are those of the
-80 MHz grade, and hold is also timed at ff. The delays of the ADC array
-and the link block do not scale with core_clk, so every port budget stays
-in nanoseconds. cfg_clk stays at 40 MHz and the test clock at 25 MHz.
+same ss 1.60 V 100 C corner. One layout, built at 10.0 ns, is signed off at
+both grades. The outline, the seven SRAMs, the scan chains, the clock
+gates and the margins of Section 16.1 are those of the 80 MHz grade, and
+hold is also timed at ff. The delays of the ADC array and the link block
+do not scale with core_clk, so every port budget stays in nanoseconds.
+cfg_clk stays at 40 MHz and the test clock at 25 MHz. Every cycle at the
+ports and registers of the Interface Specification, and every latency of
+Section 20, is that of the 80 MHz grade.
 
 21.1 Clocks
 -----------
@@ -1487,95 +1490,129 @@ reset bound of one period also reaches every reset pin through
 the bypass, and it counts from the port's input delay, which is set
 against the clock arrival at the reference register, so less than the
 period is left for the reset tree. The layout constraints of the grade
-therefore time test_mode's cfg_clk leg into cfg_clk flip-flops only and
-the core_clk legs of scan_en and test_mode into core_clk flip-flops only,
-and end the reset bound at the reset synchronizers, each exception with
-its reason.
+therefore time test_mode's cfg_clk leg into cfg_clk endpoints only and
+the core_clk legs of scan_en and test_mode into core_clk endpoints only,
+and end the reset bound at the six reset synchronizer flip-flops, each
+exception with its reason. Removal from the reset ports is still
+repaired into both clocks, whose edges meet at 0 ns as they do in phase
+in the test modes.
+
+The removal of cfg_rst_n at the core clock's link synchronizer
+(u_config.u_core_link_reset), which capture and shift time, needs about
+0.6 ns more than the port's wire at ss. Left to the hold repair, that
+delay went onto the port's trunk and lengthened the functional bound to
+the synchronizer bypass beyond the period, so the flow places two delay
+cells (dlygate4sd3_1) before each of the synchronizer's reset pins.
 
 21.3 Budgets
 ------------
 
-The budgets at 10.0 ns are listed below, with the slack in func mode at
-the slow corner of the trial build of commit 40d38da at global route.
+The budgets at 10.0 ns are listed below, with the worst slack in func
+mode at the slow corner of the trial build of commit 40d38da at global
+route, and that of the sign-off command on the release build.
 
-================================ ============================== ============ ====================================
-Path                             Available (ns)                 At global    Plan
-                                                                route
-================================ ============================== ============ ====================================
-ADC pins to first register       10 - 5.0 - 0.4 = 4.6           +2.22 ns     capture registers at the south pins
-raw pins to stage 1              10 - 6.25 - 0.4 = 3.35         +0.30 ns     valid enables stage 2 only
-raw stage 1 to stage 2           10 - 0.4 = 9.6                 +3.20 ns     side channels
-raw stage 2 to pins              10 - 6.25 - 0.4 = 3.35         +0.81 ns     port registers at the mean arrival
-SRAM read to capture             10 - 0.4 - 0.45 - 5.58 = 3.57  +2.25 ns     capture registers at the pins
-                                                                (estimate)
-registers to out_data, out_valid 10 - 5.6 - 0.4 = 4.0           +2.26 ns     output registers at the north edge
-out_ready to output registers    10 - 5.6 - 0.4 = 4.0           +0.40 ns     out_ready in the last gate
-configuration in and out         25 - 10 - 0.4 = 14.6           +12.33 ns    receiver at the west pins
-tail multiply                    two stages of 9.6              +0.35 ns     carry-save product
-descriptor write                 10 - 0.4 = 9.6                 +0.78 ns     head mask register in reserve
-channel gate enables             10 - 0.4, less the gate's      -0.01 ns     gates open on registers alone
+================================ ============================== ============ =============
+Path                             Available (ns)                 Trial, at    Release,
+                                                                global route sign-off
+================================ ============================== ============ =============
+ADC pins to first register       10 - 5.0 - 0.4 = 4.6           +2.22 ns     +1.92 ns
+raw pins to stage 1              10 - 6.25 - 0.4 = 3.35         +0.30 ns     +0.73 ns
+raw stage 1 to stage 2           10 - 0.4 = 9.6                 +3.20 ns     +4.54 ns
+raw stage 2 to pins              10 - 6.25 - 0.4 = 3.35         +0.81 ns     +1.13 ns
+SRAM read to capture             10 - 0.4 - 0.45 - 5.58 = 3.57  +2.25 ns     +2.17 ns
+                                                                (estimate)   (estimate)
+registers to out_data, out_valid 10 - 5.6 - 0.4 = 4.0           +2.26 ns     +2.14 ns
+out_ready to output registers    10 - 5.6 - 0.4 = 4.0           +0.40 ns     +0.96 ns
+configuration in and out         25 - 10 - 0.4 = 14.6           +12.33 ns    +12.17 ns
+tail multiply                    two stages of 9.6              +0.35 ns     +1.09 ns
+descriptor write                 10 - 0.4 = 9.6                 +0.78 ns     +2.17 ns
+channel gate enables             10 - 0.4, less the gate's      -0.01 ns     +2.87 ns
                                  setup and earlier clock
-================================ ============================== ============ ====================================
+================================ ============================== ============ =============
 
 The SRAM read data leaves the macro at 5.0 + 1.10 x 0.529 = 5.58 ns at
-the latest. A clock gate's clock pin lies one level up the tree from the
-registers that it drives, and in that build 0.68 ns before the register
-that launches the channel gate enables. In func mode the build missed
-10.0 ns by 0.009 ns at global route and by 0.151 ns after routing and the
-repair round, at two channel gate enables of the packer whose worst path
-in the layout constraints is a test-mode leg, and it met hold at ff by
-0.130 ns. Its record is the run record Speed Grade Trial at
-100 MHz.
+the latest. What a port path loses to the clock is the tree's on-chip
+variation over the insertion delay, 5% of about 4.4 ns at ss, since the
+port registers stand within 0.19 ns of the mean arrival against which the
+budgets count. The trial build missed 10.0 ns in func mode by 0.009 ns at
+global route and by 0.151 ns after routing and the repair round, at two
+channel gate enables of the packer whose worst path in the layout
+constraints was a test-mode leg, and met hold at ff by 0.130 ns. Its
+record is the run record Speed Grade Trial at 100 MHz. The release build
+is recorded in the run record Release 2.0.
 
-21.4 Planned changes
---------------------
+21.4 Changes
+------------
 
-Four paths of the trial failed or came within 0.5 ns of the period at
-global route, and each has a change that keeps the cycle of every port and
-register of the Interface Specification.
+Five paths of the trial build failed, came within 0.5 ns of the period
+at global route, or rested on the repair. Each has a change that keeps
+the cycle of every port and register of the Interface Specification, as
+listed below.
 
 ======================== ==================================================
 Path                     Change
 ======================== ==================================================
 channel gate enables     Each channel gate of the packer opens on
                          burst_active and the match of burst_channel, both
-                         registers, and data_issue selects between load
-                         and hold at the data inputs of the channel's seven
-                         pointer flip-flops. Each pointer still loads
-                         exactly when data_issue and the match hold.
+                         registers, or while rst_n is low (Section 2.4),
+                         and data_issue selects between load and hold at
+                         the data inputs of the channel's seven pointer
+                         flip-flops. Each pointer still loads exactly when
+                         data_issue and the match hold.
 raw bus stage 1          The data flip-flops of stage 1 load in every cycle
                          and stage 2 takes the registered valid as its
                          enable, so raw_in_valid reaches one flip-flop.
                          raw_out_data still repeats the input of two cycles
                          before and holds while raw_out_valid is low.
-tail multiply            The product halves stay in carry-save form through
-                         cycles 1 to 3, with one carry-propagate adder in
-                         cycle 3, and the state is written at the end of
-                         cycle 4 as before.
+tail multiply            The products stay in carry-save form through
+                         cycles 1 and 2, with one carry-propagate adder in
+                         cycle 3 (Section 4.3). The state is written at the
+                         end of cycle 4 as before.
 output registers         The head entry of the output FIFO is selected by
                          fifo_head alone, and out_ready, with out_valid and
                          the non-empty test, chooses between it and the
                          held word in the last gate before the output
                          registers, which load in the same cycles.
+descriptor write         A register (head_mask) holds the lane mask of the
+                         close-order entry at the head. It loads push_valid
+                         when a push meets an empty queue or when the head
+                         advances onto the entry that a push writes at the
+                         same edge, and otherwise the next entry's mask on
+                         a head advance. The lane entry is selected by the
+                         one-hot lowest lane, and the word reaches u_desc
+                         in the same cycle.
 ======================== ==================================================
 
-The descriptor write is held in reserve. A register that holds the lane
-mask of the close-order entry at the head, loaded when the head advances or
-a push meets an empty queue, and a lane entry selected by the one-hot
-lowest lane take the 64-way multiplexer and the lane encoding off its path,
-and the word still reaches u_desc in the same cycle. The trial build meets
-it by 0.78 ns, a slack that rests on the repair.
+21.5 Layout
+-----------
 
-In the trial build the clock tree already brings the port registers within
-0.20 ns of the mean arrival of core_clk, and u_write_gate's branch to the
-arrival of the close-order registers. What the port paths lose to the
-clock, about 0.4 ns, is the OCV over the tree's 4.05 ns insertion delay.
+The layout is built once, at 10.0 ns, by the flow's default
+(CORE_PERIOD). Synthesis, every repair and the clock tree work at that
+period, and both grades are signed off on the result.
 
-21.5 Power
+Nothing but their data paths held a clock gate's registers together in
+global placement, and those paths are sliced by bit across the gates, so
+the registers of different gates lay interleaved and the assembler
+groups spread over up to 880 um. The clock net of every gate but the
+spare groups' is weighted 10 in global placement, which keeps each
+gate's registers together (an assembler group about 200 um wide, as at
+release 1.2). The core_clk tree then holds 1,759 buffers at the tree stage,
+against 2,942 in the base of release 2.0 and 2,432 at release 1.2, with
+up to 12 levels.
+
+Each repair keeps a setup and a hold margin from the margin table
+(flow/stage_margins.tsv), measured as the largest loss of slack from the
+stage to sign-off over the endpoints that end near the limit. Every hold
+repair keeps 0.80 ns of setup slack, and the hold step that the router
+runs inside a setup repair pads nothing, so that the hold cells on the
+port paths leave their setup budgets (Section 21.3) intact.
+
+21.6 Power
 ----------
 
-Standard-cell power on the workload run is estimated at 67.0 mW at the
-typical corner at 100 MHz, against 54.4 mW at 80 MHz from sign-off of the
-same commit, from the activity of the 80 MHz grade scaled by 1.25 on
-core_clk. The static drop limit of Section 15.3 is checked again for the
-grade.
+Standard-cell power on the workload run, at the typical corner and each
+grade's own bench period, is 51.89 mW at 80 MHz and 64.52 mW at 100 MHz
+(sign-off of the release build), against 54.38 mW of the base at 80 MHz
+and the trial's estimate of 67.0 mW at 100 MHz. The static drop is
+0.19% (3.4 mV) at 80 MHz and 0.21% (3.8 mV) at 100 MHz, within the limit of Section
+15.3.

@@ -135,7 +135,33 @@ there. Build 3's netlist did not yet hold the raw bus and tail stage
 changes, and with them synthesis at 10 ns gives 35,560 cells (build 4),
 so the flow keeps synthesis at the build's period.
 
-6 Not Checked
+6 Revision Ties and a Mutant
+============================
+
+The clean sign-off run of commit ccb50c0 passed the sign-off command at
+both grades (``SIGNOFF PASS gubbio_zsu: 30 passed`` and ``SIGNOFF PASS
+gubbio_zsu_100: 30 passed``), but its spare check of the routed block
+failed: the revision tie of bit 10 stood 21.5 um from the gate that reads
+it, over the 20 um limit. The tie stood 10.5 um from its reader after
+placement, 18.3 um after the tree and 21.5 um after global route, as the
+repairs moved the reader. The global-route stage now places the ties
+beside their readers again after its repairs, and on the next build the
+worst tie stands 6.9 um from its reader (commit d85eced).
+
+The same run's mutant check at 100 MHz let one mutant survive that the
+80 MHz run caught (27 of 30 against 28 of 30): group 1's baseline gate
+enable without lane 3's update (rtl/zsu_keep.v, line 484). At 12.5 ns the
+random run of seed 1 caught it. At 10 ns the run draws a different
+scene, because its configuration traffic runs on cfg_clk while a bin
+grows shorter, and that scene does not show the lost baseline step.
+make keep-check, a unit test of zsu_keep against the baseline rules of
+the Design Specification, makes every lane's update alone in every group
+where the keep flags allow it and fails on that mutant (10,806
+mismatches) while passing on the RTL. The sign-off command's mutant check
+still reads the locked bench alone, so its figure at 100 MHz stays 27 of
+30.
+
+7 Not Checked
 =============
 
 Builds 1 to 5 were judged by the slack check alone, and builds 3 to 5 by

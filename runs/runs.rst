@@ -47,10 +47,14 @@ setup_slack              hold repair, sign-off    +0.729   0.000    +0.100
 speed_grade_trial        100 MHz, routed          -0.151   -0.28    +0.130    8        0
 power_area_base          clock tree trials        +0.314   0.000    +0.103                 686,476
 release_2_0_base         clean build, sign-off    +0.900   0.000    +0.075    0        0   683,531
+grade_builds             100 MHz layouts, slack   +0.722   0.000    +0.091                 676,750
+release_2_0              clean build, both grades +0.735    0.000    +0.105    7        0   682,124
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,
 with wires estimated by fan-out and before any repair. An empty cell was
 not measured in that run. The row of speed_grade_trial is timed at a 10.0
 ns core_clk period in func mode, and that of power_area_base gives its
-trial with the clock gates moved to their registers.
+trial with the clock gates moved to their registers. The rows of
+grade_builds (its build 5) and release_2_0 are timed at 10.0 ns; the
+80 MHz run of release 2.0 reads +3.235 ns of setup.

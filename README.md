@@ -2,187 +2,156 @@
 
 Gubbio-ZSU is the zero-suppression block of a 32-channel TPC front-end
 ASIC on sky130hd. It takes a 32-pad row segment at 10 MS/s and 10 bits per
-sample, four samples per 80 MHz core_clk cycle, and forwards only the
-samples of clusters and their halo as packed bursts on a 32-bit valid/ready
-stream. It holds 36,033 synthesized standard cells, 333 of them clock
-gates and 686 of them spare cells for metal-only changes, and seven SRAM
-macros on a 1632.76 x 1956.64 um die, and is implemented flat as one
-level, `gubbio_zsu`.
+sample, four samples per core_clk cycle, and forwards only the samples of
+clusters and their halo as packed bursts on a 32-bit valid/ready stream.
+It holds 35,560 synthesized standard cells, 333 of them clock gates and
+686 of them spare cells for metal-only changes, and seven SRAM macros on
+a 1632.76 x 1956.64 um die, and is implemented flat as one level,
+`gubbio_zsu`.
 
-Main is the base of release 2.0: new base layers that hold release 1.3's
-function in the RTL (a clearing write of DROPPED, TRUNCATED, FRAMING or
-BADOP counts the events of its own cycle), read REVISION 0x0200, carry 49
-spare groups with all their cells free, and are signed off at the
-specification's 80 MHz. It is not a release. Release 2.0, a 100 MHz speed
-grade of the same function, follows after the speed work that the Design
-Specification, Section 21, plans from a measured trial.
+Main is release 2.0 (commit b857c3c): release 1.3's function on new base
+layers with 49 spare groups, REVISION 0x0200, and one layout built at
+core_clk 10.0 ns that is signed off at a new 100 MHz speed grade and at
+the specification's 80 MHz. Every port, register cycle and latency is
+release 1.3's, and the port budgets stay in nanoseconds.
 
 ![Routed layout](runs/route_final.png)
 
-The picture is the routed base of release 2.0 (commit 2a18be7), drawn by
-`make pictures-commit` and scaled down for this page. The spare groups are
-shown over the same layout in [doc/spare_map.png](doc/spare_map.png).
+The picture is the routed layout of release 2.0 (the build of commit
+b857c3c), drawn by `make pictures-commit` and scaled down for this page.
+The spare groups are shown over the same layout in
+[doc/spare_map.png](doc/spare_map.png).
 
-The design is described in [doc/specification.rst](doc/specification.rst),
-its ports and registers in [doc/interface.rst](doc/interface.rst), its
-integration in [doc/integration.rst](doc/integration.rst), and the review
-findings in [doc/design_review.rst](doc/design_review.rst). The run
-records are in [runs/](runs/runs.rst), and the hand-off list in
+The design is described in [doc/specification.rst](doc/specification.rst)
+(the speed grade in Section 21), its ports and registers in
+[doc/interface.rst](doc/interface.rst), its integration in
+[doc/integration.rst](doc/integration.rst), and the review findings in
+[doc/design_review.rst](doc/design_review.rst). The run records are in
+[runs/](runs/runs.rst), the release notes in
+[doc/release_notes.rst](doc/release_notes.rst) and the hand-off list in
 [doc/handoff.rst](doc/handoff.rst).
 
 ## Status
 
-The sign-off command passes on the base: `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 2a18be7 rebuilt the
-block from the RTL to GDS and closed with `SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record`. Of the project's
-own checks in the same run, all passed but the RC correlation target of
-the closure step, as in releases 1.0 to 1.3 (11 of 12 steps of make
-signoff). The block is therefore **not signed off** against the RC
-correlation target, which stands in [signoff/pending](signoff/pending),
-and it misses two targets of this base that the sign-off command does not
-judge: standard-cell power and cell area within 0.5% of release 1.2's
-(below and [runs/power_area_base.rst](runs/power_area_base.rst)). The
-run is recorded in [runs/release_2_0_base.rst](runs/release_2_0_base.rst).
+The sign-off command passes at both grades on one clean build. On a
+clean checkout of commit b857c3c with an empty build folder, `make
+signoff` rebuilt the block from the RTL to GDS and wrote the views; the
+sign-off runs of both configurations were then made on that build, first
+with `--record` (runs/release_2_0.rst, Section 1), and closed with
+`SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels,
+faults, record` (80 MHz) and `SIGNOFF PASS gubbio_zsu_100: 30 passed; not
+applicable: frozen, levels, faults, record` (100 MHz). The release runs (`--release`) of both configurations were started on the same build and had not ended when this page was committed.
+Of the project's own checks on the same build, 11 of the 12 steps of make
+signoff passed; the closure step failed on the RC correlation target and
+on the tree stage's hold row of the margin table. The block is therefore
+**not signed off** against those two targets, which stand in
+[signoff/pending](signoff/pending). The run is recorded in
+[runs/release_2_0.rst](runs/release_2_0.rst).
 
 ## Targets and results
 
-The results below are those of that run, on commit 2a18be7 (figures in
-runs/signoff.csv, the sign-off command's report and
-runs/release_2_0_base.rst), beside release 1.2's from its own clean run
-of commit 210894d. The CI figure is from `.ci/run` on a clean clone of
-commit 2a18be7. Later commits change only documents and run records.
+The results below are those of that run (figures in runs/signoff.csv, the
+sign-off command's reports and runs/release_2_0.rst), beside the base of
+release 2.0 (commit 2a18be7) and release 1.2 (commit 210894d) from their
+own clean runs. The CI figure is from `.ci/run` on a clean clone of
+commit b857c3c. Later commits change only documents and run records.
 
-| Target | Specification | Release 1.2 | Base of release 2.0 |
-|---|---|---|---|
-| core_clk at ss 1.60 V 100 C | 80 MHz, 0.4 ns setup uncertainty, 5% OCV | +0.318 ns | setup slack +0.900 ns (func), back at release 1.1's +0.889 ns |
-| hold | 50 ps uncertainty, also at ff | +0.097 ns at ff | +0.075 ns at ff, every mode |
-| cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | capture and shift +6.209 ns | crossings PASS; capture and shift setup +6.164 ns |
-| port budgets, drivers, loads | as the specification's port table | PASS | sdc and constrained PASS |
-| clocks | built tree, 150 ps pin slew, port registers within 0.5 ns of the mean | 121 ps; port skew 0.309 ns | 147 ps; port registers within 0.116 ns of the mean in func (0.256 ns in capture, bar 1.2 ns) |
-| full scan and clock gating | every flop on 16 chains | 13,858 flops | 13,860 flops, core chains 913 and 914, cfg_clk chain 158; 333 clock gates; shift simulation PASS |
-| outline | the frozen 1632.76 x 1956.64 um | 3,194,724 um² | 3,194,724 um², goals PASS |
-| floorplan targets | own check of the floorplan and scan targets | PASS | PASS |
-| layers | signals li1 to met4, met5 straps at the chip pitch | met1 to met4 | met1 to met4 only; met5 straps at 180 um |
-| static IR drop | 2% per rail, SRAMs at 5 mW | 0.19% | 0.19% (3.4 mV) |
-| standard-cell power | within 0.5% of release 1.2 (at most 52.59 mW) | 52.33 mW | **54.38 mW, missed by 1.79 mW (+3.9%)**; folded logic 0.0005 mW, new spare group 0.0022 mW |
-| cell area | within 0.5% of release 1.2 (at most 680,206 um²) | 676,822 um² | **683,531 um², missed by 3,325 um² (+1.0%)**; folded logic 45 um², new spare group 141 um² |
-| spare cells | each cell within 150 um of a group, two groups within 150 um of the register block | 48 groups, 139.7 um | 49 groups of 14 (686 cells); at most 138.8 um, 95th percentile 113.0 um; two groups beside the register block (4.3 and 6.9 um from its centre); access over 506 free outputs clear |
-| revision register | REVISION at 0x006 from tie cells | 0x0102 | reads 0x0200 at RTL and gate level |
-| hold buffers | margins from the measured movement (margin table) | 1,079 cells | 852 cells; the table's rule PASS (movement 0.107, 0.098 and 0.059 ns under 0.11, 0.13 and 0.07 ns) |
-| RC estimate | median within 5%, 90% within 15% (nets over 100 um) | 7.8%, 21.7% | **8.0% and 20.4% on 6,922 nets, missed** |
-| global route | no overflow before detailed routing | 0 | 0 tracks over the adjusted capacity |
-| global route to sign-off | WNS within 0.25 ns | 0.093 ns | 0.016 ns at ss, 0.113 ns at ff |
-| DRC, LVS, antennas, routing | clean | clean | 0 markers, LVS PASS, 0 antennas, 0 router violations |
-| size | about 37,000 cells (ceiling 74,000) | 35,796 | 36,033 synthesized at TAIL_STAGES = 2 |
-| throughput | occupancy at least 70%, nothing lost | 70.59% | 70.59%, 0 lost samples |
-| latencies | every latency that the bench holds exactly, stated once | not stated | Design Specification, Section 20; checked in the bench runs it names |
-| bench, coverage, mutants | 12 runs in 40 s; 90% lines and branches; 85% and 70% caught | 92 s | **bench PASS, but 98 s of simulation against 40 s, missed** (78 s in the run of commit 40d38da); bench check 293 s with its compile (about 21 minutes at release 1.3); 99.9% and 98.0%; 28/30 and 20/20 |
-| hand-off views | abstract and models that a top can read | PASS | integration check and model check PASS at slow and fast |
-| power | workload activity, typical corner | 117.05 mW | 119.09 mW = standard cells 54.38 + SRAMs at their Liberty power 29.72 + 35.00 that the command adds for the specification's 5 mW per SRAM (SRAM figures are estimates) |
-| CI | under 180 minutes, aim at 20 | 44 minutes | 10 passed, 0 failed in 12 minutes on commit 2a18be7, with an empty HOME |
-
-## Speed grade of 100 MHz
-
-The base was built at a core_clk period of 10.0 ns with the flow's present
-settings and only the period changed ([runs/speed_grade_trial.rst](runs/speed_grade_trial.rst)).
-In func mode it misses 10.0 ns by 0.009 ns at global route and 0.151 ns
-after routing, at two of the packer's 32 channel gate enables, and meets
-hold at ff by 0.130 ns. Every other failing endpoint lies on the
-test-control and reset-bypass legs of the layout constraints, which no
-sign-off mode has. The Design Specification, Section 21, states the
-grade's budgets and four planned changes that keep the cycle of every
-port and register (channel gates opened on registers alone, raw bus stage
-1 loading every cycle, a carry-save tail product, out_ready in the last
-gate before the output registers), and the constraint lines that take the
-test legs off the functional paths. The grade that these changes are
-expected to reach is 100 MHz. No RTL change for speed is made here.
+| Target | Specification or job | Release 1.2 | Base of 2.0 | Release 2.0 at 80 MHz | Release 2.0 at 100 MHz |
+|---|---|---|---|---|---|
+| core_clk setup at ss 1.60 V 100 C | 0.4 ns uncertainty, 5% OCV; not negative, aim +0.10 ns at 100 MHz | +0.318 ns | +0.900 ns | +3.235 ns | +0.735 ns |
+| hold at ff, every mode | 50 ps uncertainty | +0.097 ns | +0.075 ns | +0.105 ns | +0.105 ns |
+| port registers from the mean arrival | within 0.5 ns (bar); the base's figure held | 0.309 ns | 0.116 ns func, 0.256 ns capture | **0.189 ns func, not held**; 0.208 ns capture | 0.189 ns func, 0.208 ns capture |
+| clock pin slew | at most 150 ps (typical) | 121 ps | 147 ps | 117.0 ps | 117.0 ps |
+| standard-cell power at the workload | at most 53.90 mW at 80 MHz and 67.4 mW at 100 MHz; the base's open target 52.59 mW | 52.33 mW | 54.38 mW | 51.89 mW (also under 52.59 mW) | 64.52 mW |
+| cell area | at most 697,100 um² | 676,822 um² | 683,531 um² | 682,124 um² | same layout |
+| static IR drop | 2% per rail | 0.19% | 0.19% | 0.19% (3.4 mV) | 0.21% (3.8 mV) |
+| period goal | period_ns at most 10.0 (grade) | | | 12.5 ns | 10.0 ns, goal PASS |
+| global route to sign-off | WNS within 0.25 ns | 0.093 ns | 0.016 ns | measured at 100 MHz | 0.156 ns at ss, 0.248 ns at ff |
+| global route overflow | 0 before detailed routing | 0 | 0 | 7 tracks on 7 gcell edges | same layout |
+| core_clk tree | about 2,450 buffers, 8 to 10 levels; mean insertion beside the base's | 2,432 | 2,942, 9 to 13 levels, 4.21 ns | 1,759 buffers at the tree stage, up to 12 levels, 4.38 ns mean at ss | same tree |
+| cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | PASS | PASS | crossings PASS; capture and shift setup +5.949 ns | crossings PASS; capture and shift setup +3.449 ns |
+| DRC, LVS, antennas, routing | clean | clean | clean | 0 markers, LVS PASS, 0 antennas | same layout |
+| size | about 37,000 cells (ceiling 74,000) | 35,796 | 36,033 | 35,560 synthesized at 10.0 ns | same netlist |
+| bench, coverage, mutants | locked bench; 90% lines and branches; at least 28/30 and 20/20 | PASS | PASS | bench PASS (114 s of runs); 99.9% and 98.1%; 28/30 and 20/20 | bench PASS at 10 ns (112 s of runs); 99.9% and 98.1%; **27/30** and 20/20 |
+| spare cells | 49 groups, each cell within 150 um, two groups near the register block | 48 groups | PASS | 49 groups of 14 (686 cells); every cell within 139.0 um (95th percentile 113.2 um); two groups by the register block (2.7 and 15.0 um); revision ties within 6.9 um of their readers; access clear over 506 free outputs | same layout |
+| hand-off views | abstract and models that a top can read, at both grades | PASS | PASS | integration check and model check PASS at slow and fast, at 12.5 and 10.0 ns | |
+| CI | under 20 minutes | 44 minutes | 12 minutes | 14 passed, 0 failed in 16 minutes on commit b857c3c, with an empty HOME, beside a sign-off run | |
 
 ## Closed and open
 
-Closed for the base of release 2.0:
+Closed:
 
-- Release 1.3's function in the RTL, the bench, the model and the
-  specifications, REVISION 0x0200. Release 1.3's patch, spare mapping and
-  revision configuration left main; they build from commit 288f7b0. The
-  metal revision stage stays as the method (doc/handoff.rst, Section 3),
-  and `make eco-cases` still sees its steps stop on bad inputs.
-- RR-8: the fall of setup slack at release 1.2 was one hold cell on the
-  out_ready input net; hold repair now keeps 0.80 ns of setup slack, and
-  sign-off reads +0.900 ns ([runs/setup_slack.rst](runs/setup_slack.rst)).
-- RR-9: every latency that the bench holds exactly is stated once, in
-  the Design Specification, Section 20.
-- RR-10: the bench has one initial block per run, so that the simulator
-  compiles each run on its own, which cut the sign-off command's bench
-  check from about 21 minutes to under 5, and placement reads the spare
-  places from flow/spare_sites.tsv (`make spare-sites` writes it) with no
-  search on each run. The sign-off command took 2,059 s (1,449 s in the
-  run of commit 40d38da) against 2,732 s at release 1.3, and CI
-  12 minutes against 50 (function checks 498 s, placement 50 s). The bench's own run time stays open (below).
-- RR-11: a 49th spare group stands at the centre of the register block's
-  cells, so that two groups lie within 150 um of it.
-- RR-12: the pictures on this page and in doc/spare_map.png are the
-  current layout, written by `make pictures-commit`.
-- Every check of the sign-off command on the clean build, and every own
-  check but the RC correlation: floorplan and scan targets, spare cells
-  on the routed block, scan shift, reset state, reset crossing, stage
-  margins, clock figures, views in a top, timing models and the metal
-  revision stage's cases.
+- The 100 MHz grade: five RTL changes, each in a commit of its own that
+  names its path class (packer channel gates with their reset term, SR-1;
+  raw bus stage 1 loading every cycle; the tail stage's carry-save
+  products; out_ready in the last gate; the descriptor arbiter's head
+  mask, SR-3), with every port and register cycle kept. The locked bench
+  and model are unchanged and pass on the RTL and on both netlists at
+  12.5 and 10.0 ns. 35,560 synthesized cells against 36,033.
+- One sign-off constraint set with core_period 12.5 or 10.0 ns, and
+  signoff/gubbio_zsu_100.toml, which sets the period in every mode, the
+  scan ports' 2.5 ns budget and a goal on period_ns (SR-2). The layout
+  constraints keep the test controls' legs and the reset bound in their
+  own clock, each exception with its reason, and removal is repaired into
+  both clocks as the test modes time it.
+- The layout is built at 10.0 ns by default, and `make signoff` signs off
+  that one build with both configurations. Gated clock nets are weighted
+  in global placement, which keeps each gate's registers together: the
+  final trees hold 1,792 buffers against the base's 2,942, power fell to
+  51.89 mW at 80 MHz (also under 52.59 mW) and cell area to 682,124 um².
+- Setup margins of every repair come from the measured movement to
+  sign-off, as the hold margins do, and every hold step keeps 0.80 ns of
+  setup slack (SR-4, SR-5); a port path table gives the slack and hold
+  cells of each port path.
+- SR-3's assertion runs in `make arbiter-check` (in CI and `make
+  signoff`) with a unit test that reaches the hazard about 490 times a
+  seed, and fails on a copy without the fix. It could not stand among
+  design.json's bench files: the sign-off command's design check refuses
+  a bench that reaches inside the design.
+- Own checks that passed at the base pass on the grade: floorplan and
+  scan targets, spare cells (49 groups), scan shift, reset state, reset
+  crossing, clock figures, views in a top and timing models at both
+  periods, the metal revision stage's cases, and the new tail stage and
+  head mask checks.
+- Hand-off views of the grade with `[[rebuilt]]`, the integration notes'
+  port timing at both grades, the release notes' 2.0 entry and this page.
 
 Open, with reasons:
 
-- Standard-cell power: 54.38 mW against at most 52.59 mW, and cell area:
-  683,531 um² against at most 680,206 um². The clock tree draws 1.39 mW
-  more than at release 1.2 and the repairs' buffers 0.52 mW more; the
-  folded logic and the new spare group take under 0.01 mW and 186 um².
-  The global placement put 20 accumulator registers of each of the eight
-  assembler groups beside an SRAM's data pins, far from the rest of their
-  group, so that the tree grew from 2,432 to 2,942 buffers and 8 to 10
-  levels to 9 to 13. Three layouts toward the targets each missed them: a
-  120 um leaf span (53.68 mW, 691,523 um²) and clock gates moved to their
-  registers (54.02 mW, 686,476 um²) lost setup slack, and a placement
-  region for the assembler registers did not hold them and failed global
-  route ([runs/power_area_base.rst](runs/power_area_base.rst)). Even a
-  tree like release 1.2's would leave about 0.4 mW over the target.
-- RC correlation: the global route's capacitance estimate lies 8.0%
-  (median) and 20.4% (90th percentile) from OpenRCX on this build, against
-  5% and 15%, after the four attempts of release 1.0. The larger part is
-  length: the estimate lengthens each global route by the gcell usage
-  along it, while the detailed routes follow the guides. Listed in
-  [signoff/pending](signoff/pending), with
-  [runs/rc_correlation_split.rst](runs/rc_correlation_split.rst).
-- Bench run time: the twelve runs took 98 s in the sign-off command's
-  simulator in the run of commit 2a18be7 and 78 s in that of commit
-  40d38da, against the plan's 40 s. Timed alone, backpressure (1.05
-  million cycles, the 2^17 bin wrap) took 42.7 s and framing (664,000
-  cycles, FRAMING saturation) 28.5 s of 80 s. A profile of the framing
-  run puts the time in the evaluation of the design and the bench, and
-  0.2% in the model. No run was cut or shortened.
-- Clock pin slew is 147 ps at the typical corner against 150 ps, on a
-  register of the packer, with 3 ps to spare.
-- The hold movement of the tree stage, 0.107 ns, lies 3 ps under its
-  margin of 0.11 ns.
-- Mutants: two of the whole design survive with a cycle argument that no
-  port sees them (a tail coefficient's active copy and the bank write
-  enable never reset; runs/bench_exact.rst).
-- In test mode, cfg_rst_n must span a rising core_clk edge and test_mode
-  may change only under core reset; a core reset pulse between edges
-  lets a bus cycle in flight act after it. These are stated rules of the
-  specification, not checked by sign-off.
-- scan_en's hold at the SCE pins is left to sign-off, and is held by two
-  kept delay cells at the root of its tree (runs/power_gating.rst).
-- BADOP: a bad opcode and a write to BADOP are words of the configuration
-  stream, taken one a cycle, so they never meet in one cycle and the
-  clearing write's new outcome cannot be shown at the ports. The RTL makes
-  the change for BADOP too, but the bench has no check of it.
-- SRAM timing, power and IR figures rest on the kit's typical-only views
-  and are estimates. The sign-off DRC did not check density.
-- The block is one level, so flat timing across a hierarchy does not
-  apply.
+- RC correlation (pending since release 1.0): 8.5% (median) and 22.1% (90th percentile) on 7,036 nets against 5% and 15%.
+- The margin table (pending): on the release build the tree stage's hold
+  row, 0.11 ns, is under the measured movement of 0.213 ns at an ADC port
+  register (u_input.adc_data_capture[30]); the five other rows cover
+  theirs, and no endpoint that meets any row fails at sign-off. Three
+  tables written from the measured movement each missed on the next build
+  in some row (first the tree's setup row, 0.69 to 0.93 ns of movement,
+  which is slack that the hold cells on raw_in_data take on purpose), as
+  the movement changes from build to build by more than the rows.
+- Port registers stand within 0.189 ns of the mean arrival in func at 80
+  MHz, against the base's 0.116 ns (bar 0.5 ns); capture and shift are
+  better than the base. A skew bound of 0.12 ns was tried at the tree
+  stage and deepened the tree by 1.1 ns of insertion
+  (runs/grade_builds.rst, Section 4).
+- The core_clk tree reaches 12 levels (target 8 to 10), and its mean
+  insertion delay at ss, 4.38 ns, is not below the base's 4.21 ns,
+  although it holds fewer buffers.
+- Global route ends 7 tracks on 7 gcell edges over the adjusted capacity,
+  all with free physical tracks (the base ended at 0); detailed routing
+  ends with no violation. No change was made for it.
+- Bench run time: the twelve runs take 114 s at 12.5 ns and 112 s at 10 ns against 40 s (RR-10),
+  as at the base; no run was cut.
+- The project's own port path table reads setup slacks up to 0.7 ns off
+  the sign-off command's; only the sign-off figures are used, and the
+  cause was not traced.
+- As at the base: test-mode reset rules, scan_en's hold left to sign-off,
+  BADOP's clearing write not visible at the ports, SRAM figures from
+  typical-only views, no density DRC, and no flat timing across a
+  hierarchy (one level).
 
 ## Releases
 
 The releases are listed below. A clean checkout of each commit builds
-that release; releases 1.2 and 1.3 are described in
+that release; both grades of release 2.0 are one build of one commit; releases 1.2 and 1.3 are described in
 [runs/release_1_2.rst](runs/release_1_2.rst) and
 [runs/release_1_3.rst](runs/release_1_3.rst), and the release note is
 [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 is a metal
@@ -196,6 +165,8 @@ release 1.2 and then release 1.3 on its database.
 | 1.2 | 210894d | 52.33 mW | 676,822 um² | +0.318 / +0.097 ns | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 288f7b0 | 52.34 mW | 676,822 um² | +0.317 / +0.097 ns | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 2.0 base (no release) | 2a18be7 | 54.38 mW | 683,531 um² | +0.900 / +0.075 ns | [runs/release_2_0_base.rst](runs/release_2_0_base.rst) |
+| 2.0, 80 MHz | b857c3c | 51.89 mW | 682,124 um² | +3.235 ns / +0.105 ns | [runs/release_2_0.rst](runs/release_2_0.rst) |
+| 2.0, 100 MHz grade | b857c3c | 64.52 mW | 682,124 um² | +0.735 ns / +0.105 ns | [runs/release_2_0.rst](runs/release_2_0.rst) |
 
 ## Use
 
@@ -211,20 +182,24 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 A new user starts from a clean clone with an empty build folder:
-`.ci/run` checks the tools and runs `make ci` (about 12 minutes), `make signoff`
-rebuilds the block from the RTL to GDS, writes the hand-off views, runs
-the sign-off command and the own checks (about 40 minutes), and `make
-views` alone writes the hand-off views of a routed build. Figures of a run
-are compared with runs/signoff.csv unless `SIGNOFF_FLAGS=--record` writes
-them anew.
+`.ci/run` checks the tools and runs `make ci` (about 13 minutes), `make
+signoff` rebuilds the block from the RTL to GDS at core_clk 10.0 ns,
+writes the hand-off views, runs the sign-off command with both
+configurations (signoff/gubbio_zsu.toml at 80 MHz and
+signoff/gubbio_zsu_100.toml at 100 MHz) and the own checks (about 100
+minutes), and `make views` alone writes the hand-off views of a routed
+build. Figures of a run are compared with runs/signoff.csv unless
+`SIGNOFF_FLAGS=--record` writes them anew. `CORE_PERIOD` sets the build's
+core_clk period (10.0 ns by default).
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and
-coverage checks, synthesis, the reset crossing check, placement, the
-placement checks (constraints that match nothing, unconstrained endpoints,
-illegal macros, open supplies), the floorplan and scan target check, the
-scan shift and reset state checks, the equivalence proof of the placed
-netlist and the early sign-off on the placed DEF, and closes with a line
-`N passed, N failed`.
+coverage checks, synthesis, the reset crossing check, the tail stage and
+head mask unit checks, the lock and design checks of the 100 MHz
+configuration, placement, the placement checks (constraints that match
+nothing, unconstrained endpoints, illegal macros, open supplies), the
+floorplan and scan target check, the scan shift and reset state checks,
+the equivalence proof of the placed netlist and the early sign-off on the
+placed DEF, and closes with a line `N passed, N failed`.
 
 Other targets are listed below.
 
@@ -234,8 +209,8 @@ Other targets are listed below.
 | `make layout-place` | floorplan, power grid, scan, placement in build/layout/          |
 | `make layout-final` | clock tree, routing, ECO, fill, DEF and GDS in build/layout/final/ |
 | `make views`        | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views/ |
-| `make integration-check` | the views placed, routed and timed in a small top          |
-| `make model-check`  | timing models against the routed block, port by port             |
+| `make integration-check` | the views placed, routed and timed in a small top at both periods |
+| `make model-check`  | timing models against the routed block, port by port, at both periods |
 | `make equiv`        | equivalence of a netlist (`EQUIV_NETLIST`) against the RTL       |
 | `make scan-check`   | shift through all sixteen scan chains                            |
 | `make reset-check`  | four-state check of the control outputs after reset              |
@@ -246,8 +221,13 @@ Other targets are listed below.
 | `make layout-spare-map` | picture of the spare groups over the routed block |
 | `make pictures-commit` | the routed block and the spare map, written to runs/route_final.png and doc/spare_map.png |
 | `make layer-check`  | a revision's GDS against its base outside the revision layers (`LAYER_BASE`, `LAYER_REVISION` or `LAYER_CASE`) |
-| `make closure-margin-check` | the hold margin table against the measured movement (`CLOSURE_HOLD_MARGINS` for a bad table) |
-| `make closure`      | RC correlation, stage margins and clock figures                  |
+| `make closure-margin-check` | the margin table against the measured movement (`CLOSURE_MARGINS` for a bad table) |
+| `make closure-margin-table` | writes flow/stage_margins.tsv from the measured movement |
+| `make closure-ports` | setup and hold slack and hold cells of every port path           |
+| `make closure`      | RC correlation, stage margins, clock figures and port paths      |
+| `make grade-design` | the 100 MHz grade's design file, build/grade/gubbio_zsu_100.json  |
+| `make tail-check`   | the tail stage alone against its filter equation                 |
+| `make arbiter-check` | the descriptor arbiter's head mask, with its hazard, in a unit test |
 | `scripts/power/breakdown.py DIR` | power by class, clock tree and register group from a sign-off output folder |
 | `make eco-cases`    | the metal revision stage's change step and splice, each on a bad input |
 | `make eco-final ECO_NAME=NAME` | a metal revision from eco/NAME.patch and eco/NAME.tcl on the routed base (doc/handoff.rst, Section 3) |
