@@ -28,7 +28,11 @@ printed::
     SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable: frozen, levels, faults, record
 
-The release runs had not ended when this record was committed; their verdicts follow in a later commit.
+The release run of signoff/gubbio_zsu.toml printed::
+
+    SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults
+
+The release run of signoff/gubbio_zsu_100.toml had not ended when this record was committed.
 
 The own checks of make signoff ran through their make targets on the
 same build (Section 2). The layout is that of the working build of the
@@ -165,7 +169,7 @@ setup slack, ss                +0.318 ns     +0.900 ns    +3.235 ns       +0.735
 hold slack, ff                 +0.097 ns     +0.075 ns    +0.105 ns       +0.105 ns
 capture and shift setup, ss    +6.209 ns     +6.164 ns    +5.949 ns       +3.449 ns
 port registers from the mean   0.309 ns      0.116 ns     0.189 ns        0.189 ns
-arrival, func, ss                            (held: no)
+arrival, func, ss                                         (not held)
 clock pin slew, typical        121 ps        147 ps       117.0 ps        117.0 ps
 standard-cell power            52.33 mW      54.38 mW     51.89 mW        64.52 mW
 (targets 53.90 and 67.4 mW)
