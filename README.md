@@ -189,7 +189,10 @@ configurations (signoff/gubbio_zsu.toml at 80 MHz and
 signoff/gubbio_zsu_100.toml at 100 MHz) and the own checks (about 100
 minutes), and `make views` alone writes the hand-off views of a routed
 build. Figures of a run are compared with runs/signoff.csv unless
-`SIGNOFF_FLAGS=--record` writes them anew. `CORE_PERIOD` sets the build's
+`SIGNOFF_FLAGS=--record` writes them anew. `SIGNOFF_FLAGS` takes
+`--record` or `--release`, not both, which the command refuses together:
+a release is a run with `--record`, then one with `--release` on the same
+build. `CORE_PERIOD` sets the build's
 core_clk period (10.0 ns by default).
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and
