@@ -30,7 +30,7 @@ the base of release 2.0.
 that commit with an empty build folder built the layout and the views,
 and the sign-off runs were then made on that build by hand, first with
 ``--record`` and then with ``--release`` (runs/release_2_0.rst, Section
-1). The record runs closed with ``SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record`` and ``SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable: frozen, levels, faults, record``. The release run at 80 MHz closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``; the one at 100 MHz had not ended when this note was committed. Of the project's own checks,
+1). The record runs closed with ``SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record`` and ``SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable: frozen, levels, faults, record``. The release runs closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`` and ``SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults``. Of the project's own checks,
 11 of the 12 steps of make signoff passed; the closure step failed on the RC correlation target and on the tree stage's hold row of the margin table, both in signoff/pending.
 
 1.3 Changes

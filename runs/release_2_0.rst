@@ -28,11 +28,10 @@ printed::
     SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable: frozen, levels, faults, record
 
-The release run of signoff/gubbio_zsu.toml printed::
+The release runs printed::
 
     SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults
-
-The release run of signoff/gubbio_zsu_100.toml had not ended when this record was committed.
+    SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults
 
 The own checks of make signoff ran through their make targets on the
 same build (Section 2). The layout is that of the working build of the

@@ -40,7 +40,7 @@ sign-off runs of both configurations were then made on that build, first
 with `--record` (runs/release_2_0.rst, Section 1), and closed with
 `SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels,
 faults, record` (80 MHz) and `SIGNOFF PASS gubbio_zsu_100: 30 passed; not
-applicable: frozen, levels, faults, record` (100 MHz). The release run (`--release`) at 80 MHz then closed with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`; the one at 100 MHz had not ended when this page was committed.
+applicable: frozen, levels, faults, record` (100 MHz). The release runs (`--release`) on the same build then closed with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults`.
 Of the project's own checks on the same build, 11 of the 12 steps of make
 signoff passed; the closure step failed on the RC correlation target and
 on the tree stage's hold row of the margin table. The block is therefore
