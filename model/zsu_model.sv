@@ -643,6 +643,13 @@ package zsu_model_pkg;
         end
     endfunction
 
+    // Every run period starts its baselines from 0. The rise comes after
+    // the drain, when the keep unit holds no slot of the old period.
+    function void clear_baselines();
+      for (int c = 0; c < CHANNELS; c++)
+        baseline[c] = 0;
+    endfunction
+
     // The state that a stretch of at least 64 bins without a valid sample
     // leaves, for a stretch that the model is not stepped through: the ring
     // and the pad ages hold nothing of the stream before it, and the slot
@@ -995,6 +1002,8 @@ package zsu_model_pkg;
         run_active = run_changes[0].value;
         if (!run_active)
           clear_filters();
+        else
+          clear_baselines();
         void'(run_changes.pop_front());
       end
       run_doubt = run_changes.size() > 0 && cycle >= run_changes[0].first &&
