@@ -52,6 +52,20 @@ set_false_path -setup -from [get_clocks cfg_clk] -through [get_ports test_mode] 
 set_false_path -setup -from [get_clocks core_clk] -through [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 
 # ---------------------------------------------------------------------------
+# Configuration FIFO crossing
+# ---------------------------------------------------------------------------
+
+# The test modes time hold across the crossing with both clocks in phase.
+# Into core_clk, whose tree is the deeper, that asks for about as much
+# delay as the two insertion delays differ. Both clocks have an edge at
+# 0 ns here too, so the functional waivers are taken back and the repairs
+# meet the same checks.
+unset_path_exceptions -hold -from $fifo_write_gray -to [get_clocks core_clk]
+unset_path_exceptions -hold -from $fifo_words      -to [get_clocks core_clk]
+unset_path_exceptions -hold -from $fifo_read_gray  -to [get_clocks cfg_clk]
+unset_path_exceptions -hold -from $link_up_flag    -to [get_clocks cfg_clk]
+
+# ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
 

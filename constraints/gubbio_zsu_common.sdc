@@ -72,20 +72,19 @@ set link_up_flag    [get_cells u_config.core_link_up*]
 # sees two of them change in one capture window. The write pointer's bound
 # of one core period also lets it miss at most one core_clk edge, which the
 # stated latency of a register write allows for. The read pointer can step
-# every core period, so its bound leaves 2.5 ns between steps. Hold does
-# not apply to an unrelated clock.
+# every core period, so its bound leaves 2.5 ns between steps.
 set_max_delay $core_period -ignore_clock_latency -from $fifo_write_gray -to [get_clocks core_clk]
-set_false_path -hold -from $fifo_write_gray -to [get_clocks core_clk]
 set_max_delay [expr {$core_period - 2.5}] -ignore_clock_latency -from $fifo_read_gray -to [get_clocks cfg_clk]
-set_false_path -hold -from $fifo_read_gray -to [get_clocks cfg_clk]
 
 # FIFO words are read on core_clk only behind the synchronized write
 # pointer, two core cycles or more after they were written. One core period
 # keeps every word settled before the pointer that qualifies it arrives.
 set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
-set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
 # The core link-up flag enters a two-flop synchronizer on cfg_clk, bounded
 # like the pointers.
 set_max_delay $core_period -ignore_clock_latency -from $link_up_flag -to [get_clocks cfg_clk]
-set_false_path -hold -from $link_up_flag -to [get_clocks cfg_clk]
+
+# Hold across the crossing is waived in functional mode alone
+# (gubbio_zsu_func.sdc). The test modes clock both domains from one tester
+# edge and time it both ways.

@@ -39,6 +39,18 @@ set_case_analysis 0 [get_ports test_mode]
 
 source $constraints_dir/gubbio_zsu_common.sdc
 
+# ---------------------------------------------------------------------------
+# Configuration FIFO crossing
+# ---------------------------------------------------------------------------
+
+# In functional operation the two clocks are unrelated, so hold does not
+# apply across the crossing. The test modes clock both from one tester
+# edge and time it.
+set_false_path -hold -from $fifo_write_gray -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_words      -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_read_gray  -to [get_clocks cfg_clk]
+set_false_path -hold -from $link_up_flag    -to [get_clocks cfg_clk]
+
 # Port budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
