@@ -71,6 +71,7 @@
       "+test=framing",
       "+test=latency",
       "+test=filter",
+      "+test=restart",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

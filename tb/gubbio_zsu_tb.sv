@@ -2902,6 +2902,200 @@ module gubbio_zsu_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Restart of run enable
+  // -------------------------------------------------------------------------
+
+  // Headers of one pad and its two neighbours, read from the output stream
+  // apart from the scoreboard. A burst whose start bin is at or after the
+  // first bin of the new run period holds samples captured after the restart.
+  bit  restart_watch;
+  int  restart_pad;
+  int  restart_bin;
+  int  restart_words;
+  int  restart_pad_before;
+  int  restart_pad_after;
+  int  restart_halo_after;
+
+  always @(posedge core_clk) begin
+    int channel;
+    int start;
+    if (core_rst_n !== 1'b1)
+      restart_words = 0;
+    else if (restart_watch && out_valid === 1'b1 && out_ready === 1'b1) begin
+      if (restart_words > 0)
+        restart_words--;
+      else if (out_data[31:30] == 2'b10) begin
+        channel       = out_data[29:25];
+        start         = out_data[16:0];
+        restart_words = (int'(out_data[24:18]) + 2) / 3;
+        if (channel == restart_pad && start < restart_bin)
+          restart_pad_before++;
+        if (channel == restart_pad && start >= restart_bin)
+          restart_pad_after++;
+        if (channel >= restart_pad - 1 && channel <= restart_pad + 1 && start >= restart_bin) begin
+          restart_halo_after++;
+          if (restart_halo_after == 1)
+            fail($sformatf("restart: header %h, channel %0d from bin %0d holds samples captured after the restart at bin %0d",
+                           out_data, channel, start, restart_bin));
+        end
+      end
+    end
+  end
+
+  function automatic void restart_arm(int pad);
+    restart_watch      = 1'b1;
+    restart_pad        = pad;
+    restart_bin        = 32'h7FFF_FFFF;
+    restart_pad_before = 0;
+    restart_pad_after  = 0;
+    restart_halo_after = 0;
+  endfunction
+
+  // bin number that the block gives the slot captured at a core_clk edge
+  function automatic int block_bin(longint capture);
+    return int'((model.next_bin + (model.next_group + capture - model.now - 1) / 8) & BIN_MASK);
+  endfunction
+
+  function automatic void scene_level(int first, int last, int level);
+    for (int b = first; b < last; b++)
+      for (int c = 0; c < CHANNELS; c++)
+        scene[b % SCENE_BINS][c] = level;
+  endfunction
+
+  // A burst that the model does not expect can leave after the drain, so the
+  // output is given eight more bins before the next step.
+  task automatic restart_drain();
+    go_quiet();
+    drain();
+    wait_bins(8);
+  endtask
+
+  // CTRL written with the stream running, so that the first slot to take the
+  // new value is captured in group 0. Returns that slot's scene and block bins.
+  task automatic timed_ctrl(int value, output int scene_bin, output int number);
+    int     ahead;
+    longint landing;
+    longint first;
+    timed_plan(ADDR_CTRL, 0, ahead, landing, first);
+    scene_bin = slot_bin(first);
+    number    = block_bin(first);
+    timed_send(ADDR_CTRL, value, ahead, landing);
+  endtask
+
+  // Every sample is 300 on a pedestal of 600, with only pad 12 unmasked, so
+  // every baseline settles at -300. PED[12] then drops to 300 with the samples
+  // unchanged: pad 12 sits 300 above its frozen baseline and keeps itself and
+  // pads 11 and 13 until run enable falls. After a clear and set of CTRL[0]
+  // the baselines start again from 0, so pad 12 at its pedestal is no hit.
+  task automatic baseline_restart();
+    int     base;
+    int     ahead;
+    longint landing;
+    longint first;
+    int     write_bin;
+    int     write_number;
+    int     fall_bin;
+    int     fall_number;
+    int     rise_bin;
+    int     level;
+    int     waited;
+    string  taken;
+
+    restart_arm(12);
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_write(ADDR_MASK + c, c != 12);
+      cfg_write(ADDR_PED + c, 600);
+      cfg_write(ADDR_THR + c, 100);
+    end
+    set_filter(0, 0);
+    start_run(0, 0, 4, base);
+    scene_level(base, base + SCENE_BINS / 2, 300);
+    resume(base);
+    wait_adc_bin(base + 200);
+
+    // pedestal update with no gap in the channel's samples
+    timed_plan(ADDR_PED + 12, 3, ahead, landing, first);
+    write_bin    = slot_bin(first);
+    write_number = block_bin(first);
+    level        = model.baseline[12] >>> 8;
+    model_alt = new model;
+    model_alt.own_open_bursts();
+    out_burst_alt = out_burst;
+    model.write_channel(ADDR_PED + 12, 16'(300), 0, first);
+    model_alt.write_channel(ADDR_PED + 12, 16'(300), 1, first);
+    split_seen = 1'b0;
+    timed_send(ADDR_PED + 12, 300, ahead, landing);
+    if (level != -300)
+      fail($sformatf("restart: baseline of channel 12 at %0d when PED[12] is written, not -300", level));
+    waited = 0;
+    while (model_alt != null && waited < 8 * 120) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!split_seen)
+      fail("restart: the PED[12] write gave the same output at either slot");
+    taken = (split_taken == 0) ? "the first slot" : "the slot after";
+    wait_adc_bin(write_bin + 100);
+
+    // clear and set of CTRL[0], more than 32 cycles apart
+    timed_ctrl(0, fall_bin, fall_number);
+    wait_cycles(40);
+    timed_ctrl(1, rise_bin, restart_bin);
+    wait_adc_bin(rise_bin + 340);
+    restart_drain();
+    if (restart_pad_before == 0)
+      fail("restart: channel 12 gave no burst before the fall of run enable");
+    $display("restart: PED[12] from 600 to 300 in bin %0d with the baseline at %0d, taken at %s; channel 12 gave %0d bursts before the fall of run enable in bin %0d and %0d after the restart in bin %0d; channels 11 to 13 gave %0d bursts of samples captured after the restart",
+             write_number, level, taken, restart_pad_before, fall_number, restart_pad_after,
+             restart_bin, restart_halo_after);
+  endtask
+
+  // With stage 0 as an integrator (POLE0 1023) and the input 100 below the
+  // pedestal for 400 bins, the samples of pad 25 and its baseline reach
+  // -16384. The coefficients then return to 0 and the input to the pedestal
+  // across a clear and set of CTRL[0]. A baseline left at -16384 would put
+  // every later sample 16384 above it, over any threshold.
+  task automatic undershoot_restart();
+    int base;
+    int fall_bin;
+    int fall_number;
+    int rise_bin;
+    int level;
+
+    go_quiet();
+    drain();
+    wait_responses();
+    core_reset_for(4);
+    restart_arm(25);
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_write(ADDR_MASK + c, c != 25);
+      cfg_write(ADDR_PED + c, 600);
+    end
+    cfg_write(ADDR_THR + 25, 1023);
+    set_filter(0, 0);
+    cfg_write(ADDR_ZERO0 + 1, 1023);
+    start_run(0, 0, 4, base);
+    scene_level(base, base + SCENE_BINS / 2, 500);
+    resume(base);
+    wait_adc_bin(base + 400);
+
+    // coefficients back to 0, input at the pedestal from the bin after the fall
+    set_filter(0, 0);
+    cfg_wait();
+    level = model.baseline[25] >>> 8;
+    timed_ctrl(0, fall_bin, fall_number);
+    scene_level(fall_bin + 1, fall_bin + SCENE_BINS / 2, 600);
+    wait_cycles(40);
+    timed_ctrl(1, rise_bin, restart_bin);
+    wait_adc_bin(rise_bin + 340);
+    restart_drain();
+    if (level > -16000)
+      fail($sformatf("restart: baseline of channel 25 only at %0d after the integrator", level));
+    $display("restart: channel 25 integrated 100 below its pedestal for %0d bins to a baseline of %0d; after the restart in bin %0d with the input at the pedestal, channels 24 to 26 gave %0d bursts of samples captured after the restart",
+             fall_bin - base, level, restart_bin, restart_halo_after);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Runs
   // -------------------------------------------------------------------------
 
@@ -3760,6 +3954,13 @@ module gubbio_zsu_tb;
     read_counters();
   endtask
 
+  task automatic run_restart();
+    ready_mode = 0;
+    baseline_restart();
+    undershoot_restart();
+    read_counters();
+  endtask
+
   // -------------------------------------------------------------------------
   // Main sequence
   // -------------------------------------------------------------------------
@@ -3784,7 +3985,8 @@ module gubbio_zsu_tb;
       "framing",
       "latency",
       "filter",
-      "random": return 1'b1;
+      "random",
+      "restart": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -3905,6 +4107,16 @@ module gubbio_zsu_tb;
       announce();
       start_bench();
       run_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "restart") begin
+      announce();
+      start_bench();
+      run_restart();
       finish_run();
     end
   end
