@@ -489,8 +489,10 @@ started, and the next read is not usable.
 ==================
 
 The tracker works at the ring read. Each channel has a baseline register
-bl[c] of 23 bits signed, 15 integer and 8 fraction bits, reset to 0. Its
-integer part is B[c] = bl[c] >>> 8.
+bl[c] of 23 bits signed, 15 integer and 8 fraction bits. Core reset and
+every rise of the internal run enable (Section 10.4) set it to 0, so each
+run period starts its baselines from rest. Its integer part is
+B[c] = bl[c] >>> 8.
 
 For the sample s read from the ring, in the same slot as its keep flag::
 
@@ -503,12 +505,14 @@ exactly while the sample's own halo is open. The hit compare of Section 6.1
 reads the same register, as it stands before this step, so hits in bin T
 are judged against the baseline of bins up to T-D-1.
 
-The tracker follows only samples that are not kept. If the baseline has
-followed an undershoot, for example from a zero coefficient larger than
-the pole, the samples that follow sit above the threshold, keep their own
-halo open and hold the baseline where it is. The channel then stays kept
-until run enable is cleared, which resets the filters. Coefficient sets
-must therefore not undershoot by more than the threshold.
+The tracker follows only samples that are not kept. If the baseline lies
+below the samples by more than the threshold, for example after it has
+followed an undershoot from a zero coefficient larger than the pole, or
+after a lower pedestal has been written, the samples keep their own halo
+open and hold the baseline where it is. The channel then stays kept until
+CTRL[0] is cleared and set again: the fall of the internal run enable
+resets the filters, and its rise sets every baseline to 0. Coefficient
+sets must therefore not undershoot by more than the threshold.
 
 8 Burst Assembler
 =================
@@ -697,6 +701,9 @@ shows, and not CTRL[0] directly.
   end raises it then.
 * The active copies load from the registers in the cycle in which the
   internal run enable rises, and hold at all other times.
+* The same rise sets every baseline register bl[c] to 0 (Section 7). It
+  comes after the drain, so the slots captured before the fall have been
+  judged against their own baselines.
 
 The ADC capture follows the internal run enable without delay of its own,
 so the first slot that a rise or a fall reaches is the ADC word presented
@@ -1148,6 +1155,11 @@ filter       Random tail coefficients, pedestals and thresholds, masked
              that reads the write must keep the old value.
 random       Random settings, gaps in adc_valid, configuration traffic and
              back-pressure.
+restart      A channel kept by a baseline below its samples, after a lower
+             pedestal and after an undershoot of an integrating stage 0:
+             CTRL[0] cleared and set again, with the input unchanged at
+             the pedestal, keeps neither the channel nor its neighbours
+             from the first bin of the new run period on.
 ============ =============================================================
 
 The workload run prints ``FIGURE occupancy_pct`` and ``FIGURE

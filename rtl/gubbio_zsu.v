@@ -75,6 +75,7 @@ module gubbio_zsu #(
   wire [15:0] reg_rdata = reg_rdata_regs | reg_rdata_input | reg_rdata_keep;
 
   wire        act_run;
+  wire        act_load;
   wire [4:0]  act_pre;
   wire [4:0]  act_post;
   wire [3:0]  act_shift;
@@ -132,6 +133,7 @@ module gubbio_zsu #(
     .badop_evt   (badop_evt),
     .aligned     (aligned),
     .act_run     (act_run),
+    .act_load    (act_load),
     .act_pre     (act_pre),
     .act_post    (act_post),
     .act_shift   (act_shift),
@@ -265,6 +267,7 @@ module gubbio_zsu #(
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
+    .act_load     (act_load),
     .act_pre      (act_pre),
     .act_post     (act_post),
     .act_shift    (act_shift),

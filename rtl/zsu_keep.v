@@ -7,7 +7,8 @@ module zsu_keep (
   input  wire        rst_n,
   input  wire        scan_en,
 
-  // active settings
+  // active settings, loaded with act_load
+  input  wire        act_load,
   input  wire [4:0]  act_pre,
   input  wire [4:0]  act_post,
   input  wire [3:0]  act_shift,
@@ -479,6 +480,9 @@ module zsu_keep (
     end
   endgenerate
 
+  // Every run period starts its baselines from 0, at the edge at which the
+  // active copies load. The drain has emptied the pipeline by then, so no
+  // write of the old period is lost.
   generate
     for (g = 0; g < 8; g = g + 1) begin : group
       wire       write = (sum_group == g) & (|sum_update);
@@ -487,13 +491,15 @@ module zsu_keep (
 
       zsu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (write | ~rst_n),
+        .enable  (write | act_load | ~rst_n),
         .scan_en (scan_en),
         .gclk    (group_clock)
       );
 
       always @(posedge group_clock or negedge rst_n) begin
         if (!rst_n)
+          baseline <= 92'd0;
+        else if (act_load)
           baseline <= 92'd0;
         else
           baseline <= baseline_write;

@@ -21,6 +21,7 @@ module zsu_regs #(
   input  wire        aligned,
 
   output wire        act_run,
+  output wire        act_load,
   output reg  [4:0]  act_pre,
   output reg  [4:0]  act_post,
   output reg  [3:0]  act_shift,
@@ -114,7 +115,8 @@ module zsu_regs #(
     end
   end
 
-  assign act_run = run_enable;
+  assign act_run  = run_enable;
+  assign act_load = run_rise;
 
   // ---------------------------------------------------------------------------
   // Active copies

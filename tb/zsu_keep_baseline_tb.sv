@@ -16,6 +16,7 @@ module zsu_keep_baseline_tb;
 
   reg         clk          = 1'b0;
   reg         rst_n        = 1'b0;
+  reg         act_load     = 1'b0;
   reg  [4:0]  act_pre      = 5'd0;
   reg  [4:0]  act_post     = 5'd0;
   reg  [3:0]  act_shift    = 4'd0;
@@ -45,6 +46,7 @@ module zsu_keep_baseline_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
+    .act_load     (act_load),
     .act_pre      (act_pre),
     .act_post     (act_post),
     .act_shift    (act_shift),
@@ -96,6 +98,7 @@ module zsu_keep_baseline_tb;
   bit        log_next    [DEPTH];
   bit [16:0] log_bin     [DEPTH];
   bit [3:0]  log_shift   [DEPTH];
+  bit        log_load    [DEPTH];
   int        log_window  [DEPTH];
 
   longint cycle   = 0;
@@ -144,6 +147,11 @@ module zsu_keep_baseline_tb;
     entry      = int'(n % DEPTH);
     read_entry = int'((n + 3) % DEPTH);
     group      = log_group[entry];
+
+    // a load clears every baseline after the slot that entered with it
+    if (n > 0 && log_load[(n - 1) % DEPTH])
+      for (int pad = 0; pad < CHANNELS; pad++)
+        baseline[pad] = 0;
 
     // hit compare
     for (int lane = 0; lane < 4; lane++) begin
@@ -288,6 +296,7 @@ module zsu_keep_baseline_tb;
     log_next[entry]    = read_next;
     log_bin[entry]     = read_bin;
     log_shift[entry]   = act_shift;
+    log_load[entry]    = act_load;
     log_window[entry]  = act_pre + act_post;
 
     if (cycle >= 4)
@@ -376,7 +385,8 @@ module zsu_keep_baseline_tb;
   // Sequence
   // -------------------------------------------------------------------------
 
-  int        seed = 1;
+  int        seed  = 1;
+  int        loads = 0;
   int        missing;
   bit [31:0] pads;
   bit [59:0] sample;
@@ -392,8 +402,10 @@ module zsu_keep_baseline_tb;
       threshold[channel] = 'h3FF;
       mask[channel]      = 1'b0;
     end
-    for (int entry = 0; entry < DEPTH; entry++)
+    for (int entry = 0; entry < DEPTH; entry++) begin
       log_next[entry] = 1'b0;
+      log_load[entry] = 1'b0;
+    end
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -430,6 +442,14 @@ module zsu_keep_baseline_tb;
         if ($urandom % 3 == 0)
           write_register('h140 + channel, 20 + $urandom % 400);
       write_register('h180 + $urandom % CHANNELS, $urandom % 2);
+      if (run % 2 == 1) begin
+        act_load = 1'b1;
+        idle();
+        act_load = 1'b0;
+        loads++;
+      end
+      repeat (4)
+        idle();
       enable_mode = ENABLE_RANDOM;
       for (int slot = 0; slot < RANDOM_CYCLES / 12; slot++) begin
         if (slot % 500 == 0)
@@ -451,8 +471,8 @@ module zsu_keep_baseline_tb;
           missing++;
           $display("keep unit: lane %0d of group %0d was never updated alone", lane, group);
         end
-    $display("keep unit: %0d slots checked, %0d updates of lane 3 alone in group 1, %0d errors",
-             checked, alone[1][3], errors);
+    $display("keep unit: %0d slots checked, %0d updates of lane 3 alone in group 1, %0d baseline loads, %0d errors",
+             checked, alone[1][3], loads, errors);
     if (errors == 0 && missing == 0 && checked > RANDOM_CYCLES)
       $display("keep baseline check PASSED");
     else
