@@ -145,7 +145,7 @@ scan_en, capture                        core_clk 10 ns of 40
 The budgets are the same at both grades. The slack that the release
 layout leaves on each port path in func at 10.0 ns, at ss for setup and
 ff for hold, from the sign-off command, is listed below. At 12.5 ns each
-setup slack is 2.5 ns larger and hold is the same.
+setup slack of a core_clk port is 2.5 ns larger and hold is the same.
 
 ================= ============= ============
 Ports             Setup (ns)    Hold (ns)

@@ -65,7 +65,8 @@ the register from its data word. A read packet returns the register in a
 read response word on the output stream (Section 9.2 of the Design
 Specification). Bits that the table does not name read as zero and ignore
 writes. An address that the table does not name reads as zero and ignores
-writes.
+writes. A read returns the register as it stands just before the edge at
+which a write in its place would take effect.
 
 2.2 Global registers
 --------------------
@@ -96,10 +97,14 @@ Address Name       Bits   Reset     Function
 
 Coefficient registers of stages beyond TAIL_STAGES read as zero and ignore
 writes. PRE, POST, SHIFT and the coefficients act through their active
-copies, which load when the internal run enable rises (Section 10.4 of the
-Design Specification). STATUS[1] reads the internal run enable. It falls
-in the cycle after CTRL[0] is cleared, and rises in the cycle after CTRL[0]
-is set, but not earlier than 32 core_clk cycles after its last fall. A
+copies, which load at the edge at which the internal run enable rises
+(Section 10.4 of the Design Specification), from the registers as they
+stood before it. STATUS[1] reads the internal run enable. It falls at the
+edge at which CTRL takes a write that clears CTRL[0], and rises at the
+edge at which CTRL takes a write that sets CTRL[0], but not earlier than
+32 core_clk edges after its last fall. A core reset leaves no wait, so the
+first write that sets CTRL[0] after it raises the internal run enable as
+row 4 of the Design Specification, Section 20, gives. A
 write to a counter clears it and counts the events of the write's own
 cycle: after the write the counter reads the number of those events, one
 for a single event and zero for none. The Design Specification, Section
@@ -132,7 +137,8 @@ both high, at the rising edge of its clock.
 * raw_out_data and raw_out_valid repeat raw_in_data and raw_in_valid of
   exactly two core_clk cycles earlier. raw_out_data is unknown until the
   first raw word has passed, and holds its last word while raw_out_valid is
-  low.
+  low. A core reset clears raw_out_valid at once, and raw_out_data keeps
+  the word that it showed.
 * out_valid rises only with a word in out_data. While out_valid is high and
   out_ready is low, out_data and out_valid hold. out_ready only enables the
   output registers, so it can change in any cycle.
@@ -161,9 +167,13 @@ register write, datapath read  A per-channel register (PED, THR, MASK) acts from
                                coefficients act through their active copies, which
                                load when the internal run enable rises and hold
                                otherwise.
-setting write, run enable      A setting written in the cycle in which the internal run
-rise                           enable rises after its drain is not loaded. The active
-                               copy keeps the old value until the next rise.
+setting write, run enable      The active copies load at the edge at which the internal
+rise                           run enable rises, from the registers as they stood
+                               before it. A setting that its register takes at that
+                               edge (the edge before the capture of the first enabled
+                               slot) is not loaded, and its active copy keeps the old
+                               value until the next rise. One taken at an earlier edge
+                               is loaded.
 counter event, counter write   The write clears the counter and the events of that
                                cycle are counted: the counter then reads their number.
                                For BADOP the case cannot arise (Section 2.2).

@@ -275,7 +275,8 @@ recursive filter has eight cycles to close its loop.
 An aligned flag is cleared by core reset and by a framing error.
 
 * While the flag is clear, slots carry no samples. The first adc_first
-  with adc_valid sets the flag, and that slot is group 0 of bin 0.
+  with adc_valid sets the flag, and that slot is group 0 of bin 0 and
+  carries its samples.
 * While the flag is set, the group advances by one every cycle, modulo
   8, and the bin number advances at every group 0. The bin number is 17
   bits and wraps.
@@ -427,7 +428,9 @@ bin, after the slot of group 7::
     age[p] = 0                   if pad p had a hit in the bin
     age[p] = min(age[p] + 1, 63) otherwise
 
-In any slot of bin T the counters therefore describe bins up to T-1.
+The counters advance after every slot of group 7, aligned or not, and a
+bin that an alignment cuts short is not counted. In any slot of bin T the
+counters therefore describe bins up to T-1.
 
 6.3 Keep flags and the ring delay
 ---------------------------------
@@ -643,6 +646,7 @@ therefore holds for bursts of 63 samples or more.
 Packets arrive as 16-bit words on the config stream, one per cfg_clk cycle
 with config_valid and config_ready high. The first word of a packet holds an
 opcode in bits 15 and 14 and a 12-bit register address in bits 11 to 0.
+Bits 13 and 12 are ignored.
 
 ====== ======= =========================================================
 Opcode Packet  Action
@@ -695,13 +699,19 @@ PRE, POST, SHIFT and the tail coefficients have active copies that the
 datapath reads. The datapath follows an internal run enable, which STATUS[1]
 shows, and not CTRL[0] directly.
 
-* The internal run enable falls in the cycle after a write clears CTRL[0].
-* It rises in the cycle after a write sets CTRL[0], but not earlier than
-  32 cycles after its last fall. A CTRL[0] still set when those 32 cycles
-  end raises it then.
-* The active copies load from the registers in the cycle in which the
-  internal run enable rises, and hold at all other times.
-* The same rise sets every baseline register bl[c] to 0 (Section 7). It
+* The internal run enable falls at the edge at which CTRL takes a write
+  that clears CTRL[0].
+* It rises at the edge at which CTRL takes a write that sets CTRL[0], but
+  not earlier than 32 edges after its last fall. A CTRL[0] still set at
+  the 32nd edge raises it there. A core reset leaves no wait, so the first
+  write that sets CTRL[0] after it raises the internal run enable as row 4
+  of Section 20 gives.
+* The active copies load at the edge at which the internal run enable
+  rises, from the registers as they stood before it, and hold at all other
+  edges. A setting that its register takes at that edge (the edge before
+  the capture of the first enabled slot) is therefore not loaded, and one
+  taken at an earlier edge is.
+* The same edge sets every baseline register bl[c] to 0 (Section 7). It
   comes after the drain, so the slots captured before the fall have been
   judged against their own baselines.
 
@@ -1413,8 +1423,8 @@ Row From                                      To                                
 === ========================================= ======================================= ===================
 
 A register write of row 3 at the bench's clock periods (12.5 and
-25.1 ns) thus lands at the ninth core_clk edge after cfg_clk edge A, or
-the tenth where a core_clk edge follows A within 0.1 ns. A per-channel
+25.1 ns) thus lands at the eighth core_clk edge after cfg_clk edge A, or
+the ninth where a core_clk edge follows A within 0.1 ns. A per-channel
 write that lands at edge L is first seen by the slot captured at
 L + 1 - 2 for PED and L + 1 - (3 + 5T) for THR and MASK. With row 9, a
 sample captured at edge k reaches DROPPED or TRUNCATED at
@@ -1427,12 +1437,15 @@ meet, or a setting write meets the rise of the run enable, the outcome is
 given by the Interface Specification, Section 4.
 
 The testbench bounds, but does not hold exactly, the latency from a
-burst's last sample to its header at the output (measured at
-21 + 5T edges after the capture of that sample, less 8 (PRE + 2), with the
-output idle), from a read to its response (6 edges after the read lands,
-with the output idle), from a configuration release to config_ready
-(6 cfg_clk edges), and the reading of STATUS[1] around a change of the
-run enable.
+burst's last sample to its header at the output, from a read to its
+response, from a configuration release to config_ready (6 cfg_clk edges),
+and the reading of STATUS[1] around a change of the run enable. With the
+output idle, a header is first sampled with out_valid high 21 + 5T edges
+after the capture of the slot that reads the burst's last sample from the
+ring, which is 8 (PRE + 2) edges after that sample's own capture (26, 31
+and 36 edges at T = 1, 2 and 3). With the output idle, a read response is
+first sampled with out_valid high 7 edges after the edge at which a write
+in the read's place would take effect (row 3).
 
 21 Speed Grade of 100 MHz
 =========================
