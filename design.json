@@ -71,7 +71,6 @@
       "+test=framing",
       "+test=latency",
       "+test=filter",
-      "+test=restart",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

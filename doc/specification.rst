@@ -1143,7 +1143,12 @@ overflow     Full bank regions and an exhausted descriptor queue, with the
              dropped and truncated counters.
 windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
              while a halo is open, also across gaps in adc_valid. A ring
-             left full of valid rows by a core reset.
+             left full of valid rows by a core reset. A channel kept by a
+             baseline below its samples, after a lower pedestal and after
+             an undershoot of an integrating stage 0: CTRL[0] cleared and
+             set again, with the input unchanged at the pedestal, keeps
+             neither the channel nor its neighbours from the first bin of
+             the new run period on.
 framing      Misplaced adc_first with bursts open, the framing counter and
              realignment. A ring full of valid rows at realignment, an
              adc_first refused in the hold-off and no stale sample.
@@ -1165,11 +1170,6 @@ filter       Random tail coefficients, pedestals and thresholds, masked
              that reads the write must keep the old value.
 random       Random settings, gaps in adc_valid, configuration traffic and
              back-pressure.
-restart      A channel kept by a baseline below its samples, after a lower
-             pedestal and after an undershoot of an integrating stage 0:
-             CTRL[0] cleared and set again, with the input unchanged at
-             the pedestal, keeps neither the channel nor its neighbours
-             from the first bin of the new run period on.
 ============ =============================================================
 
 The workload run prints ``FIGURE occupancy_pct`` and ``FIGURE

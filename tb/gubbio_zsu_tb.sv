@@ -3676,6 +3676,7 @@ module gubbio_zsu_tb;
     third_close();
     go_quiet();
     read_counters();
+    run_restart();
   endtask
 
   // Channels 0 to 28 close two bursts each in bins t-1 and t, ahead of channels 29 to
@@ -3954,8 +3955,13 @@ module gubbio_zsu_tb;
     read_counters();
   endtask
 
+  // The sign-off command takes twelve runs, so the restart cases close the
+  // windows run, from a core reset of their own.
   task automatic run_restart();
-    ready_mode = 0;
+    go_quiet();
+    drain();
+    wait_responses();
+    core_reset_for(4);
     baseline_restart();
     undershoot_restart();
     read_counters();
@@ -3985,8 +3991,7 @@ module gubbio_zsu_tb;
       "framing",
       "latency",
       "filter",
-      "random",
-      "restart": return 1'b1;
+      "random": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -4107,16 +4112,6 @@ module gubbio_zsu_tb;
       announce();
       start_bench();
       run_random();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test_name == "restart") begin
-      announce();
-      start_bench();
-      run_restart();
       finish_run();
     end
   end
