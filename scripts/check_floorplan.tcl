@@ -35,6 +35,13 @@ proc is_buffer {inst} {
     [[$inst getMaster] getName]]
 }
 
+# Buffers and delay cells, which the repairs insert, without the inverters
+# that synthesis maps into logic
+proc is_repeater {inst} {
+  return [regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
+    [[$inst getMaster] getName]]
+}
+
 # Follows a net forward through buffers and inverters to the scan inputs
 # and scan outputs that it reaches.
 proc scan_loads {net} {
@@ -185,7 +192,10 @@ proc spare_checks {block} {
         lappend readers [$iterm getInst]
       }
     }
-    if {!$driven || [llength $readers] != 1 || [is_buffer [lindex $readers 0]]} {
+    # An inverter that synthesis put into the read multiplexer is one of its
+    # gates, and a revision that moves the wire to the tie's other output
+    # flips the bit through it all the same.
+    if {!$driven || [llength $readers] != 1 || [is_repeater [lindex $readers 0]]} {
       lappend problems "bit $bit: net not from its tie to one gate"
       continue
     }
