@@ -9,51 +9,51 @@ Gubbio-ZSU Hand-off List
 1 Deliverables
 ==============
 
-The block is handed over as this repository at release 2.0: one layout,
-built at core_clk 10.0 ns, that holds release 1.3's function, reads
-REVISION 0x0200 and is signed off at the 100 MHz grade
+The block is handed over as this repository at release 2.0.1: one layout,
+built at core_clk 10.0 ns, that holds release 2.0's function with the
+baseline reset at each rise of the run enable, reads REVISION 0x0200 and
+is signed off at the 100 MHz grade
 (signoff/gubbio_zsu_100.toml) and at the specification's 80 MHz
 (signoff/gubbio_zsu.toml). Every deliverable is either committed or
 rebuilt by a make target from a clean checkout, and ``make signoff``
 runs every target named below. The deliverables are listed with their
 files, the target that makes or checks each, and the run that last made
-it. The run named release_2_0 is the whole sign-off of Section 2.
+it. The run named release_2_0_1 is the whole sign-off of Section 2.
 
 ========================= ==================================== ============================ ============================
 Deliverable               File                                 Target                       Made or checked by
 ========================= ==================================== ============================ ============================
-abstract                  views/gubbio_zsu.lef (committed),    ``make views``,              release_2_0; sign-off rebuilt
+abstract                  views/gubbio_zsu.lef (committed),    ``make views``,              release_2_0_1; sign-off rebuilt
                           build/views/gubbio_zsu.lef           ``make integration-check``   check; integration check
-timing models             views/gubbio_zsu_slow.lib and        ``make views``,              release_2_0; sign-off rebuilt
+timing models             views/gubbio_zsu_slow.lib and        ``make views``,              release_2_0_1; sign-off rebuilt
                           views/gubbio_zsu_fast.lib            ``make model-check``         check; model check
                           (committed), also in build/views/
-GDS                       build/views/gubbio_zsu.gds           ``make views``               release_2_0; the file that
+GDS                       build/views/gubbio_zsu.gds           ``make views``               release_2_0_1; the file that
                                                                                             sign-off judged
-gate-level netlist        build/views/gubbio_zsu.v             ``make views``               release_2_0
-parasitics                build/views/parasitics/              ``make views``               release_2_0
+gate-level netlist        build/views/gubbio_zsu.v             ``make views``               release_2_0_1
+parasitics                build/views/parasitics/              ``make views``               release_2_0_1
                           (slow, typical, fast)
-constraints               constraints/gubbio_zsu_*.sdc, as     ``make views``               release_2_0; sign-off sdc,
+constraints               constraints/gubbio_zsu_*.sdc, as     ``make views``               release_2_0_1; sign-off sdc,
                           handed over in build/views/sdc/                                   constrained, exceptions
-kit set-up script         flow/kit/kit_setup.tcl               ``make kit``                 release_2_0
+kit set-up script         flow/kit/kit_setup.tcl               ``make kit``                 release_2_0_1
 don't-use list            flow/kit/dont_use.list               ``make kit``                 reason on every line
 clock-tree cell list      flow/kit/clock_tree.list             ``make kit``                 reason on every line
 hold-fix cell list        flow/kit/hold_fix.list               ``make kit``                 reason on every line
-RC correlation table      build/closure/rc/ report,            ``make closure-rc``          release_2_0; target missed, in
+RC correlation table      build/closure/rc/ report,            ``make closure-rc``          release_2_0_1; target missed, in
                           runs/rc_correlation_split.rst                                     signoff/pending
-per-stage margin table    build/closure/margins.rpt            ``make closure-margins``     release_2_0
-margin table              flow/stage_margins.tsv (committed,   make closure-margin-table,   release_2_0; margin check in
-                          measured at 10 ns)                   make closure-margin-check    the closure step, one row in
-                                                                                            signoff/pending
+per-stage margin table    build/closure/margins.rpt            ``make closure-margins``     release_2_0_1
+margin table              flow/stage_margins.tsv (committed,   make closure-margin-table,   release_2_0_1; margin check in
+                          measured at 10 ns)                   make closure-margin-check    the closure step
 spare places              flow/spare_sites.tsv (committed,     ``make spare-sites``         written once from the base's
                           generated)                                                        global placement
-spare map                 doc/spare_map.png (committed)        ``make layout-spare-map``,   release_2_0
+spare map                 doc/spare_map.png (committed)        ``make layout-spare-map``,   release_2_0_1
                                                                ``make pictures-commit``
-layout picture            runs/route_final.png (committed)     ``make pictures-commit``     release_2_0
-spare cells and access    build/layout/reports/                ``make layout-check-final``  release_2_0
+layout picture            runs/route_final.png (committed)     ``make pictures-commit``     release_2_0_1
+spare cells and access    build/layout/reports/                ``make layout-check-final``  release_2_0_1
                           spare_outputs.txt
-clock figures             build/closure/clocks/                ``make closure-clocks``      release_2_0
-port path table           build/closure/ports/port_paths.rpt   ``make closure-ports``       release_2_0
-grade design file         build/grade/gubbio_zsu_100.json      ``make grade-design``        release_2_0; CI reads it
+clock figures             build/closure/clocks/                ``make closure-clocks``      release_2_0_1
+port path table           build/closure/ports/port_paths.rpt   ``make closure-ports``       release_2_0_1
+grade design file         build/grade/gubbio_zsu_100.json      ``make grade-design``        release_2_0_1; CI reads it
 integration notes         doc/integration.rst                                               Section 8 checks
 specifications            doc/specification.rst,
                           doc/interface.rst
@@ -62,14 +62,16 @@ specifications            doc/specification.rst,
 2 Sign-off Run
 ==============
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 2a18be7
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 89dcf3c
 built every deliverable above and closed with ``SIGNOFF PASS gubbio_zsu:
-30 passed``. Of the project's own checks, all but the RC correlation
-target passed (signoff/pending). The run is recorded in
-runs/release_2_0_base.rst with a table against release 1.2. Releases 1.0
-to 1.3 build from their own commits (91dc8e2, f6a5baf, 210894d and
-288f7b0), and their runs are recorded in runs/release_1_0.rst to
-runs/release_1_3.rst. The release notes are doc/release_notes.rst.
+30 passed`` and ``SIGNOFF PASS gubbio_zsu_100: 30 passed``, and the
+release runs on the same build passed at both grades. Of the project's
+own checks, all but the RC correlation target passed (signoff/pending),
+the floorplan steps with the check of commit 3e97d5f. The run is recorded
+in runs/release_2_0_1.rst with a table against release 2.0. Releases 1.0
+to 2.0 build from their own commits (91dc8e2, f6a5baf, 210894d, 288f7b0
+and b857c3c), and their runs are recorded in runs/release_1_0.rst to
+runs/release_2_0.rst. The release notes are doc/release_notes.rst.
 
 3 Metal Revisions
 =================

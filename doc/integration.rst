@@ -15,9 +15,10 @@ cells and seven SRAM macros. Signals use li1 to met4 inside the outline
 and met5 carries the supplies, so no chip signal is routed across the
 block. The function, the ports and the registers are given in the
 Gubbio-ZSU Design Specification and the Gubbio-ZSU Interface
-Specification. The sign-off command passes on release 1.0, but one of
-the project's own targets is missed (the RC correlation of the global
-route's estimate), so the block is not signed off against it. The SRAM
+Specification. The sign-off command passes on release 2.0.1 at both
+grades, but one of the project's own targets is missed (the RC
+correlation of the global route's estimate), so the block is not signed
+off against it. The SRAM
 macros have typical timing views only, so every timing, power and drop
 figure that involves them is an estimate.
 
@@ -65,25 +66,26 @@ both periods, and its views are the same for both.
 The two clocks are asynchronous in functional operation, and the block
 needs no phase relation between them. Its only crossing is the
 configuration FIFO inside the block. In both test modes the tester drives
-both clocks at 25 MHz in phase. The clock trees are built inside the
+both clocks at 25 MHz in phase, and hold across the crossing is timed and
+met there at both corners (Section 7). The clock trees are built inside the
 block, and the port budgets of Section 5 count from the mean clock arrival
 at the port registers, so the chip must add the block's insertion delay,
 which the timing models carry. The insertion delays from each clock pin
 to the registers are listed below, from the project's clock figures on
-the routed block of release 2.0, with OpenRCX and the kit's rules (make
+the routed block of release 2.0.1, with OpenRCX and the kit's rules (make
 closure-clocks).
 
 ======== ======= ====== ========= ========= ========= =============
 Clock    Corner  Sinks  Min (ns)  Mean (ns) Max (ns)  Port skew (ns)
 ======== ======= ====== ========= ========= ========= =============
-core_clk slow    13,650 4.191     4.379     4.585     0.188
-core_clk fast    13,650 1.540     1.604     1.677     0.073
-cfg_clk  slow    158    1.242     1.260     1.285     0.014
-cfg_clk  fast    158    0.461     0.468     0.478     0.006
+core_clk slow    13,650 3.628     3.869     4.049     0.213
+core_clk fast    13,650 1.319     1.418     1.470     0.068
+cfg_clk  slow    158    1.170     1.193     1.242     0.049
+cfg_clk  fast    158    0.429     0.443     0.461     0.018
 ======== ======= ====== ========= ========= ========= =============
 
-The base of release 2.0 had 4.203 ns (slow) and 1.528 ns (fast) of mean
-core_clk insertion, release 1.2 had 4.066 ns (slow) and 1.621 ns (fast), release 1.1 3.845 ns and 1.519 ns, and release 1.0 4.270 ns
+Release 2.0 had 4.379 ns (slow) and 1.604 ns (fast) of mean core_clk
+insertion, the base of release 2.0 4.203 ns and 1.528 ns, release 1.2 had 4.066 ns (slow) and 1.621 ns (fast), release 1.1 3.845 ns and 1.519 ns, and release 1.0 4.270 ns
 and 1.684 ns. Each release's layout
 builds its own tree, so a chip balanced to one release's views must be
 balanced again to the next one's.
@@ -142,27 +144,27 @@ every port, capture and shift           both     10 ns of 40   10 ns of 40
 scan_en, capture                        core_clk 10 ns of 40
 ======================================= ======== ============= =============
 
-The budgets are the same at both grades. The slack that the release
-layout leaves on each port path in func at 10.0 ns, at ss for setup and
-ff for hold, from the sign-off command, is listed below. At 12.5 ns each
+The budgets are the same at both grades. The slack that the layout of
+release 2.0.1 leaves on each port path in func at 10.0 ns, at ss for
+setup and ff for hold, from the sign-off command, is listed below. At 12.5 ns each
 setup slack of a core_clk port is 2.5 ns larger and hold is the same.
 
 ================= ============= ============
 Ports             Setup (ns)    Hold (ns)
 ================= ============= ============
-adc_data          +1.843        +0.116
-adc_valid         +2.523        +0.161
-adc_first         +1.915        +0.334
-raw_in_data       +0.735        +0.105
-raw_in_valid      +1.325        +0.120
-out_ready         +0.956        +0.149
-out_data          +2.137        +0.353
-out_valid         +2.179        +0.493
-raw_out_data      +1.167        +0.377
-raw_out_valid     +2.170        +0.298
-config_data       +12.531       +0.156
-config_valid      +13.065       +0.235
-config_ready      +12.167       +0.676
+adc_data          +1.865        +0.136
+adc_valid         +1.906        +0.374
+adc_first         +1.909        +0.375
+raw_in_data       +0.675        +0.126
+raw_in_valid      +1.303        +0.144
+out_ready         +0.934        +0.233
+out_data          +2.429        +0.348
+out_valid         +2.321        +0.441
+raw_out_data      +1.493        +0.351
+raw_out_valid     +1.897        +0.373
+config_data       +12.526       +0.148
+config_valid      +12.948       +0.235
+config_ready      +12.666       +0.500
 ================= ============= ============
 
 scan_en is timed in capture mode only, for setup and hold at every scan
@@ -196,24 +198,24 @@ in the drop analysis, which it adds to every instance. The standard cells'
 figure is the command's power_mw less its macro_power_mw, and leakage
 (0.12 mW) is inside the rows.
 
-============================================ ========== ========== ========== =============
-Part                                         1.0 (mW)   1.1 (mW)   1.2 (mW)   2.0 base (mW)
-============================================ ========== ========== ========== =============
-Registers                                    36.18      24.21      24.13      24.21
-Clock tree and clock gates                   21.11      15.74      15.79      17.18
-Combinational cells                          12.90      12.53      12.41      12.99
-Standard cells                               70.18      52.48      52.33      54.38
-SRAMs, typical Liberty power                 29.70      29.70      29.72      29.72
-SRAMs, 5 mW each for the drop analysis       35.00      35.00      35.00      35.00
-Total (power_mw)                             134.88     117.18     117.05     119.09
-============================================ ========== ========== ========== =============
+============================================ ========== ========== ========== ============= ==========
+Part                                         1.0 (mW)   1.1 (mW)   1.2 (mW)   2.0 base (mW) 2.0.1 (mW)
+============================================ ========== ========== ========== ============= ==========
+Registers                                    36.18      24.21      24.13      24.21         24.07
+Clock tree and clock gates                   21.11      15.74      15.79      17.18         15.20
+Combinational cells                          12.90      12.53      12.41      12.99         12.27
+Standard cells                               70.18      52.48      52.33      54.38         51.54
+SRAMs, typical Liberty power                 29.70      29.70      29.72      29.72         29.70
+SRAMs, 5 mW each for the drop analysis       35.00      35.00      35.00      35.00         35.00
+Total (power_mw)                             134.88     117.18     117.05     119.09        116.23
+============================================ ========== ========== ========== ============= ==========
 
 The static drop limit of 2% per rail is the block's own, counted from its
 met5 straps to the cells, with the power taken at the typical corner. The
 drop is computed at the command's total, so each SRAM draws its Liberty
 power plus 5 mW there, 64.7 mW for the seven, which covers the
-specification's 5 mW each with room. The base's drop was 0.19%
-(3.4 mV). The drop in the chip's grid from the pads to those straps
+specification's 5 mW each with room. The drop of release 2.0.1 is 0.19%
+(3.4 mV) at 80 MHz and 0.21% (3.8 mV) at 100 MHz. The drop in the chip's grid from the pads to those straps
 adds to it, so the chip's own grid may take only what remains of the
 chip's limit after the block's 2%. For the chip's own power budget, the
 block's SRAMs should be counted once, at their own figure.
@@ -240,6 +242,20 @@ bypasses every reset synchronizer, and may change only while core_rst_n
 is low. In functional operation both controls must be held low. Capture uses test_mode high and scan_en low, shift both
 high, at 25 MHz. scan_en changes between the two within the budget of
 Section 5.
+
+In a capture pulse the cfg_clk flip-flops launch about 2.7 ns (slow) and
+1.0 ns (fast) before the core_clk flip-flops sample, by the insertion
+delays of Section 3. Hold across the configuration FIFO crossing is
+therefore timed in capture and shift, and the layout meets it with delay
+cells on the write pointer bits and on the FIFO word paths into the
+parser's decode registers. At sign-off every core_clk endpoint of the
+crossing (42 flip-flops) meets hold in capture, the least by +0.968 ns
+at ss and +0.262 ns at ff, and the write pointer synchronizer by
++1.386 ns and +0.355 ns. These flip-flops thus take the old value in a
+capture pulse, as the delivered netlist does with both clocks pulsed
+together, which is what pattern generation assumes. No patterns were
+generated here. The exceptions of the hand-off SDC waive hold across the
+crossing in func only.
 
 8 Views
 =======
@@ -336,9 +352,10 @@ core_rst_n and cfg_rst_n                                 block does, so the chip
                                                          or 7.7 ns)
 set_false_path -hold from the   kept: no hold arc        none
 resets
-set_max_delay and hold false    left out (-to clocks)    none at the ports: the paths lie
-paths of the configuration                               inside, between the FIFO and its
-FIFO and link-up flag                                    synchronizers
+set_max_delay, and in func the  left out (-to clocks)    none at the ports: the paths lie
+hold false paths, of the                                 inside, between the FIFO and its
+configuration FIFO and link-up                           synchronizers
+flag
 set_case_analysis 0 on scan_en  no arcs on either pin    both must be held low; the chip
 and test_mode                                            does not time them from the models
 capture and shift modes         not modelled             the test-mode budgets of Section 5
@@ -352,7 +369,8 @@ set_timing_derate, 5%           in the check arcs, not   the chip must derate th
 
 The block carries spare cells and a revision number for changes in the
 upper layers alone (Design Specification, Section 19). REVISION (address
-0x006) reads 0x0200 at the base of release 2.0, the major release number
+0x006) reads 0x0200 from the base of release 2.0 on, release 2.0.1
+included, the major release number
 in bits [15:8] and the minor one in bits [7:0]; releases 1.2 and 1.3 read
 0x0102 and 0x0103. Software can read it to tell the metal revisions of
 one base apart.

@@ -1,15 +1,96 @@
 .. ===========================================================================
-.. release_notes.rst : Gubbio-ZSU releases 2.0, 1.3, 1.2, 1.1 and 1.0
+.. release_notes.rst : Gubbio-ZSU releases 2.0.1 to 1.0
 .. ===========================================================================
 
 =========================
 Gubbio-ZSU Release Notes
 =========================
 
-1 Release 2.0
-=============
+1 Release 2.0.1
+===============
 
 1.1 Release
+-----------
+
+Release 2.0.1 of ``gubbio_zsu`` is commit 3e97d5f, a corrected
+build of release 2.0 with the same ports, registers, latencies and grades.
+REVISION still reads 0x0200, since it holds the major and minor numbers
+only. One layout, built at core_clk 10.0 ns, is signed off at 100 MHz
+(signoff/gubbio_zsu_100.toml) and at 80 MHz (signoff/gubbio_zsu.toml).
+
+1.2 Verdicts
+------------
+
+On a clean clone of commit 89dcf3c with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` built the block from the RTL to GDS,
+wrote the views and ran both record runs, which closed with ``SIGNOFF
+PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults,
+record`` and ``SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable:
+frozen, levels, faults, record``. The release runs on the same build
+closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`` and ``SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults``, with the
+clone checked out at 3e97d5f, which changes no input of the layout. Of the project's own checks, the closure
+step fails on the RC correlation target (signoff/pending), and every
+other step passes (runs/release_2_0_1.rst).
+
+1.3 Changes
+-----------
+
+* Every baseline register bl[c] returns to 0 at the edge at which the
+  internal run enable rises, with the load of the active copies (Design
+  Specification, Sections 7 and 10.4). In release 2.0 a channel whose
+  baseline lay below its samples by more than the threshold, after a
+  lower pedestal or after following an undershoot, stayed kept with its
+  halo until a core reset, even across a clear and set of CTRL[0].
+* Hold across the configuration FIFO crossing is waived in func only, and
+  timed and met in capture and shift at both corners. In release 2.0 the
+  common constraints waived it in every mode, while in a capture pulse
+  the cfg_clk flip-flops launch before the core_clk flip-flops sample,
+  and the core_clk flip-flops at the crossing could take the new value
+  where patterns expect the old one. The layout puts delay cells on the write
+  pointer bits and on the FIFO word paths into the parser's decode
+  registers (integration notes, Section 7).
+* The testbench's windows run ends with two restart cases, a channel
+  kept by a baseline below its samples after a lower pedestal and after
+  an undershoot, which fail on release 2.0's RTL.
+* Documents give the run enable, the active copies and several
+  latencies in core_clk edges, and state what a core reset leaves at
+  the ports.
+
+The figures of the sign-off command are listed below against release
+2.0. Power is at the bench's workload and the typical corner.
+
+=============================== ============ ============ ============ ============
+Figure                          2.0, 80 MHz  2.0, 100 MHz 2.0.1, 80    2.0.1, 100
+=============================== ============ ============ ============ ============
+Standard-cell power             51.89 mW     64.52 mW     51.54 mW     64.09 mW
+Cell area (um²)                 682,124      same layout  684,116      same layout
+Setup slack, ss                 +3.235 ns    +0.735 ns    +2.733 ns    +0.233 ns
+Hold slack, ff                  +0.105 ns    +0.105 ns    +0.125 ns    +0.125 ns
+Clock pin slew, typical         117.0 ps     117.0 ps     136.4 ps     136.4 ps
+Static IR drop                  0.19%        0.21%        0.19%        0.21%
+Synthesized cells               35,560       35,560       35,643       35,643
+=============================== ============ ============ ============ ============
+
+1.4 Known Limitations
+---------------------
+
+* The RC correlation target of the closure step is missed, as in every
+  release (signoff/pending).
+* The worst setup path at 100 MHz is the FIFO read into the parser's
+  decode registers, +0.233 ns at ss, because the capture hold delay
+  cells stand on it (+0.735 ns at release 2.0, on other paths).
+* The port registers stand within 0.214 ns of the mean arrival in func,
+  against 0.116 ns in the base of release 2.0.
+* The sign-off command's mutant figure at 100 MHz is 27 of 30, with the
+  zsu_keep survivor that make keep-check catches.
+* The bench's twelve runs take 45 s (12.5 ns) and 53 s (10 ns) against
+  the plan's 40 s.
+* The SRAM timing, power and IR figures rest on typical-only views.
+
+2 Release 2.0
+=============
+
+2.1 Release
 -----------
 
 Release 2.0 of ``gubbio_zsu`` is commit b857c3c. It has release 1.3's
@@ -23,7 +104,7 @@ cycle and latency is release 1.3's, and the port budgets stay in
 nanoseconds. The block holds 35,560 synthesized cells against 36,033 at
 the base of release 2.0.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS="--record --release"`` on a clean clone of
@@ -33,7 +114,7 @@ and the sign-off runs were then made on that build by hand, first with
 1). The record runs closed with ``SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels, faults, record`` and ``SIGNOFF PASS gubbio_zsu_100: 30 passed; not applicable: frozen, levels, faults, record``. The release runs closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults`` and ``SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults``. Of the project's own checks,
 11 of the 12 steps of make signoff passed; the closure step failed on the RC correlation target and on the tree stage's hold row of the margin table, both in signoff/pending.
 
-1.3 Changes
+2.3 Changes
 -----------
 
 The RTL changes for speed keep the cycle of every port and register
@@ -81,7 +162,7 @@ Static IR drop                  0.19%        0.19%        0.19%        0.21%
 Synthesized cells               35,796       36,033       35,560       35,560
 =============================== ============ ============ ============ ============
 
-1.4 Known Limitations
+2.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the closure step is missed, as in every
@@ -101,10 +182,10 @@ Synthesized cells               35,796       36,033       35,560       35,560
   the plan's 40 s.
 * The SRAM timing, power and IR figures rest on typical-only views.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 of ``gubbio_zsu`` is commit 288f7b0, a metal revision of
@@ -117,7 +198,7 @@ on 38 spare cells of release 1.2's base layers and one revision tie; the
 cells, their places, the clock tree, the pins, li1 and below, via4 and
 the met5 grid are release 1.2's.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -126,7 +207,7 @@ release 1.3 on its database (``SIGNOFF PASS gubbio_zsu_eco: 31 passed; not appli
 signoff/gubbio_zsu_eco.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu_eco: 32 passed; not applicable: levels, faults``. Of the project's own checks, all passed but the RC correlation target of the closure step, as in releases 1.0 to 1.2 (22 of 23 steps of make signoff).
 
-2.3 Changes
+3.3 Changes
 -----------
 
 The figures of the sign-off command are listed below against release
@@ -154,7 +235,7 @@ Nets rerouted                   -            67
   release 1.2's in the register paths that the revision changed; the
   abstract is the same.
 
-2.4 Known Limitations
+3.4 Known Limitations
 ---------------------
 
 * The limitations of release 1.2 below still hold: the cell area of the
@@ -165,10 +246,10 @@ Nets rerouted                   -            67
   few spare cells are left near the register block for a later revision
   (runs/metal_revision.rst).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of ``gubbio_zsu`` is commit 210894d. It keeps the function,
@@ -178,7 +259,7 @@ REVISION register for later changes in metal only. The block holds
 35,796 synthesized cells, 332 of them clock gates and 672 of them spare
 cells, and seven SRAM macros.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -187,7 +268,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that build
 closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-3.3 Changes
+4.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -223,7 +304,7 @@ Port skew                       0.274 ns     0.309 ns
   1.1 views must be balanced again to the 1.2 views (integration notes,
   Section 3).
 
-3.4 Known Limitations
+4.4 Known Limitations
 ---------------------
 
 * Cell area is 676,822 um² against the release's target of at most
@@ -236,10 +317,10 @@ Port skew                       0.274 ns     0.309 ns
   release 1.3 is the first.
 * The other limitations of releases 1.1 and 1.0 below still hold.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of ``gubbio_zsu`` is commit f6a5baf. It keeps the function,
@@ -248,7 +329,7 @@ the locked testbench, the clock, the port budgets and the frozen
 standard-cell power in 7% less cell area. The block holds 35,244
 synthesized cells, 284 of them clock gates, and seven SRAM macros.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -257,7 +338,7 @@ ten of the project's eleven own checks passed, the RC correlation target
 being missed. ``signoff run signoff/gubbio_zsu.toml --release`` on that
 build closed with ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-4.3 Changes
+5.3 Changes
 -----------
 
 The changes and their effect on the sign-off command's figures are listed
@@ -293,7 +374,7 @@ Port skew                       0.215 ns     0.274 ns
 * The integration notes give the power by part and state how the SRAMs
   are counted.
 
-4.4 Known Limitations
+5.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed, so
@@ -306,10 +387,10 @@ Port skew                       0.215 ns     0.274 ns
   its own there.
 * The other limitations of release 1.0 below still hold.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``gubbio_zsu`` is commit 91dc8e2. It holds the full-size
@@ -319,7 +400,7 @@ its RTL, testbench, constraints, layout scripts, sign-off configuration
 and hand-off views. The deliverables and their make targets are listed
 in the Gubbio-ZSU Hand-off List.
 
-5.2 Verdicts
+6.2 Verdicts
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty
@@ -328,7 +409,7 @@ of the project's eleven own checks passed. ``signoff run
 signoff/gubbio_zsu.toml --release`` on that build closed with
 ``SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults``.
 
-5.3 Changes Since the Last Sign-off
+6.3 Changes Since the Last Sign-off
 -----------------------------------
 
 * The configuration port keeps running through a core reset. config_ready
@@ -341,7 +422,7 @@ signoff/gubbio_zsu.toml --release`` on that build closed with
 * The hand-off abstract and timing models are committed in views/ and
   checked in a small top and against the block's own timing.
 
-5.4 Known Limitations
+6.4 Known Limitations
 ---------------------
 
 * The RC correlation target of the global route's estimate is missed

@@ -760,6 +760,13 @@ core hold                    synchronizer zsu_sync_free after u_core_reset
 response taken               synchronizer zsu_sync_free, core side to link side
 ============================ ============ ==================================
 
+Hold across the configuration FIFO crossing is waived in functional mode,
+where the two clocks are unrelated. In capture and shift both clocks come
+from one tester edge, and hold is timed across the crossing both ways.
+Into core_clk, whose tree is the deeper, the layout meets it with delay
+cells on the write pointer bits and on the FIFO word paths into the
+parser's decode registers.
+
 13 Test
 =======
 
@@ -1534,10 +1541,11 @@ cells (dlygate4sd3_1) before each of the synchronizer's reset pins.
 
 The budgets at 10.0 ns are listed below, with the worst slack in func
 mode at the slow corner of the trial build of commit 40d38da at global
-route, and that of the sign-off command on the release build.
+route, and that of the sign-off command on the build of release 2.0
+(commit b857c3c).
 
 ================================ ============================== ============ =============
-Path                             Available (ns)                 Trial, at    Release,
+Path                             Available (ns)                 Trial, at    Release 2.0,
                                                                 global route sign-off
 ================================ ============================== ============ =============
 ADC pins to first register       10 - 5.0 - 0.4 = 4.6           +2.22 ns     +1.92 ns
@@ -1565,6 +1573,14 @@ channel gate enables of the packer whose worst path in the layout
 constraints was a test-mode leg, and met hold at ff by 0.130 ns. Its
 record is the run record Speed Grade Trial at 100 MHz. The release build
 is recorded in the run record Release 2.0.
+
+On the build of release 2.0.1 the worst func path at 10.0 ns is the
+configuration FIFO read into the parser's decode registers (10 - 0.4 =
+9.6 ns available), at +0.233 ns, because the delay cells that meet hold
+across the crossing in capture (Section 12) stand on those paths. The
+next is the tail multiply at +0.746 ns. The port paths of release 2.0.1
+are listed in the integration notes, Section 5, and the build is
+recorded in the run record Release 2.0.1.
 
 21.4 Changes
 ------------
@@ -1621,9 +1637,9 @@ the registers of different gates lay interleaved and the assembler
 groups spread over up to 880 um. The clock net of every gate but the
 spare groups' is weighted 10 in global placement, which keeps each
 gate's registers together (an assembler group about 200 um wide, as at
-release 1.2). The core_clk tree then holds 1,759 buffers at the tree stage,
-against 2,942 in the base of release 2.0 and 2,432 at release 1.2, with
-up to 12 levels.
+release 1.2). On the build of release 2.0.1 the core_clk tree holds 1,686
+buffers at the tree stage, against 2,942 in the base of release 2.0 and
+2,432 at release 1.2, with up to 10 levels.
 
 Each repair keeps a setup and a hold margin from the margin table
 (flow/stage_margins.tsv), measured as the largest loss of slack from the
@@ -1636,8 +1652,8 @@ port paths leave their setup budgets (Section 21.3) intact.
 ----------
 
 Standard-cell power on the workload run, at the typical corner and each
-grade's own bench period, is 51.89 mW at 80 MHz and 64.52 mW at 100 MHz
-(sign-off of the release build), against 54.38 mW of the base at 80 MHz
-and the trial's estimate of 67.0 mW at 100 MHz. The static drop is
-0.19% (3.4 mV) at 80 MHz and 0.21% (3.8 mV) at 100 MHz, within the limit of Section
-15.3.
+grade's own bench period, is 51.54 mW at 80 MHz and 64.09 mW at 100 MHz
+(sign-off of the build of release 2.0.1), against 54.38 mW of the base
+at 80 MHz and the trial's estimate of 67.0 mW at 100 MHz. The static drop
+is 0.19% (3.4 mV) at 80 MHz and 0.21% (3.8 mV) at 100 MHz, within the
+limit of Section 15.3.

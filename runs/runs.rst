@@ -49,6 +49,7 @@ power_area_base          clock tree trials        +0.314   0.000    +0.103      
 release_2_0_base         clean build, sign-off    +0.900   0.000    +0.075    0        0   683,531
 grade_builds             100 MHz layouts, slack   +0.722   0.000    +0.091                 676,750
 release_2_0              clean build, both grades +0.735    0.000    +0.105    7        0   682,124
+release_2_0_1            clean build, both grades +0.233    0.000    +0.125    1        0   684,116
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,
@@ -56,5 +57,6 @@ with wires estimated by fan-out and before any repair. An empty cell was
 not measured in that run. The row of speed_grade_trial is timed at a 10.0
 ns core_clk period in func mode, and that of power_area_base gives its
 trial with the clock gates moved to their registers. The rows of
-grade_builds (its build 5) and release_2_0 are timed at 10.0 ns; the
-80 MHz run of release 2.0 reads +3.235 ns of setup.
+grade_builds (its build 5), release_2_0 and release_2_0_1 are timed at
+10.0 ns; the 80 MHz runs of releases 2.0 and 2.0.1 read +3.235 ns and
++2.733 ns of setup.
