@@ -4,21 +4,23 @@ Gubbio-ZSU is the zero-suppression block of a 32-channel TPC front-end
 ASIC on sky130hd. It takes a 32-pad row segment at 10 MS/s and 10 bits per
 sample, four samples per core_clk cycle, and forwards only the samples of
 clusters and their halo as packed bursts on a 32-bit valid/ready stream.
-It holds 35,560 synthesized standard cells, 333 of them clock gates and
+It holds 35,643 synthesized standard cells, 333 of them clock gates and
 686 of them spare cells for metal-only changes, and seven SRAM macros on
 a 1632.76 x 1956.64 um die, and is implemented flat as one level,
 `gubbio_zsu`.
 
-Main is release 2.0 (commit b857c3c): release 1.3's function on new base
-layers with 49 spare groups, REVISION 0x0200, and one layout built at
-core_clk 10.0 ns that is signed off at a new 100 MHz speed grade and at
-the specification's 80 MHz. Every port, register cycle and latency is
-release 1.3's, and the port budgets stay in nanoseconds.
+Main is release 2.0.1, a corrected build of release 2.0: one layout built
+at core_clk 10.0 ns and signed off at the 100 MHz speed grade and at the
+specification's 80 MHz, with REVISION 0x0200. Every baseline register
+now returns to 0 when the internal run enable rises, and hold across the
+configuration FIFO crossing is timed and met in the test modes. Every
+port, register cycle and latency is release 2.0's, and the port budgets
+stay in nanoseconds.
 
 ![Routed layout](runs/route_final.png)
 
-The picture is the routed layout of release 2.0 (the build of commit
-b857c3c), drawn by `make pictures-commit` and scaled down for this page.
+The picture is the routed layout of release 2.0.1 (the build of commit
+89dcf3c), drawn by `make pictures-commit` and scaled down for this page.
 The spare groups are shown over the same layout in
 [doc/spare_map.png](doc/spare_map.png).
 
@@ -34,124 +36,119 @@ The design is described in [doc/specification.rst](doc/specification.rst)
 ## Status
 
 The sign-off command passes at both grades on one clean build. On a
-clean checkout of commit b857c3c with an empty build folder, `make
-signoff` rebuilt the block from the RTL to GDS and wrote the views; the
-sign-off runs of both configurations were then made on that build, first
-with `--record` (runs/release_2_0.rst, Section 1), and closed with
-`SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels,
+clean checkout of commit 89dcf3c with an empty build folder, `make
+signoff SIGNOFF_FLAGS=--record` rebuilt the block from the RTL to GDS,
+wrote the views and ran both configurations with `--record`, which closed
+with `SIGNOFF PASS gubbio_zsu: 30 passed; not applicable: frozen, levels,
 faults, record` (80 MHz) and `SIGNOFF PASS gubbio_zsu_100: 30 passed; not
-applicable: frozen, levels, faults, record` (100 MHz). The release runs (`--release`) on the same build then closed with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults`.
-Of the project's own checks on the same build, 11 of the 12 steps of make
-signoff passed; the closure step failed on the RC correlation target and
-on the tree stage's hold row of the margin table. The block is therefore
-**not signed off** against those two targets, which stand in
-[signoff/pending](signoff/pending). The run is recorded in
-[runs/release_2_0.rst](runs/release_2_0.rst).
+applicable: frozen, levels, faults, record` (100 MHz). The clone was then checked out at commit 3e97d5f, which leaves every
+input of the layout as it was, and the release runs (`--release`) on the
+same build closed with `SIGNOFF PASS gubbio_zsu: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen, levels, faults`.
+Of the project's own checks on that build, the closure step fails on the
+RC correlation target, which stands in [signoff/pending](signoff/pending),
+so the block is **not signed off** against that target. Every other own check passes; the two floorplan steps, which failed on
+the revision tie rule of 89dcf3c, passed with the check of commit 3e97d5f
+on the same build.
+The run is recorded in [runs/release_2_0_1.rst](runs/release_2_0_1.rst).
 
 ## Targets and results
 
-The results below are those of that run (figures in runs/signoff.csv, the
-sign-off command's reports and runs/release_2_0.rst), beside the base of
-release 2.0 (commit 2a18be7) and release 1.2 (commit 210894d) from their
-own clean runs. The CI figure is from `.ci/run` on a clean clone of
-commit b857c3c. Later commits change only documents and run records.
+The results below are those of that build (figures in runs/signoff.csv,
+the sign-off command's reports and runs/release_2_0_1.rst), beside
+release 2.0 (commit b857c3c) from its own clean run. Commits after 89dcf3c
+change the floorplan check's revision tie rule, documents and run
+records, and leave the layout as it is. The CI figure is from `.ci/run`
+on a clean clone of commit 3e97d5f.
 
-| Target | Specification or job | Release 1.2 | Base of 2.0 | Release 2.0 at 80 MHz | Release 2.0 at 100 MHz |
-|---|---|---|---|---|---|
-| core_clk setup at ss 1.60 V 100 C | 0.4 ns uncertainty, 5% OCV; not negative, aim +0.10 ns at 100 MHz | +0.318 ns | +0.900 ns | +3.235 ns | +0.735 ns |
-| hold at ff, every mode | 50 ps uncertainty | +0.097 ns | +0.075 ns | +0.105 ns | +0.105 ns |
-| port registers from the mean arrival | within 0.5 ns (bar); the base's figure held | 0.309 ns | 0.116 ns func, 0.256 ns capture | **0.189 ns func, not held**; 0.208 ns capture | 0.189 ns func, 0.208 ns capture |
-| clock pin slew | at most 150 ps (typical) | 121 ps | 147 ps | 117.0 ps | 117.0 ps |
-| standard-cell power at the workload | at most 53.90 mW at 80 MHz and 67.4 mW at 100 MHz; the base's open target 52.59 mW | 52.33 mW | 54.38 mW | 51.89 mW (also under 52.59 mW) | 64.52 mW |
-| cell area | at most 697,100 um² | 676,822 um² | 683,531 um² | 682,124 um² | same layout |
-| static IR drop | 2% per rail | 0.19% | 0.19% | 0.19% (3.4 mV) | 0.21% (3.8 mV) |
-| period goal | period_ns at most 10.0 (grade) | | | 12.5 ns | 10.0 ns, goal PASS |
-| global route to sign-off | WNS within 0.25 ns | 0.093 ns | 0.016 ns | measured at 100 MHz | 0.156 ns at ss, 0.248 ns at ff |
-| global route overflow | 0 before detailed routing | 0 | 0 | 7 tracks on 7 gcell edges | same layout |
-| core_clk tree | about 2,450 buffers, 8 to 10 levels; mean insertion beside the base's | 2,432 | 2,942, 9 to 13 levels, 4.21 ns | 1,759 buffers at the tree stage, up to 12 levels, 4.38 ns mean at ss | same tree |
-| cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | PASS | PASS | crossings PASS; capture and shift setup +5.949 ns | crossings PASS; capture and shift setup +3.449 ns |
-| DRC, LVS, antennas, routing | clean | clean | clean | 0 markers, LVS PASS, 0 antennas | same layout |
-| size | about 37,000 cells (ceiling 74,000) | 35,796 | 36,033 | 35,560 synthesized at 10.0 ns | same netlist |
-| bench, coverage, mutants | locked bench; 90% lines and branches; at least 28/30 and 20/20 | PASS | PASS | bench PASS (114 s of runs); 99.9% and 98.1%; 28/30 and 20/20 | bench PASS at 10 ns (112 s of runs); 99.9% and 98.1%; **27/30** and 20/20 |
-| spare cells | 49 groups, each cell within 150 um, two groups near the register block | 48 groups | PASS | 49 groups of 14 (686 cells); every cell within 139.0 um (95th percentile 113.2 um); two groups by the register block (2.7 and 15.0 um); revision ties within 6.9 um of their readers; access clear over 506 free outputs | same layout |
-| hand-off views | abstract and models that a top can read, at both grades | PASS | PASS | integration check and model check PASS at slow and fast, at 12.5 and 10.0 ns | |
-| CI | under 20 minutes | 44 minutes | 12 minutes | 14 passed, 0 failed in 16 minutes on commit b857c3c, with an empty HOME, beside a sign-off run | |
+| Target | Specification or job | Release 2.0, 80 / 100 MHz | Release 2.0.1 at 80 MHz | Release 2.0.1 at 100 MHz |
+|---|---|---|---|---|
+| core_clk setup at ss 1.60 V 100 C | 0.4 ns uncertainty, 5% OCV; not negative, aim +0.10 ns at 100 MHz | +3.235 / +0.735 ns | +2.733 ns | +0.233 ns (FIFO read into the parser, behind the capture hold cells) |
+| hold at ff, every mode | 50 ps uncertainty | +0.105 ns | +0.125 ns | +0.125 ns |
+| hold across the configuration FIFO crossing, capture | timed at ss and ff with both clocks in phase | waived in every mode | 42 core_clk endpoints met, least +0.968 ns (ss) and +0.262 ns (ff); write pointer synchronizer +1.386 / +0.355 ns | same layout and test clocks, same figures |
+| port registers from the mean arrival | within 0.5 ns (bar); the base's 0.116 ns held | 0.189 ns func, 0.208 ns capture | **0.214 ns func, not held**; 0.241 ns capture | same tree |
+| clock pin slew | at most 150 ps (typical) | 117.0 ps | 136.4 ps | 136.4 ps |
+| standard-cell power at the workload | at most 53.90 mW at 80 MHz and 67.4 mW at 100 MHz; the base's open target 52.59 mW | 51.89 / 64.52 mW | 51.54 mW (also under 52.59 mW) | 64.09 mW |
+| cell area | at most 697,100 um² | 682,124 um² | 684,116 um² | same layout |
+| static IR drop | 2% per rail | 0.19% / 0.21% | 0.19% (3.4 mV) | 0.21% (3.8 mV) |
+| period goal | period_ns at most 10.0 (grade) | 12.5 / 10.0 ns | 12.5 ns | 10.0 ns, goal PASS |
+| global route to sign-off | WNS within 0.25 ns | 0.156 ns ss, 0.248 ns ff | measured at 100 MHz | 0.152 ns at ss, 0.019 ns at ff |
+| global route overflow | 0 before detailed routing | 7 tracks on 7 gcell edges | 1 track on 1 gcell edge | same layout |
+| core_clk tree | about 2,450 buffers, 8 to 10 levels; mean insertion beside the base's 4.21 ns | 1,759 buffers, up to 12 levels, 4.38 ns | 1,686 buffers at the tree stage, up to 10 levels, 3.87 ns mean at ss | same tree |
+| cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | crossings PASS; capture and shift setup +5.949 / +3.449 ns | crossings PASS; capture and shift setup +3.765 ns | crossings PASS; capture and shift setup +1.265 ns |
+| DRC, LVS, antennas, routing | clean | clean | 0 markers, LVS PASS, 0 antennas | same layout |
+| size | about 37,000 cells (ceiling 74,000) | 35,560 | 35,643 synthesized at 10.0 ns | same netlist |
+| bench, coverage, mutants | bench; 90% lines and branches; at least 28/30 and 20/20 | PASS; 99.9%, 98.1%; 28/30 and **27/30**, 20/20 | bench PASS (45 s of runs); 99.9% and 98.1%; 28/30 and 20/20 | bench PASS at 10 ns (53 s of runs); 99.9% and 98.1%; **27/30** and 20/20 |
+| spare cells | 49 groups, each cell within 150 um, two groups near the register block | PASS | 49 groups of 14 (686 cells); every cell within 137.9 um (95th percentile 112.8 um); three groups by the register block (3.1, 44.9 and 137.1 um); revision ties within 6.9 um of their gates; access clear over 506 free outputs | same layout |
+| hand-off views | abstract and models that a top can read, at both grades | PASS | integration check and model check PASS at slow and fast, at 12.5 and 10.0 ns | |
+| CI | under 20 minutes | 14 passed in 16 minutes | 14 passed, 0 failed in 8 minutes on commit 3e97d5f, with an empty HOME | |
 
 ## Closed and open
 
 Closed:
 
-- The 100 MHz grade: five RTL changes, each in a commit of its own that
-  names its path class (packer channel gates with their reset term, SR-1;
-  raw bus stage 1 loading every cycle; the tail stage's carry-save
-  products; out_ready in the last gate; the descriptor arbiter's head
-  mask, SR-3), with every port and register cycle kept. The locked bench
-  and model are unchanged and pass on the RTL and on both netlists at
-  12.5 and 10.0 ns. 35,560 synthesized cells against 36,033.
-- One sign-off constraint set with core_period 12.5 or 10.0 ns, and
-  signoff/gubbio_zsu_100.toml, which sets the period in every mode, the
-  scan ports' 2.5 ns budget and a goal on period_ns (SR-2). The layout
-  constraints keep the test controls' legs and the reset bound in their
-  own clock, each exception with its reason, and removal is repaired into
-  both clocks as the test modes time it.
-- The layout is built at 10.0 ns by default, and `make signoff` signs off
-  that one build with both configurations. Gated clock nets are weighted
-  in global placement, which keeps each gate's registers together: the
-  final trees hold 1,792 buffers against the base's 2,942, power fell to
-  51.89 mW at 80 MHz (also under 52.59 mW) and cell area to 682,124 um².
-- Setup margins of every repair come from the measured movement to
-  sign-off, as the hold margins do, and every hold step keeps 0.80 ns of
-  setup slack (SR-4, SR-5); a port path table gives the slack and hold
-  cells of each port path.
-- SR-3's assertion runs in `make arbiter-check` (in CI and `make
-  signoff`) with a unit test that reaches the hazard about 490 times a
-  seed, and fails on a copy without the fix. It could not stand among
-  design.json's bench files: the sign-off command's design check refuses
-  a bench that reaches inside the design.
-- Own checks that passed at the base pass on the grade: floorplan and
-  scan targets, spare cells (49 groups), scan shift, reset state, reset
-  crossing, clock figures, views in a top and timing models at both
-  periods, the metal revision stage's cases, and the new tail stage and
-  head mask checks.
-- Hand-off views of the grade with `[[rebuilt]]`, the integration notes'
-  port timing at both grades, the release notes' 2.0 entry and this page.
+- Baseline reset: every baseline register returns to 0 at the edge at
+  which the internal run enable rises, with the active copies (Design
+  Specification, Sections 7 and 10.4). The testbench's windows run ends
+  with two restart cases (a lower pedestal, and an undershoot of an
+  integrating stage 0) that fail on release 2.0's RTL and pass now, in
+  both simulators; the reference model clears the baselines at the same
+  rise, and the keep unit test drives the load and fails on a copy
+  without it.
+- Capture hold across the configuration FIFO crossing: the hold waivers
+  of the crossing stand in the functional constraints alone, capture and
+  shift time hold across it both ways at both corners, and the layout
+  repairs it with delay cells on the write pointer bits and the FIFO word
+  paths (integration notes, Section 7). The hand-off SDC carries the
+  waivers in func only.
+- One layout carries both fixes, signed off at both grades with
+  `--record` and `--release` on one clean build, with the own checks.
+- The margin table holds every row on this build (make closure-margins).
+- The documents give the run enable, the active copies and the
+  latencies of Section 20 in core_clk edges, and what a core reset
+  leaves at the ports.
 
 Open, with reasons:
 
-- RC correlation (pending since release 1.0): 8.5% (median) and 22.1% (90th percentile) on 7,036 nets against 5% and 15%.
-- The margin table (pending): on the release build the tree stage's hold
-  row, 0.11 ns, is under the measured movement of 0.213 ns at an ADC port
-  register (u_input.adc_data_capture[30]); the five other rows cover
-  theirs, and no endpoint that meets any row fails at sign-off. Three
-  tables written from the measured movement each missed on the next build
-  in some row (first the tree's setup row, 0.69 to 0.93 ns of movement,
-  which is slack that the hold cells on raw_in_data take on purpose), as
-  the movement changes from build to build by more than the rows.
-- Port registers stand within 0.189 ns of the mean arrival in func at 80
-  MHz, against the base's 0.116 ns (bar 0.5 ns); capture and shift are
-  better than the base. A skew bound of 0.12 ns was tried at the tree
-  stage and deepened the tree by 1.1 ns of insertion
-  (runs/grade_builds.rst, Section 4).
-- The core_clk tree reaches 12 levels (target 8 to 10), and its mean
-  insertion delay at ss, 4.38 ns, is not below the base's 4.21 ns,
-  although it holds fewer buffers.
-- Global route ends 7 tracks on 7 gcell edges over the adjusted capacity,
-  all with free physical tracks (the base ended at 0); detailed routing
-  ends with no violation. No change was made for it.
-- Bench run time: the twelve runs take 114 s at 12.5 ns and 112 s at 10 ns against 40 s (RR-10),
-  as at the base; no run was cut.
-- The project's own port path table reads setup slacks up to 0.7 ns off
-  the sign-off command's; only the sign-off figures are used, and the
-  cause was not traced.
-- As at the base: test-mode reset rules, scan_en's hold left to sign-off,
+- RC correlation (pending since release 1.0): 8.4% (median) and 22.4%
+  (90th percentile) on 6,945 nets against 5% and 15%.
+- Setup at 100 MHz is +0.233 ns, against +0.735 ns at release 2.0. The
+  worst paths are now the FIFO reads into the parser's decode registers,
+  which carry the three delay cells a bit that meet hold in capture. The
+  repair puts them at the decode registers' inputs, which the core_clk
+  read pointer paths share; no other placement of them was tried.
+- Port registers stand within 0.214 ns of the mean arrival in func,
+  against the base's 0.116 ns (bar 0.5 ns). No change was made for it.
+- Mutants at 100 MHz: 27 of 30. The survivor of zsu_keep (group 1's gate
+  enable without lane 3) is caught by `make keep-check`, which the
+  sign-off command does not read; the two survivors that every release
+  has (act_zero_stage and bank_wr_en never reset) are argued in
+  runs/bench_exact.rst.
+- The margin table held on this build, but three earlier tables missed a
+  row on the next build, as the movement to sign-off changes from build
+  to build by more than the rows.
+- Bench run time: the twelve runs take 45 s at 12.5 ns and 53 s at 10 ns
+  against 40 s; no run was cut. On release 2.0's RTL with the present
+  reference model, some runs reach their first miss at different places
+  in the two simulators; with the present RTL both pass. Not traced.
+- The restart cases take the pedestal write at the first of its two
+  possible slots in every run so far; the other slot is not exercised.
+- Global route ends 1 track over the adjusted capacity on 1 gcell edge,
+  with free physical tracks; detailed routing ends with no violation.
+- The project's own port path table reads slacks that differ from the
+  sign-off command's; only the sign-off figures are used, and the cause
+  was not traced.
+- As before: test-mode reset rules, scan_en's hold left to sign-off,
   BADOP's clearing write not visible at the ports, SRAM figures from
   typical-only views, no density DRC, and no flat timing across a
-  hierarchy (one level).
+  hierarchy (one level). The pad ages and stored keep flags carry across
+  a restart of the run enable, as the reference model has them, so a
+  channel hit just before a clear of CTRL[0] can stay kept for up to
+  PRE + POST bins of the next run period.
 
 ## Releases
 
 The releases are listed below. A clean checkout of each commit builds
-that release; both grades of release 2.0 are one build of one commit; releases 1.2 and 1.3 are described in
+that release; both grades of releases 2.0 and 2.0.1 are one build of one commit; releases 1.2 and 1.3 are described in
 [runs/release_1_2.rst](runs/release_1_2.rst) and
 [runs/release_1_3.rst](runs/release_1_3.rst), and the release note is
 [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 is a metal
@@ -167,6 +164,8 @@ release 1.2 and then release 1.3 on its database.
 | 2.0 base (no release) | 2a18be7 | 54.38 mW | 683,531 um² | +0.900 / +0.075 ns | [runs/release_2_0_base.rst](runs/release_2_0_base.rst) |
 | 2.0, 80 MHz | b857c3c | 51.89 mW | 682,124 um² | +3.235 ns / +0.105 ns | [runs/release_2_0.rst](runs/release_2_0.rst) |
 | 2.0, 100 MHz grade | b857c3c | 64.52 mW | 682,124 um² | +0.735 ns / +0.105 ns | [runs/release_2_0.rst](runs/release_2_0.rst) |
+| 2.0.1, 80 MHz | 3e97d5f (layout of 89dcf3c) | 51.54 mW | 684,116 um² | +2.733 ns / +0.125 ns | [runs/release_2_0_1.rst](runs/release_2_0_1.rst) |
+| 2.0.1, 100 MHz grade | 3e97d5f (layout of 89dcf3c) | 64.09 mW | 684,116 um² | +0.233 ns / +0.125 ns | [runs/release_2_0_1.rst](runs/release_2_0_1.rst) |
 
 ## Use
 
