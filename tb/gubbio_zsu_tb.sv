@@ -3552,6 +3552,7 @@ module gubbio_zsu_tb;
     wait_cycles(200);
     ready_mode = 0;
     drain();
+    pair_exhaustion();
     go_quiet();
     check_overflow_counts();
 
@@ -3573,6 +3574,61 @@ module gubbio_zsu_tb;
     drain();
     go_quiet();
     read_counters();
+  endtask
+
+  // The descriptor queue runs out again, this time while channels open two to a slot: a
+  // hit on pad 0 keeps channels 0 and 1, one on pad 31 channels 30 and 31, and one on pad
+  // 4g+3 channels 4g+2 and 4g+3 of group g and channel 4g+4 of the next. With hits on pads
+  // 0, 7, 15, 23 and 31 in one bin, groups 0, 1, 3, 5 and 7 open two bursts in their slot
+  // and groups 2, 4 and 6 one: 13 single-sample bursts a bin, in 25 bins two apart, with
+  // out_ready low. 256 entries are reserved before the first burst is dropped, and no more
+  // bursts are taken than the 256 entries and what the packer can read from the queue on a
+  // stalled port, counted as its 4 queue entries, its read capture and one burst for each
+  // of the 8 words of the output FIFO (Design Specification, Sections 2.4, 8.3 and 9.1).
+  task automatic pair_exhaustion();
+    int pads [5] = '{0, 7, 15, 23, 31};
+    int base;
+    int first [CHANNELS];
+    int opened [int];
+    int bursts;
+    int headers_before;
+    int delivered;
+    int pair_slots;
+
+    foreach (model.channel_bursts[c])
+      first[c] = model.channel_bursts[c].size();
+    headers_before = headers_seen;
+    ready_mode = 1;
+    base = adc_bin + 4;
+    for (int round = 0; round < 25; round++)
+      foreach (pads[i])
+        scene_pulse(pads[i], base + 2 * round, base + 2 * round, 300, 600);
+    wait_adc_bin(base + 60);
+    wait_cycles(200);
+    ready_mode = 0;
+    drain();
+
+    // the model's bursts of this stimulus, counted by the slot (bin and group) that opens them
+    bursts = 0;
+    foreach (model.channel_bursts[c])
+      for (int i = first[c]; i < model.channel_bursts[c].size(); i++) begin
+        opened[8 * model.channel_bursts[c][i].start_bin + c / 4] += 1;
+        bursts++;
+      end
+    pair_slots = 0;
+    foreach (opened[slot])
+      pair_slots += (opened[slot] == 2);
+    delivered = headers_seen - headers_before;
+    $display("overflow: two openings in a slot, %0d bursts in %0d slots, %0d of them with two, %0d delivered",
+             bursts, opened.num(), pair_slots, delivered);
+    if (bursts != 25 * 13 || opened.num() != 25 * 8 || pair_slots != 25 * 5)
+      fail("the paired stimulus does not open 13 bursts a bin, two in each of five slots");
+    if (delivered < 256)
+      fail($sformatf("a burst was dropped with fewer than 256 descriptor entries reserved: %0d delivered",
+                     delivered));
+    if (delivered > 256 + 4 + 1 + 8)
+      fail($sformatf("more bursts were taken than the descriptor queue and the stalled packer hold: %0d delivered",
+                     delivered));
   endtask
 
   // Truncation and drops depend on how far the packer has read, so here each channel's
