@@ -1147,7 +1147,11 @@ cfg_reset    Long and one-cycle pulses in mid-packet, config_ready low
              each core_clk cycle around a register write, which lands
              whole or not at all, with no other register changed.
 overflow     Full bank regions and an exhausted descriptor queue, with the
-             dropped and truncated counters.
+             dropped and truncated counters. The queue run out a second
+             time with out_ready low by bursts that open two to a slot
+             in five groups and one in the other three: at least 256
+             bursts taken before the first drop, and no more than 256
+             plus what the stalled packer can read.
 windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
              while a halo is open, also across gaps in adc_valid. A ring
              left full of valid rows by a core reset. A channel kept by a
