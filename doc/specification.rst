@@ -601,7 +601,13 @@ A burst's last word is written before its descriptor.
 The packer reads descriptors from u_desc in queue order, prefetched ahead
 of the running burst. For each it sends the header word, then the burst's
 ceil(L/3) data words, read from bank c mod 4 at the channel's read pointer,
-which frees the region as it advances. A configuration read response is
+which frees the region as it advances. It reads a descriptor, which
+releases its entry, while fewer than four that it has read wait to start,
+reads in flight included, and it issues a header or a data word only with
+a place free for it in the 8-word output FIFO. While out_ready is low the
+port register and the FIFO hold nine words, so with bursts of one data
+word the packer holds five started bursts and four waiting descriptors,
+and 265 bursts are taken from an empty queue before one is dropped. A configuration read response is
 inserted between bursts, never inside one. Responses leave in the order of
 their requests, and their position against bursts is free.
 
@@ -1147,11 +1153,14 @@ cfg_reset    Long and one-cycle pulses in mid-packet, config_ready low
              each core_clk cycle around a register write, which lands
              whole or not at all, with no other register changed.
 overflow     Full bank regions and an exhausted descriptor queue, with the
-             dropped and truncated counters. The queue run out a second
-             time with out_ready low by bursts that open two to a slot
-             in five groups and one in the other three: at least 256
-             bursts taken before the first drop, and no more than 256
-             plus what the stalled packer can read.
+             dropped and truncated counters. The descriptor count
+             taken through slots that open one to four bursts while
+             the packer reads, with every burst delivered, and through
+             openings that outrun the output. The queue run out from
+             empty with out_ready low by bursts that open two, three
+             and four to a slot, the last entries falling to a slot
+             that opens more bursts than are left, or exactly as many,
+             each stall taking 265 bursts (Section 9.1).
 windows      PRE and POST at 0, 2, 3 and 31 in six pairs, baseline frozen
              while a halo is open, also across gaps in adc_valid. A ring
              left full of valid rows by a core reset. A channel kept by a

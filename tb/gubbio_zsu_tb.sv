@@ -3552,7 +3552,7 @@ module gubbio_zsu_tb;
     wait_cycles(200);
     ready_mode = 0;
     drain();
-    pair_exhaustion();
+    descriptor_count();
     go_quiet();
     check_overflow_counts();
 
@@ -3576,59 +3576,154 @@ module gubbio_zsu_tb;
     read_counters();
   endtask
 
-  // The descriptor queue runs out again, this time while channels open two to a slot: a
-  // hit on pad 0 keeps channels 0 and 1, one on pad 31 channels 30 and 31, and one on pad
-  // 4g+3 channels 4g+2 and 4g+3 of group g and channel 4g+4 of the next. With hits on pads
-  // 0, 7, 15, 23 and 31 in one bin, groups 0, 1, 3, 5 and 7 open two bursts in their slot
-  // and groups 2, 4 and 6 one: 13 single-sample bursts a bin, in 25 bins two apart, with
-  // out_ready low. 256 entries are reserved before the first burst is dropped, and no more
-  // bursts are taken than the 256 entries and what the packer can read from the queue on a
-  // stalled port, counted as its 4 queue entries, its read capture and one burst for each
-  // of the 8 words of the output FIFO (Design Specification, Sections 2.4, 8.3 and 9.1).
-  task automatic pair_exhaustion();
-    int pads [5] = '{0, 7, 15, 23, 31};
-    int base;
+  // The descriptor count is taken through every number of openings in a slot, with and
+  // without a release beside them, and then held to the queue's size by running the queue
+  // out with out_ready low, once before and twice after a stretch in which openings
+  // outrun the output, so that the queue stays exhausted while the packer frees entries.
+  //
+  // A hit on pad p keeps channels p-1 to p+1, so each row of mix_pads opens 1 to 4 bursts
+  // in the slots of the eight groups, every count in two groups, and the four rows
+  // rotate the counts over the groups:
+  //   row 0: 1 2 3 4 1 2 3 4    row 1: 2 3 4 1 2 3 4 1
+  //   row 2: 3 4 1 2 3 4 1 2    row 3: 4 1 2 3 4 1 2 3
+  // 20 single-sample bursts a row. Every sixth bin they fill about 80% of the output's
+  // cycles, so the packer reads a descriptor in about two cycles of five, beside the
+  // openings of many slots; every third bin they outrun it.
+  task automatic descriptor_count();
+    int mix_pads [4][7] = '{'{4, 9, 13, 15, 23, 27, 30}, '{3, 7, 10, 16, 21, 25, 27},
+                            '{0, 4, 7, 15, 19, 22, 28}, '{0, 3, 11, 15, 18, 24, 29}};
     int first [CHANNELS];
-    int opened [int];
+    int slots [5];
     int bursts;
-    int headers_before;
-    int delivered;
-    int pair_slots;
+    int missing;
+    int base;
 
+    // every count of openings, the queue flowing
     foreach (model.channel_bursts[c])
       first[c] = model.channel_bursts[c].size();
-    headers_before = headers_seen;
-    ready_mode = 1;
-    base = adc_bin + 4;
-    for (int round = 0; round < 25; round++)
-      foreach (pads[i])
-        scene_pulse(pads[i], base + 2 * round, base + 2 * round, 300, 600);
-    wait_adc_bin(base + 60);
-    wait_cycles(200);
     ready_mode = 0;
+    base = adc_bin + 4;
+    for (int round = 0; round < 40; round++)
+      foreach (mix_pads[round % 4][i])
+        scene_pulse(mix_pads[round % 4][i], base + 6 * round, base + 6 * round, 300, 600);
+    wait_adc_bin(base + 6 * 40 + 4);
     drain();
+    count_openings(first, slots, bursts);
+    missing = 0;
+    foreach (model.channel_bursts[c])
+      for (int i = first[c]; i < model.channel_bursts[c].size(); i++)
+        missing += (model.channel_bursts[c][i].delivered != 1);
+    $display("overflow: openings of 1 to 4 in %0d, %0d, %0d and %0d slots, %0d bursts, %0d not delivered whole",
+             slots[1], slots[2], slots[3], slots[4], bursts, missing);
+    if (bursts != 40 * 20 || slots[1] != 80 || slots[2] != 80 || slots[3] != 80 || slots[4] != 80)
+      fail("the mixed stimulus does not open 1 to 4 bursts in 80 slots each");
+    if (missing != 0)
+      fail($sformatf("%0d bursts were dropped or cut while the descriptor queue flowed", missing));
 
-    // the model's bursts of this stimulus, counted by the slot (bin and group) that opens them
+    // Pairs: hits on pads 0, 7, 15, 23 and 31 open channels 0-1, 6-7, 14-15, 22-23 and
+    // 30-31 two to a slot and 8, 16 and 24 alone, 13 a round; a hit on pad 9 opens 3
+    // first. Of the 265 bursts that a stall takes, 262 = 20 x 13 + 2 are left after the
+    // prime, so group 0's slot of round 20 finds 2 left for lanes 0 and 1.
+    stall_exhaustion("two openings in a slot", 9, '{0, 7, 15, 23, 31}, 25, 2, '{0, 75, 125, 1, 0});
+
+    // openings outrun the output, 50 rows three bins apart
+    foreach (model.channel_bursts[c])
+      first[c] = model.channel_bursts[c].size();
+    base = adc_bin + 4;
+    for (int round = 0; round < 50; round++)
+      foreach (mix_pads[round % 4][i])
+        scene_pulse(mix_pads[round % 4][i], base + 3 * round, base + 3 * round, 300, 600);
+    wait_adc_bin(base + 3 * 50 + 4);
+    drain();
+    count_openings(first, slots, bursts);
+    missing = 0;
+    foreach (model.channel_bursts[c])
+      for (int i = first[c]; i < model.channel_bursts[c].size(); i++)
+        missing += (model.channel_bursts[c][i].delivered == 0);
+    $display("overflow: openings outrun the output, %0d bursts, %0d dropped", bursts, missing);
+    if (bursts != 50 * 20)
+      fail("the outrunning stimulus does not open 20 bursts a bin");
+    if (missing == 0)
+      fail("the descriptor queue did not run out while the output flowed");
+
+    // Triples: hits on pads 1, 5, ..., 29 open lanes 0 to 2 of every group, 24 a round
+    // four bins apart, after a hit on pad 0 opens 2. 263 = 87 x 3 + 2 are left, so group
+    // 7's slot of round 10 finds 2 left for three openings.
+    stall_exhaustion("three openings in a slot", 0, '{1, 5, 9, 13, 17, 21, 25, 29}, 12, 4,
+                     '{0, 0, 1, 96, 0});
+    // Quads: hits on pads 4g+1 and 4g+2 open all four lanes of every group, 32 a round
+    // five bins apart, after the same prime. 263 = 65 x 4 + 3 are left, so group 1's
+    // slot of round 8 finds 3 left for four openings.
+    stall_exhaustion("four openings in a slot", 0,
+                     '{1, 2, 5, 6, 9, 10, 13, 14, 17, 18, 21, 22, 25, 26, 29, 30}, 9, 5,
+                     '{0, 0, 1, 0, 72});
+  endtask
+
+  // Bursts of the model from first[] on, counted by the slot (bin and group) that opens
+  // them: slots[k] is the number of slots that open k bursts.
+  function automatic void count_openings(int first [CHANNELS], output int slots [5],
+                                         output int bursts);
+    int opened [int];
     bursts = 0;
     foreach (model.channel_bursts[c])
       for (int i = first[c]; i < model.channel_bursts[c].size(); i++) begin
         opened[8 * model.channel_bursts[c][i].start_bin + c / 4] += 1;
         bursts++;
       end
-    pair_slots = 0;
+    foreach (slots[k])
+      slots[k] = 0;
     foreach (opened[slot])
-      pair_slots += (opened[slot] == 2);
+      slots[opened[slot]] += 1;
+  endfunction
+
+  // The descriptor queue runs out with out_ready low, from empty, under single-sample
+  // bursts: one bin of hits on prime_pad, then rounds of hits on pads, spacing bins apart,
+  // so that the arbiter has no more than one close a cycle to write. A hit on pad p keeps
+  // channels p-1 to p+1. The bursts taken are the 256 entries and the nine descriptors
+  // that the packer reads on the stalled port: the port register and the 8 words of the
+  // output FIFO hold four whole bursts of two words and the header of a fifth, and four
+  // more wait in its queue, 265 in all (Design Specification, Sections 8.3 and 9.1). The
+  // bursts of the prime set which slot finds the last entries, given for each call below.
+  task automatic stall_exhaustion(string label, int prime_pad, int pads [$], int rounds,
+                                  int spacing, int expect_slots [5]);
+    int base;
+    int first [CHANNELS];
+    int slots [5];
+    int bursts;
+    int expect_bursts;
+    int headers_before;
+    int delivered;
+
+    foreach (model.channel_bursts[c])
+      first[c] = model.channel_bursts[c].size();
+    headers_before = headers_seen;
+    ready_mode = 1;
+    base = adc_bin + 4;
+    scene_pulse(prime_pad, base, base, 300, 600);
+    for (int round = 0; round < rounds; round++)
+      foreach (pads[i])
+        scene_pulse(pads[i], base + spacing * (round + 1), base + spacing * (round + 1), 300, 600);
+    wait_adc_bin(base + spacing * (rounds + 1) + 8);
+    wait_cycles(200);
+    ready_mode = 0;
+    drain();
+
+    count_openings(first, slots, bursts);
     delivered = headers_seen - headers_before;
-    $display("overflow: two openings in a slot, %0d bursts in %0d slots, %0d of them with two, %0d delivered",
-             bursts, opened.num(), pair_slots, delivered);
-    if (bursts != 25 * 13 || opened.num() != 25 * 8 || pair_slots != 25 * 5)
-      fail("the paired stimulus does not open 13 bursts a bin, two in each of five slots");
-    if (delivered < 256)
-      fail($sformatf("a burst was dropped with fewer than 256 descriptor entries reserved: %0d delivered",
-                     delivered));
-    if (delivered > 256 + 4 + 1 + 8)
-      fail($sformatf("more bursts were taken than the descriptor queue and the stalled packer hold: %0d delivered",
-                     delivered));
+    expect_bursts = 0;
+    foreach (expect_slots[k])
+      expect_bursts += k * expect_slots[k];
+    $display("overflow: queue run out by %s, %0d bursts, slots opening 1 to 4: %0d %0d %0d %0d, %0d delivered",
+             label, bursts, slots[1], slots[2], slots[3], slots[4], delivered);
+    if (bursts != expect_bursts || slots != expect_slots)
+      fail($sformatf("the stimulus of %s does not open its %0d bursts in the planned slots", label,
+                     expect_bursts));
+    if (delivered < 256 + 9)
+      fail($sformatf("%s: a burst was dropped with fewer than 256 descriptor entries reserved: %0d delivered, expected 265",
+                     label, delivered));
+    if (delivered > 256 + 9)
+      fail($sformatf("%s: more bursts were taken than the descriptor queue and the stalled packer hold: %0d delivered, expected 265",
+                     label, delivered));
   endtask
 
   // Truncation and drops depend on how far the packer has read, so here each channel's
