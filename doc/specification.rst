@@ -1205,9 +1205,10 @@ the slow and fast corners with extracted parasitics, the port budgets,
 electrical limits, the power grid and static drop, DRC and LVS. The
 landing checks run the lock, design, testbench, mutant and coverage
 checks, synthesis, placement, the placement checks, the floorplan check,
-the reset crossing check, the scan shift and reset state checks, the
-equivalence of the placed netlist with the RTL, and the early sign-off on
-the placed DEF.
+the reset crossing check, the tail stage, head mask and keep unit checks,
+the descriptor count mutants, the lock and design checks of the 100 MHz
+configuration, the scan shift and reset state checks, the equivalence of
+the placed netlist with the RTL, and the early sign-off on the placed DEF.
 
 18.3 Own checks
 ---------------
@@ -1245,6 +1246,9 @@ port paths            Setup and hold slack of every port bit in func on the fina
                       layout, with the hold cells on the worst paths (a report).
 tail stage check      zsu_tail_stage alone against the filter equation of Section
                       4.2, 2 million random slots, in CI.
+count mutants         The testbench's overflow run against 46 one-line edits of
+                      the descriptor count (Section 8.3), each of which it must
+                      fail, and the unedited RTL, which it must pass, in CI.
 ===================== ===========================================================
 
 Every check fails when it cannot read or measure its input, and each is

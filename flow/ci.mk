@@ -51,6 +51,7 @@ ci:
 	  "tail stage=$(MAKE) --no-print-directory tail-check" \
 	  "head mask=$(MAKE) --no-print-directory arbiter-check" \
 	  "keep unit=$(MAKE) --no-print-directory keep-check" \
+	  "count mutants=$(MAKE) --no-print-directory count-mutants" \
 	  "grade configuration=$(MAKE) --no-print-directory ci-grade" \
 	  "placement=$(MAKE) --no-print-directory layout-place" \
 	  "placement checks=$(MAKE) --no-print-directory ci-place-check" \

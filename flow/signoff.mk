@@ -37,6 +37,7 @@ signoff:
 	  "tail stage=$(MAKE) --no-print-directory tail-check" \
 	  "head mask=$(MAKE) --no-print-directory arbiter-check" \
 	  "keep unit=$(MAKE) --no-print-directory keep-check" \
+	  "count mutants=$(MAKE) --no-print-directory count-mutants" \
 	  "spare cells, final=$(MAKE) --no-print-directory layout-check-final" \
 	  "scan shift, final=$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)" \
 	  "reset state, final=$(MAKE) --no-print-directory reset-check RESET_DEF=$(FINAL_DEF)" \

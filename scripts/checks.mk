@@ -260,3 +260,51 @@ keep-check: $(KEEP_SOURCES)
 	grep -q '^keep baseline check PASSED' $(KEEP_DIR)/zsu_keep_baseline_tb.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "keep check FAILED, see $(KEEP_DIR)"; fi; \
 	exit $$status
+
+# =============================================================================
+# Descriptor count mutants
+# =============================================================================
+
+# Each edit of COUNT_EDITS changes one line of the descriptor count in a copy
+# of the RTL, and the testbench's COUNT_RUN run must fail on every copy and
+# pass on the copy with no edit. tests/cases/count_mutants_noop.txt holds an
+# edit that changes nothing, on which the check fails. A run that prints no
+# verdict fails the check. The logs are cut to their BENCH lines.
+COUNT_EDITS ?= $(CHECKS_ROOT)/tests/cases/count_mutants.txt
+COUNT_RUN   ?= overflow
+COUNT_DIR    = $(CHECKS_DIR)/$(basename $(notdir $(COUNT_EDITS)))
+
+.PHONY: count-mutants
+
+count-mutants: $(COUNT_EDITS) $(CHECKS_ROOT)/scripts/count_mutants/apply_edits.py
+	rm -rf $(COUNT_DIR)
+	mkdir -p $(COUNT_DIR)
+	@python3 $(CHECKS_ROOT)/scripts/count_mutants/apply_edits.py $(abspath $(COUNT_EDITS)) $(CHECKS_ROOT) $(COUNT_DIR) \
+	  || { echo "count mutants FAILED: the edits did not apply"; exit 1; }
+	@status=0; edits=0; caught=0; \
+	while IFS='	' read -r name text; do \
+	  dir=$(COUNT_DIR)/$$name; \
+	  ( $(call rtl_simulation,$$dir,gubbio_zsu_tb,-f $$dir/sources.f,$(CHECKS_MODELS),+test=$(COUNT_RUN)) ) > /dev/null 2>&1; \
+	  grep -e '^BENCH' $$dir/gubbio_zsu_tb.log > $$dir/verdict.txt 2>/dev/null; \
+	  rm -f $$dir/gubbio_zsu_tb.log; \
+	  first=$$(head -n 1 $$dir/verdict.txt | cut -c 1-110); \
+	  if grep -q '^BENCH FAIL' $$dir/verdict.txt; then verdict=fail; \
+	  elif grep -q '^BENCH PASS' $$dir/verdict.txt; then verdict=pass; \
+	  else verdict=none; fi; \
+	  if [ $$name = base ]; then \
+	    printf '%s  %-8s %s\n' $$name $$verdict "$$text"; \
+	    [ $$verdict = pass ] || { status=1; echo "  the RTL with no edit does not pass: $$first"; }; \
+	  else \
+	    edits=$$((edits + 1)); \
+	    printf '%s   %-8s %s\n' $$name $$verdict "$$text"; \
+	    if [ $$verdict = fail ]; then caught=$$((caught + 1)); echo "       $$first"; \
+	    else status=1; fi; \
+	  fi; \
+	done < $(COUNT_DIR)/cases.txt; \
+	if [ $$edits -eq 0 ]; then status=1; fi; \
+	if [ $$status -eq 0 ]; then \
+	  echo "count mutants PASSED: $$caught of $$edits edits fail run $(COUNT_RUN), the RTL with no edit passes"; \
+	else \
+	  echo "count mutants FAILED: $$caught of $$edits edits fail run $(COUNT_RUN), see $(COUNT_DIR)"; \
+	fi; \
+	exit $$status
