@@ -50,6 +50,7 @@ release_2_0_base         clean build, sign-off    +0.900   0.000    +0.075    0 
 grade_builds             100 MHz layouts, slack   +0.722   0.000    +0.091                 676,750
 release_2_0              clean build, both grades +0.735    0.000    +0.105    7        0   682,124
 release_2_0_1            clean build, both grades +0.233    0.000    +0.125    1        0   684,116
+descriptor_count         bench, count mutants
 ======================== ======================== ======== ======== ========= ======== === ==========
 
 The synthesis slacks are those that synthesis reports at TAIL_STAGES = 2,

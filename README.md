@@ -15,7 +15,10 @@ specification's 80 MHz, with REVISION 0x0200. Every baseline register
 now returns to 0 when the internal run enable rises, and hold across the
 configuration FIFO crossing is timed and met in the test modes. Every
 port, register cycle and latency is release 2.0's, and the port budgets
-stay in nanoseconds.
+stay in nanoseconds. The commits after release 2.0.1 add descriptor count
+cases to the testbench's overflow run and a check of them against 46
+one-line edits of the count, and change no RTL, constraint or input of
+the layout.
 
 ![Routed layout](runs/route_final.png)
 
@@ -35,7 +38,22 @@ The design is described in [doc/specification.rst](doc/specification.rst)
 
 ## Status
 
-The sign-off command passes at both grades on one clean build. On a
+The sign-off command passes at both grades on a clean build of main's
+testbench. On a clean checkout of commit c5f05b9 with an empty build
+folder, `make signoff` rebuilt the block from the RTL to GDS, wrote the
+views and ran both configurations, which closed with `SIGNOFF PASS
+gubbio_zsu: 31 passed; not applicable: frozen, levels, faults` (80 MHz)
+and `SIGNOFF PASS gubbio_zsu_100: 31 passed; not applicable: frozen,
+levels, faults` (100 MHz); their record checks found every figure of
+runs/signoff.csv, the release 2.0.1 record, within 2%, and setup, hold,
+power, area and wire length came out equal to it. Of the own checks on
+that build, all pass but the closure step, which fails on the RC
+correlation target as before (8.4% and 22.4%), and the new count mutant
+check passes (46 of 46 edits fail the overflow run). Commits after
+c5f05b9 change documents only. The run is recorded in
+[runs/descriptor_count.rst](runs/descriptor_count.rst), Section 5.
+
+Release 2.0.1 itself was signed off as follows. On a
 clean checkout of commit 89dcf3c with an empty build folder, `make
 signoff SIGNOFF_FLAGS=--record` rebuilt the block from the RTL to GDS,
 wrote the views and ran both configurations with `--record`, which closed
@@ -53,12 +71,15 @@ The run is recorded in [runs/release_2_0_1.rst](runs/release_2_0_1.rst).
 
 ## Targets and results
 
-The results below are those of that build (figures in runs/signoff.csv,
-the sign-off command's reports and runs/release_2_0_1.rst), beside
-release 2.0 (commit b857c3c) from its own clean run. Commits after 89dcf3c
-change the floorplan check's revision tie rule, documents and run
-records, and leave the layout as it is. The CI figure is from `.ci/run`
-on a clean clone of commit 3e97d5f.
+The results below are those of the release 2.0.1 build (figures in
+runs/signoff.csv, the sign-off command's reports and
+runs/release_2_0_1.rst), beside release 2.0 (commit b857c3c) from its own
+clean run. Commits after 89dcf3c change the floorplan check's revision
+tie rule, the testbench, the count mutant check, documents and run
+records, and leave the layout as it is; the clean build of c5f05b9 gave
+the same sign-off figures. The bench, coverage and mutant row and the CI
+row are those of main (commit c5f05b9's clean build, and `.ci/run` on a
+clean clone of the commit named there).
 
 | Target | Specification or job | Release 2.0, 80 / 100 MHz | Release 2.0.1 at 80 MHz | Release 2.0.1 at 100 MHz |
 |---|---|---|---|---|
@@ -77,7 +98,7 @@ on a clean clone of commit 3e97d5f.
 | cfg_clk, test modes | 40 MHz asynchronous; 25 MHz test clock | crossings PASS; capture and shift setup +5.949 / +3.449 ns | crossings PASS; capture and shift setup +3.765 ns | crossings PASS; capture and shift setup +1.265 ns |
 | DRC, LVS, antennas, routing | clean | clean | 0 markers, LVS PASS, 0 antennas | same layout |
 | size | about 37,000 cells (ceiling 74,000) | 35,560 | 35,643 synthesized at 10.0 ns | same netlist |
-| bench, coverage, mutants | bench; 90% lines and branches; at least 28/30 and 20/20 | PASS; 99.9%, 98.1%; 28/30 and **27/30**, 20/20 | bench PASS (45 s of runs); 99.9% and 98.1%; 28/30 and 20/20 | bench PASS at 10 ns (53 s of runs); 99.9% and 98.1%; **27/30** and 20/20 |
+| bench, coverage, mutants | bench; 90% lines and branches; at least 28/30 and 20/20 | PASS; 99.9%, 98.1%; 28/30 and **27/30**, 20/20 | main: bench PASS (65 s of runs in the sign-off run, 46 s alone; 2.0.1: 45 s); 99.9% and 99.8% (2.0.1: 98.1%); 29/30 (2.0.1: 28/30) and 20/20 | main: bench PASS at 10 ns (65 s of runs); 99.9% and 99.8%; **27/30** and 20/20 |
 | spare cells | 49 groups, each cell within 150 um, two groups near the register block | PASS | 49 groups of 14 (686 cells); every cell within 137.9 um (95th percentile 112.8 um); three groups by the register block (3.1, 44.9 and 137.1 um); revision ties within 6.9 um of their gates; access clear over 506 free outputs | same layout |
 | hand-off views | abstract and models that a top can read, at both grades | PASS | integration check and model check PASS at slow and fast, at 12.5 and 10.0 ns | |
 | CI | under 20 minutes | 14 passed in 16 minutes | 14 passed, 0 failed in 8 minutes on commit 3e97d5f, with an empty HOME | |
@@ -86,6 +107,16 @@ on a clean clone of commit 3e97d5f.
 
 Closed:
 
+- Descriptor count: the testbench's overflow run takes the descriptor
+  count through slots that open one to four bursts, with the output
+  flowing and outrun, and runs the queue out from empty three times
+  under two, three and four openings in a slot, each time taking exactly
+  265 bursts (Design Specification, Sections 9.1 and 18.1). The fault
+  `free_less2 = free_entries + 2` in rtl/zsu_assembler.v, which passed
+  every run before, fails it, and so do all 46 one-line edits of the
+  count that `make count-mutants` applies (30 of them passed all twelve
+  runs of the bench before). No RTL changed
+  ([runs/descriptor_count.rst](runs/descriptor_count.rst)).
 - Baseline reset: every baseline register returns to 0 at the edge at
   which the internal run enable rises, with the active copies (Design
   Specification, Sections 7 and 10.4). The testbench's windows run ends
@@ -118,7 +149,9 @@ Open, with reasons:
   read pointer paths share; no other placement of them was tried.
 - Port registers stand within 0.214 ns of the mean arrival in func,
   against the base's 0.116 ns (bar 0.5 ns). No change was made for it.
-- Mutants at 100 MHz: 27 of 30. The survivor of zsu_keep (group 1's gate
+- Mutants at 100 MHz: 27 of 30, in the sign-off run of commit c5f05b9
+  as at release 2.0.1 (29 of 30 at 80 MHz, where only bank_wr_en
+  survives). The survivor of zsu_keep (group 1's gate
   enable without lane 3) is caught by `make keep-check`, which the
   sign-off command does not read; the two survivors that every release
   has (act_zero_stage and bank_wr_en never reset) are argued in
@@ -126,12 +159,24 @@ Open, with reasons:
 - The margin table held on this build, but three earlier tables missed a
   row on the next build, as the movement to sign-off changes from build
   to build by more than the rows.
-- Bench run time: the twelve runs take 45 s at 12.5 ns and 53 s at 10 ns
-  against 40 s; no run was cut. On release 2.0's RTL with the present
-  reference model, some runs reach their first miss at different places
-  in the two simulators; with the present RTL both pass. Not traced.
+- Bench run time: the twelve runs take 65 s at both periods in the
+  sign-off runs of commit c5f05b9's clean build (45 s and 53 s at release
+  2.0.1, on another machine), and 46 s in a run of the bench alone, where
+  the bench of fa85e67 took 51 s on the same machine; the overflow run
+  went from 0.33 s to 0.46 s there. Against 40 s; no run was cut. The
+  backpressure and framing runs take 25 s and 16 s of the 46 s. On
+  release 2.0's RTL with the present reference model, some runs reach
+  their first miss at different places in the two simulators; with the
+  present RTL both pass. Not traced.
 - The restart cases take the pedestal write at the first of its two
   possible slots in every run so far; the other slot is not exercised.
+- No slot of the bench finds fewer descriptor entries than its openings,
+  but more than none, in the cycle of a read of the packer, so which of
+  its bursts open then is not checked; the specification does not say
+  whether an entry freed in that cycle may be taken in it. Where the
+  queue runs out, the relaxed part of the overflow run judges each
+  channel's bursts against its clusters, not which burst of a slot was
+  dropped.
 - Global route ends 1 track over the adjusted capacity on 1 gcell edge,
   with free physical tracks; detailed routing ends with no violation.
 - The project's own port path table reads slacks that differ from the
@@ -195,8 +240,9 @@ build. `CORE_PERIOD` sets the build's
 core_clk period (10.0 ns by default).
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and
-coverage checks, synthesis, the reset crossing check, the tail stage and
-head mask unit checks, the lock and design checks of the 100 MHz
+coverage checks, synthesis, the reset crossing check, the tail stage,
+head mask and keep unit checks, the descriptor count mutants (`make
+count-mutants`), the lock and design checks of the 100 MHz
 configuration, placement, the placement checks (constraints that match
 nothing, unconstrained endpoints, illegal macros, open supplies), the
 floorplan and scan target check, the scan shift and reset state checks,
@@ -230,6 +276,7 @@ Other targets are listed below.
 | `make grade-design` | the 100 MHz grade's design file, build/grade/gubbio_zsu_100.json  |
 | `make tail-check`   | the tail stage alone against its filter equation                 |
 | `make arbiter-check` | the descriptor arbiter's head mask, with its hazard, in a unit test |
+| `make count-mutants` | the overflow run against 46 one-line edits of the descriptor count (`COUNT_EDITS` for another list) |
 | `scripts/power/breakdown.py DIR` | power by class, clock tree and register group from a sign-off output folder |
 | `make eco-cases`    | the metal revision stage's change step and splice, each on a bad input |
 | `make eco-final ECO_NAME=NAME` | a metal revision from eco/NAME.patch and eco/NAME.tcl on the routed base (doc/handoff.rst, Section 3) |
