@@ -73,9 +73,9 @@ to 2.0 build from their own commits (91dc8e2, f6a5baf, 210894d, 288f7b0
 and b857c3c), and their runs are recorded in runs/release_1_0.rst to
 runs/release_2_0.rst. The release notes are doc/release_notes.rst.
 
-Main has since added descriptor count cases to the testbench and the
-count mutant check, with no change to the RTL, the constraints or the
-layout's inputs. ``make signoff`` on a clean clone of commit c5f05b9
+Main differs from release 2.0.1 in the testbench's descriptor count cases
+and the count mutant check; the RTL, the constraints and the layout's
+inputs are the release's. ``make signoff`` on a clean clone of commit c5f05b9
 closed with ``SIGNOFF PASS gubbio_zsu: 31 passed`` and ``SIGNOFF PASS
 gubbio_zsu_100: 31 passed``, the record checks holding the figures of
 release 2.0.1, and the own checks as above (runs/descriptor_count.rst).

@@ -15,10 +15,10 @@ specification's 80 MHz, with REVISION 0x0200. Every baseline register
 now returns to 0 when the internal run enable rises, and hold across the
 configuration FIFO crossing is timed and met in the test modes. Every
 port, register cycle and latency is release 2.0's, and the port budgets
-stay in nanoseconds. The commits after release 2.0.1 add descriptor count
-cases to the testbench's overflow run and a check of them against 46
-one-line edits of the count, and change no RTL, constraint or input of
-the layout.
+stay in nanoseconds. Main differs from release 2.0.1 in the descriptor
+count cases of the testbench's overflow run and in a check of them
+against 46 one-line edits of the count; the RTL, the constraints and the
+inputs of the layout are release 2.0.1's.
 
 ![Routed layout](runs/route_final.png)
 
@@ -48,7 +48,7 @@ levels, faults` (100 MHz); their record checks found every figure of
 runs/signoff.csv, the release 2.0.1 record, within 2%, and setup, hold,
 power, area and wire length came out equal to it. Of the own checks on
 that build, all pass but the closure step, which fails on the RC
-correlation target as before (8.4% and 22.4%), and the new count mutant
+correlation target as before (8.4% and 22.4%), and the count mutant
 check passes (46 of 46 edits fail the overflow run). Commits after
 c5f05b9 change documents only. The run is recorded in
 [runs/descriptor_count.rst](runs/descriptor_count.rst), Section 5.
@@ -101,7 +101,7 @@ clean clone of the commit named there).
 | bench, coverage, mutants | bench; 90% lines and branches; at least 28/30 and 20/20 | PASS; 99.9%, 98.1%; 28/30 and **27/30**, 20/20 | main: bench PASS (65 s of runs in the sign-off run, 46 s alone; 2.0.1: 45 s); 99.9% and 99.8% (2.0.1: 98.1%); 29/30 (2.0.1: 28/30) and 20/20 | main: bench PASS at 10 ns (65 s of runs); 99.9% and 99.8%; **27/30** and 20/20 |
 | spare cells | 49 groups, each cell within 150 um, two groups near the register block | PASS | 49 groups of 14 (686 cells); every cell within 137.9 um (95th percentile 112.8 um); three groups by the register block (3.1, 44.9 and 137.1 um); revision ties within 6.9 um of their gates; access clear over 506 free outputs | same layout |
 | hand-off views | abstract and models that a top can read, at both grades | PASS | integration check and model check PASS at slow and fast, at 12.5 and 10.0 ns | |
-| CI | under 20 minutes | 14 passed in 16 minutes | 14 passed, 0 failed in 8 minutes on commit 3e97d5f, with an empty HOME | |
+| CI | under 20 minutes | 14 passed in 16 minutes | main: 15 passed, 0 failed in 8 minutes on commit c676610, with an empty HOME (2.0.1: 14 passed in 8 minutes) | |
 
 ## Closed and open
 
@@ -111,11 +111,10 @@ Closed:
   count through slots that open one to four bursts, with the output
   flowing and outrun, and runs the queue out from empty three times
   under two, three and four openings in a slot, each time taking exactly
-  265 bursts (Design Specification, Sections 9.1 and 18.1). The fault
-  `free_less2 = free_entries + 2` in rtl/zsu_assembler.v, which passed
-  every run before, fails it, and so do all 46 one-line edits of the
-  count that `make count-mutants` applies (30 of them passed all twelve
-  runs of the bench before). No RTL changed
+  265 bursts (Design Specification, Sections 9.1 and 18.1). The run
+  fails on each of the 46 one-line edits of the count in rtl/zsu_assembler.v
+  that `make count-mutants` applies, `free_less2 = free_entries + 2`
+  among them; the RTL is unchanged
   ([runs/descriptor_count.rst](runs/descriptor_count.rst)).
 - Baseline reset: every baseline register returns to 0 at the edge at
   which the internal run enable rises, with the active copies (Design
@@ -226,7 +225,7 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 A new user starts from a clean clone with an empty build folder:
-`.ci/run` checks the tools and runs `make ci` (about 13 minutes), `make
+`.ci/run` checks the tools and runs `make ci` (about 8 minutes), `make
 signoff` rebuilds the block from the RTL to GDS at core_clk 10.0 ns,
 writes the hand-off views, runs the sign-off command with both
 configurations (signoff/gubbio_zsu.toml at 80 MHz and
