@@ -146,10 +146,11 @@ lifted in a copy of the bench where a first failure would stop it:
 
 * No slot in the bench finds fewer entries than its openings but more than
   none in the same cycle as a read of the packer, so which of its bursts
-  then open is not checked. The specification does not say whether an
-  entry freed in that cycle may be taken in it. The edits with thresholds
-  one lower (free_at_least[2] and [3]) would take it, and count it
-  consistently there; they fail through the slot without a read.
+  then open is not checked. An entry that the read frees is free for
+  opens from the next cycle (Interface Specification, Section 4). The
+  edits with thresholds one lower (free_at_least[2] and [3]) would take
+  it, and count it consistently there; they fail through the slot without
+  a read.
 * The relaxed part judges each channel's delivered bursts against its
   clusters and the counters against the drops, not which burst of a slot
   was dropped where the queue ran out.

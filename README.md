@@ -171,11 +171,11 @@ Open, with reasons:
   possible slots in every run so far; the other slot is not exercised.
 - No slot of the bench finds fewer descriptor entries than its openings,
   but more than none, in the cycle of a read of the packer, so which of
-  its bursts open then is not checked; the specification does not say
-  whether an entry freed in that cycle may be taken in it. Where the
-  queue runs out, the relaxed part of the overflow run judges each
-  channel's bursts against its clusters, not which burst of a slot was
-  dropped.
+  its bursts open then is not checked; an entry that the read frees is
+  free for opens from the next cycle (Interface Specification, Section
+  4). Where the queue runs out, the relaxed part of the overflow run
+  judges each channel's bursts against its clusters, not which burst of
+  a slot was dropped.
 - Global route ends 1 track over the adjusted capacity on 1 gcell edge,
   with free physical tracks; detailed routing ends with no violation.
 - The project's own port path table reads slacks that differ from the
